@@ -1,0 +1,157 @@
+.. ============================================================================
+.. design_review.rst : review findings of the Durgan-BDP plan
+.. ============================================================================
+
+==============================
+Durgan-BDP Design Review Table
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it. Each finding below has a failing case, a severity, the change made to the
+plan or the reason for none, and the test or run that covers it. Findings R1
+to R9 come from the first review of the plan, and C1 to C5 from a second one.
+All findings held for the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With two banks facing each channel, a lane that owns three banks reads
+       its third bank across 383 um of back-to-back macros on Metal5, or
+       through a 2 mm detour, against a read margin of 1.2 ns.
+     - high
+     - Four pods of three banks around each lane's channel, open ends on a
+       central spine. At 2 lanes the far pod's word takes one register stage.
+     - Placed and routed timing of every ``A_DOUT`` path with the distance to
+       its capture flop, and a routing report of signal wires over macros.
+   * - R2
+     - A 48-sample window whose phase ramp of 205 counts per sample wraps at
+       offsets 10.3 and 30.3 gives a plain fit of 43.87 instead of 20.3, and
+       the detection is marked valid.
+     - high
+     - Segments split at phase steps over 2,048 counts, and the lane fits the
+       segment with a sign change and the largest S (specification 7.3).
+     - Model and bench cases with wrapped ramps of 205 and 150 counts per
+       sample, expecting 20.30 and 30.70 to within 1/64 sample.
+   * - R3
+     - Each history word is read once, so a macro takes one read in six
+       cycles, and the virus would draw 13 mW in the history macros instead
+       of 77 mW.
+     - high
+     - The virus keeps every macro clocked and enabled, and sign-off power
+       adds the unread cycles' read power to each history macro.
+     - The virus run's assertion that every lane is busy in every cycle, and
+       the IR run with the added macro power.
+   * - R4
+     - A ring write of start 980 to a beam of start 1,000 during fan 1,005
+       leaves offsets 5 to 24 holding the previous ping, and the result is
+       valid but wrong. A ring write and a tracker write to one beam had no
+       order.
+     - high
+     - Ring requests cross into shadow registers and apply only while idle,
+       after the tracker's last write.
+     - Bench runs with ring writes during collection, detection and report,
+       and to the beam the tracker writes.
+   * - R5
+     - Start 8,160, a ping of 8,300 fans and the bottom at offset 40.5 give a
+       range of 524,832, which a 19-bit field stores as 544.
+     - high
+     - A 20-bit range field, and at most 8,192 fans with a framing error
+       beyond.
+     - Bench cases at start 8,144 with full width and a ping of 8,300 fans.
+   * - R6
+     - A receive reset while the end beat waits in the FIFO removes it, so
+       collection never ends and every later ping is an overrun.
+     - high
+     - A ping start during collection, or the receive flush reaching the
+       core, ends the ping with the framing error set.
+     - Bench runs with the receive reset around the end beat and a ping
+       without its end beat, each followed by a good ping.
+   * - R7
+     - The core copy of the receive reset clears FIFO pointers asynchronously
+       during a read, and a core reset 0.5 ns after a table write clears the
+       address within the macro's hold time.
+     - high
+     - Crossing resets are synchronous clears, SRAM enables clear
+       synchronously, and SRAM address, data and mask registers have no
+       reset.
+     - Bench runs with each reset at every cycle offset of a table write and
+       a FIFO transfer, then a table read-back.
+   * - R8
+     - A BIST read clocked on a separate ``A_BIST_CLK`` branch is timed by the
+       arcs of ``A_CLK``, and ``bist_en`` raised during an access switches the
+       port in mid-access.
+     - high
+     - One gated clock net drives both clock pins of a port, and
+       ``A_BIST_EN`` changes from a flop with both enables low in the cycle
+       before and after.
+     - Bist-mode timing at both corners, the BIST simulation on RTL and
+       netlist, and a bench run that raises ``bist_en`` in mid-ping.
+   * - R9
+     - A beam disabled by width 0 is re-enabled by the tracker, and width 63
+       at 4 lanes writes words 24 to 31 into the next beam's words.
+     - medium
+     - Every consumer takes a width above 48 as 48, and the tracker never
+       rewrites a beam of width 0.
+     - Bench cases with widths 0, 48, 49 and 63 beside valid neighbours over
+       two pings.
+   * - C1
+     - One beat is lost in fan 500 of a ping that ends on its end beat in
+       fan 1,999. Beam 40 with start 1,000 and width 48 gets n = 48 and reads
+       samples left by an earlier ping, so its detection is valid but wrong.
+     - high
+     - The last sample is the last complete fan before the first framing
+       error, however the ping ends, and n = 0 when no fan completed
+       (specification 6.2).
+     - Bench framing run with the lost beat in fan 500, expecting an invalid
+       detection for beam 40.
+   * - C2
+     - With both FIFO pointers at 10, a receive reset clears four Gray bits of
+       the write pointer at once. If the pointer reaches the core a cycle
+       before the clear does, the core reads slot 10 as a new beat. A ring
+       reset can likewise clear request data while the core reads it.
+     - high
+     - The write side holds its pointer until the core side has flushed and
+       acknowledged, then clears it (specification 11.2). Ring request data
+       has no reset, and the ring starts no request until the acknowledge is
+       low.
+     - FIFO unit test with both resets at every step of the handshake and
+       unequal synchronizer delays, and the bench's resets in each cycle of
+       a transfer.
+   * - C3
+     - In a window cut to n = 16, offset 16 holds an old sample of phase -100
+       and weight 0. It gives the second segment a sign change, and its fit
+       lands at 16.99, outside the window, where 3.33 is right.
+     - high
+     - Offsets of weight 0 take no part in the step and sign tests, and each
+       active offset is compared with the previous active one
+       (specification 7.3).
+     - Lane unit test and model self-test of this case, expecting a valid
+       detection at 3.33.
+   * - C4
+     - During collection the host writes beam 10's window and then beam 11's.
+       The second write overwrites the first in the shadow registers, and one
+       beam keeps its old window although both writes completed.
+     - medium
+     - A request pending bit readable through the ring, refusal of further
+       requests while it is set, and a sticky refusal flag (interface 2.3).
+     - Bench ring run with a second request while one is pending.
+   * - C5
+     - The core reset falls just before an edge while the tracker writes beam
+       127. The address register samples the beam counter while it clears and
+       may write beam 127's window to beam 35.
+     - high
+     - Every reset is asserted as well as released through its synchronizer,
+       so no register sees it change between edges (specification 11).
+     - Bench runs with the core reset at every cycle offset of a table write,
+       then a table read-back, and recovery and removal timing of the
+       synchronized resets.

@@ -1,0 +1,164 @@
+.. ============================================================================
+.. interface.rst : Durgan-BDP ports and ring registers
+.. ============================================================================
+
+=====================================
+Durgan-BDP Ports and Ring Registers
+=====================================
+
+1 Ports
+=======
+
+The chip ``bdp_chip`` has the 76 signal ports below, each behind a pad of
+the PDK's I/O library, and 20 supply pads. Inputs use ``sg13g2_IOPadIn``
+and outputs ``sg13g2_IOPadOut16mA``, except ``ring_sdo``, which drives 10 pF
+through ``sg13g2_IOPadOut30mA``.
+
+=================  =====  ======  ==============================================================
+Port               Dir    Clock   Function
+=================  =====  ======  ==============================================================
+``core_clk``       in     --      core clock, 115 MHz; 25 MHz test clock in shift and capture
+``rx_clk``         in     --      receive clock, 100 MHz
+``rx_valid``       in     rx      beat valid
+``rx_data[31:0]``  in     rx      beat (doc/spec section 5); [7:0] are scan_in[7:0] in shift
+``out_clk``        out    --      forwarded clock, core_clk / 2
+``out_valid``      out    out     frame word valid
+``out_last``       out    out     last word of a frame
+``out_data[15:0]`` out    out     frame word; [7:0] are scan_out[7:0] in shift mode
+``ring_clk``       in     --      ring clock, 20 MHz
+``ring_cs_n``      in     ring    frame select, active low
+``ring_sdi``       in     ring    serial data in, most significant bit first
+``ring_sdo``       out    ring    serial data out
+``rst_core_n``     in     async   core reset, active low
+``rst_rx_n``       in     async   receive reset, active low
+``rst_ring_n``     in     async   ring reset, active low
+``test_mode``      in     static  test mode (shift and capture)
+``scan_en``        in     static  scan enable
+``bist_en``        in     async   memory BIST enable
+``bist_done``      out    core    BIST finished
+``bist_fail``      out    core    BIST found a fault
+``status[4:0]``    out    core    ping busy, detections ready, overrun, framing error, FIFO overflow
+``obs[4:0]``       out    core    observation group selected by ``CONTROL``
+=================  =====  ======  ==============================================================
+
+1.1 Receive bus
+---------------
+
+A beat is taken at the rising edge of ``rx_clk`` while ``rx_valid`` is
+high. The bus has no flow control. The core reads one beat per core cycle,
+faster than the bus can deliver, so the FIFO fills only while the core
+stops reading, which it does only during a flush. A beat that arrives while
+the FIFO is full is dropped and sets FIFO overflow. Beats are ignored while
+the receive or the core domain is in reset and until the flush has finished
+(spec section 11).
+
+1.2 Output bus
+--------------
+
+The receiver takes ``out_data``, ``out_valid`` and ``out_last`` at the
+rising edge of ``out_clk``. The chip has no flow control on the output.
+
+2 Register ring
+===============
+
+2.1 Frames
+----------
+
+The host shifts frames of exactly 40 bits on ``ring_sdi`` while
+``ring_cs_n`` is low, most significant bit first. The ring samples
+``ring_sdi`` and ``ring_cs_n`` at each rising edge of ``ring_clk`` and
+updates ``ring_sdo`` at the same edge, and ``ring_clk`` runs freely.
+
+==========  ===========================================================
+Bits        Field
+==========  ===========================================================
+[39]        1 for a write, 0 for a read
+[38:32]     register address
+[31:0]      write data (ignored in a read)
+==========  ===========================================================
+
+A frame is executed at the first rising edge at which ``ring_cs_n`` is high
+after exactly 40 bits. A frame of any other length is ignored. While
+``ring_cs_n`` is high the ring loads its 40-bit reply into the shift
+register at every edge. During the next frame ``ring_sdo`` shifts the reply
+out, most significant bit first, so the host's bit 39 is valid after the
+last edge with ``ring_cs_n`` high.
+
+==========  ===========================================================
+Bits        Reply
+==========  ===========================================================
+[39:32]     the ``STATUS`` register's bits [7:0]
+[31:0]      the register addressed by the last read frame (0 at reset)
+==========  ===========================================================
+
+2.2 Registers
+-------------
+
+The registers are listed below. Reset values apply to the ring's copies at
+``rst_ring_n`` and to the core's shadow registers at ``rst_core_n``.
+Unlisted addresses and bits read 0 and ignore writes.
+
+=======  ===========  ======  ===========  ====================================================================
+Address  Name         Access  Reset        Fields
+=======  ===========  ======  ===========  ====================================================================
+0x00     ``ID``       R       0xBD90_00L0  [31:8] 0xBD9000, [7:4] NUM_LANES, [3:0] 0
+0x01     ``CONTROL``  R/W*    0x0000_0001  [0] tracker enable, [2:1] observation group, [8] clear overrun and
+                                           FIFO overflow (acts once when applied, reads 0)
+0x02     ``TRACK``    R/W*    0x0001_0220  [5:0] reference width Wref, [11:6] minimum width Wmin, [18:12] nadir
+                                           half-width
+0x03     ``WINDOW``   W*      --           [27:20] beam, [19:0] window entry; writes the window table
+0x04     ``WINREAD``  R/W*    0x0000_0000  write: [7:0] beam whose window is read; read: [31] done,
+                                           [27:20] beam, [19:0] window entry
+0x05     ``STATUS``   R       0x0000_0000  [0] ping busy, [1] detections ready, [2] overrun, [3] framing error,
+                                           [4] FIFO overflow, [5] request pending, [6] request refused (sticky),
+                                           [7] BIST done, [8] BIST fail; a write with [6] set clears [6]
+0x06     ``BIST``     R       0x0000_0000  [11:0] pass of u_hist_0 to u_hist_11, [12] u_win_tbl, [13] u_det_buf
+0x10+k   ``ANGLE``    R/W*    64 + 4k      [7:0] angle factor of distance group k (0 to 15), in 1/64
+=======  ===========  ======  ===========  ====================================================================
+
+2.3 Requests to the core
+------------------------
+
+Writes marked * are requests to the core. The ring keeps a copy of each
+written value, which it returns on a read, and sends the request through a
+request and acknowledge handshake into the core's shadow registers. The core
+applies a request only while it is idle, between the end of report and the
+next ping start, so a ring write never changes a ping in flight, and a ring
+write to a beam's window wins over the tracker's write of the same ping.
+
+``STATUS[5]`` (request pending) is set from the write until the core has
+applied it and the handshake has completed. While it is set, a further
+request write is refused: the ring keeps neither the value nor the copy, and
+sets ``STATUS[6]`` (request refused), which stays set until a write to
+``STATUS`` clears it. The host therefore polls ``STATUS[5]`` between request
+writes, for example through the reply's bits [39:32]. A request takes at
+most 4 ring_clk cycles plus 6 core_clk cycles once the core is idle.
+
+A ``WINREAD`` write is a request as well. The core reads the beam's window
+when idle and returns it with the acknowledge. ``WINREAD`` then reads with
+bit 31 set until the next ``WINREAD`` write.
+
+A ring reset alone clears the ring's copies, so they read their reset values
+while the core keeps its shadow registers. After a ring reset the host
+writes the configuration again.
+
+2.4 Requests that meet
+----------------------
+
+Where requests meet on one address or resource, the outcome is fixed as
+follows.
+
+=====================================================  ===================================================================
+Case                                                   Outcome
+=====================================================  ===================================================================
+Ring and tracker write one beam's window in one ping   The ring's value stands: it is applied after report
+Ring write during collection, detection or report      Pending until idle, then applied; never changes the ping in flight
+Two ring requests while the first is pending           The second is refused and ``STATUS[6]`` is set
+Ping start during collection                           The ping ends with framing error; the new ping is an overrun
+Ping start during detection or report                  Overrun; beats dropped to the next ping start while idle
+Ping start while a request is being applied            Applied first, in a cycle with no beat read; the ping sees it
+BIST entry in mid-ping                                 The ping is stopped with no further writes or frame words
+FIFO full                                              The arriving beat is dropped and FIFO overflow is set
+Lanes finishing in the same cycle                      The lowest lane writes first; the others hold their results
+``CONTROL`` clear and a new overrun in one cycle       The flag is set: the new event wins
+=====================================================  ===================================================================

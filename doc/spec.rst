@@ -1,0 +1,681 @@
+.. ============================================================================
+.. spec.rst : Durgan-BDP bottom-detection processor specification
+.. ============================================================================
+
+=========================================
+Durgan-BDP Bottom-Detection Processor
+=========================================
+
+1 Design
+========
+
+Durgan-BDP is a full chip in IHP SG13G2 that takes the beamformed samples of
+a multibeam echosounder and returns one bottom detection for each of 256
+beams per ping. The chip is one flat level, ``bdp_chip``, which holds the
+96-pad ring and the core ``bdp_core``. The core runs at 115 MHz (period
+8.695 ns).
+
+A ping passes through three phases:
+
+1. Collection. The receive FIFO delivers one beam-sample per core cycle to
+   the beam gate, which writes each sample that falls inside its beam's
+   window into the history banks.
+2. Detection. It starts 6 core cycles after the end beat has left the FIFO.
+   The detector lanes read each beam's window back and compute its range and
+   quality.
+3. Report. One pass over the detection buffer feeds the output framer and the
+   window tracker. The tracker writes the next ping's windows.
+
+The core accepts the next ping start only when report has finished. Between
+pings the core is idle, and only then does it apply the configuration and
+window writes that arrived through the register ring.
+
+2 Sizing and throughput
+=======================
+
+The number of detector lanes is the parameter ``NUM_LANES``. The legal values
+are 2 and 4, because each lane owns ``B = 12 / NUM_LANES`` history banks and
+must hold ``256 / NUM_LANES`` beams of 24 words in ``512 * B`` words. At 3
+lanes a lane would need 86 x 24 = 2,064 words in 1,536, so 3 is excluded.
+
+A lane consumes one sample per core cycle and always runs all 48 offsets of a
+window, so every beam takes exactly 48 accumulate cycles whatever its width.
+The solve of a beam runs while the next beam accumulates and finishes within
+48 cycles. Detection of a ping therefore takes about
+``256 / NUM_LANES * 48 + 100`` core cycles: 3,172 at 4 lanes and 6,244 at 2
+lanes. The specification's throughput goal is ``detect_cycles * NUM_LANES / 4``
+of at most 4,100, which both values meet (3,172 and 3,122).
+
+The figure ``detect_cycles`` counts core cycles from the edge at which the end
+beat leaves the FIFO to the edge at which the 256th detection is written into
+the detection buffer. The chip shows this interval on ``obs[4]`` with
+observation group 0 selected (section 12).
+
+3 Units
+=======
+
+The core is divided into the units below. Each is one or more modules, one
+module per file.
+
+=================  ========================  ===================  ==========================================================
+Unit               Module                    Clock                Function
+=================  ========================  ===================  ==========================================================
+Receive FIFO       ``bdp_rx_fifo``           rx_clk / core_clk    16 x 32 asynchronous FIFO, Gray pointers, flush handshake
+Beam gate          ``bdp_beam_gate``         core_clk             beam and fan counters, framing, window prefetch, write
+Ping sequencer     ``bdp_ping_seq``          core_clk             phases, drain, beam dispatch, detection arbiter
+History pod        ``bdp_hist_pod``          core_clk             three history banks, write register at the pod mouth
+Detector lane      ``bdp_lane``              core_clk             history fetch, products, sums, segment search, solve
+Window tracker     ``bdp_tracker``           core_clk             median of three, angle scaling, clamping, table writes
+Output framer      ``bdp_framer``            core_clk             report pass, frame assembly, divide-by-2 output clock
+Register ring      ``bdp_ring``              ring_clk             serial ring, ring registers, request to the core
+Core registers     ``bdp_core_regs``         core_clk             shadow registers, request service, status flags
+Memory BIST        ``bdp_mbist``             core_clk             March C- sequencer and one compare collar per macro
+Wrappers           ``bdp_sram_sp``,          as used              SRAM macros, synchronizers, clock gates, test clock muxes
+                   ``bdp_sram_tp``,
+                   ``bdp_sync``,
+                   ``bdp_reset_sync``,
+                   ``bdp_clock_gate``,
+                   ``bdp_clock_mux``
+=================  ========================  ===================  ==========================================================
+
+4 Memories
+==========
+
+The chip contains 14 macros of the PDK, each behind a wrapper that ties
+``A_DLY`` and ``B_DLY`` to 1 and drives every clock pin of the macro from one
+gated clock net.
+
+================================  ===================================  ================================================
+Instance                          Macro                                Use
+================================  ===================================  ================================================
+``u_hist_0`` .. ``u_hist_11``     RM_IHPSG13_1P_512x64_c2_bm_bist      history, two samples per word
+``u_win_tbl``                     RM_IHPSG13_2P_256x32_c2_bm_bist      windows, port A writes, port B reads
+``u_det_buf``                     RM_IHPSG13_2P_256x32_c2_bm_bist      detections, port A writes, port B reads
+================================  ===================================  ================================================
+
+4.1 History bank map
+--------------------
+
+Beam b belongs to lane ``l = b mod NUM_LANES`` as beam-in-lane
+``j = b div NUM_LANES``. Lane l owns banks ``l*B`` to ``l*B + B - 1``. The
+sample at offset ``o`` (0 to 47) of beam b is held in word ``w = o div 2``,
+half ``o mod 2``, and word w lies in bank ``l*B + (w mod B)`` at address
+``j * (24 / B) + (w div B)``. Half 0 is bits [31:0] of the word and half 1 is
+bits [63:32]. A write sets the bit mask of its half only.
+
+Banks ``3p`` to ``3p + 2`` form pod p. Pods 0 and 1 are the west column and
+pods 2 and 3 the east column, so at 2 lanes each lane owns the two pods of one
+column.
+
+4.2 Table use by phase
+----------------------
+
+The table ports are shared by phase as listed below.
+
+=========  ==================================  =====================================
+Phase      ``u_win_tbl``                       ``u_det_buf``
+=========  ==================================  =====================================
+Idle       A: ring window writes; B: ring      idle
+           window reads
+Collect    B: gate prefetch                    idle
+Detect     B: sequencer dispatch               A: lane results through the arbiter
+Report     A: tracker writes; B: tracker       B: report pass
+           reads the old window
+BIST       both ports: BIST                    both ports: BIST
+=========  ==================================  =====================================
+
+5 Data formats
+==============
+
+The bit fields below are fixed at the receive pins and in the two tables.
+
+====================================  =====================================================================
+Item                                  Fields
+====================================  =====================================================================
+Receive beat ``rx_data[31:0]``        [31:16] magnitude (unsigned), [15:4] phase difference (signed, full
+                                      scale +/- pi), [3] mute, [2] fan start, [1] ping end, [0] ping start
+Window entry                          [19] method (0 amplitude centroid, 1 phase zero crossing),
+                                      [18:13] width 0 to 63, [12:0] start sample
+History half-word                     [27:16] phase, [15:0] magnitude (0 when muted), [31:28] zero
+Detection entry                       [31:30] zero, [29] valid, [28] method, [27:20] quality,
+                                      [19:0] range in 1/64 sample
+====================================  =====================================================================
+
+A width of 0 disables the beam. Every consumer of a window (gate, sequencer,
+tracker) takes a width of 49 to 63 as 48.
+
+5.1 Pings and fans
+------------------
+
+A ping is a sequence of fans. A fan is 256 beats, one for each beam in order
+0 to 255, and fan f holds sample f of every beam. A ping holds at most 8,192
+fans (samples 0 to 8,191).
+
+* The first beat of a ping carries ping start. It is beam 0 of fan 0, and
+  ping start implies fan start.
+* The first beat of every fan carries fan start.
+* The last beat of a ping carries ping end. In a well-formed ping it is beam
+  255 of the last fan.
+* A muted beat carries mute. Its sample is stored with magnitude 0, so it
+  has weight 0.
+
+A fan is complete once its beat for beam 255 has been accepted with no
+framing error before it.
+
+5.2 Framing errors
+------------------
+
+Any of the events below sets the framing error of the ping. From the first
+framing error on, the gate writes nothing more for that ping.
+
+* A fan start when the beam count is not 0 (a short fan), including a ping
+  end that arrives before beam 255.
+* A beat without fan start after beam 255 of a fan (a long fan).
+* A fan start after fan 8,191 has completed (a fan past 8,192).
+* A ping start during collection (section 6.3).
+* The receive reset reaching the core during collection (section 8).
+
+A beat that arrives while the core is idle and that carries no ping start is
+dropped and sets the framing error flag of the last ping (status only).
+
+6 Ping sequence
+===============
+
+6.1 Collection and fixed latency
+--------------------------------
+
+A ping start that leaves the FIFO while the core is idle starts collection.
+For every beat of the ping the gate reads the window of the beat's beam and
+tests whether the fan number f lies in ``[start, start + width)``, with width
+taken at most 48. An in-window sample at offset ``o = f - start`` is written
+to the history bank of section 4.1.
+
+A sample is written within 6 core cycles of leaving the FIFO. Counting the
+core clock edge at which a beat leaves the FIFO as edge 0, the history macro
+captures the write at edge 5 at the latest. The gate prefetches the window of
+beam ``(b + 1) mod 256``, registers the table output next to ``u_win_tbl``,
+computes offset, bank and address in the next stage, and the write is
+registered twice more, at the pod mouth and at the bank.
+
+6.2 End of collection
+---------------------
+
+Collection ends in one of three ways:
+
+1. The end beat leaves the FIFO.
+2. A ping start leaves the FIFO during collection.
+3. The receive reset reaches the core (section 8).
+
+The last sample of the ping, ``last_sample``, is the fan number of the last
+complete fan before the first framing error of the ping, however the ping
+ends. If no fan completed before the first framing error, the ping has no
+samples and every beam gets ``n = 0``.
+
+Detection starts at edge 6 after the edge at which collection ended. The
+sequencer gives each beam
+
+``n = max(0, min(width, last_sample + 1 - start))``
+
+with width taken at most 48, or 0 when the ping has no samples. The lane
+gives weight 0 to offsets at or past n, since those words still hold an
+earlier ping.
+
+6.3 Overrun
+-----------
+
+A ping start that leaves the FIFO during collection, detection or report sets
+the overrun flag. That ping is dropped: its beats and all following ones are
+discarded up to the next ping start that leaves the FIFO while the core is
+idle. A ping start during collection also ends the current ping with the
+framing error set, and the current ping then runs detection and report as
+usual.
+
+The next ping start at the receive pins must come at least 5,000 rx_clk
+cycles after the end beat of the previous ping at 4 lanes, and 9,000 at 2
+lanes. This covers detection (section 2), report (section 7.3) and the
+application of a pending ring request.
+
+6.4 Beam dispatch
+-----------------
+
+Lane l processes the beams ``b = l + NUM_LANES * j`` for j from 0 upward, in
+order. The sequencer reads each beam's window through port B of
+``u_win_tbl``, computes n, and hands the lane a descriptor of start, n and
+method. The lanes start together and then run back to back, so every lane is
+busy in every cycle from its first history read to its last.
+
+The lanes' results meet at port A of ``u_det_buf`` through a fixed-priority
+arbiter: when several lanes finish in the same cycle, the lowest lane number
+writes first and the others hold their results. A lane holds one result and
+has 48 cycles to pass it on, so no result is lost. The order of writes is
+not visible outside the chip, because report starts only after all 256
+entries are written.
+
+7 Detection arithmetic
+======================
+
+7.1 Sums
+--------
+
+For each beam the lane runs offsets ``t = 0`` to 47. Offset t is active when
+``t < n`` and its magnitude ``w`` is not 0. Inactive offsets add nothing.
+With p the signed phase, the lane forms the sums below over a set of active
+offsets.
+
+==========  ==============================  ========================
+Sum         Definition                      Width (bits)
+==========  ==============================  ========================
+S           sum of w                        22, unsigned
+St          sum of w*t                      28, unsigned
+Stt         sum of w*t*t                    32, unsigned
+Sp          sum of w*p                      34, signed
+Stp         sum of w*t*p                    40, signed
+==========  ==============================  ========================
+
+The 40-bit accumulate is a one-cycle loop. The products are formed in
+pipeline stages ahead of it and never inside it.
+
+7.2 Method 0, amplitude centroid
+--------------------------------
+
+The set is every active offset of the window. The detection is invalid when
+S is 0. Otherwise ``t0 = St / S``.
+
+7.3 Method 1, phase zero crossing
+---------------------------------
+
+The active offsets are taken in order and split into segments. The first
+active offset opens a segment. Each later active offset is compared with the
+previous active offset, skipping every inactive one:
+
+* If the phases differ by more than 2,048 counts, ``|p - p_prev| > 2048``,
+  the current segment is closed and the offset opens a new one.
+* Otherwise the offset joins the current segment, and if its sign differs
+  from that of the previous active offset, the segment holds a sign change.
+  The sign of p is its bit 11 (negative or not), so 0 counts as positive.
+
+A closed segment replaces the best segment so far when it holds a sign
+change and its S is strictly larger than the best one's. The last segment is
+closed after offset 47. The lane keeps the five sums of the current segment
+and of the best one. The detection is invalid when no segment holds a sign
+change. Otherwise the weighted least-squares line through the best segment
+crosses zero at
+
+``t0 = (St*Stp - Stt*Sp) / (S*Stp - St*Sp)``
+
+and the detection is invalid when the denominator is 0.
+
+7.4 Divide, range and quality
+-----------------------------
+
+The divide is sequential, one quotient bit per cycle, and gives t0 in 1/64
+sample. With numerator N and denominator D from 7.2 or 7.3:
+
+* t0 is negative when N and D have opposite signs and N is not 0. The
+  detection is then invalid.
+* Otherwise ``t0q = floor(64 * |N| / |D|)``.
+* The detection is invalid when ``t0q > 64 * (n - 1)``.
+
+A valid detection has ``range = 64 * start + t0q`` (at most 524,287, so 20
+bits hold it) and quality ``min(255, floor(S / 4096))``, with S the sum of
+the set that was fitted (the window for method 0, the best segment for method
+1). An invalid detection has range 0 and quality 0. Method is the window's
+method bit in both cases.
+
+8 Window tracker
+================
+
+The tracker runs during report, once for every ping that reached detection,
+when the tracker enable bit of ``CONTROL`` is set. For beam b it takes the
+detections of beams ``b - 1``, ``b`` and ``b + 1``, where beam 0 takes
+itself in place of beam -1 and beam 255 takes itself in place of beam 256.
+
+* A beam whose current window has width 0 is never rewritten.
+* With none of the three detections valid, the window is kept.
+* The centre c is the median of the valid ranges: the middle one of three,
+  ``floor((r1 + r2) / 2)`` of two, or the one valid range.
+* The distance from nadir is ``d = 127 - b`` for b below 128 and
+  ``d = b - 128`` otherwise. The angle factor is ``A[d div 8]`` of the
+  ``ANGLE`` registers, in 1/64.
+* The width is ``min(48, max(Wmin, floor(Wref * A / 64)))``, with Wref and
+  Wmin from ``TRACK`` and Wmin taken as at least 1.
+* The start is ``floor(c / 64) - floor(width / 2)``, clamped to
+  ``[0, 8192 - width]``.
+* The method is 0 when d is less than the nadir half-width of ``TRACK``, and
+  1 otherwise.
+
+The tracker reads the old window of beam b through port B of ``u_win_tbl``
+and writes the new one through port A, all within report. Ring writes are
+applied only after report, so a ring write to a beam wins over the tracker's.
+
+9 Output framer
+===============
+
+During report the framer reads ``u_det_buf`` from beam 0 to 255 and sends
+one frame of 513 words of 16 bits. ``out_clk`` is the core clock divided by
+2 and runs whenever the core is out of reset. Data, ``out_valid`` and
+``out_last`` change at the core edge at which ``out_clk`` falls, so they are
+stable at its rising edge, at which the receiver takes them.
+
+=============  ========================================================
+Word           Content
+=============  ========================================================
+0              header: [15:8] ping count, [7:3] zero, [2] FIFO overflow,
+               [1] overrun, [0] framing error of this ping
+1 + 2b         detection entry of beam b, bits [15:0]
+2 + 2b         detection entry of beam b, bits [31:16]
+=============  ========================================================
+
+``out_valid`` is high for the 513 words of a frame and ``out_last`` with the
+last one. The ping count is the number of frames sent since the core reset,
+modulo 256, so the first frame carries 0. A frame lasts 513 out_clk cycles,
+1,026 core cycles, and report ends when its last word has been sent.
+
+10 Clocks
+=========
+
+The clock names below are used in every constraint file and in the limits.
+
+=============  ==============================  =================  ===================================
+Clock          Source                          Period (ns)        Domain
+=============  ==============================  =================  ===================================
+``core_clk``   pad ``core_clk``                8.695 (func,       everything but the two below
+                                               bist), 40 (shift,
+                                               capture)
+``rx_clk``     pad ``rx_clk``                  10.0               FIFO write side
+``ring_clk``   pad ``ring_clk``                50.0               register ring
+``out_clk``    divide by 2 of core_clk, on     17.39              output pins
+               port ``out_clk``
+=============  ==============================  =================  ===================================
+
+``rx_clk`` and ``ring_clk`` are asynchronous to ``core_clk``. In the test
+modes the test clock muxes take both from the core clock pad.
+
+11 Resets
+=========
+
+Each domain has its own active-low reset pin. Each pin is taken through a
+two-flop synchronizer on its own clock, so a reset is both asserted and
+released synchronously, and every clock must run while its reset is
+asserted. In the test modes the synchronizers are bypassed, so that scan
+controls the resets. Registers that drive SRAM enables or clock-gate enables
+are cleared synchronously. Registers that drive SRAM address, data and mask
+have no reset. A reset can therefore never tear a write.
+
+11.1 What each reset does
+-------------------------
+
+``rst_core_n`` clears the core: phases, counters, lanes, tracker, framer,
+BIST and the core's shadow registers, which return to their reset values.
+The core side of the FIFO enters a flush (section 11.2), so the FIFO is
+emptied on both sides. The ring keeps its registers. A ring request that is
+pending is served once more after the reset, which is harmless because every
+request is idempotent. Beats that arrive during the reset are dropped.
+
+``rst_rx_n`` clears the write side of the FIFO and starts a flush. When the
+flush reaches the core during collection, the ping ends with the framing
+error set after its last complete fan, and detection and report run as
+usual (section 6.2). Beats at the receive pins are ignored until the flush
+has finished.
+
+``rst_ring_n`` clears only the ring: its shift register, its copies of the
+registers and its request state. The core keeps its shadow registers and
+windows. The ring does not start a new request until the core has dropped
+the acknowledge of the last one, so a ring reset never changes the request
+data while the core may be reading it.
+
+11.2 FIFO flush
+---------------
+
+The two sides of the FIFO clear their pointers through a handshake, so that
+neither sees a half-cleared pointer of the other.
+
+1. The write side, while in reset or on seeing the core side's flush level,
+   stops writing, holds its pointer and raises its flush request.
+2. The core side, while in reset or on seeing the flush request, stops
+   reading, discards the FIFO's content, clears its read pointer and raises
+   its flush level. A core reset starts here.
+3. The write side, on seeing the flush level, clears its write pointer, then
+   after two more rx_clk cycles, and once out of reset, drops its request.
+4. The core side, on seeing the request drop after having seen it raised,
+   drops its flush level and may read again.
+5. The write side, on seeing the flush level drop, may write again.
+
+11.3 Minimum reset lengths
+--------------------------
+
+Each reset must stay asserted for the length below, which covers its two-flop
+synchronizer, the clearing of every pipeline in its domain, and the flush
+round trip of section 11.2 on the slower clock.
+
+==============  =====================  ==========================================
+Reset           Minimum length         Covers
+==============  =====================  ==========================================
+``rst_core_n``  16 core_clk cycles     synchronizer, pipelines, flush request seen
+``rst_rx_n``    16 rx_clk cycles       synchronizer, flush request seen by core
+``rst_ring_n``  8 ring_clk cycles      synchronizer, shift register
+==============  =====================  ==========================================
+
+The flush of section 11.2 may go on after a reset ends. No port accepts a
+transfer until it has finished: for ``rst_rx_n`` and ``rst_core_n`` this
+takes at most 12 core_clk and 12 rx_clk cycles after the later of the reset's
+end and the other clock's running.
+
+12 Modes
+========
+
+The four modes are set by pins, and each mode has its own constraint file.
+
+========  =============  ===========  ==========  =========================================================
+Mode      ``test_mode``  ``scan_en``  ``bist_en``  Clocks
+========  =============  ===========  ==========  =========================================================
+func      0              0            0           all four as in section 10
+shift     1              1            0           core_clk pad at 25 MHz clocks every domain through the muxes
+capture   1              0            0           as shift
+bist      0              0            1           as func, BIST at speed on core_clk
+========  =============  ===========  ==========  =========================================================
+
+``bist_en`` is synchronized into the core clock. When it rises, the core
+stops the ping in progress (no further history writes, detections or frame
+words), drops every beat that leaves the FIFO, and hands the macros to the
+BIST, which changes ``A_BIST_EN`` from a flop with both enables low in the
+cycle before and after. BIST runs March C- on the 12 banks in parallel and
+on both ports of each table: ``(w0) up(r0,w1) up(r1,w0) down(r0,w1)
+down(r1,w0) (r0)``, with the data background 0 as all zeros and 1 as all
+ones. ``bist_done`` rises when it ends and ``bist_fail`` is high if any
+macro failed, and both hold until ``bist_en`` falls. Each macro's pass bit
+is in the ring's ``BIST`` register. When ``bist_en`` falls the core returns
+to idle. BIST leaves the tables overwritten, so the windows must be loaded
+again.
+
+13 Status and observation
+=========================
+
+``status[4:0]`` gives, from bit 0: ping busy (collection, detection or
+report), detections ready (set when report ends, cleared by the next ping
+start), overrun, framing error (of the last ping, cleared by the next ping
+start) and FIFO overflow. Overrun and FIFO overflow are sticky until the
+``CONTROL`` clear bit is applied or the core is reset. A beat that arrives
+while the FIFO is full is dropped and sets FIFO overflow.
+
+``obs[4:0]`` shows the group that ``CONTROL`` selects.
+
+=======  ===========================================================================
+Group    ``obs[4:0]``
+=======  ===========================================================================
+0        [4] detection interval of section 2, [3:0] lane busy (0 above NUM_LANES)
+1        [4] collecting, [3] detecting, [2] reporting, [1] FIFO flush, [0] BIST active
+2        [4] ring request pending, [3] tracker writing, [2:0] zero
+3        [4:0] zero
+=======  ===========================================================================
+
+Lane busy is high in every cycle in which the lane has a beam in its read
+and accumulate pipeline. With every window at width 48, every lane is busy in
+every cycle from the first history read of the ping to the last, which the
+power-virus run of the testbench asserts.
+
+14 Pads
+=======
+
+The pinout has 24 pads on each side. Signal inputs use ``sg13g2_IOPadIn``,
+outputs ``sg13g2_IOPadOut16mA`` and ``ring_sdo`` ``sg13g2_IOPadOut30mA``
+for its 10 pF load. Supply pads are ``sg13g2_IOPadVdd``,
+``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. The
+table gives each side in order, north and south from west to east, east and
+west from north to south. The pad instance of a signal is ``u_pad_`` and the
+port name, with a bus bit as ``_N`` (``u_pad_rx_data_7``).
+
+========  ======================================================================================
+Side      Pads in order
+========  ======================================================================================
+North     rx_data[20] .. rx_data[31], IOVSS (u_pad_iovss_n), status[0], status[1],
+          VDD (u_pad_vdd_n0), VSS (u_pad_vss_n0), status[2], status[3], status[4],
+          IOVDD (u_pad_iovdd_n), VDD (u_pad_vdd_n1), VSS (u_pad_vss_n1), core_clk
+East      IOVDD (u_pad_iovdd_e0), out_data[15] .. out_data[8], VDD (u_pad_vdd_e), out_valid,
+          out_clk, out_last, VSS (u_pad_vss_e), out_data[7] .. out_data[0], IOVSS (u_pad_iovss_e),
+          IOVDD (u_pad_iovdd_e1)
+South     IOVDD (u_pad_iovdd_s0), rst_rx_n, test_mode, scan_en, VDD (u_pad_vdd_s0),
+          VSS (u_pad_vss_s0), ring_clk, ring_cs_n, ring_sdi, ring_sdo, rst_ring_n,
+          IOVSS (u_pad_iovss_s), rst_core_n, bist_en, bist_done, bist_fail, VDD (u_pad_vdd_s1),
+          VSS (u_pad_vss_s1), obs[0] .. obs[4], IOVDD (u_pad_iovdd_s1)
+West      rx_data[19] .. rx_data[10], rx_valid, VDD (u_pad_vdd_w), rx_clk, VSS (u_pad_vss_w),
+          rx_data[9] .. rx_data[0]
+========  ======================================================================================
+
+The receive bus takes all 34 positions of the west edge and the west half of
+the north edge, so these carry no I/O supply. ``core_clk`` is the
+easternmost pad of the north edge. In shift mode ``scan_in[7:0]`` enter on
+``rx_data[7:0]`` and ``scan_out[7:0]`` leave on ``out_data[7:0]``.
+
+15 Floorplan
+============
+
+15.1 Outline
+------------
+
+The core is fixed at RTL freeze from a starting utilization of 52%. The 14
+macros cover 1.99 mm2 (12 x 784.48 x 191.34 um plus 2 x 702.83 x 136.97 um)
+and the cells about 0.6 mm2, so the core needs about 2.59 / 0.52 = 4.98 mm2,
+a square of about 2,250 um. The pads are 180 um deep, and the bond pads, the
+seal ring and the TopMetal2 core ring need about 95 um more on each side, so
+the die is about 2,800 um square. Each side's 24 pads of 80 um fill 1,920 um
+of the 2,440 um between the corner cells, and I/O fillers take the rest.
+
+15.2 Pods and bands
+-------------------
+
+The history banks form four pods, one for each lane at 4 lanes. In a pod two
+banks face each other across a channel 402 um tall (the upper one R0 with its
+pins down, the lower one MX with its pins up), and the third bank is turned
+by 90 degrees and closes one end of the channel with its pins facing along
+it. The lane's logic and the capture flops of all three banks sit in that
+channel, so each read word is captured within 50 um of its pins and no read
+bus crosses a macro. A pod is about 985 x 785 um.
+
+The pods stand 2 x 2 with their open ends facing a vertical spine about
+140 um wide in the middle of the core. The west pods (0 and 1) are closed at
+the west by a bank in R90, and the east pods (2 and 3) at the east by a bank
+in R270. A channel of 60 um separates the pod rows. The core width is then
+80 + 985 + 140 + 985 + 50 = 2,240 um and its height 300 + 785 + 60 + 785 +
+320 = 2,250 um.
+
+The bands around the pods hold the rest of the logic, as listed below.
+
+============  ==========  ===================================================================
+Band          Size (um)   Contents
+============  ==========  ===================================================================
+North         300         receive FIFO at the west end, beam gate, ``u_win_tbl``, core clock
+                          entry at the east end
+South         320         ring, BIST sequencer, reset synchronizers, ``u_det_buf``, tracker,
+                          framer at the east end
+Spine         140         write bus to the pod mouths, detections to ``u_det_buf``, clock trunk,
+                          BIST and scan wiring
+West          80          pad wiring past the turned banks
+East          50          pad wiring past the turned banks
+============  ==========  ===================================================================
+
+15.3 Layers and power
+---------------------
+
+Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, and their
+supply pins run on Metal4, upright on the flat banks and level on the turned
+ones, so Metal5 stripes cross them. The core grid is Metal5, TopMetal1 and
+TopMetal2, and the core ring is TopMetal2. Metal5 over the macros carries the
+supply stripes and a few clock and control nets, and no signal bus.
+
+15.4 Clock tree
+---------------
+
+The core clock enters at the north-east corner and is built as a spine: a
+trunk along the north band to the head of the central spine, down the spine,
+and branches into the four pod mouths and along the bands. The trunk and
+branch buffers are placed by script in reserved sites along that path, away
+from the lane logic. The estimate is 0.3 ns in the pad, 1.6 ns in trunk and
+branches and 0.9 ns in the leaf levels, 2.8 ns against the limit of 3.5 ns,
+with SRAM clock pins counted as sinks. Leaf clusters hold at most 8 sinks,
+the fanout limit of the PDK's cells. The rx_clk tree after its pad and test
+mux must stay under 0.5 ns at the slow corner, or the receive inputs need
+hold delay.
+
+16 Timing budgets
+=================
+
+The targets apply at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation, early and late, and hold also at the fast corner. Setup
+uncertainty is 0.25 ns and hold uncertainty 50 ps. The paths that bind are
+listed below.
+
+======================  ===================================================================
+Path                    Budget
+======================  ===================================================================
+History SRAM read       clock-to-output 6.42 to 6.66 ns (6.99 ns derated), so each
+                        ``A_DOUT`` goes straight into a flop next to its pins, with about
+                        1.2 ns of margin
+Table SRAM read         clock-to-output 5.25 to 5.43 ns, registered next to the macro
+SRAM input hold         1.05 ns at slow and 0.41 ns at fast on data, mask and address, so
+                        each macro is driven from few distinct nets
+Receive bus             input delay 4.5 ns max and 1.0 ns min to rx_clk at its pin
+Output bus              output delay 7.0 ns to the rising edge of out_clk at its pin; data
+                        change at the core edge at which out_clk falls, which leaves
+                        8.695 - 7.0 = 1.7 ns for the skew between data and clock pads
+Ring                    input delay 20 ns, clock-to-output 12 ns into 10 pF, which is an
+                        output delay of 38 ns in the 50 ns period
+Lane accumulate         one-cycle 40-bit add, below 4 ns
+Core clock insertion    3.5 ns max from the pad to every flop and SRAM clock pin, skew 0.6 ns
+======================  ===================================================================
+
+17 Power virus and IR drop
+==========================
+
+The power virus is the detection phase of one ping with all 256 windows at
+width 48, method 1 on every beam and random samples, under 50,000 core
+cycles in all. Every lane has a beam in flight in every cycle, and every
+history macro is clocked and enabled in every cycle.
+
+Each history word is read once, so at 4 lanes a macro takes one read in six
+cycles (6,144 reads in about 3,100 cycles). To hold the chip to a read on
+every history macro in every cycle, sign-off power adds to each history
+macro the read power of the cycles in which it is not read. At the typical
+corner a read takes 68.9 pJ, which is 7.92 mW at 115 MHz for a read in every
+cycle, so the added power is 7.92 x 5/6 = 6.60 mW per macro at 4 lanes and
+7.92 x 11/12 = 7.26 mW at 2 lanes.
+
+Static drop is linear in current, so 2% of the supply at 1.25 times the
+virus power equals 1.6% at the virus power, which is the limit that sign-off
+applies. The drop is shared out as about 0.3% in pads and ring, 0.6% in
+TopMetal2 and TopMetal1, and 0.7% in Metal5, vias and rails. The drop map of
+each rail is drawn at 1.25 times the sign-off drop.
+
+18 Test
+=======
+
+Full scan uses eight chains of equal length, stitched by location after
+global placement, with scan in on ``rx_data[7:0]`` and scan out on
+``out_data[7:0]`` in shift mode. Lock-up latches sit where a chain passes
+between the receive, ring and core clock trees. Clock gates are
+``sg13g2_slgcp_1`` with the scan enable on SCE, and the scan enable is
+buffered as a tree.
+
+Memory BIST is described in section 12. Each wrapper drives every clock pin
+of its macro from one gated clock net, so the functional clock arcs time the
+BIST reads.

@@ -1,0 +1,78 @@
+// ============================================================================
+// bdp_sram_tp.sv : table wrapper, 256 x 32 two port
+// ============================================================================
+
+module bdp_sram_tp (
+  input  logic        clk,
+  input  logic        clk_en,
+  input  logic        scan_en,
+  input  logic        a_men,
+  input  logic        a_wen,
+  input  logic [7:0]  a_addr,
+  input  logic [31:0] a_din,
+  input  logic [31:0] a_bm,
+  input  logic        b_men,
+  input  logic        b_ren,
+  input  logic [7:0]  b_addr,
+  output logic [31:0] b_dout,
+  input  logic        bist_en,
+  input  logic        a_bist_men,
+  input  logic        a_bist_wen,
+  input  logic [7:0]  a_bist_addr,
+  input  logic [31:0] a_bist_din,
+  input  logic [31:0] a_bist_bm,
+  input  logic        b_bist_men,
+  input  logic        b_bist_ren,
+  input  logic [7:0]  b_bist_addr
+);
+
+  logic        gclk;
+  logic [31:0] a_dout_unused;
+
+  // One gated net clocks both ports and their BIST pins
+  bdp_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (clk_en),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // Port A only writes and port B only reads
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (gclk),
+    .A_MEN       (a_men),
+    .A_WEN       (a_wen),
+    .A_REN       (1'b0),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_dout_unused),
+    .A_BM        (a_bm),
+    .A_BIST_CLK  (gclk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (a_bist_men),
+    .A_BIST_WEN  (a_bist_wen),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (a_bist_addr),
+    .A_BIST_DIN  (a_bist_din),
+    .A_BIST_BM   (a_bist_bm),
+    .B_CLK       (gclk),
+    .B_MEN       (b_men),
+    .B_WEN       (1'b0),
+    .B_REN       (b_ren),
+    .B_ADDR      (b_addr),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        (32'd0),
+    .B_BIST_CLK  (gclk),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (b_bist_men),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (b_bist_ren),
+    .B_BIST_ADDR (b_bist_addr),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// ============================================================================
+// bdp_sync.sv : multi-flop synchronizer for a level signal
+// ============================================================================
+
+module bdp_sync #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage [STAGES];
+
+  always_ff @(posedge clk) begin
+    stage[0] <= d;
+    for (int index = 1; index < STAGES; index++) begin
+      stage[index] <= stage[index-1];
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
