@@ -2,7 +2,7 @@
 # ============================================================================
 # fifo_run.sh : receive FIFO unit test in both simulators
 # ============================================================================
-# Usage: tests/unit/fifo_run.sh [RTL_DIR] [SEEDS]
+# Usage: tools/unit/fifo_run.sh [RTL_DIR] [SEEDS]
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

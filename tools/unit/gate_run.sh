@@ -2,7 +2,7 @@
 # ============================================================================
 # gate_run.sh : beam gate, sequencer and pod unit test in both simulators
 # ============================================================================
-# Usage: tests/unit/gate_run.sh [RTL_DIR] [SEEDS]
+# Usage: tools/unit/gate_run.sh [RTL_DIR] [SEEDS]
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
