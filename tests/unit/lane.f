@@ -1,0 +1,4 @@
+rtl/bdp_clock_gate.sv
+rtl/bdp_lane_solve.sv
+rtl/bdp_lane.sv
+tests/unit/bdp_lane_tb.sv
