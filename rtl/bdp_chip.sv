@@ -6,7 +6,11 @@ module bdp_chip (
   input  wire        core_clk,
   input  wire        rx_clk,
   input  wire        rx_valid,
+  // The kit's pad model declares its pad inout, so lint takes a bus bit on it
+  // as driven rather than read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [31:0] rx_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire        out_clk,
   output wire        out_valid,
   output wire        out_last,

@@ -456,15 +456,31 @@ module bdp_core #(
   logic        b_bist_ren;
   logic [7:0]  b_bist_addr;
 
-  // Requesters own port B by phase and port A by turn, so one enable at most is set
-  assign win_b_en   = gate_winb_en | seq_winb_en | tracker_winb_en | regs_winb_en;
-  assign win_b_addr = gate_winb_en    ? gate_winb_addr    :
-                      seq_winb_en     ? seq_winb_addr     :
-                      tracker_winb_en ? tracker_winb_addr :
-                                        regs_winb_addr;
-  assign win_a_en   = tracker_wina_en | regs_wina_en;
-  assign win_a_addr = tracker_wina_en ? tracker_wina_addr : regs_wina_addr;
-  assign win_a_din  = tracker_wina_en ? tracker_wina_din  : regs_wina_din;
+  // Ports by phase. The gate also prefetches on the beat that ends
+  // collection, in the first detection cycle, where the sequencer's first
+  // read must win.
+  logic gate_b_turn;
+  logic seq_b_turn;
+  logic tracker_b_turn;
+  logic regs_b_turn;
+  logic tracker_a_turn;
+  logic regs_a_turn;
+
+  assign gate_b_turn    = ph_collect && gate_winb_en;
+  assign seq_b_turn     = ph_detect && seq_winb_en;
+  assign tracker_b_turn = ph_report && tracker_winb_en;
+  assign regs_b_turn    = ph_idle && regs_winb_en;
+  assign tracker_a_turn = ph_report && tracker_wina_en;
+  assign regs_a_turn    = ph_idle && regs_wina_en;
+
+  assign win_b_en   = gate_b_turn || seq_b_turn || tracker_b_turn || regs_b_turn;
+  assign win_b_addr = gate_b_turn    ? gate_winb_addr    :
+                      seq_b_turn     ? seq_winb_addr     :
+                      tracker_b_turn ? tracker_winb_addr :
+                                       regs_winb_addr;
+  assign win_a_en   = tracker_a_turn || regs_a_turn;
+  assign win_a_addr = tracker_a_turn ? tracker_wina_addr : regs_wina_addr;
+  assign win_a_din  = tracker_a_turn ? tracker_wina_din  : regs_wina_din;
 
   bdp_sram_tp u_win_tbl (
     .clk         (core_clk),
@@ -631,6 +647,7 @@ module bdp_core #(
   logic        ack;
   logic [31:0] ack_data;
   logic        apply_request;
+  logic        request_in_service;
   logic        regs_winb_en;
   logic [7:0]  regs_winb_addr;
   logic        regs_wina_en;
@@ -666,6 +683,7 @@ module bdp_core #(
     .ack_data       (ack_data),
     .apply_request  (apply_request),
     .apply_grant    (apply_grant),
+    .in_service     (request_in_service),
     .winb_en        (regs_winb_en),
     .winb_addr      (regs_winb_addr),
     .win_q          (win_q),
@@ -737,7 +755,7 @@ module bdp_core #(
     case (obs_sel)
       2'd0:    obs_next = {detect_interval, lane_busy_obs};
       2'd1:    obs_next = {collecting, detecting, reporting, fifo_flushing, bist_active};
-      2'd2:    obs_next = {apply_request | ack, tracker_busy, 3'b000};
+      2'd2:    obs_next = {request_in_service, tracker_busy, 3'b000};
       default: obs_next = 5'b00000;
     endcase
   end

@@ -21,6 +21,7 @@ module bdp_core_regs #(
   output logic [31:0]     ack_data,
   output logic            apply_request,
   input  logic            apply_grant,
+  output logic            in_service,
   output logic            winb_en,
   output logic [7:0]      winb_addr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -77,6 +78,7 @@ module bdp_core_regs #(
   // The ring holds the request data stable from before req rises until the
   // acknowledge has dropped, so it is sampled directly in the grant cycle.
   assign apply_request = (state == SERVE_WAIT);
+  assign in_service    = (state != SERVE_IDLE);
   assign apply         = apply_request && apply_grant && req_write;
   assign apply_control = apply && (req_addr == ADDR_CONTROL);
   assign apply_track   = apply && (req_addr == ADDR_TRACK);

@@ -94,6 +94,7 @@ module bdp_framer (
   // The enable stays high one cycle after the frame ends, so that the gated
   // registers see running low once and return to their idle state.
   logic clock_on;
+  logic clock_enable;
   logic gclk;
 
   always_ff @(posedge clk) begin
@@ -104,9 +105,13 @@ module bdp_framer (
     end
   end
 
+  // The clock also runs in reset, so that every gated register is cleared
+  // even when the reset level arrives without an edge.
+  assign clock_enable = clock_on || !rst_n;
+
   bdp_clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (clock_on),
+    .enable  (clock_enable),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -67,6 +67,7 @@ module bdp_tracker (
   // The enable trails busy by one cycle, so that the gated registers see busy
   // low once and clear their stage valids.
   logic clock_on;
+  logic clock_enable;
   logic gclk;
 
   always_ff @(posedge clk) begin
@@ -77,9 +78,13 @@ module bdp_tracker (
     end
   end
 
+  // The clock also runs in reset, so that every gated register is cleared
+  // even when the reset level arrives without an edge.
+  assign clock_enable = clock_on || !rst_n;
+
   bdp_clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (clock_on),
+    .enable  (clock_enable),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
