@@ -397,10 +397,12 @@ modes the test clock muxes take both from the core clock pad.
 Each domain has its own active-low reset pin. Each pin is taken through a
 two-flop synchronizer on its own clock, so a reset is both asserted and
 released synchronously, and every clock must run while its reset is
-asserted. In the test modes the synchronizers are bypassed, so that scan
-controls the resets. Registers that drive SRAM enables or clock-gate enables
-are cleared synchronously. Registers that drive SRAM address, data and mask
-have no reset. A reset can therefore never tear a write.
+asserted. Every register therefore sees a reset change only just after a
+clock edge, and recovery and removal are timed. In the test modes the
+synchronizers are bypassed, so that scan controls the resets. The registers
+that drive the SRAM enables at the macros are cleared synchronously, and
+those that drive SRAM address, data and mask have no reset. A reset can
+therefore never tear a write.
 
 11.1 What each reset does
 -------------------------
@@ -505,7 +507,7 @@ Group    ``obs[4:0]``
 =======  ===========================================================================
 0        [4] detection interval of section 2, [3:0] lane busy (0 above NUM_LANES)
 1        [4] collecting, [3] detecting, [2] reporting, [1] FIFO flush, [0] BIST active
-2        [4] ring request pending, [3] tracker writing, [2:0] zero
+2        [4] ring request in service in the core, [3] tracker busy, [2:0] zero
 3        [4:0] zero
 =======  ===========================================================================
 
