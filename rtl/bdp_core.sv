@@ -749,7 +749,8 @@ module bdp_core #(
 
   assign status_next = {overflow_flag, ping_framing_flag, overrun_flag, det_ready, ping_busy};
 
-  assign core_status = {bist_fail_core, bist_done_core, 2'b00, status_next};
+  // The ring synchronizes these bits, so they come from flops and never glitch
+  assign core_status = {bist_fail, bist_done, 2'b00, status};
 
   always_comb begin
     case (obs_sel)
