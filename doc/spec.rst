@@ -33,8 +33,9 @@ window writes that arrived through the register ring.
 2 Sizing and throughput
 =======================
 
-The number of detector lanes is the parameter ``NUM_LANES``. The legal values
-are 2 and 4, because each lane owns ``B = 12 / NUM_LANES`` history banks and
+The number of detector lanes is the parameter ``NUM_LANES``, which is 2.
+The first synthesis gave about 52,000 placed cells at 4 lanes and 35,000 at
+2, so 2 comes nearest the planned 32,000. The legal values are 2 and 4, because each lane owns ``B = 12 / NUM_LANES`` history banks and
 must hold ``256 / NUM_LANES`` beams of 24 words in ``512 * B`` words. At 3
 lanes a lane would need 86 x 24 = 2,064 words in 1,536, so 3 is excluded.
 

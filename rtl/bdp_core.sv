@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bdp_core #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        rx_clk,
