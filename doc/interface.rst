@@ -131,8 +131,8 @@ applied it and the handshake has completed. While it is set, a further
 request write is refused: the ring keeps neither the value nor the copy, and
 sets ``STATUS[6]`` (request refused), which stays set until a write to
 ``STATUS`` clears it. The host therefore polls ``STATUS[5]`` between request
-writes, for example through the reply's bits [39:32]. A request takes at
-most 4 ring_clk cycles plus 6 core_clk cycles once the core is idle.
+writes, for example through the reply's bits [39:32]. Once the core is idle,
+a request completes within 10 ring_clk cycles (500 ns) of its frame.
 
 A ``WINREAD`` write is a request as well. The core reads the beam's window
 when idle and returns it with the acknowledge. ``WINREAD`` then reads with
