@@ -32,6 +32,10 @@ module bdp_lane #(
   localparam int FAR_STAGES = (NUM_LANES == 2) ? 1 : 0;
   localparam int TAG_DEPTH  = 2 + FAR_STAGES;
 
+  // Product resolves, then the accumulators
+  localparam int ADDERS = 9;
+  localparam int ADDER_WIDTH [ADDERS] = '{22, 28, 28, 34, 22, 28, 32, 34, 40};
+
   // Clocks
   logic                   gclk;
   logic                   lane_enable;
@@ -90,7 +94,7 @@ module bdp_lane #(
   logic                   phase_split;
   logic                   in_segment;
 
-  // Product stage A
+  // Product stage A: rows of w*t and w*p in carry-save form
   logic                   a_valid;
   logic [5:0]             a_offset;
   logic                   a_first;
@@ -100,10 +104,16 @@ module bdp_lane #(
   logic                   a_close;
   logic                   a_change;
   logic [15:0]            a_w;
-  logic [21:0]            a_wt;
-  logic signed [27:0]     a_wp;
+  logic [21:0]            a_wt_sum;
+  logic [21:0]            a_wt_carry;
+  logic [27:0]            a_wp_sum;
+  logic [27:0]            a_wp_carry;
+  logic [5:0][39:0]       wt_rows;
+  logic [12:0][39:0]      wp_rows;
+  logic [79:0]            wt_saved;
+  logic [79:0]            wp_saved;
 
-  // Product stage B
+  // Product stage B: w*t and w*p, rows of w*t*t and w*t*p
   logic                   b_valid;
   logic                   b_first;
   logic                   b_last;
@@ -113,9 +123,39 @@ module bdp_lane #(
   logic                   b_change;
   logic [15:0]            b_w;
   logic [21:0]            b_wt;
-  logic [27:0]            b_wtt;
   logic signed [27:0]     b_wp;
-  logic signed [33:0]     b_wtp;
+  logic [27:0]            b_wtt_sum;
+  logic [27:0]            b_wtt_carry;
+  logic [33:0]            b_wtp_sum;
+  logic [33:0]            b_wtp_carry;
+  logic [21:0]            a_wt;
+  logic [27:0]            a_wp;
+  logic [5:0][39:0]       wtt_rows;
+  logic [5:0][39:0]       wtp_rows;
+  logic [79:0]            wtt_saved;
+  logic [79:0]            wtp_saved;
+  logic                   unused_row_bits;
+
+  // Product stage C: all five terms
+  logic                   c_valid;
+  logic                   c_first;
+  logic                   c_last;
+  logic                   c_active;
+  logic                   c_open;
+  logic                   c_close;
+  logic                   c_change;
+  logic [15:0]            c_w;
+  logic [21:0]            c_wt;
+  logic [27:0]            c_wtt;
+  logic signed [27:0]     c_wp;
+  logic signed [33:0]     c_wtp;
+  logic [27:0]            b_wtt;
+  logic [33:0]            b_wtp;
+
+  // Adders with a parallel carry tree
+  logic [ADDERS-1:0][39:0] add_left;
+  logic [ADDERS-1:0][39:0] add_right;
+  logic [ADDERS-1:0][39:0] add_total;
 
   // Current segment
   logic [21:0]            cur_w;
@@ -124,7 +164,7 @@ module bdp_lane #(
   logic signed [33:0]     cur_wp;
   logic signed [39:0]     cur_wtp;
   logic                   cur_change;
-  logic                   c_last;
+  logic                   beam_done;
 
   // Best segment
   logic [21:0]            best_w;
@@ -145,10 +185,93 @@ module bdp_lane #(
   logic                   solve_busy;
 
   // --------------------------------------------------------------------------
+  // Arithmetic helpers
+  // --------------------------------------------------------------------------
+
+  // Three rows to two, carries one place up
+  function automatic logic [79:0] full_add(input logic [39:0] first, input logic [39:0] second,
+                                           input logic [39:0] third);
+    return {(first & second | first & third | second & third) << 1, first ^ second ^ third};
+  endfunction
+
+  // Six rows to two, sum in the low half
+  function automatic logic [79:0] reduce_six(input logic [5:0][39:0] rows);
+    logic [79:0] level_a;
+    logic [79:0] level_b;
+    logic [79:0] level_c;
+    level_a = full_add(rows[0], rows[1], rows[2]);
+    level_b = full_add(rows[3], rows[4], rows[5]);
+    level_c = full_add(level_a[39:0], level_a[79:40], level_b[39:0]);
+    return full_add(level_c[39:0], level_c[79:40], level_b[79:40]);
+  endfunction
+
+  // Thirteen rows to two, sum in the low half
+  function automatic logic [79:0] reduce_thirteen(input logic [12:0][39:0] rows);
+    logic [3:0][79:0] level_1;
+    logic [2:0][79:0] level_2;
+    logic [1:0][79:0] level_3;
+    logic [79:0]      level_4;
+    for (int group = 0; group < 4; group++) begin
+      level_1[group] = full_add(rows[3*group], rows[3*group+1], rows[3*group+2]);
+    end
+    level_2[0] = full_add(level_1[0][39:0], level_1[0][79:40], level_1[1][39:0]);
+    level_2[1] = full_add(level_1[1][79:40], level_1[2][39:0], level_1[2][79:40]);
+    level_2[2] = full_add(level_1[3][39:0], level_1[3][79:40], rows[12]);
+    level_3[0] = full_add(level_2[0][39:0], level_2[0][79:40], level_2[1][39:0]);
+    level_3[1] = full_add(level_2[1][79:40], level_2[2][39:0], level_2[2][79:40]);
+    level_4    = full_add(level_3[0][39:0], level_3[0][79:40], level_3[1][39:0]);
+    return full_add(level_4[39:0], level_4[79:40], level_3[1][79:40]);
+  endfunction
+
+  // Parallel prefix adders. Synthesis trades every spare nanosecond of its
+  // estimate for area and turns a written-out tree back into a ripple chain,
+  // which misses the clock by 2 ns once wires are counted, so each node of
+  // the carry tree is kept.
+  for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+    localparam int WIDTH  = ADDER_WIDTH[adder];
+    localparam int LEVELS = $clog2(WIDTH);
+
+    logic [LEVELS:0][WIDTH-1:0] carry_generate;
+    logic [LEVELS-1:0][WIDTH-1:0] carry_propagate;
+
+    assign carry_generate[0]  = add_left[adder][WIDTH-1:0] & add_right[adder][WIDTH-1:0];
+    assign carry_propagate[0] = add_left[adder][WIDTH-1:0] ^ add_right[adder][WIDTH-1:0];
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      for (genvar position = 0; position < WIDTH; position++) begin : g_position
+        if (((position >> level) & 1) == 1) begin : g_node
+          localparam int SOURCE = ((position >> level) << level) - 1;
+
+          (* keep *) logic node_generate;
+
+          assign node_generate = carry_generate[level][position] |
+                                 (carry_propagate[level][position] & carry_generate[level][SOURCE]);
+          assign carry_generate[level+1][position] = node_generate;
+
+          // The last level needs no propagate
+          if (level < LEVELS - 1) begin : g_propagate
+            (* keep *) logic node_propagate;
+
+            assign node_propagate = carry_propagate[level][position] & carry_propagate[level][SOURCE];
+            assign carry_propagate[level+1][position] = node_propagate;
+          end
+        end else begin : g_pass
+          assign carry_generate[level+1][position] = carry_generate[level][position];
+          if (level < LEVELS - 1) begin : g_propagate
+            assign carry_propagate[level+1][position] = carry_propagate[level][position];
+          end
+        end
+      end
+    end
+
+    assign add_total[adder] = 40'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], 1'b0});
+  end
+
+  // --------------------------------------------------------------------------
   // Lane clock gate
   // --------------------------------------------------------------------------
 
-  assign lane_enable = !rst_n || desc_valid || busy || c_last || solve_start || solve_busy ||
+  assign lane_enable = !rst_n || desc_valid || busy || beam_done || solve_start || solve_busy ||
                        det_valid;
 
   bdp_clock_gate u_clock_gate (
@@ -387,8 +510,25 @@ module bdp_lane #(
   end
 
   // --------------------------------------------------------------------------
-  // Product stage A: w*t and w*p
+  // Product stage A: rows of w*t and w*p, reduced to two
   // --------------------------------------------------------------------------
+
+  // Phase bit 11 weighs -2048: its row is -(w << 11), as the complement plus 1
+  always_comb begin
+    wt_rows = '0;
+    wp_rows = '0;
+    for (int row = 0; row < 6; row++) begin
+      wt_rows[row] = s_offset[row] ? (40'(s_mag) << row) : 40'd0;
+    end
+    for (int row = 0; row < 11; row++) begin
+      wp_rows[row] = s_phase[row] ? (40'(s_mag) << row) : 40'd0;
+    end
+    wp_rows[11] = s_phase[11] ? ~(40'(s_mag) << 11) : 40'd0;
+    wp_rows[12] = 40'(s_phase[11]);
+  end
+
+  assign wt_saved = reduce_six(wt_rows);
+  assign wp_saved = reduce_thirteen(wp_rows);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -400,33 +540,61 @@ module bdp_lane #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      a_offset <= '0;
-      a_first  <= 1'b0;
-      a_last   <= 1'b0;
-      a_active <= 1'b0;
-      a_open   <= 1'b0;
-      a_close  <= 1'b0;
-      a_change <= 1'b0;
-      a_w      <= '0;
-      a_wt     <= '0;
-      a_wp     <= '0;
+      a_offset   <= '0;
+      a_first    <= 1'b0;
+      a_last     <= 1'b0;
+      a_active   <= 1'b0;
+      a_open     <= 1'b0;
+      a_close    <= 1'b0;
+      a_change   <= 1'b0;
+      a_w        <= '0;
+      a_wt_sum   <= '0;
+      a_wt_carry <= '0;
+      a_wp_sum   <= '0;
+      a_wp_carry <= '0;
     end else begin
-      a_offset <= s_offset;
-      a_first  <= s_first;
-      a_last   <= s_valid && (s_offset == 6'd47);
-      a_active <= s_active;
-      a_open   <= s_first || (in_segment && phase_split);
-      a_close  <= in_segment && phase_split;
-      a_change <= in_segment && !phase_split && (s_phase[11] != prev_phase[11]);
-      a_w      <= s_mag;
-      a_wt     <= 22'(s_mag) * 22'(s_offset);
-      a_wp     <= 28'($signed({1'b0, s_mag})) * 28'(s_phase);
+      a_offset   <= s_offset;
+      a_first    <= s_first;
+      a_last     <= s_valid && (s_offset == 6'd47);
+      a_active   <= s_active;
+      a_open     <= s_first || (in_segment && phase_split);
+      a_close    <= in_segment && phase_split;
+      a_change   <= in_segment && !phase_split && (s_phase[11] != prev_phase[11]);
+      a_w        <= s_mag;
+      a_wt_sum   <= wt_saved[21:0];
+      a_wt_carry <= wt_saved[61:40];
+      a_wp_sum   <= wp_saved[27:0];
+      a_wp_carry <= wp_saved[67:40];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Product stage B: w*t*t and w*t*p
+  // Product stage B: w*t and w*p, rows of w*t*t and w*t*p
   // --------------------------------------------------------------------------
+
+  assign add_left[0]  = 40'(a_wt_sum);
+  assign add_right[0] = 40'(a_wt_carry);
+  assign add_left[1]  = 40'(a_wp_sum);
+  assign add_right[1] = 40'(a_wp_carry);
+  assign a_wt         = add_total[0][21:0];
+  assign a_wp         = add_total[1][27:0];
+
+  // w*p is signed, so its rows are sign-extended to 34 bits
+  always_comb begin
+    wtt_rows = '0;
+    wtp_rows = '0;
+    for (int row = 0; row < 6; row++) begin
+      wtt_rows[row] = a_offset[row] ? (40'(a_wt) << row) : 40'd0;
+      wtp_rows[row] = a_offset[row] ? (40'($signed(a_wp)) << row) : 40'd0;
+    end
+  end
+
+  assign wtt_saved = reduce_six(wtt_rows);
+  assign wtp_saved = reduce_six(wtp_rows);
+
+  // Row bits above each product width
+  assign unused_row_bits = ^{wt_saved[79:62], wt_saved[39:22], wp_saved[79:68], wp_saved[39:28],
+                             wtt_saved[79:68], wtt_saved[39:28], wtp_saved[79:74], wtp_saved[39:34]};
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -438,35 +606,97 @@ module bdp_lane #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      b_first  <= 1'b0;
-      b_last   <= 1'b0;
-      b_active <= 1'b0;
-      b_open   <= 1'b0;
-      b_close  <= 1'b0;
-      b_change <= 1'b0;
-      b_w      <= '0;
-      b_wt     <= '0;
-      b_wtt    <= '0;
-      b_wp     <= '0;
-      b_wtp    <= '0;
+      b_first     <= 1'b0;
+      b_last      <= 1'b0;
+      b_active    <= 1'b0;
+      b_open      <= 1'b0;
+      b_close     <= 1'b0;
+      b_change    <= 1'b0;
+      b_w         <= '0;
+      b_wt        <= '0;
+      b_wp        <= '0;
+      b_wtt_sum   <= '0;
+      b_wtt_carry <= '0;
+      b_wtp_sum   <= '0;
+      b_wtp_carry <= '0;
     end else begin
-      b_first  <= a_first;
-      b_last   <= a_last;
-      b_active <= a_active;
-      b_open   <= a_open;
-      b_close  <= a_close;
-      b_change <= a_change;
-      b_w      <= a_w;
-      b_wt     <= a_wt;
-      b_wtt    <= 28'(a_wt) * 28'(a_offset);
-      b_wp     <= a_wp;
-      b_wtp    <= 34'(a_wp) * $signed(34'(a_offset));
+      b_first     <= a_first;
+      b_last      <= a_last;
+      b_active    <= a_active;
+      b_open      <= a_open;
+      b_close     <= a_close;
+      b_change    <= a_change;
+      b_w         <= a_w;
+      b_wt        <= a_wt;
+      b_wp        <= a_wp;
+      b_wtt_sum   <= wtt_saved[27:0];
+      b_wtt_carry <= wtt_saved[67:40];
+      b_wtp_sum   <= wtp_saved[33:0];
+      b_wtp_carry <= wtp_saved[73:40];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Product stage C: w*t*t and w*t*p
+  // --------------------------------------------------------------------------
+
+  assign add_left[2]  = 40'(b_wtt_sum);
+  assign add_right[2] = 40'(b_wtt_carry);
+  assign add_left[3]  = 40'(b_wtp_sum);
+  assign add_right[3] = 40'(b_wtp_carry);
+  assign b_wtt        = add_total[2][27:0];
+  assign b_wtp        = add_total[3][33:0];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_first  <= 1'b0;
+      c_last   <= 1'b0;
+      c_active <= 1'b0;
+      c_open   <= 1'b0;
+      c_close  <= 1'b0;
+      c_change <= 1'b0;
+      c_w      <= '0;
+      c_wt     <= '0;
+      c_wtt    <= '0;
+      c_wp     <= '0;
+      c_wtp    <= '0;
+    end else begin
+      c_first  <= b_first;
+      c_last   <= b_last;
+      c_active <= b_active;
+      c_open   <= b_open;
+      c_close  <= b_close;
+      c_change <= b_change;
+      c_w      <= b_w;
+      c_wt     <= b_wt;
+      c_wtt    <= b_wtt;
+      c_wp     <= b_wp;
+      c_wtp    <= b_wtp;
     end
   end
 
   // --------------------------------------------------------------------------
   // Accumulate: one-cycle loops, restart when a segment opens
   // --------------------------------------------------------------------------
+
+  assign add_left[4]  = c_open ? 40'd0 : 40'(cur_w);
+  assign add_right[4] = 40'(c_w);
+  assign add_left[5]  = c_open ? 40'd0 : 40'(cur_wt);
+  assign add_right[5] = 40'(c_wt);
+  assign add_left[6]  = c_open ? 40'd0 : 40'(cur_wtt);
+  assign add_right[6] = 40'(c_wtt);
+  assign add_left[7]  = c_open ? 40'd0 : 40'(cur_wp);
+  assign add_right[7] = 40'(c_wp);
+  assign add_left[8]  = c_open ? 40'd0 : cur_wtp;
+  assign add_right[8] = 40'(c_wtp);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -477,31 +707,31 @@ module bdp_lane #(
       cur_wtp    <= '0;
       cur_change <= 1'b0;
     end else begin
-      cur_w      <= b_open ? 22'(b_w) : (cur_w + 22'(b_w));
-      cur_wt     <= b_open ? 28'(b_wt) : (cur_wt + 28'(b_wt));
-      cur_wtt    <= b_open ? 32'(b_wtt) : (cur_wtt + 32'(b_wtt));
-      cur_wp     <= b_open ? 34'(b_wp) : (cur_wp + 34'(b_wp));
-      cur_wtp    <= b_open ? 40'(b_wtp) : (cur_wtp + 40'(b_wtp));
-      cur_change <= b_open ? 1'b0 : (cur_change || b_change);
+      cur_w      <= add_total[4][21:0];
+      cur_wt     <= add_total[5][27:0];
+      cur_wtt    <= add_total[6][31:0];
+      cur_wp     <= add_total[7][33:0];
+      cur_wtp    <= add_total[8];
+      cur_change <= c_open ? 1'b0 : (cur_change || c_change);
     end
   end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      c_last <= 1'b0;
+      beam_done <= 1'b0;
     end else begin
-      c_last <= b_valid && b_last;
+      beam_done <= c_valid && c_last;
     end
   end
 
   // Best segment: sign change and strictly larger S
   assign cur_wins  = cur_change && (!best_valid || (cur_w > best_w));
-  assign best_load = b_close && cur_wins;
+  assign best_load = c_close && cur_wins;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
-    end else if (b_first) begin
+    end else if (c_first) begin
       best_valid <= 1'b0;
     end else if (best_load) begin
       best_valid <= 1'b1;
@@ -510,7 +740,7 @@ module bdp_lane #(
 
   // Fitted set into best at beam end
   assign take_cur    = !acc_method || cur_wins;
-  assign best_enable = best_load || (c_last && take_cur);
+  assign best_enable = best_load || (beam_done && take_cur);
 
   bdp_clock_gate u_best_gate (
     .clk     (gclk),
@@ -545,14 +775,14 @@ module bdp_lane #(
     if (!rst_n) begin
       solve_start <= 1'b0;
     end else begin
-      solve_start <= c_last;
+      solve_start <= beam_done;
     end
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       solve_ok <= 1'b0;
-    end else if (c_last) begin
+    end else if (beam_done) begin
       solve_ok <= sums_ok;
     end
   end
@@ -579,7 +809,7 @@ module bdp_lane #(
     .det_ack      (det_ack)
   );
 
-  assign busy = issue_valid || (|tag_valid) || s_valid || a_valid || b_valid;
+  assign busy = issue_valid || (|tag_valid) || s_valid || a_valid || b_valid || c_valid;
 
   // --------------------------------------------------------------------------
   // Assertions: one-cycle accumulate of each active sample
@@ -587,27 +817,27 @@ module bdp_lane #(
 
   a_accumulate_w : assert property (
     @(posedge gclk) disable iff (!rst_n)
-      b_active |=> (cur_w == (($past(b_open) ? 22'd0 : $past(cur_w)) + 22'($past(b_w))))
+      c_active |=> (cur_w == (($past(c_open) ? 22'd0 : $past(cur_w)) + 22'($past(c_w))))
   );
 
   a_accumulate_wt : assert property (
     @(posedge gclk) disable iff (!rst_n)
-      b_active |=> (cur_wt == (($past(b_open) ? 28'd0 : $past(cur_wt)) + 28'($past(b_wt))))
+      c_active |=> (cur_wt == (($past(c_open) ? 28'd0 : $past(cur_wt)) + 28'($past(c_wt))))
   );
 
   a_accumulate_wtt : assert property (
     @(posedge gclk) disable iff (!rst_n)
-      b_active |=> (cur_wtt == (($past(b_open) ? 32'd0 : $past(cur_wtt)) + 32'($past(b_wtt))))
+      c_active |=> (cur_wtt == (($past(c_open) ? 32'd0 : $past(cur_wtt)) + 32'($past(c_wtt))))
   );
 
   a_accumulate_wp : assert property (
     @(posedge gclk) disable iff (!rst_n)
-      b_active |=> (cur_wp == (($past(b_open) ? 34'sd0 : $past(cur_wp)) + 34'($past(b_wp))))
+      c_active |=> (cur_wp == (($past(c_open) ? 34'sd0 : $past(cur_wp)) + 34'($past(c_wp))))
   );
 
   a_accumulate_wtp : assert property (
     @(posedge gclk) disable iff (!rst_n)
-      b_active |=> (cur_wtp == (($past(b_open) ? 40'sd0 : $past(cur_wtp)) + 40'($past(b_wtp))))
+      c_active |=> (cur_wtp == (($past(c_open) ? 40'sd0 : $past(cur_wtp)) + 40'($past(c_wtp))))
   );
 
   // Descriptors belong to this lane

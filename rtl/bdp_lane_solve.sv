@@ -38,6 +38,10 @@ module bdp_lane_solve (
 
   state_t state;
 
+  // Step sum, divide trial, numerator magnitude, negated Sp
+  localparam int ADDERS = 4;
+  localparam int ADDER_WIDTH [ADDERS] = '{46, 62, 66, 46};
+
   // Operands of the beam
   logic               operand_clk;
   logic               op_ok;
@@ -48,8 +52,8 @@ module bdp_lane_solve (
   logic [21:0]        op_w;
   logic [27:0]        op_wt;
   logic [31:0]        op_wtt;
-  logic signed [33:0] op_wp;
   logic signed [39:0] op_wtp;
+  logic [45:0]        op_wp_negative;
 
   // Product sequencing
   logic               pass_n;
@@ -59,12 +63,18 @@ module bdp_lane_solve (
   logic               next_half_b;
   logic [3:0]         next_step;
   logic [2:0]         last_digit;
+  logic [2:0]         step_after;
   logic [31:0]        a_factor;
   logic [31:0]        b_factor;
   logic [3:0]         next_digit;
-  logic [3:0]         digit;
-  logic signed [39:0] multiplicand;
-  logic signed [44:0] product;
+  logic               first_digit;
+  logic [3:0]         take_wtp;
+  logic [3:0]         take_wp;
+  logic [3:0][45:0]   product_rows;
+  logic [91:0]        product_saved;
+  logic [45:0]        product_sum;
+  logic [45:0]        product_carry;
+  logic [91:0]        step_saved;
   logic signed [45:0] step_sum;
   logic               pass_end;
 
@@ -95,6 +105,12 @@ module bdp_lane_solve (
   logic               trial_fits;
   logic               unused_trial_bit;
 
+  // Adders with a parallel carry tree
+  logic [ADDERS-1:0][65:0] add_left;
+  logic [ADDERS-1:0][65:0] add_right;
+  logic [ADDERS-1:0]       add_carry;
+  logic [ADDERS-1:0][65:0] add_total;
+
   // Result
   logic               result_clk;
   logic               load_result;
@@ -102,6 +118,65 @@ module bdp_lane_solve (
   logic               result_valid;
   logic [7:0]         quality;
   logic [19:0]        range;
+
+  // --------------------------------------------------------------------------
+  // Parallel prefix adders
+  // --------------------------------------------------------------------------
+
+  // Synthesis trades spare time of its estimate for area and would rebuild a
+  // written-out tree as a ripple chain, so each node of the carry tree is kept.
+  for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+    localparam int WIDTH  = ADDER_WIDTH[adder];
+    localparam int LEVELS = $clog2(WIDTH);
+
+    logic [WIDTH-1:0]           bit_generate;
+    logic [LEVELS:0][WIDTH-1:0] carry_generate;
+    logic [LEVELS-1:0][WIDTH-1:0] carry_propagate;
+
+    // Carry in joins the generate of bit 0
+    always_comb begin
+      bit_generate    = add_left[adder][WIDTH-1:0] & add_right[adder][WIDTH-1:0];
+      bit_generate[0] = bit_generate[0] | ((add_left[adder][0] ^ add_right[adder][0]) & add_carry[adder]);
+    end
+
+    assign carry_generate[0]  = bit_generate;
+    assign carry_propagate[0] = add_left[adder][WIDTH-1:0] ^ add_right[adder][WIDTH-1:0];
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      for (genvar position = 0; position < WIDTH; position++) begin : g_position
+        if (((position >> level) & 1) == 1) begin : g_node
+          localparam int SOURCE = ((position >> level) << level) - 1;
+
+          (* keep *) logic node_generate;
+
+          assign node_generate = carry_generate[level][position] |
+                                 (carry_propagate[level][position] & carry_generate[level][SOURCE]);
+          assign carry_generate[level+1][position] = node_generate;
+
+          // The last level needs no propagate
+          if (level < LEVELS - 1) begin : g_propagate
+            (* keep *) logic node_propagate;
+
+            assign node_propagate = carry_propagate[level][position] & carry_propagate[level][SOURCE];
+            assign carry_propagate[level+1][position] = node_propagate;
+          end
+        end else begin : g_pass
+          assign carry_generate[level+1][position] = carry_generate[level][position];
+          if (level < LEVELS - 1) begin : g_propagate
+            assign carry_propagate[level+1][position] = carry_propagate[level][position];
+          end
+        end
+      end
+    end
+
+    assign add_total[adder] = 66'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], add_carry[adder]});
+  end
+
+  // Two rows and a third to two, carries one place up
+  function automatic logic [91:0] reduce_step(input logic [91:0] rows, input logic [45:0] third);
+    return {(rows[45:0] & rows[91:46] | rows[45:0] & third | rows[91:46] & third) << 1,
+            rows[45:0] ^ rows[91:46] ^ third};
+  endfunction
 
   // --------------------------------------------------------------------------
   // Operand registers, loaded per beam
@@ -116,27 +191,27 @@ module bdp_lane_solve (
 
   always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_ok     <= 1'b0;
-      op_method <= 1'b0;
-      op_beam   <= '0;
-      op_start  <= '0;
-      op_count  <= '0;
-      op_w      <= '0;
-      op_wt     <= '0;
-      op_wtt    <= '0;
-      op_wp     <= '0;
-      op_wtp    <= '0;
+      op_ok          <= 1'b0;
+      op_method      <= 1'b0;
+      op_beam        <= '0;
+      op_start       <= '0;
+      op_count       <= '0;
+      op_w           <= '0;
+      op_wt          <= '0;
+      op_wtt         <= '0;
+      op_wtp         <= '0;
+      op_wp_negative <= '0;
     end else begin
-      op_ok     <= sums_ok;
-      op_method <= method;
-      op_beam   <= beam;
-      op_start  <= first_sample;
-      op_count  <= count;
-      op_w      <= sum_w;
-      op_wt     <= sum_wt;
-      op_wtt    <= sum_wtt;
-      op_wp     <= sum_wp;
-      op_wtp    <= sum_wtp;
+      op_ok          <= sums_ok;
+      op_method      <= method;
+      op_beam        <= beam;
+      op_start       <= first_sample;
+      op_count       <= count;
+      op_w           <= sum_w;
+      op_wt          <= sum_wt;
+      op_wtt         <= sum_wtt;
+      op_wtp         <= sum_wtp;
+      op_wp_negative <= add_total[3][45:0];
     end
   end
 
@@ -214,15 +289,17 @@ module bdp_lane_solve (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_n <= 1'b0;
-      half_b <= 1'b0;
-      step   <= '0;
-      digit  <= '0;
+      pass_n        <= 1'b0;
+      half_b        <= 1'b0;
+      step          <= '0;
+      product_sum   <= '0;
+      product_carry <= '0;
     end else begin
-      pass_n <= next_pass_n;
-      half_b <= next_half_b;
-      step   <= next_step;
-      digit  <= (state == STATE_IDLE) ? sum_w[3:0] : next_digit;
+      pass_n        <= next_pass_n;
+      half_b        <= next_half_b;
+      step          <= next_step;
+      product_sum   <= product_saved[45:0];
+      product_carry <= product_saved[91:46];
     end
   end
 
@@ -230,15 +307,49 @@ module bdp_lane_solve (
   // Serial products: D = S*Stp - St*Sp, then N = St*Stp - Stt*Sp
   // --------------------------------------------------------------------------
 
-  // Digit of the next step, from a register
-  assign a_factor     = next_pass_n ? {4'd0, op_wt} : {10'd0, op_w};
-  assign b_factor     = next_pass_n ? op_wtt : {4'd0, op_wt};
-  assign next_digit   = next_half_b ? b_factor[next_step[2:0]*4 +: 4] :
-                                      a_factor[next_step[2:0]*4 +: 4];
-  assign multiplicand = half_b ? 40'(op_wp) : op_wtp;
-  assign product      = 45'(multiplicand) * $signed(45'(digit));
+  // Digit of the next step, indexed by the step register alone
+  assign step_after = step[2:0] + 3'd1;
+  assign a_factor   = pass_n ? {4'd0, op_wt} : {10'd0, op_w};
+  assign b_factor   = pass_n ? op_wtt : {4'd0, op_wt};
 
-  assign step_sum     = half_b ? (mul_acc - 46'(product)) : (mul_acc + 46'(product));
+  always_comb begin
+    if (!half_b) begin
+      next_digit = b_factor[step[2:0]*4 +: 4];
+    end else if (pass_end) begin
+      next_digit = op_wt[3:0];
+    end else if (step_after == last_digit) begin
+      next_digit = b_factor[step_after*4 +: 4];
+    end else begin
+      next_digit = a_factor[step_after*4 +: 4];
+    end
+  end
+
+  // Product of the next step, in carry-save form one cycle ahead. Half b
+  // subtracts, so it takes -Sp and every step adds.
+  assign add_left[3]  = {20'd0, ~46'(sum_wp)};
+  assign add_right[3] = '0;
+  assign add_carry[3] = 1'b1;
+
+  assign first_digit = (state == STATE_IDLE);
+  assign take_wtp    = first_digit ? 4'd0 : (next_half_b ? 4'd0 : next_digit);
+  assign take_wp     = first_digit ? 4'd0 : (next_half_b ? next_digit : 4'd0);
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      product_rows[row] = (((first_digit && sum_w[row]) ? 46'(sum_wtp) : 46'd0) |
+                           (take_wtp[row] ? 46'(op_wtp) : 46'd0) |
+                           (take_wp[row] ? op_wp_negative : 46'd0)) << row;
+    end
+    product_saved = reduce_step(reduce_step({product_rows[1], product_rows[0]}, product_rows[2]),
+                                product_rows[3]);
+  end
+
+  assign step_saved = reduce_step({product_carry, product_sum}, mul_acc);
+
+  assign add_left[0]  = 66'(step_saved[45:0]);
+  assign add_right[0] = 66'(step_saved[91:46]);
+  assign add_carry[0] = 1'b0;
+  assign step_sum     = add_total[0][45:0];
 
   assign product_enable = (state == STATE_IDLE) || (state == STATE_DIRECT) ||
                           (state == STATE_MULTIPLY);
@@ -302,11 +413,16 @@ module bdp_lane_solve (
   // --------------------------------------------------------------------------
 
   assign numerator     = {mul_acc[33:0], mul_low};
-  assign numerator_abs = numerator[65] ? 65'(-numerator) : 65'(numerator);
+  assign add_left[2]   = numerator[65] ? ~numerator : numerator;
+  assign add_right[2]  = '0;
+  assign add_carry[2]  = numerator[65];
+  assign numerator_abs = add_total[2][64:0];
 
   assign remainder  = {div_r[59:0], div_q[12]};
-  assign trial      = d_negative ? ($signed({1'b0, remainder}) + 62'(div_d)) :
-                                   ($signed({1'b0, remainder}) - 62'(div_d));
+  assign add_left[1]  = 66'(remainder);
+  assign add_right[1] = {4'd0, d_negative ? 62'(div_d) : ~62'(div_d)};
+  assign add_carry[1] = !d_negative;
+  assign trial        = add_total[1][61:0];
   assign trial_fits = !trial[61];
 
   // A fitting trial is below D, so under 2^60

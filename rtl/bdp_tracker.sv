@@ -171,6 +171,59 @@ module bdp_tracker (
   logic [20:0] left;
   logic [20:0] centre;
   logic [20:0] right;
+  logic [3:0]  decide_octant;
+  logic [7:0]  decide_factor;
+  logic [5:0][13:0] factor_rows;
+  logic [13:0] rows_sum_low;
+  logic [13:0] rows_carry_low;
+  logic [13:0] rows_sum_high;
+  logic [13:0] rows_carry_high;
+  logic [13:0] rows_sum_mixed;
+  logic [13:0] rows_carry_mixed;
+  logic [13:0] decide_product_sum;
+  logic [13:0] decide_product_carry;
+  logic [13:0] product_sum;
+  logic [13:0] product_carry;
+  logic        left_below_centre;
+  logic        right_below_left;
+  logic        right_below_centre;
+  logic        left_below_right;
+  logic        centre_below_right;
+  logic [20:0] centre_right_sum;
+  logic [20:0] left_right_sum;
+  logic [20:0] left_centre_sum;
+  logic [20:0] middle_newest_sum;
+  logic [20:0] oldest_newest_sum;
+  logic [20:0] oldest_middle_sum;
+
+  // The sums are formed on the stored entries and then chosen, as the
+  // neighbour choice above would otherwise sit in front of the carries
+  assign middle_newest_sum = {1'b0, middle[19:0]} + {1'b0, newest[19:0]};
+  assign oldest_newest_sum = {1'b0, oldest[19:0]} + {1'b0, newest[19:0]};
+  assign oldest_middle_sum = {1'b0, oldest[19:0]} + {1'b0, middle[19:0]};
+
+  // Compares and the width product of the beam, ahead of the median
+  assign decide_octant = decide_beam[7] ? decide_beam[6:3] : ~decide_beam[6:3];
+  assign decide_factor = angle[decide_octant];
+
+  // wref * factor as six rows, kept as a sum and a carry row
+  always_comb begin
+    for (int row = 0; row < 6; row++) begin
+      factor_rows[row] = wref[row] ? (14'(decide_factor) << row) : 14'd0;
+    end
+    rows_sum_low         = factor_rows[0] ^ factor_rows[1] ^ factor_rows[2];
+    rows_carry_low       = (factor_rows[0] & factor_rows[1] | factor_rows[0] & factor_rows[2] |
+                            factor_rows[1] & factor_rows[2]) << 1;
+    rows_sum_high        = factor_rows[3] ^ factor_rows[4] ^ factor_rows[5];
+    rows_carry_high      = (factor_rows[3] & factor_rows[4] | factor_rows[3] & factor_rows[5] |
+                            factor_rows[4] & factor_rows[5]) << 1;
+    rows_sum_mixed       = rows_sum_low ^ rows_carry_low ^ rows_sum_high;
+    rows_carry_mixed     = (rows_sum_low & rows_carry_low | rows_sum_low & rows_sum_high |
+                            rows_carry_low & rows_sum_high) << 1;
+    decide_product_sum   = rows_sum_mixed ^ rows_carry_mixed ^ rows_carry_high;
+    decide_product_carry = (rows_sum_mixed & rows_carry_mixed | rows_sum_mixed & rows_carry_high |
+                            rows_carry_mixed & rows_carry_high) << 1;
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,38 +235,54 @@ module bdp_tracker (
 
   always_ff @(posedge gclk) begin
     if (decide) begin
-      stage1_beam <= decide_beam;
-      left        <= left_next;
-      centre      <= centre_next;
-      right       <= right_next;
+      stage1_beam        <= decide_beam;
+      left               <= left_next;
+      centre             <= centre_next;
+      right              <= right_next;
+      product_sum        <= decide_product_sum;
+      product_carry      <= decide_product_carry;
+      left_below_centre  <= left_next[19:0] < centre_next[19:0];
+      right_below_left   <= right_next[19:0] < left_next[19:0];
+      right_below_centre <= right_next[19:0] < centre_next[19:0];
+      left_below_right   <= left_next[19:0] < right_next[19:0];
+      centre_below_right <= centre_next[19:0] < right_next[19:0];
+      centre_right_sum   <= tail ? {middle[19:0], 1'b0} : middle_newest_sum;
+      left_right_sum     <= tail ? oldest_middle_sum :
+                            (rep_beam == 8'd1) ? middle_newest_sum : oldest_newest_sum;
+      left_centre_sum    <= (rep_beam == 8'd1 && !tail) ? {middle[19:0], 1'b0} : oldest_middle_sum;
     end
   end
 
-  logic [19:0] low_lc;
-  logic [19:0] high_lc;
   logic [19:0] median3;
   logic [20:0] pair_sum;
   logic [19:0] median;
   logic        any_valid;
 
-  assign low_lc  = (left[19:0] < centre[19:0]) ? left[19:0] : centre[19:0];
-  assign high_lc = (left[19:0] < centre[19:0]) ? centre[19:0] : left[19:0];
-
   always_comb begin
-    if (right[19:0] < low_lc) begin
-      median3 = low_lc;
-    end else if (right[19:0] > high_lc) begin
-      median3 = high_lc;
+    if (left_below_centre) begin
+      if (right_below_left) begin
+        median3 = left[19:0];
+      end else if (centre_below_right) begin
+        median3 = centre[19:0];
+      end else begin
+        median3 = right[19:0];
+      end
     end else begin
-      median3 = right[19:0];
+      if (right_below_centre) begin
+        median3 = centre[19:0];
+      end else if (left_below_right) begin
+        median3 = left[19:0];
+      end else begin
+        median3 = right[19:0];
+      end
     end
   end
 
   always_comb begin
     case ({left[20], centre[20], right[20]})
-      3'b011:  pair_sum = {1'b0, centre[19:0]} + {1'b0, right[19:0]};
-      3'b101:  pair_sum = {1'b0, left[19:0]} + {1'b0, right[19:0]};
-      default: pair_sum = {1'b0, left[19:0]} + {1'b0, centre[19:0]};
+      3'b011:  pair_sum = centre_right_sum;
+      3'b101:  pair_sum = left_right_sum;
+      default: pair_sum = left_centre_sum;
     endcase
   end
 
@@ -238,7 +307,6 @@ module bdp_tracker (
   logic        stage2_any;
   logic [13:0] stage2_centre;
   logic [6:0]  distance;
-  logic [7:0]  factor;
   logic [13:0] product;
   logic [7:0]  scaled;
   logic [5:0]  floor_width;
@@ -246,8 +314,7 @@ module bdp_tracker (
   logic [5:0]  width;
 
   assign distance    = stage1_beam[7] ? stage1_beam[6:0] : ~stage1_beam[6:0];
-  assign factor      = angle[distance[6:3]];
-  assign product     = wref * factor;
+  assign product     = product_sum + product_carry;
   assign scaled      = product[13:6];
   assign floor_width = (wmin == 6'd0) ? 6'd1 : wmin;
   assign wide        = (scaled > {2'b00, floor_width}) ? scaled : {2'b00, floor_width};

@@ -5,7 +5,7 @@
 `timescale 1ns/1ps
 
 module chip_smoke_tb #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 2
 );
 
   // --------------------------------------------------------------------------
