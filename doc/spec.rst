@@ -508,9 +508,13 @@ Group    ``obs[4:0]``
 =======  ===========================================================================
 0        [4] detection interval of section 2, [3:0] lane busy (0 above NUM_LANES)
 1        [4] collecting, [3] detecting, [2] reporting, [1] FIFO flush, [0] BIST active
-2        [4] ring request in service in the core, [3] tracker busy, [2:0] zero
+2        [4] ring request in service in the core, [3] tracker pass, [2:0] zero
 3        [4:0] zero
 =======  ===========================================================================
+
+The tracker pass runs from report start to the tracker's last table access
+in every report, whether or not the tracker is enabled, since a disabled
+tracker still steps through the beams and only leaves out the writes.
 
 Lane busy is high in every cycle in which the lane has a beam in its read
 and accumulate pipeline. With every window at width 48, every lane is busy in

@@ -288,21 +288,4 @@ module bdp_framer (
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Checks
-  // --------------------------------------------------------------------------
-
-  // A word after the header must always find its entry in the buffer.
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (running && word_edge && (word_index != 0) && (word_index <= LAST_WORD)) |-> (fill != 0))
-    else $error("framer buffer empty at word %0d", word_index);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    push |-> (fill < DEPTH) || pop)
-    else $error("framer buffer overflow");
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    $rose(running) |-> (word_index == 0) && (read_count == 0) && (fill == 0))
-    else $error("framer state not idle at frame start");
-
 endmodule

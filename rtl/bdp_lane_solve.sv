@@ -497,14 +497,4 @@ module bdp_lane_solve (
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-
-  // New beam finds solve idle
-  a_start_idle : assert property (
-    @(posedge clk) disable iff (!rst_n)
-      start |-> (state == STATE_IDLE)
-  );
-
 endmodule

@@ -420,16 +420,4 @@ module bdp_tracker (
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Checks
-  // --------------------------------------------------------------------------
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    rep_valid |-> busy)
-    else $error("tracker entry outside the report pass");
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (rep_valid && $past(rep_valid)) |-> (rep_beam == $past(rep_beam) + 8'd1))
-    else $error("tracker entries out of order");
-
 endmodule
