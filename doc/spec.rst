@@ -460,9 +460,16 @@ Reset           Minimum length         Covers
 ==============  =====================  ==========================================
 
 The flush of section 11.2 may go on after a reset ends. No port accepts a
-transfer until it has finished: for ``rst_rx_n`` and ``rst_core_n`` this
+transfer until it has finished. After ``rst_rx_n``, or both resets, this
 takes at most 12 core_clk and 12 rx_clk cycles after the later of the reset's
-end and the other clock's running.
+end and the other clock's running. After ``rst_core_n`` alone it takes at
+most 80 rx_clk cycles (800 ns) after the reset's end: the write side can
+raise and drop its whole request while the core side is still in reset, and
+then raises it again after 63 rx_clk cycles without an answer.
+
+In each step of the handshake a level crosses through a two-flop
+synchronizer. The write side also raises its request again when the flush
+level has not fallen 63 rx_clk cycles after the request dropped.
 
 12 Modes
 ========
