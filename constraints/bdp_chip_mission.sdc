@@ -76,7 +76,13 @@ set_output_delay -clock core_clk -min 0.0 $status_outputs
 # ----------------------------------------------------------------------------
 
 # Each reset pin enters a two-flop synchronizer on its own clock. Its delay is
-# bounded to one period of that clock, and it has no hold check.
+# bounded to one period of that clock, and it has no hold check. The input
+# delay of 0 names the capturing clock, so the synchronizer's first stage is
+# a constrained endpoint; the maximum delay below replaces its setup check.
+set_input_delay 0.0 -clock core_clk [get_ports {rst_core_n bist_en}]
+set_input_delay 0.0 -clock rx_clk   [get_ports rst_rx_n]
+set_input_delay 0.0 -clock ring_clk [get_ports rst_ring_n]
+
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # Core reset pin, no hold check into its synchronizer
 set_false_path -hold -from [get_ports rst_core_n]

@@ -1,0 +1,245 @@
+# ==============================================================================
+# place.tcl : timing-driven placement, design repair and legalization
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 6_scan
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PNR_SEED)
+
+# The placer buffers nets of thousands of loads as chains; these are built
+# again as trees by location
+set index 0
+foreach net [tree_nets] {
+  set part_index 0
+  foreach part [strip_buffers $net tree_$index] {
+    build_buffer_tree $part tree_${index}_$part_index $::env(TREE_FANOUT) \
+      $::env(TREE_LEAF_CELL) $::env(TREE_TRUNK_CELL) $::env(TREE_ROOT_CELL)
+    incr part_index
+  }
+  incr index
+}
+
+# Repair would string slew buffers along the trees' long upper nets, so
+# these are held while it runs
+set held [concat [tree_nets] $::tree_nets_made]
+foreach net $held {
+  $net setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+adopt_fenced_cells
+report_fences
+
+# ------------------------------------------------------------------------------
+# Capture registers
+# ------------------------------------------------------------------------------
+
+# The placer gathers a strip's registers round the logic they feed, up to
+# 450 um from their pins. Each cell that a read data pin drives, with the
+# gates and register behind it, is put in front of that pin; the legalizer
+# then spreads them within the strip.
+proc read_data_cells {net} {
+  set cells {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    if {[regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend cells {*}[read_data_cells [$output getNet]]
+        }
+      }
+    } else {
+      lappend cells {*}[capture_cone $inst]
+    }
+  }
+  return $cells
+}
+
+set moved 0
+foreach macro [$block getInsts] {
+  set name [plain_name $macro]
+  if {[regexp [unbrace $::env(HIST_PATTERN)] $name -> key]} {
+    set pins A_DOUT*
+  } elseif {[regexp [unbrace $::env(WIN_TBL_PATTERN)] $name]} {
+    lassign {win_tbl B_DOUT*} key pins
+  } elseif {[regexp [unbrace $::env(DET_BUF_PATTERN)] $name]} {
+    lassign {det_buf B_DOUT*} key pins
+  } else {
+    continue
+  }
+  set group [$block findGroup capture_$key]
+  set strip [lindex [[$group getRegion] getBoundaries] 0]
+  foreach iterm [$macro getITerms] {
+    if {![string match $pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    foreach cell [read_data_cells [$iterm getNet]] {
+      if {[$cell getGroup] eq "NULL"} {
+        $group addInst $cell
+      } elseif {[$cell getGroup] ne $group} {
+        continue
+      }
+      set x [expr {max([$strip xMin], min([$strip xMax] - [[$cell getMaster] getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+      set y [expr {max([$strip yMin], min([$strip yMax] - [[$cell getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+      $cell setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "$moved capture cells put in front of their pins"
+
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name [result_path 7_place_check.rpt]} message]} {
+  stage_error "placement is not legal: $message"
+}
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# Depth and largest fanout of the buffers and inverters below a net
+proc tree_shape {net {depth 0}} {
+  set levels $depth
+  set widest [llength [load_pins $net]]
+  foreach iterm [load_pins $net] {
+    set inst [$iterm getInst]
+    if {[regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lassign [tree_shape [$pin getNet] [expr {$depth + 1}]] deeper wider
+          set levels [expr {max($levels, $deeper)}]
+          set widest [expr {max($widest, $wider)}]
+        }
+      }
+    }
+  }
+  return [list $levels $widest]
+}
+
+set scan_enable [[[$block findInst $::env(SCAN_ENABLE_PAD)] findITerm p2c] getNet]
+set leaves [llength [lindex [buffer_cone $scan_enable] 1]]
+lassign [tree_shape $scan_enable] levels widest
+puts "scan enable: $leaves pins below $levels buffer levels, largest fanout $widest"
+if {$widest > $::env(SCAN_ENABLE_MAX_FANOUT)} {
+  stage_error "scan enable tree has a net of fanout $widest"
+}
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report [open [result_path 7_place_timing.rpt] w]
+puts $report [format "%-8s %-8s %10s %12s %10s" mode corner "WNS (ns)" "TNS (ns)" "target"]
+foreach mode $::env(SETUP_MODES) {
+  set scene [sta::find_scene ${mode}_slow]
+  set wns [expr {min(0.0, [sta::worst_slack_scene $scene max] * 1e9)}]
+  set tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+  set verdict [expr {$wns >= $::env(WNS_TARGET) ? "met" : "MISSED"}]
+  puts $report [format "%-8s %-8s %10.3f %12.3f %10s" $mode slow $wns $tns $verdict]
+  puts [format "timing %s slow: WNS %.3f ns, TNS %.3f ns (%s %.2f)" $mode $wns $tns $verdict $::env(WNS_TARGET)]
+}
+puts $report ""
+puts $report [format "%-8s %-16s %10s" mode "path group" "WNS (ns)"]
+foreach mode $::env(SETUP_MODES) {
+  foreach end [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 1 -sort_by_slack] {
+    set group_slack([$end path_group]) [get_property $end slack]
+    puts $report [format "%-8s %-16s %10.3f" $mode [$end path_group] [get_property $end slack]]
+  }
+}
+
+# A clock forwarded through a pad is ideal until the tree is built, while its
+# data already pass their pads, so its group reads short by the clock pad's
+# delay.
+puts $report ""
+foreach {clock pad} [env_list FORWARDED_CLOCKS] {
+  set edges [get_timing_edges -from [get_pins $pad/c2p] -to [get_pins $pad/pad]]
+  if {[llength $edges] != 1} {
+    stage_error "forwarded clock $clock: no arc through pad $pad"
+    continue
+  }
+  set delay [expr {max([get_property $edges delay_max_rise], [get_property $edges delay_max_fall])}]
+  puts $report [format "forwarded clock %s: %.3f ns in pad %s, so its group would read %.3f ns with the pad" \
+    $clock $delay $pad [expr {[info exists group_slack($clock)] ? $group_slack($clock) + $delay : $delay}]]
+}
+close $report
+foreach mode $::env(SETUP_MODES) {
+  report_checks -scenes ${mode}_slow -path_delay max -group_path_count 5 \
+    -fields {slew capacitance fanout} > [result_path 7_place_paths_$mode.rpt]
+}
+
+# ------------------------------------------------------------------------------
+# History read paths
+# ------------------------------------------------------------------------------
+
+# Each A_DOUT bit, its worst path at the slow corner and the Manhattan
+# distance from the macro pin to the register that captures it
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set hist_pattern [unbrace $::env(HIST_PATTERN)]
+set report [open [result_path 7_place_dout.rpt] w]
+puts $report [format "%-5s %-12s %-58s %9s %9s" bank pin "capture register" "slack" "distance"]
+set summary {}
+foreach macro [$block getInsts] {
+  set inst [plain_name $macro]
+  if {![regexp $hist_pattern $inst -> bank]} {
+    continue
+  }
+  set worst_slack 1e9
+  set farthest 0.0
+  for {set bit 0} {$bit < 64} {incr bit} {
+    set iterm [$macro findITerm "A_DOUT\[$bit\]"]
+    lassign [pin_center $iterm] x y
+    set ends [find_timing_paths -through [get_pins "$inst/A_DOUT\[$bit\]"] -path_delay max \
+                -scenes func_slow -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      puts $report [format "%-5d %-12s %-58s %9s %9s" $bank A_DOUT\[$bit\] "no path" - -]
+      stage_error "bank $bank A_DOUT\[$bit\] has no timed path"
+      continue
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    set load [sta::sta_to_db_pin [get_property $end endpoint]]
+    if {$load eq "NULL"} {
+      set port [sta::sta_to_db_port [get_property $end endpoint]]
+      set register "port [$port getName]"
+      lassign [pin_center [lindex [$port getBPins] 0]] lx ly
+    } else {
+      set register [plain_name [$load getInst]]
+      lassign [pin_center $load] lx ly
+    }
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    set worst_slack [expr {min($worst_slack, $slack)}]
+    set farthest [expr {max($farthest, $distance)}]
+    puts $report [format "%-5d %-12s %-58s %9.3f %9.1f" $bank A_DOUT\[$bit\] $register $slack $distance]
+  }
+  lappend summary [list $bank $worst_slack $farthest]
+}
+puts $report ""
+puts $report [format "%-5s %12s %18s" bank "worst slack" "farthest (um)"]
+foreach row [lsort -integer -index 0 $summary] {
+  puts $report [format "%-5d %12.3f %18.1f" {*}$row]
+  puts [format "bank %2d: worst A_DOUT slack %.3f ns, farthest capture %.1f um" {*}$row]
+}
+close $report
+
+save_stage 7_place 1
