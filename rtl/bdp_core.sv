@@ -268,7 +268,7 @@ module bdp_core #(
   logic        hist_bist_wen;
   logic        hist_bist_ren;
   logic [8:0]  hist_bist_addr;
-  logic        hist_bist_data;
+  logic [11:0] hist_bist_data;
   logic        bist_active;
 
   // Global bank to pod and bank in pod
@@ -318,7 +318,7 @@ module bdp_core #(
     .bist_wen      (hist_bist_wen),
     .bist_ren      (hist_bist_ren),
     .bist_addr     (hist_bist_addr),
-    .bist_data     (hist_bist_data)
+    .bist_data     (hist_bist_data[2:0])
   );
 
   bdp_hist_pod #(.POD(1)) u_pod_1 (
@@ -341,7 +341,7 @@ module bdp_core #(
     .bist_wen      (hist_bist_wen),
     .bist_ren      (hist_bist_ren),
     .bist_addr     (hist_bist_addr),
-    .bist_data     (hist_bist_data)
+    .bist_data     (hist_bist_data[5:3])
   );
 
   bdp_hist_pod #(.POD(2)) u_pod_2 (
@@ -364,7 +364,7 @@ module bdp_core #(
     .bist_wen      (hist_bist_wen),
     .bist_ren      (hist_bist_ren),
     .bist_addr     (hist_bist_addr),
-    .bist_data     (hist_bist_data)
+    .bist_data     (hist_bist_data[8:6])
   );
 
   bdp_hist_pod #(.POD(3)) u_pod_3 (
@@ -387,7 +387,7 @@ module bdp_core #(
     .bist_wen      (hist_bist_wen),
     .bist_ren      (hist_bist_ren),
     .bist_addr     (hist_bist_addr),
-    .bist_data     (hist_bist_data)
+    .bist_data     (hist_bist_data[11:9])
   );
 
   // ---------------------------------------------------------------------------

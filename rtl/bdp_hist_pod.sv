@@ -27,7 +27,7 @@ module bdp_hist_pod #(
   input  logic             bist_wen,
   input  logic             bist_ren,
   input  logic [8:0]       bist_addr,
-  input  logic             bist_data
+  input  logic [2:0]       bist_data
 );
 
   // --------------------------------------------------------------------------
@@ -56,7 +56,7 @@ module bdp_hist_pod #(
   logic [8:0]  macro_addr;
   logic [63:0] write_data;
   logic [63:0] write_mask;
-  logic [63:0] bist_din;
+  logic [2:0][63:0] bist_din;
   logic [63:0] bist_bm;
 
   // --------------------------------------------------------------------------
@@ -119,7 +119,9 @@ module bdp_hist_pod #(
 
   assign write_data = {4'd0, bank_sample, 4'd0, bank_sample};
   assign write_mask = {{32{mask_high}}, {32{mask_low}}};
-  assign bist_din   = {64{bist_data}};
+  assign bist_din[0] = {64{bist_data[0]}};
+  assign bist_din[1] = {64{bist_data[1]}};
+  assign bist_din[2] = {64{bist_data[2]}};
   assign bist_bm    = {64{1'b1}};
 
   // --------------------------------------------------------------------------
@@ -150,7 +152,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[0]),
       .bist_bm   (bist_bm)
     );
 
@@ -170,7 +172,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[1]),
       .bist_bm   (bist_bm)
     );
 
@@ -190,7 +192,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[2]),
       .bist_bm   (bist_bm)
     );
   end else if (POD == 1) begin : g_banks
@@ -210,7 +212,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[0]),
       .bist_bm   (bist_bm)
     );
 
@@ -230,7 +232,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[1]),
       .bist_bm   (bist_bm)
     );
 
@@ -250,7 +252,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[2]),
       .bist_bm   (bist_bm)
     );
   end else if (POD == 2) begin : g_banks
@@ -270,7 +272,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[0]),
       .bist_bm   (bist_bm)
     );
 
@@ -290,7 +292,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[1]),
       .bist_bm   (bist_bm)
     );
 
@@ -310,7 +312,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[2]),
       .bist_bm   (bist_bm)
     );
   end else if (POD == 3) begin : g_banks
@@ -330,7 +332,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[0]),
       .bist_bm   (bist_bm)
     );
 
@@ -350,7 +352,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[1]),
       .bist_bm   (bist_bm)
     );
 
@@ -370,7 +372,7 @@ module bdp_hist_pod #(
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  (bist_din),
+      .bist_din  (bist_din[2]),
       .bist_bm   (bist_bm)
     );
   end

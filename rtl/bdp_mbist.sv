@@ -20,7 +20,7 @@ module bdp_mbist (
   output logic             hist_bist_wen,
   output logic             hist_bist_ren,
   output logic [8:0]       hist_bist_addr,
-  output logic             hist_bist_data,
+  output logic [11:0]      hist_bist_data,
   input  logic [11:0][63:0] hist_dout,
   output logic             tbl_bist_en,
   output logic             a_bist_men,
@@ -211,11 +211,12 @@ module bdp_mbist (
     end
   end
 
-  // Address and background
+  // Address and background, with one data flop for each history bank, since
+  // a single flop would drive 768 macro pins across the die
   always_ff @(posedge clk) begin
     if (op_valid) begin
       hist_bist_addr <= op_addr;
-      hist_bist_data <= op_data;
+      hist_bist_data <= {12{op_data}};
       a_bist_addr    <= op_addr[7:0];
       a_bist_data    <= op_data;
       b_bist_addr    <= op_addr[7:0];
@@ -231,8 +232,6 @@ module bdp_mbist (
   logic hist_read_2;
   logic table_read_1;
   logic table_read_2;
-  logic expected_1;
-  logic expected_2;
   logic clear;
 
   bdp_clock_gate u_collar_gate (
@@ -250,15 +249,11 @@ module bdp_mbist (
       hist_read_2  <= 1'b0;
       table_read_1 <= 1'b0;
       table_read_2 <= 1'b0;
-      expected_1   <= 1'b0;
-      expected_2   <= 1'b0;
     end else begin
       hist_read_1  <= hist_bist_ren;
       hist_read_2  <= hist_read_1;
       table_read_1 <= b_bist_ren;
       table_read_2 <= table_read_1;
-      expected_1   <= hist_bist_data;
-      expected_2   <= expected_1;
     end
   end
 
@@ -266,37 +261,37 @@ module bdp_mbist (
 
   for (genvar bank = 0; bank < 12; bank++) begin : g_hist_collar
     bdp_mbist_collar #(.WIDTH(64)) u_collar (
-      .clk      (collar_clk),
-      .rst_n    (rst_n),
-      .clear    (clear),
-      .capture  (hist_read_1),
-      .check    (hist_read_2),
-      .expected (expected_2),
-      .dout     (hist_dout[bank]),
-      .fail     (fail[bank])
+      .clk        (collar_clk),
+      .rst_n      (rst_n),
+      .clear      (clear),
+      .capture    (hist_read_1),
+      .check      (hist_read_2),
+      .background (hist_bist_data[bank]),
+      .dout       (hist_dout[bank]),
+      .fail       (fail[bank])
     );
   end
 
   bdp_mbist_collar #(.WIDTH(32)) u_win_collar (
-    .clk      (collar_clk),
-    .rst_n    (rst_n),
-    .clear    (clear),
-    .capture  (table_read_1),
-    .check    (table_read_2),
-    .expected (expected_2),
-    .dout     (win_dout),
-    .fail     (fail[12])
+    .clk        (collar_clk),
+    .rst_n      (rst_n),
+    .clear      (clear),
+    .capture    (table_read_1),
+    .check      (table_read_2),
+    .background (a_bist_data),
+    .dout       (win_dout),
+    .fail       (fail[12])
   );
 
   bdp_mbist_collar #(.WIDTH(32)) u_det_collar (
-    .clk      (collar_clk),
-    .rst_n    (rst_n),
-    .clear    (clear),
-    .capture  (table_read_1),
-    .check    (table_read_2),
-    .expected (expected_2),
-    .dout     (det_dout),
-    .fail     (fail[13])
+    .clk        (collar_clk),
+    .rst_n      (rst_n),
+    .clear      (clear),
+    .capture    (table_read_1),
+    .check      (table_read_2),
+    .background (a_bist_data),
+    .dout       (det_dout),
+    .fail       (fail[13])
   );
 
 endmodule

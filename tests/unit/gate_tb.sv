@@ -274,7 +274,7 @@ module gate_tb;
       .bist_wen      (1'b0),
       .bist_ren      (1'b0),
       .bist_addr     (9'd0),
-      .bist_data     (1'b0)
+      .bist_data     (3'b000)
     );
   end
 

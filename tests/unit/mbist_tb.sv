@@ -20,7 +20,7 @@ module mbist_tb;
   logic             hist_bist_wen;
   logic             hist_bist_ren;
   logic [8:0]       hist_bist_addr;
-  logic             hist_bist_data;
+  logic [11:0]      hist_bist_data;
   logic [11:0][63:0] hist_dout;
   logic             tbl_bist_en;
   logic             a_bist_men;
@@ -88,7 +88,7 @@ module mbist_tb;
       .bist_wen  (hist_bist_wen),
       .bist_ren  (hist_bist_ren),
       .bist_addr (hist_bist_addr),
-      .bist_din  ({64{hist_bist_data}}),
+      .bist_din  ({64{hist_bist_data[bank]}}),
       .bist_bm   ({64{1'b1}})
     );
   end
