@@ -25,7 +25,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: all synth synth-lanes floorplan place equiv equiv-synth equiv-place \
-        early bench flow-check check-tools ci signoff lint clean-synth FORCE
+        early bench flow-check flow-check-bad check-tools ci signoff lint clean-synth FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -150,12 +150,24 @@ early: $(PLACED_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
 # The floorplan and scan targets, held against the placed design
 FLOW_CHECK ?= flow/check_targets.tcl
 flow-check: $(PLACED_DB)
 	$(call pnr_check,$(FLOW_CHECK),CHECK_DEF=$(PLACED_DEF) CHECK_FLOORPLAN_DEF=$(FLOW_FILE_floorplan).def)
+
+# The same check must find every fault that tests/cases/floorplan_bad.tcl
+# plants in a copy of the placed DEF, and exit 1 for it
+BAD_DEF = $(CI_OUT)/floorplan_bad.def
+flow-check-bad: $(PLACED_DB)
+	@mkdir -p $(CI_OUT)
+	CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(BAD_DEF) $(PNR) -log $(CI_OUT)/floorplan_bad.log \
+	    tests/cases/floorplan_bad.tcl > $(CI_OUT)/floorplan_bad.out 2>&1
+	CHECK_DEF=$(BAD_DEF) CHECK_FLOORPLAN_DEF=$(BAD_DEF) $(PNR) -log $(CI_OUT)/check_bad.log \
+	    $(FLOW_CHECK) > $(CI_OUT)/check_bad.out 2>&1 && status=0 || status=$$?; \
+	    grep -E '^(MISS|targets:)' $(CI_OUT)/check_bad.out; \
+	    if [ $$status -ne 1 ]; then echo "the target check passed a bad layout (exit $$status)"; exit 1; fi
 
 signoff: $(FLOW_FILE_$(lastword $(FLOW_STAGES))).odb
 	$(SIGNOFF) run $(CONFIG)
@@ -165,7 +177,7 @@ signoff: $(FLOW_FILE_$(lastword $(FLOW_STAGES))).odb
 # ------------------------------------------------------------------------------
 
 CI_OUT   := build/ci
-CI_STEPS := check-tools bench synth place equiv-place early flow-check
+CI_STEPS := check-tools bench synth place equiv-place early flow-check flow-check-bad
 
 # Every step runs even after one fails, so that a run shows all its faults;
 # the summary lists each step with its result and time.

@@ -570,10 +570,14 @@ easternmost pad of the north edge. In shift mode ``scan_in[7:0]`` enter on
 The core is fixed at RTL freeze from a starting utilization of 52%. The 14
 macros cover 1.99 mm2 (12 x 784.48 x 191.34 um plus 2 x 702.83 x 136.97 um)
 and the cells about 0.6 mm2, so the core needs about 2.59 / 0.52 = 4.98 mm2,
-a square of about 2,250 um. The pads are 180 um deep, and the bond pads, the
-seal ring and the TopMetal2 core ring need about 95 um more on each side, so
-the die is about 2,800 um square. Each side's 24 pads of 80 um fill 1,920 um
-of the 2,440 um between the corner cells, and I/O fillers take the rest.
+a square of about 2,233 um. The pods and bands of section 15.2 round this up
+to 2,262.24 x 2,260.44 um (4,713 sites and 598 rows), 5.11 mm2.
+
+From the die edge, the seal ring takes 70 um, the bond pads 70 um and the
+pads 180 um, so the pad rows end 320 um in. The TopMetal2 core ring needs
+31 um outside the core and 8 um clear of the pads. The die is therefore
+2,982 um square. Each side's 24 pads of 80 um fill 1,920 um of the 2,342 um
+between the corners, with 16 um fillers between pads.
 
 15.2 Pods and bands
 -------------------
@@ -589,9 +593,10 @@ bus crosses a macro. A pod is about 985 x 785 um.
 The pods stand 2 x 2 with their open ends facing a vertical spine about
 140 um wide in the middle of the core. The west pods (0 and 1) are closed at
 the west by a bank in R90, and the east pods (2 and 3) at the east by a bank
-in R270. A channel of 60 um separates the pod rows. The core width is then
-80 + 985 + 140 + 985 + 50 = 2,240 um and its height 300 + 785 + 60 + 785 +
-320 = 2,250 um.
+in R270, with a gap of 20 um for the turned bank's end pins, so a pod is
+995.82 um wide. A channel of 60 um separates the pod rows. The core width is
+then 80 + 995.82 + 140 + 995.82 + 50 = 2,261.64 um and its height 300 +
+2 x 784.68 + 60 + 331 = 2,260 um.
 
 The bands around the pods hold the rest of the logic, as listed below.
 
@@ -600,7 +605,7 @@ Band          Size (um)   Contents
 ============  ==========  ===================================================================
 North         300         receive FIFO at the west end, beam gate, ``u_win_tbl``, core clock
                           entry at the east end
-South         320         ring, BIST sequencer, reset synchronizers, ``u_det_buf``, tracker,
+South         331         ring, BIST sequencer, reset synchronizers, ``u_det_buf``, tracker,
                           framer at the east end
 Spine         140         write bus to the pod mouths, detections to ``u_det_buf``, clock trunk,
                           BIST and scan wiring

@@ -211,16 +211,15 @@ export SCAN_PLACE_DENSITY   = 0.60
 # Buffer trees
 # ==============================================================================
 
-# Nets that reach every region get a tree by location after each global
-# placement: the scan enable, the three synchronized resets and the BIST
-# collars' capture enables and expected data (instance and pin of the driver)
+# Nets that reach across the core get a tree by location after each global
+# placement: the scan enable and the three synchronized resets (instance and
+# pin of the driver), and any other data net of more end pins than
+# TREE_MIN_PINS
 export TREE_NETS            = {u_pad_scan_en} p2c \
                               {u_core/u_rst_core_sync/u_bypass} X \
                               {u_core/u_rst_rx_sync/u_bypass} X \
-                              {u_core/u_rst_ring_sync/u_bypass} X \
-                              {u_core/u_mbist/hist_read_1$$_DFF_PN0_} Q \
-                              {u_core/u_mbist/hist_read_2$$_DFF_PN0_} Q \
-                              {u_core/u_mbist/expected_2$$_DFF_PN0_} Q
+                              {u_core/u_rst_ring_sync/u_bypass} X
+export TREE_MIN_PINS        = 64
 export TREE_FANOUT          = 8
 export TREE_LEAF_CELL       = sg13g2_buf_4
 export TREE_TRUNK_CELL      = sg13g2_buf_8

@@ -144,38 +144,45 @@ if {$widest > $::env(SCAN_ENABLE_MAX_FANOUT)} {
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set report [open [result_path 7_place_timing.rpt] w]
-puts $report [format "%-8s %-8s %10s %12s %10s" mode corner "WNS (ns)" "TNS (ns)" "target"]
-foreach mode $::env(SETUP_MODES) {
-  set scene [sta::find_scene ${mode}_slow]
-  set wns [expr {min(0.0, [sta::worst_slack_scene $scene max] * 1e9)}]
-  set tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
-  set verdict [expr {$wns >= $::env(WNS_TARGET) ? "met" : "MISSED"}]
-  puts $report [format "%-8s %-8s %10.3f %12.3f %10s" $mode slow $wns $tns $verdict]
-  puts [format "timing %s slow: WNS %.3f ns, TNS %.3f ns (%s %.2f)" $mode $wns $tns $verdict $::env(WNS_TARGET)]
-}
-puts $report ""
-puts $report [format "%-8s %-16s %10s" mode "path group" "WNS (ns)"]
-foreach mode $::env(SETUP_MODES) {
-  foreach end [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 1 -sort_by_slack] {
-    set group_slack([$end path_group]) [get_property $end slack]
-    puts $report [format "%-8s %-16s %10.3f" $mode [$end path_group] [get_property $end slack]]
-  }
-}
 
 # A clock forwarded through a pad is ideal until the tree is built, while its
 # data already pass their pads, so its group reads short by the clock pad's
-# delay.
-puts $report ""
+# delay. The verdict adds that delay back to the forwarded clock's group.
+set pad_delay [dict create]
 foreach {clock pad} [env_list FORWARDED_CLOCKS] {
   set edges [get_timing_edges -from [get_pins $pad/c2p] -to [get_pins $pad/pad]]
   if {[llength $edges] != 1} {
     stage_error "forwarded clock $clock: no arc through pad $pad"
     continue
   }
-  set delay [expr {max([get_property $edges delay_max_rise], [get_property $edges delay_max_fall])}]
-  puts $report [format "forwarded clock %s: %.3f ns in pad %s, so its group would read %.3f ns with the pad" \
-    $clock $delay $pad [expr {[info exists group_slack($clock)] ? $group_slack($clock) + $delay : $delay}]]
+  dict set pad_delay $clock [expr {max([get_property $edges delay_max_rise], [get_property $edges delay_max_fall])}]
+}
+
+set report [open [result_path 7_place_timing.rpt] w]
+puts $report [format "%-8s %-16s %10s %12s" mode "path group" "WNS (ns)" "with pad"]
+foreach mode $::env(SETUP_MODES) {
+  set wns($mode) 0.0
+  foreach end [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 1 -sort_by_slack] {
+    set group [$end path_group]
+    set slack [get_property $end slack]
+    set corrected [expr {[dict exists $pad_delay $group] ? $slack + [dict get $pad_delay $group] : $slack}]
+    set wns($mode) [expr {min($wns($mode), $corrected)}]
+    puts $report [format "%-8s %-16s %10.3f %12.3f" $mode $group $slack $corrected]
+  }
+}
+puts $report ""
+puts $report [format "%-8s %-8s %10s %12s %10s" mode corner "WNS (ns)" "TNS (ns)" "target"]
+foreach mode $::env(SETUP_MODES) {
+  set scene [sta::find_scene ${mode}_slow]
+  set tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+  set verdict [expr {$wns($mode) >= $::env(WNS_TARGET) ? "met" : "MISSED"}]
+  puts $report [format "%-8s %-8s %10.3f %12.3f %10s" $mode slow $wns($mode) $tns $verdict]
+  puts [format "timing %s slow: WNS %.3f ns (%s %.2f)" $mode $wns($mode) $verdict $::env(WNS_TARGET)]
+}
+puts $report ""
+puts $report "TNS is as read, without the forwarded clock's pad delay."
+dict for {clock delay} $pad_delay {
+  puts $report [format "forwarded clock %s: %.3f ns in its pad" $clock $delay]
 }
 close $report
 foreach mode $::env(SETUP_MODES) {
@@ -209,28 +216,31 @@ foreach macro [$block getInsts] {
   for {set bit 0} {$bit < 64} {incr bit} {
     set iterm [$macro findITerm "A_DOUT\[$bit\]"]
     lassign [pin_center $iterm] x y
+    # Every register that the bit reaches: the lane's capture flop and the
+    # BIST collar's
     set ends [find_timing_paths -through [get_pins "$inst/A_DOUT\[$bit\]"] -path_delay max \
-                -scenes func_slow -group_path_count 1 -endpoint_path_count 1]
+                -scenes func_slow -group_path_count 8 -endpoint_path_count 1]
     if {[llength $ends] == 0} {
       puts $report [format "%-5d %-12s %-58s %9s %9s" $bank A_DOUT\[$bit\] "no path" - -]
       stage_error "bank $bank A_DOUT\[$bit\] has no timed path"
       continue
     }
-    set end [lindex $ends 0]
-    set slack [get_property $end slack]
-    set load [sta::sta_to_db_pin [get_property $end endpoint]]
-    if {$load eq "NULL"} {
-      set port [sta::sta_to_db_port [get_property $end endpoint]]
-      set register "port [$port getName]"
-      lassign [pin_center [lindex [$port getBPins] 0]] lx ly
-    } else {
-      set register [plain_name [$load getInst]]
-      lassign [pin_center $load] lx ly
+    foreach end $ends {
+      set slack [get_property $end slack]
+      set load [sta::sta_to_db_pin [get_property $end endpoint]]
+      if {$load eq "NULL"} {
+        set port [sta::sta_to_db_port [get_property $end endpoint]]
+        set register "port [$port getName]"
+        lassign [pin_center [lindex [$port getBPins] 0]] lx ly
+      } else {
+        set register [plain_name [$load getInst]]
+        lassign [pin_center $load] lx ly
+      }
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      set worst_slack [expr {min($worst_slack, $slack)}]
+      set farthest [expr {max($farthest, $distance)}]
+      puts $report [format "%-5d %-12s %-58s %9.3f %9.1f" $bank A_DOUT\[$bit\] $register $slack $distance]
     }
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    set worst_slack [expr {min($worst_slack, $slack)}]
-    set farthest [expr {max($farthest, $distance)}]
-    puts $report [format "%-5d %-12s %-58s %9.3f %9.1f" $bank A_DOUT\[$bit\] $register $slack $distance]
   }
   lappend summary [list $bank $worst_slack $farthest]
 }
