@@ -112,8 +112,9 @@ All findings held for the plan as first written.
      - The last sample is the last complete fan before the first framing
        error, however the ping ends, and n = 0 when no fan completed
        (specification 6.2).
-     - Bench framing run with the lost beat in fan 500, expecting an invalid
-       detection for beam 40.
+     - Model self-test of this case, and the bench's range run with one beat
+       lost in fan 500 of a ping that ends later on its end beat, expecting
+       an invalid detection for a beam whose window starts after fan 500.
    * - C2
      - With both FIFO pointers at 10, a receive reset clears four Gray bits of
        the write pointer at once. If the pointer reaches the core a cycle

@@ -13,8 +13,12 @@ the slow corner in func mode unless the record says otherwise.
 Run    Stage reached   Commit    WNS (ns)    TNS (ns)    Hold (ns)  Overflow   DRC    Std-cell area    Note
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 R01    synthesis       6203ef8   -1.95 [1]_  n/a         n/a        n/a        n/a    557,725 um2      lane count set to 2
+R02    placement       dd81c40   -4.61       -396.26     n/a        n/a        n/a    n/a              BIST data fan-out
+R02    placement       a2bada5   -0.21 [2]_  -59.52      n/a        n/a        n/a    856,382 um2      target met
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
    clocks. The output bus reads -2.86 ns there for lack of the output
    clock's latency.
+.. [2] With the forwarded clock's pad delay added back to its group; the
+   core clock reads +0.52 ns.

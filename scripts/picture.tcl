@@ -19,7 +19,8 @@ gui::set_display_controls "Blockages/Placement" visible true
 # bounding box of every instance, unplaced ones too, and nothing is written.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -resolution 2.0 $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
 
 if {![file exists $::env(PICTURE_PNG)]} {
   puts "picture.tcl: no image was written to $::env(PICTURE_PNG)"
