@@ -83,6 +83,7 @@ set_input_delay 0.0 -clock core_clk [get_ports {rst_core_n bist_en}]
 set_input_delay 0.0 -clock rx_clk   [get_ports rst_rx_n]
 set_input_delay 0.0 -clock ring_clk [get_ports rst_ring_n]
 
+# Core reset pin, bounded to one core_clk period
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # Core reset pin, no hold check into its synchronizer
 set_false_path -hold -from [get_ports rst_core_n]
