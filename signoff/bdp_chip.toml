@@ -205,8 +205,9 @@ reason = "lock-up latches (sg13g2_dllrq_1) where a scan chain passes from one cl
 # in twelve at 2. A read takes 68.8967 pJ at A_CLK in the typical view
 # (RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C, A_MEN & !A_WEN & A_REN),
 # 7.92 mW at 115 MHz, and an enabled idle cycle 0 pJ. The unread cycles add
-# 7.92 x 5/6 = 6.60 mW at 4 lanes and 7.92 x 11/12 = 7.26 mW at 2 lanes.
+# 7.92 x 5/6 = 6.60 mW at 4 lanes and 7.92 x 11/12 = 7.26 mW at 2 lanes,
+# the lane count that is built.
 [power]
 workload = "test=workload,seed=2"
 mode     = "func"
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 6.60
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 7.26
