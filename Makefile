@@ -19,6 +19,7 @@ $(error build/ could not be made)
 endif
 
 include tools/tools.mk
+include tools/checks.mk
 -include flow/config.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -88,12 +89,12 @@ $(LANES_OUT)/$(TOP).v: $(LANES_OUT)/inputs.stamp
 synth-lanes: $(LANES_OUT)/$(TOP).v
 
 # ------------------------------------------------------------------------------
-# Layout through global placement
+# Layout through global routing
 # ------------------------------------------------------------------------------
 
 # The stage scripts write into RESULTS_DIR of flow/config.mk
 FLOW_OUT    := $(or $(RESULTS_DIR),build/flow)
-FLOW_STAGES := setup floorplan pads macros pdn scan place
+FLOW_STAGES := setup floorplan pads macros pdn scan place cts groute
 FLOW_COMMON := flow/common.tcl flow/config.mk
 
 # A stage saves <n>_<stage>.odb and .def, n counting from 1 in the order above,
@@ -169,7 +170,10 @@ flow-check-bad: $(PLACED_DB)
 	    grep -E '^(MISS|targets:)' $(CI_OUT)/check_bad.out; \
 	    if [ $$status -ne 1 ]; then echo "the target check passed a bad layout (exit $$status)"; exit 1; fi
 
+# The layout stops at global routing for now, so the sign-off command judges
+# what exists and the project's own checks run beside it
 signoff: $(FLOW_FILE_$(lastword $(FLOW_STAGES))).odb
+	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad check-scan-flush check-scan-flush-bad
 	$(SIGNOFF) run $(CONFIG)
 
 # ------------------------------------------------------------------------------

@@ -237,3 +237,32 @@ export WNS_TARGET           = -0.43
 export SETUP_MODES          = func bist
 # Clocks that leave through a pad, with their pad
 export FORWARDED_CLOCKS     = out_clk u_pad_out_clk
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Leaf clusters stay within the cells' fanout limit of 8
+export CTS_ROOT_BUF         = sg13g2_buf_16
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_MAX_SKEW         = 0.35
+export CTS_SETUP_MARGIN     = 0.0
+# Hold into the SRAMs' data, mask and address pins needs this margin
+export HOLD_SLACK_MARGIN    = 0.1
+# Data timed against a forwarded clock at their pins
+export FORWARDED_DATA       = out_valid out_last out_data*
+export INSERTION_LIMIT      = 3.5
+export SKEW_LIMIT           = 0.6
+
+# ==============================================================================
+# Global routing
+# ==============================================================================
+
+export MIN_CLOCK_LAYER      = Metal1
+export MAX_CLOCK_LAYER      = Metal5
+export GRT_ADJUST_Metal2    = 0.65
+export GRT_ADJUST_Metal3    = 0.5
+export GRT_ADJUST_Metal4    = 0.15
+export GRT_ADJUST_Metal5    = 0.15

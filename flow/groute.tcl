@@ -1,0 +1,80 @@
+# ==============================================================================
+# groute.tcl : global routing and timing on its parasitics
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_stage 8_cts
+
+foreach mode $::loaded_modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $::env(MODES) 0]
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_CLOCK_LAYER)
+
+# Capacity is held back most on Metal2, where the cells' pins crowd the
+# detailed router
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_$layer)
+}
+
+set congestion [result_path 9_groute_congestion.rpt]
+file delete $congestion
+global_route -allow_congestion -verbose \
+  -congestion_report_file $congestion \
+  -guide_file [result_path 9_groute.guide]
+
+# The router writes the congested gcells only when some are left
+set overflow 0
+if {[file exists $congestion]} {
+  set stream [open $congestion]
+  set overflow [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+}
+puts "global route: $overflow congested gcells"
+if {$overflow > 0} {
+  stage_error "global route left $overflow congested gcells (see $congestion)"
+}
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+set report [open [result_path 9_groute_timing.rpt] w]
+puts $report [format "%-8s %-6s %-8s %10s %12s" mode check corner "WNS (ns)" "TNS (ns)"]
+foreach mode $::env(SETUP_MODES) {
+  foreach {check corner delay} {setup slow max hold fast min} {
+    set scene ${mode}_$corner
+    set wns {}
+    foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] {
+      set slack [get_property $end slack]
+      set wns [expr {$wns eq "" ? $slack : min($wns, $slack)}]
+    }
+    if {$wns eq ""} {
+      stage_error "no $delay paths at $scene"
+      continue
+    }
+    set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay] * 1e9}]
+    puts $report [format "%-8s %-6s %-8s %10.3f %12.3f" $mode $check $corner $wns $tns]
+    puts [format "global route %s %s %s: WNS %.3f ns, TNS %.3f ns" $mode $check $corner $wns $tns]
+  }
+}
+close $report
+foreach mode $::env(SETUP_MODES) {
+  report_checks -scenes ${mode}_slow -path_delay max -group_path_count 5 \
+    -fields {slew capacitance fanout} > [result_path 9_groute_paths_$mode.rpt]
+  report_checks -scenes ${mode}_fast -path_delay min -group_path_count 5 \
+    -fields {slew capacitance fanout} > [result_path 9_groute_hold_$mode.rpt]
+}
+
+save_stage 9_groute 1
