@@ -15,6 +15,7 @@ Run    Stage reached   Commit    WNS (ns)    TNS (ns)    Hold (ns)  Overflow   D
 R01    synthesis       6203ef8   -1.95 [1]_  n/a         n/a        n/a        n/a    557,725 um2      lane count set to 2
 R02    placement       dd81c40   -4.61       -396.26     n/a        n/a        n/a    n/a              BIST data fan-out
 R02    placement       a2bada5   -0.21 [2]_  -59.52      n/a        n/a        n/a    856,382 um2      target met
+R03    global route    a262b8b   -1.62       -12.77      -0.68      59,793     n/a    n/a              overflow, tree skew
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal

@@ -4,8 +4,9 @@ Durgan-BDP is a full chip in IHP SG13G2 that takes the beamformed samples of a
 multibeam echosounder and returns one bottom detection for each of 256 beams
 per ping. It runs at 115 MHz, holds 14 SRAM macros (twelve history banks and
 two tables) and about 45,000 placed cells at two detector lanes, inside a
-96-pad ring. It is not signed off: the layout reaches global placement, and
-the clock tree, routing, GDS and the whole sign-off run are still to come.
+96-pad ring. It is not signed off: the layout meets its timing target at
+placement and reaches global routing with a first clock tree, where it still
+overflows; detailed routing, GDS and the whole sign-off run are to come.
 
 ![Placed layout](doc/images/bdp_chip_placed.png)
 
@@ -29,8 +30,9 @@ setup uncertainty.
 | Die and core | from 52% | die 2,982 um square, core 2,262 x 2,260 um | R02, a2bada5 | not frozen |
 | History read capture | within 50 um | 457 of 672 lane bits; turned banks up to 316 um, slack +1.03 ns | R02, a2bada5 | open |
 | Lane accumulate loop | below 4 ns | 5.82 ns (synthesis estimate) | d001fef | open |
-| Core clock insertion, skew | 3.5 ns, 0.6 ns | no clock tree yet | -- | open |
-| Setup and hold, all modes and corners | 0 ns | no routed layout yet | -- | open |
+| Core clock insertion, skew | 3.5 ns, 0.6 ns | 3.61 ns, 0.82 ns (first tree) | R03, a262b8b | missed |
+| Global routing overflow | 0 | 11,641 congested gcells | R03, a262b8b | open |
+| Setup and hold, all modes and corners | 0 ns | -1.62 ns setup, -0.68 ns hold at global route | R03, a262b8b | open |
 | Static IR drop at 1.25 x virus power | 2% | no routed layout yet | -- | open |
 | DRC, LVS, GDS with seal ring and fill | clean | not built | -- | open |
 
@@ -52,8 +54,12 @@ results are listed below with the commit whose RTL they ran on.
 | Early sign-off on the placed DEF | see the CI log of the landing |
 | Unit benches (`tests/unit`, `tools/unit`) | pass |
 
-The whole sign-off (`make signoff`) has not run: every check that needs a
-routed layout stands in `signoff/pending` with its reason. The design is one
+The whole sign-off (`make signoff`) has not run: it stops at the global
+routing stage's overflow, and every check that needs a routed layout stands
+in `signoff/pending` with its reason. `make signoff` also runs the project's
+own checks: no control output is unknown after reset (four-state simulation)
+and the scan flush through all eight chains of the placed netlist, each also
+run on a planted fault that it must catch. The design is one
 flat level, so flat timing across a hierarchy does not apply.
 
 ## Known weaknesses
