@@ -50,8 +50,10 @@ results are listed below with the commit whose RTL they ran on.
 | Bench, nine runs in the sign-off command (a18422f) | 14 of 14 items passed, 52 s with the build |
 | Mutants (a18422f) | pass: 7 survivors in the two draws (bars 26 of 30 and 14 of 20) |
 | Coverage, not yet required (4bedb9d) | 99.86% of lines, 99.51% of branches |
-| Equivalence of the synthesized and placed netlists with the RTL | see the CI log of the landing |
-| Early sign-off on the placed DEF | see the CI log of the landing |
+| Equivalence of the placed netlist with the RTL (a262b8b) | equivalent, with scan_en and test_mode held at 0 |
+| Early sign-off on the placed DEF (a262b8b) | lock, sdc, constrained and exceptions pass in all four modes |
+| Floorplan and scan targets (a262b8b) | 6 checks pass; 7 planted faults all found |
+| Own checks: no unknown control output after reset, scan flush (a262b8b) | pass; each fails on its planted fault |
 | Unit benches (`tests/unit`, `tools/unit`) | pass |
 
 The whole sign-off (`make signoff`) has not run: it stops at the global
