@@ -58,6 +58,14 @@ the receive or the core domain is in reset and until the flush has finished
 The receiver takes ``out_data``, ``out_valid`` and ``out_last`` at the
 rising edge of ``out_clk``. The chip has no flow control on the output.
 
+1.3 Status pins
+---------------
+
+``status``, ``obs``, ``bist_done`` and ``bist_fail`` are levels that the
+host reads through synchronizers of its own. Each settles within 12 ns of
+the rising edge of ``core_clk`` at its pin at which it changes, into 5 pF.
+Bits that change at one edge may settle in different core cycles.
+
 2 Register ring
 ===============
 
