@@ -2,7 +2,8 @@
 # checks.mk : reset and scan checks of the chip in the simulator
 # ==============================================================================
 
-.PHONY: check-reset-x check-reset-x-bad check-scan-flush check-scan-flush-bad
+.PHONY: check-reset-x check-reset-x-bad check-scan-flush check-scan-flush-bad \
+        check-bist-netlist check-bist-netlist-bad
 
 CHECKS_OUT   := build/checks
 CHECK_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -127,3 +128,132 @@ check-scan-flush-bad:
 	$(call check_sim,$(SCAN_FLUSH_OUT)/bad,scan_flush_tb,$(CHECK_MODELS) $(SCAN_FLUSH_CUT) $(SCAN_FLUSH_TB),\
 	    -nospecify -f $(abspath $(SCAN_FLUSH_OUT)/lengths.f))
 	$(call check_catches,$(SCAN_FLUSH_OUT)/bad,scan_flush_tb,MISS chain 3:)
+
+# ------------------------------------------------------------------------------
+# Memory BIST, on the final netlist
+# ------------------------------------------------------------------------------
+
+BIST_NETLIST_DB  ?= $(FLOW_OUT)/11_final.odb
+BIST_NETLIST_OUT ?= $(CHECKS_OUT)/bist_netlist
+BIST_NETLIST      = $(BIST_NETLIST_OUT)/$(TOP).final.v
+BIST_BENCH       := tb/bdp_model_pkg.sv tb/bdp_chip_tb.sv
+BIST_RUN         := +test=bist
+
+# The netlist is written again whenever the database differs from the one it
+# was written from, by path or content. The run takes its plusargs from
+# design.json, with the first clock's period added last as the bench runs do.
+define bist_netlist_prepare
+	$(call check_inputs,$(CHECK_MODELS) $(BIST_NETLIST_DB) $(BIST_BENCH) design.json)
+	@mkdir -p $(BIST_NETLIST_OUT)
+	@source="$$(realpath $(BIST_NETLIST_DB)) $$(sha256sum < $(BIST_NETLIST_DB) | cut -c1-64)"; \
+	 if [ ! -s $(BIST_NETLIST) ] || [ "$$source" != "$$(cat $(BIST_NETLIST).source 2>/dev/null)" ]; then \
+	     echo "writing $(BIST_NETLIST) from $(BIST_NETLIST_DB)"; \
+	     rm -f $(BIST_NETLIST) $(BIST_NETLIST).source; \
+	     PLACED_DB=$(BIST_NETLIST_DB) PLACED_NETLIST=$(BIST_NETLIST) $(PNR) -log $(BIST_NETLIST).log \
+	         tools/write_netlist.tcl > $(BIST_NETLIST).out 2>&1 || { tail -20 $(BIST_NETLIST).out; exit 1; }; \
+	     [ -s $(BIST_NETLIST) ] || { echo "no netlist written from $(BIST_NETLIST_DB)" >&2; exit 1; }; \
+	     echo "$$source" > $(BIST_NETLIST).source; \
+	 fi
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    runs = [run for run in design["bench"]["plusargs"] if "$(BIST_RUN)" in run.split()]; \
+	    len(runs) == 1 or sys.exit("design.json has %d bench runs with $(BIST_RUN), not one" % len(runs)); \
+	    print("\n".join(runs[0].split() + ["+period_ns=%s" % design["clocks"][0]["period_ns"]]))' \
+	    > $(BIST_NETLIST_OUT)/plusargs.f
+endef
+
+BIST_NETLIST_SIM = -nospecify --build-threads $(THREADS) -f $(abspath $(BIST_NETLIST_OUT)/plusargs.f)
+
+check-bist-netlist:
+	$(bist_netlist_prepare)
+	$(call check_sim,$(BIST_NETLIST_OUT)/run,bdp_chip_tb,$(CHECK_MODELS) $(BIST_NETLIST) $(BIST_BENCH),$(BIST_NETLIST_SIM))
+	@log=$(BIST_NETLIST_OUT)/run/sim.log; status=$$(cat $(BIST_NETLIST_OUT)/run/status.txt); \
+	 grep -E '^(ERROR|BENCH)|BIST done' $$log | head -30 || true; \
+	 if [ "$$status" = 0 ] && grep -qx 'BENCH PASS' $$log && grep -q 'BIST done after' $$log \
+	        && ! grep -qE '^ERROR|BENCH FAIL' $$log; then \
+	     echo "bdp_chip_tb $(BIST_RUN) on $(BIST_NETLIST): pass in $$(cat $(BIST_NETLIST_OUT)/run/seconds.txt) s"; \
+	 else \
+	     echo "bdp_chip_tb $(BIST_RUN) on $(BIST_NETLIST): FAIL, exit $$status, log $$log"; exit 1; \
+	 fi
+
+# A data output of one history bank is stuck at 0 in a copy of the netlist,
+# so the BIST must fail and clear exactly that bank's pass bit
+BIST_BAD_BANK    := 4
+BIST_BAD_BIT     := 37
+BIST_BAD_NETLIST  = $(BIST_NETLIST_OUT)/bad/$(TOP).stuck.v
+BIST_BAD_PASS     = $(shell printf '%08x' $$(( 0x3fff & ~(1 << $(BIST_BAD_BANK)) )))
+
+check-bist-netlist-bad:
+	$(bist_netlist_prepare)
+	@mkdir -p $(dir $(BIST_BAD_NETLIST))
+	python3 tests/cases/bist_stuck_dout.py $(BIST_NETLIST) $(BIST_BAD_NETLIST) $(BIST_BAD_BANK) $(BIST_BAD_BIT) 0
+	! cmp -s $(BIST_NETLIST) $(BIST_BAD_NETLIST)
+	$(call check_sim,$(BIST_NETLIST_OUT)/bad,bdp_chip_tb,$(CHECK_MODELS) $(BIST_BAD_NETLIST) $(BIST_BENCH),$(BIST_NETLIST_SIM))
+	@grep -E '^ERROR' $(BIST_NETLIST_OUT)/bad/sim.log | head -10 || true
+	$(call check_catches,$(BIST_NETLIST_OUT)/bad,bdp_chip_tb,first BIST: BIST failed$$)
+	$(call check_catches,$(BIST_NETLIST_OUT)/bad,bdp_chip_tb,first BIST: BIST register 0x$(BIST_BAD_PASS)$$)
+
+# ------------------------------------------------------------------------------
+# Clock insertion and skew, on the routed layout
+# ------------------------------------------------------------------------------
+
+.PHONY: check-clock check-clock-bad
+
+CLOCK_DB          ?= build/flow/11_final.odb
+CLOCK_SPEF_slow   ?= build/flow/final_slow.spef
+CLOCK_SPEF_fast   ?= build/flow/final_fast.spef
+CLOCK_PARASITICS  ?= spef
+CLOCK_SCRIPT      := flow/check_clock.tcl
+CLOCK_OUT         ?= $(CHECKS_OUT)/clock
+CLOCK_THREADS     := 2
+CLOCK_PNR          = $(filter-out -threads $(THREADS),$(PNR)) -threads $(CLOCK_THREADS)
+
+# $(call clock_run,FOLDER,DATABASE,CORNER): the check at one corner, with its
+# report, output and exit code kept in FOLDER
+define clock_run
+	@mkdir -p $(1)
+	@rm -f $(1)/clock_$(3).rpt $(1)/clock_$(3).status
+	CLOCK_DB=$(2) CLOCK_CORNER=$(3) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	CLOCK_SPEF_slow=$(CLOCK_SPEF_slow) CLOCK_SPEF_fast=$(CLOCK_SPEF_fast) CLOCK_REPORT=$(1)/clock_$(3).rpt \
+	$(CLOCK_PNR) -log $(1)/clock_$(3).log $(CLOCK_SCRIPT) > $(1)/clock_$(3).out 2>&1 \
+	    && status=0 || status=$$?; echo $$status > $(1)/clock_$(3).status
+	@grep -E '^(ok|MISS|info|CHECK-ERROR|clock:)' $(1)/clock_$(3).out || tail -20 $(1)/clock_$(3).out
+endef
+
+# A run passes only on exit 0 with its closing line; a script that stops
+# with a Tcl error also exits 1, but without that line
+check-clock:
+	$(call check_inputs,$(CLOCK_DB) $(CLOCK_SCRIPT))
+	$(call clock_run,$(CLOCK_OUT),$(CLOCK_DB),slow)
+	$(call clock_run,$(CLOCK_OUT),$(CLOCK_DB),fast)
+	@failed=0; for corner in slow fast; do \
+	     status=$$(cat $(CLOCK_OUT)/clock_$$corner.status); \
+	     if [ "$$status" = 0 ] && grep -q '^clock: .* 0 misses' $(CLOCK_OUT)/clock_$$corner.out; then \
+	         echo "clock check at the $$corner corner: pass, report $(CLOCK_OUT)/clock_$$corner.rpt"; \
+	     else \
+	         echo "clock check at the $$corner corner: FAIL, exit $$status, report $(CLOCK_OUT)/clock_$$corner.rpt"; failed=1; \
+	     fi; \
+	 done; exit $$failed
+
+# One leaf buffer of the core clock becomes a delay cell in a copy of the
+# database, and the check must miss at one of the clock pins that it drives
+CLOCK_BAD_OUT   := $(CLOCK_OUT)/bad
+CLOCK_BAD_DB    := $(CLOCK_BAD_OUT)/clock_bad.odb
+CLOCK_BAD_SINKS := $(CLOCK_BAD_OUT)/sinks.txt
+
+check-clock-bad:
+	$(call check_inputs,$(CLOCK_DB) $(CLOCK_SCRIPT))
+	@mkdir -p $(CLOCK_BAD_OUT)
+	@rm -f $(CLOCK_BAD_DB) $(CLOCK_BAD_SINKS)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_BAD_DB=$(CLOCK_BAD_DB) CLOCK_BAD_SINKS=$(CLOCK_BAD_SINKS) \
+	$(CLOCK_PNR) -log $(CLOCK_BAD_OUT)/clock_bad.log tests/cases/clock_bad.tcl > $(CLOCK_BAD_OUT)/clock_bad.out 2>&1 \
+	    || { tail -20 $(CLOCK_BAD_OUT)/clock_bad.out; exit 1; }
+	@grep '^fault:' $(CLOCK_BAD_OUT)/clock_bad.out
+	$(call check_inputs,$(CLOCK_BAD_DB) $(CLOCK_BAD_SINKS))
+	$(call clock_run,$(CLOCK_BAD_OUT),$(CLOCK_BAD_DB),slow)
+	@status=$$(cat $(CLOCK_BAD_OUT)/clock_slow.status); \
+	 if [ "$$status" = 1 ] && grep -q '^clock: ' $(CLOCK_BAD_OUT)/clock_slow.out \
+	        && grep '^MISS' $(CLOCK_BAD_OUT)/clock_slow.out | grep -qF -f $(CLOCK_BAD_SINKS); then \
+	     echo "clock check on the bad input: failed as it must (exit 1, a miss at a delayed clock pin)"; \
+	 else \
+	     echo "clock check on the bad input: not caught (exit $$status)"; exit 1; \
+	 fi
