@@ -36,6 +36,16 @@ set rx_inputs [get_ports {rx_valid rx_data[*]}]
 set_input_delay -clock rx_clk -max 4.5 $rx_inputs
 set_input_delay -clock rx_clk -min 1.0 $rx_inputs
 
+# The scan chains enter at rx_data[7:0] on the SCD pins of their first flops,
+# which lie anywhere in the core and on other clocks. In these modes scan_en
+# is held at 0, so those flops take D and the scan data carry nothing; the
+# bound of two core periods only keeps these crossings bounded.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins] > 0} {
+  set_max_delay -ignore_clock_latency [expr {2 * $core_period}] \
+      -from [get_ports {rx_data[*]}] -to $scan_data_pins
+}
+
 # ----------------------------------------------------------------------------
 # Output bus
 # ----------------------------------------------------------------------------
@@ -70,7 +80,9 @@ set_output_delay -clock ring_clk -min 0.0  [get_ports ring_sdo]
 set status_outputs [get_ports {status[*] obs[*] bist_done bist_fail}]
 
 set_output_delay -clock core_clk -max -3.305 $status_outputs
-set_output_delay -clock core_clk -min 0.0 $status_outputs
+# The old value stays for 3.3 ns after the edge, which the pad's own delay
+# gives, so the window between the two delays is as wide as it can be
+set_output_delay -clock core_clk -min -3.305 $status_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

@@ -63,8 +63,9 @@ rising edge of ``out_clk``. The chip has no flow control on the output.
 
 ``status``, ``obs``, ``bist_done`` and ``bist_fail`` are levels that the
 host reads through synchronizers of its own. Each settles within 12 ns of
-the rising edge of ``core_clk`` at its pin at which it changes, into 5 pF.
-Bits that change at one edge may settle in different core cycles.
+the rising edge of ``core_clk`` at its pin at which it changes, into 5 pF,
+and keeps its old value for at least 3.3 ns after that edge. Bits that
+change at one edge may settle in different core cycles.
 
 2 Register ring
 ===============

@@ -5,10 +5,14 @@
 include = "signoff/bdp_chip.limits.toml"
 design  = "design.json"
 
+# The layout's folder; another run's folder is named with -D flow=NAME
+[vars]
+flow = "flow"
+
 [files]
 synth = "build/synth/bdp_chip.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/bdp_chip.gds"
+def   = "build/$flow/final.def"
+gds   = "build/$flow/bdp_chip.gds"
 
 # ------------------------------------------------------------------------------
 # Corners, with the pad views beside the cells
@@ -36,11 +40,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Platform and macros
 # ------------------------------------------------------------------------------
 
-# The kit's list leaves out the pad ring's LEF
+# The kit's list leaves out the pad ring's LEFs
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -79,26 +84,27 @@ modes          = ["func", "bist"]
 period_ns      = 17.39
 uncertainty_ns = [0.05, 0.25]
 
-# Status pins settle within 12 ns of the core clock edge at which they change
+# Status pins settle within 12 ns of the core clock edge at which they change,
+# and keep their old value for 3.3 ns after it
 [[timing.port]]
 name      = "status*"
 modes     = ["func", "bist"]
-output_ns = [0.0, -3.305]
+output_ns = [-3.305, -3.305]
 
 [[timing.port]]
 name      = "obs*"
 modes     = ["func", "bist"]
-output_ns = [0.0, -3.305]
+output_ns = [-3.305, -3.305]
 
 [[timing.port]]
 name      = "bist_done"
 modes     = ["func", "bist"]
-output_ns = [0.0, -3.305]
+output_ns = [-3.305, -3.305]
 
 [[timing.port]]
 name      = "bist_fail"
 modes     = ["func", "bist"]
-output_ns = [0.0, -3.305]
+output_ns = [-3.305, -3.305]
 
 # Tester timing at the 40 ns test period
 [[timing.port]]
@@ -207,7 +213,11 @@ reason = "lock-up latches (sg13g2_dllrq_1) where a scan chain passes from one cl
 # 7.92 mW at 115 MHz, and an enabled idle cycle 0 pJ. The unread cycles add
 # 7.92 x 5/6 = 6.60 mW at 4 lanes and 7.92 x 11/12 = 7.26 mW at 2 lanes,
 # the lane count that is built.
+# Power is taken over the detection phase of the virus ping alone, between
+# the two figures that the workload run prints
 [power]
 workload = "test=workload,seed=2"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
 mode     = "func"
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 7.26
