@@ -31,6 +31,9 @@ set modes [setting MODES]
 set libraries [setting [string toupper $corner]_LIB_FILES]
 set parasitics [setting CLOCK_PARASITICS spef]
 set clock_port core_clk
+# The limit counts from the pad, so the board driver's edge into the pad and
+# its bond pad is left out
+set pad_pin [setting CLOCK_PAD_PIN u_pad_core_clk/pad]
 
 set limits {}
 foreach name {INSERTION_LIMIT SKEW_LIMIT} {
@@ -192,6 +195,28 @@ set late {}
 set early {}
 set domain {}
 set tree {}
+
+# Rising arrival at the pad pin, by scene, clock and analysis
+set pad_arrivals {}
+set pad_object [get_pins -quiet $pad_pin]
+if {[llength $pad_object] != 1} {
+  cannot_run "no pin $pad_pin"
+}
+set pad_vertex [lindex [sta::Pin_vertices $pad_object] 0]
+foreach analysis {max min} {
+  set paths [$pad_vertex path_iterator rise $analysis]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) [\^v](?:max|min) (\S+) ([\^v])} [$path tag] -> scene clock source_edge]} {
+      cannot_run "unread timing tag at $pad_pin: [$path tag]"
+    }
+    if {$source_edge eq "^"} {
+      dict set pad_arrivals $scene,$clock,$analysis [$path arrival]
+    }
+  }
+  $paths finish
+}
+
 dict for {name pin} $sinks {
   set vertex [lindex [sta::Pin_vertices $pin] 0]
   set traced {}
@@ -222,7 +247,14 @@ dict for {name pin} $sinks {
           }
         }
         set start [$path start_path]
-        set insertion [expr {([$path arrival] - [$start arrival]) * 1e9}]
+        if {[dict exists $pad_arrivals $scene,$clock,$analysis]} {
+          set pad_arrival [dict get $pad_arrivals $scene,$clock,$analysis]
+        } elseif {[dict exists $pad_clocks $mode,$clock]} {
+          cannot_run "$clock in mode $mode does not pass $pad_pin"
+        } else {
+          set pad_arrival [$start arrival]
+        }
+        set insertion [expr {([$path arrival] - $pad_arrival) * 1e9}]
         set key $mode,$clock
         if {$analysis eq "max"} {
           if {![dict exists $late $key $name] || $insertion > [dict get $late $key $name]} {
@@ -420,7 +452,7 @@ puts $report "Liberty      [join $libraries "\n             "]"
 puts $report "Parasitics   $parasitics_note"
 puts $report "Limits       insertion $insertion_limit ns and skew $skew_limit ns for every clock from port $clock_port"
 puts $report ""
-puts $report "Arrivals are of the rising edge at port $clock_port, measured from that port, with clocks"
+puts $report "Arrivals are of the rising edge at port $clock_port, measured from the pad pin $pad_pin, with clocks"
 puts $report "propagated and the derates of the constraints. Min, max and skew are over the late"
 puts $report "arrivals at the sinks, early is the earliest early arrival, and slew is the largest at"
 puts $report "a sink. Domain rows split the sinks of a mode in which the test muxes take every domain"
