@@ -26,7 +26,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: all synth synth-lanes floorplan place equiv equiv-synth equiv-place \
-        early bench flow-check flow-check-bad check-tools ci signoff lint clean-synth FORCE
+        early bench coverage flow-check flow-check-bad check-tools ci signoff lint clean-synth FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -89,12 +89,12 @@ $(LANES_OUT)/$(TOP).v: $(LANES_OUT)/inputs.stamp
 synth-lanes: $(LANES_OUT)/$(TOP).v
 
 # ------------------------------------------------------------------------------
-# Layout through global routing
+# Layout through routing and the repair on the routed design
 # ------------------------------------------------------------------------------
 
 # The stage scripts write into RESULTS_DIR of flow/config.mk
 FLOW_OUT    := $(or $(RESULTS_DIR),build/flow)
-FLOW_STAGES := setup floorplan pads macros pdn scan place cts groute
+FLOW_STAGES := setup floorplan pads macros pdn scan place cts groute route final
 FLOW_COMMON := flow/common.tcl flow/config.mk
 
 # A stage saves <n>_<stage>.odb and .def, n counting from 1 in the order above,
@@ -124,6 +124,63 @@ PLACED_DB  := $(FLOW_FILE_place).odb
 PLACED_DEF := $(FLOW_FILE_place).def
 
 # ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The routed DEF with the kit's cell layouts, the kit's seal ring at the die
+# edge and fill in tiles; GDS_DEF and GDS_OUT point it at another layout
+GDS_DEF      ?= $(FLOW_OUT)/final.def
+GDS_OUT      ?= $(FLOW_OUT)
+GDS          := $(GDS_OUT)/$(TOP).gds
+GDS_WORK     := $(GDS_OUT)/gds
+GDS_THREADS  := 3
+GDS_PYTHON   := $(or $(PYTHON_EXE),python3)
+GDS_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_LEFS     = $(TECH_LEF) $(SC_LEF) $(IO_LEFS) $(MACRO_LEFS)
+GDS_CELLS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+               $(PLATFORM_DIR)/gds/$(IO_BONDPAD).gds \
+               $(patsubst %.lef,%.gds,$(subst /lef/,/gds/,$(MACRO_LEFS)))
+GDS_SCRIPTS  := scripts/gds_merge.py scripts/fill.py
+GDS_MERGE    = $(GDS_PYTHON) scripts/gds_merge.py $(1) --def $(GDS_DEF) --top $(TOP) --lef $(GDS_LEFS)
+
+.PHONY: gds gds-density
+
+# The flow's own DEF is built first; another one is taken as it is
+$(GDS_WORK)/inputs.stamp: $(if $(filter $(FLOW_OUT)/final.def,$(GDS_DEF)),$(FLOW_FILE_final).odb) FORCE
+	$(call stamp,$(GDS_DEF) $(GDS_SCRIPTS) $(GDS_LEFS) $(GDS_CELLS),die=$(DIE_SIZE) threads=$(GDS_THREADS))
+
+# The seal ring script needs the kit's technology loaded by name
+$(GDS_WORK)/sealring.gds: $(GDS_WORK)/inputs.stamp
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(GDS_KLAYOUT) klayout -n sg13g2 -zz \
+	    -r $(GDS_KLAYOUT)/tech/scripts/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	    -rd output=$(abspath $@) > $@.log 2>&1
+	@test -s $@
+
+$(GDS_WORK)/merged.gds: $(GDS_WORK)/sealring.gds
+	$(call GDS_MERGE,merge) --gds $(GDS_CELLS) --sealring $< --layout $@ 2>&1 | grep -v '^Warning: No mapping' | tee $@.log
+
+# Front-end fill keeps clear of the rows, which the filler cells take
+$(GDS): $(GDS_WORK)/merged.gds
+	$(GDS_PYTHON) scripts/fill.py --input $< --output $@ --top $(TOP) --def $(GDS_DEF) \
+	    --threads $(GDS_THREADS) | tee $(GDS_WORK)/fill.log
+	$(call GDS_MERGE,check) --layout $@ | tee $(GDS_WORK)/check.log
+
+gds: $(GDS)
+
+# The kit's density rules; any violation fails the target
+$(GDS_WORK)/density.log: $(GDS)
+	rm -rf $(GDS_WORK)/density
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(GDS_KLAYOUT) $(GDS_PYTHON) $(GDS_KLAYOUT)/tech/drc/run_drc.py \
+	    --path=$(abspath $(GDS)) --topcell=$(TOP) --run_dir=$(abspath $(GDS_WORK))/density \
+	    --density_only --density_thr=$(GDS_THREADS) > $@.run 2>&1 || { grep -E 'Density %|Violated' $@.run; exit 1; }
+	grep -E 'Density %' $@.run | sed 's/.*: //' > $@
+	@test $$(wc -l < $@) -ge 9
+	@cat $@
+
+gds-density: $(GDS_WORK)/density.log
+
+# ------------------------------------------------------------------------------
 # Equivalence against the RTL
 # ------------------------------------------------------------------------------
 
@@ -147,11 +204,17 @@ equiv: equiv-place
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# Partial runs write into folders of their own, so that none empties the
+# whole run's folder
 early: $(PLACED_DB)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+
+# Line and branch coverage of the RTL over all bench runs (at least 90%)
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff_coverage
 
 # The floorplan and scan targets, held against the placed design
 FLOW_CHECK ?= flow/check_targets.tcl
@@ -170,18 +233,94 @@ flow-check-bad: $(PLACED_DB)
 	    grep -E '^(MISS|targets:)' $(CI_OUT)/check_bad.out; \
 	    if [ $$status -ne 1 ]; then echo "the target check passed a bad layout (exit $$status)"; exit 1; fi
 
-# The layout stops at global routing for now, so the sign-off command judges
-# what exists and the project's own checks run beside it
-signoff: $(FLOW_FILE_$(lastword $(FLOW_STAGES))).odb
-	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad check-scan-flush check-scan-flush-bad
-	$(SIGNOFF) run $(CONFIG)
+# The whole sign-off on the routed layout and its GDS, then the project's own
+# checks, each on its good input and on a planted fault. Every step runs
+# even after one fails; the summary lists each with its result and time.
+FINAL_DB   := $(FLOW_FILE_final).odb
+FINAL_SPEF := $(FLOW_OUT)/final.spef
+SIGNOFF_OUT := build/signoff_checks
+SIGNOFF_CHECK_SETTINGS := SCAN_FLUSH_DB=$(FINAL_DB) BIST_NETLIST_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) \
+                          IR_DIR=build/signoff/$(TOP)/ir MACRO_WIRES_DEF=$(FLOW_OUT)/final.def \
+                          CLOCK_SPEF_slow=$(FINAL_SPEF) CLOCK_SPEF_fast=$(FINAL_SPEF)
+SIGNOFF_CHECKS := flow-check flow-check-bad check-reset-x check-reset-x-bad \
+                  check-scan-flush check-scan-flush-bad check-bist-netlist check-bist-netlist-bad \
+                  check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad
+
+signoff: $(FINAL_DB) gds
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary.txt; failed=0; \
+	start=$$(date +%s); \
+	if $(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_OUT)) > $(SIGNOFF_OUT)/signoff.log 2>&1; \
+	    then result=pass; else result=FAIL; failed=1; fi; \
+	tail -3 $(SIGNOFF_OUT)/signoff.log; \
+	printf '%-22s %-5s %6d s\n' signoff $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	for step in $(SIGNOFF_CHECKS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $(SIGNOFF_CHECK_SETTINGS) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; \
+	    else result=FAIL; failed=1; tail -20 $(SIGNOFF_OUT)/$$step.log; fi; \
+	    printf '%-22s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Signal wires over the macros
+# ------------------------------------------------------------------------------
+
+# No signal wire may cross a macro; clock nets and the nets that MACRO_WIRES_ALLOW
+# matches are listed but allowed. The bad case adds a wire across bank 0.
+MACRO_WIRES_DEF   ?= $(FLOW_OUT)/final.def
+MACRO_WIRES_OUT   ?= build/checks/macro_wires
+MACRO_WIRES_ALLOW ?=
+MACRO_WIRES_CHECK  = python3 scripts/macro_wires.py --lef $(MACRO_LEFS) $(if $(MACRO_WIRES_ALLOW),--allow '$(MACRO_WIRES_ALLOW)')
+MACRO_WIRES_BANK  := u_core/u_pod_0/g_banks.u_hist_0/u_macro
+
+.PHONY: check-macro-wires check-macro-wires-bad
+check-macro-wires:
+	@mkdir -p $(MACRO_WIRES_OUT)
+	$(MACRO_WIRES_CHECK) --def $(MACRO_WIRES_DEF) --report $(MACRO_WIRES_OUT)/macro_wires.rpt
+
+check-macro-wires-bad:
+	@mkdir -p $(MACRO_WIRES_OUT)/bad
+	python3 tests/cases/macro_wires_bad.py $(MACRO_WIRES_DEF) $(MACRO_WIRES_OUT)/bad/bad.def \
+	    '$(subst /,\/,$(MACRO_WIRES_BANK))' > $(MACRO_WIRES_OUT)/bad/net.txt
+	$(MACRO_WIRES_CHECK) --def $(MACRO_WIRES_OUT)/bad/bad.def --report $(MACRO_WIRES_OUT)/bad/macro_wires.rpt \
+	    > $(MACRO_WIRES_OUT)/bad/check.out 2>&1 && status=0 || status=$$?; \
+	    tail -1 $(MACRO_WIRES_OUT)/bad/check.out; \
+	    if [ $$status = 1 ] && grep -q "^MISS $$(cat $(MACRO_WIRES_OUT)/bad/net.txt):.*$(MACRO_WIRES_BANK)" $(MACRO_WIRES_OUT)/bad/macro_wires.rpt; then \
+	        echo "macro wire check on the bad input: failed as it must, at $$(cat $(MACRO_WIRES_OUT)/bad/net.txt)"; \
+	    else echo "macro wire check on the bad input: not caught (exit $$status)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# IR drop at 1.25 times the virus power
+# ------------------------------------------------------------------------------
+
+# The sign-off run's pin voltages at the virus power, scaled by 1.25 and held
+# to 2% of the typical supply; the maps and the worst instances go to
+# IR_OUT. The bad case lowers one cell's supply pin by 30 mV.
+IR_DIR    ?= build/signoff/$(TOP)/ir
+IR_OUT    ?= build/checks/ir
+IR_SUPPLY := 1.20
+IR_CHECK   = python3 scripts/ir_map.py --supply $(IR_SUPPLY) --scale 1.25 --limit 2.0 --die $(DIE_SIZE)
+
+.PHONY: check-ir check-ir-bad
+check-ir:
+	@mkdir -p $(IR_OUT)
+	$(IR_CHECK) --ir $(IR_DIR) --out $(IR_OUT)
+
+check-ir-bad:
+	@mkdir -p $(IR_OUT)/bad
+	python3 tests/cases/ir_bad.py $(IR_DIR) $(IR_OUT)/bad/ir VDD 30 > $(IR_OUT)/bad/pin.txt
+	$(IR_CHECK) --ir $(IR_OUT)/bad/ir --out $(IR_OUT)/bad > $(IR_OUT)/bad/check.out 2>&1 && status=0 || status=$$?; \
+	    cat $(IR_OUT)/bad/check.out; \
+	    if [ $$status = 1 ] && grep '^MISS' $(IR_OUT)/bad/check.out | grep -qF "$$(cat $(IR_OUT)/bad/pin.txt)"; then \
+	        echo "IR check on the bad input: failed as it must, at $$(cat $(IR_OUT)/bad/pin.txt)"; \
+	    else echo "IR check on the bad input: not caught (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 CI_OUT   := build/ci
-CI_STEPS := check-tools bench synth place equiv-place early flow-check flow-check-bad
+CI_STEPS := check-tools bench coverage synth place equiv-place early flow-check flow-check-bad
 
 # Every step runs even after one fails, so that a run shows all its faults;
 # the summary lists each step with its result and time.

@@ -590,27 +590,33 @@ it. The lane's logic and the capture flops of all three banks sit in that
 channel, so each read word is captured within 50 um of its pins and no read
 bus crosses a macro. A pod is about 985 x 785 um.
 
-The pods stand 2 x 2 with their open ends facing a vertical spine about
-140 um wide in the middle of the core. The west pods (0 and 1) are closed at
-the west by a bank in R90, and the east pods (2 and 3) at the east by a bank
-in R270, with a gap of 20 um for the turned bank's end pins, so a pod is
+The pods stand 2 x 2 with their open ends facing a vertical spine 185 um
+wide in the middle of the core. The west pods (0 and 1) are closed at the
+west by a bank in R90, and the east pods (2 and 3) at the east by a bank in
+R270, with a gap of 20 um for the turned bank's end pins, so a pod is
 995.82 um wide. A channel of 60 um separates the pod rows. The core width is
-then 80 + 995.82 + 140 + 995.82 + 50 = 2,261.64 um and its height 300 +
+then 55 + 995.82 + 185 + 995.82 + 30.6 = 2,262.24 um and its height 300 +
 2 x 784.68 + 60 + 331 = 2,260 um.
+
+At 2 lanes a lane's logic fills the channels of both pods of its column,
+and the nets between them can only pass the two middle bank rows in the
+spine and the side bands, since the banks block Metal1 to Metal4. The spine
+is therefore wider than the first plan's 140 um, and the side bands are
+narrower, which the first global routes showed to be needed.
 
 The bands around the pods hold the rest of the logic, as listed below.
 
 ============  ==========  ===================================================================
 Band          Size (um)   Contents
 ============  ==========  ===================================================================
-North         300         receive FIFO at the west end, beam gate, ``u_win_tbl``, core clock
-                          entry at the east end
-South         331         ring, BIST sequencer, reset synchronizers, ``u_det_buf``, tracker,
-                          framer at the east end
-Spine         140         write bus to the pod mouths, detections to ``u_det_buf``, clock trunk,
-                          BIST and scan wiring
-West          80          pad wiring past the turned banks
-East          50          pad wiring past the turned banks
+North         300         receive FIFO at the west end, beam gate and ping sequencer beside
+                          ``u_win_tbl``, core clock entry at the east end
+South         331         ring with the core registers, reset synchronizers, tracker and BIST
+                          sequencer below the spine, ``u_det_buf``, framer at the east end
+Spine         185         write bus to the pod mouths, detections to ``u_det_buf``, clock tree,
+                          BIST and scan wiring, nets between the pods of a column
+West          55          pad wiring past the turned banks
+East          30.6        pad wiring past the turned banks
 ============  ==========  ===================================================================
 
 15.3 Layers and power
@@ -625,14 +631,20 @@ supply stripes and a few clock and control nets, and no signal bus.
 15.4 Clock tree
 ---------------
 
-The core clock enters at the north-east corner and is built as a spine: a
+The core clock enters at the north-east corner and is planned as a spine: a
 trunk along the north band to the head of the central spine, down the spine,
-and branches into the four pod mouths and along the bands. The trunk and
-branch buffers are placed by script in reserved sites along that path, away
-from the lane logic. The estimate is 0.3 ns in the pad, 1.6 ns in trunk and
-branches and 0.9 ns in the leaf levels, 2.8 ns against the limit of 3.5 ns,
-with SRAM clock pins counted as sinks. Leaf clusters hold at most 8 sinks,
-the fanout limit of the PDK's cells. The rx_clk tree after its pad and test
+and branches into the four pod mouths and along the bands, with the trunk
+and branch buffers in reserved sites along that path, away from the lane
+logic. The estimate is 0.3 ns in the pad, 1.6 ns in trunk and branches and
+0.9 ns in the leaf levels, 2.8 ns against the limit of 3.5 ns, with SRAM
+clock pins counted as sinks. Leaf clusters hold at most 8 sinks, the fanout
+limit of the PDK's cells.
+
+The layout builds the tree with the router's tree builder once the unit
+fences are opened, with buffers of drive 8 and 16 and a slew aim of 0.15 ns
+at the registers. The reserved sites are released to it, but its trunk is
+not placed in them by script. With the fences closed every tree cell had to
+sit in the spine and bands, and skew and routing overflow doubled. The rx_clk tree after its pad and test
 mux must stay under 0.5 ns at the slow corner, or the receive inputs need
 hold delay.
 
@@ -660,8 +672,9 @@ Output bus              output delay 7.0 ns to the rising edge of out_clk at its
 Ring                    input delay 20 ns, clock-to-output 12 ns into 10 pF, which is an
                         output delay of 38 ns in the 50 ns period
 Status pins             ``status``, ``obs``, ``bist_done`` and ``bist_fail`` settle within
-                        12 ns of the core clock edge at its pin, into 5 pF, which is an
-                        output delay of 8.695 - 12 = -3.305 ns
+                        12 ns of the core clock edge at its pin, into 5 pF, and hold for
+                        3.3 ns, which are output delays of 8.695 - 12 = -3.305 ns, both
+                        maximum and minimum
 Lane accumulate         one-cycle 40-bit add, below 4 ns
 Core clock insertion    3.5 ns max from the pad to every flop and SRAM clock pin, skew 0.6 ns
 ======================  ===================================================================

@@ -247,6 +247,78 @@ proc save_stage {name {macros_placed 0}} {
 }
 
 # ------------------------------------------------------------------------------
+# Forwarded data
+# ------------------------------------------------------------------------------
+
+# Nets of the data timed against a forwarded clock, from each output pad back
+# through buffers to the register
+proc forwarded_data_nets {} {
+  set held {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    set forwarded 0
+    foreach pattern $::env(FORWARDED_DATA) {
+      if {[string match $pattern $name]} {
+        set forwarded 1
+      }
+    }
+    if {!$forwarded || [$port getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach pad_pin [[$port getNet] getITerms] {
+      set input [[$pad_pin getInst] findITerm c2p]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      while {$net ne "NULL"} {
+        lappend held $net
+        set driver [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+        if {[llength $driver] != 1} {
+          break
+        }
+        set inst [[lindex $driver 0] getInst]
+        if {![regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+          break
+        }
+        set net [[lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+      }
+    }
+  }
+  puts "[llength $held] forwarded data nets found"
+  if {[llength $held] == 0} {
+    stage_error "no nets found for the forwarded data ports $::env(FORWARDED_DATA)"
+  }
+  return $held
+}
+
+# Markers of the router's own check, counted from its report
+proc router_violations {report} {
+  file delete $report
+  detailed_route -check_only -output_drc $report -verbose 0
+  if {![file exists $report]} {
+    stage_error "the router's check wrote no report $report"
+    return -1
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+# ------------------------------------------------------------------------------
+# Routing capacity
+# ------------------------------------------------------------------------------
+
+# Layers and adjustments of global routing, the same in every stage that
+# routes
+proc set_routing_capacity {} {
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_CLOCK_LAYER)
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_$layer)
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Floorplan geometry
 # ------------------------------------------------------------------------------
 

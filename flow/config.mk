@@ -5,7 +5,7 @@
 export DESIGN_NAME          = bdp_chip
 export FLOW_DIR             = flow
 export RESULTS_DIR          = build/flow
-export NUM_CORES            = 4
+export NUM_CORES            = $(THREADS)
 
 # ==============================================================================
 # Setup
@@ -63,10 +63,10 @@ export TRACK_PITCH_X        = 0.48
 export TRACK_PITCH_Y        = 0.42
 
 # Bands, measured from the core edge; the south band takes the rest of the height
-export WEST_BAND            = 80
-export EAST_BAND            = 50
+export WEST_BAND            = 55
+export EAST_BAND            = 30
 export NORTH_BAND           = 300
-export SPINE_WIDTH          = 140
+export SPINE_WIDTH          = 185
 export POD_ROW_GAP          = 60
 
 # Pods: two flat banks across a 402 um channel, a turned bank at the closed end
@@ -86,7 +86,7 @@ export CLOCK_SITE_PITCH     = 150
 # At 4 lanes each lane has a pod, at 2 lanes the two pods of a column.
 export FLOW_LANES          ?= 2
 ifeq ($(FLOW_LANES),4)
-export REGION_NAMES         = pod0 pod1 pod2 pod3 fifo framer ring
+export REGION_NAMES         = pod0 pod1 pod2 pod3 fifo framer ring gate control
 export REGION_pod0          = pod 0
 export REGION_pod1          = pod 1
 export REGION_pod2          = pod 2
@@ -100,7 +100,7 @@ export MEMBERS_pod2         = {^u_core/g_lane\[2\]\.u_lane/} {^u_core/u_pod_2/} 
 export MEMBERS_pod3         = {^u_core/g_lane\[3\]\.u_lane/} {^u_core/u_pod_3/} \
                               {^u_core/u_mbist/g_hist_collar\[(9|10|11)\]\.}
 else
-export REGION_NAMES         = west east fifo framer ring
+export REGION_NAMES         = west east fifo framer ring gate control
 export REGION_west          = pod 0 1
 export REGION_east          = pod 2 3
 export MEMBERS_west         = {^u_core/g_lane\[0\]\.u_lane/} {^u_core/u_pod_[01]/} \
@@ -114,7 +114,13 @@ export REGION_framer        = 1962 0 2211 330
 export REGION_ring          = 400 0 950 330
 export MEMBERS_fifo         = {^u_core/u_fifo/}
 export MEMBERS_framer       = {^u_core/u_framer/}
-export MEMBERS_ring         = {^u_core/u_ring/}
+export MEMBERS_ring         = {^u_core/u_ring/} {^u_core/u_regs/}
+# Beam gate and ping sequencer beside the windows table, tracker and BIST
+# sequencer below the spine, which keeps the spine for wiring
+export REGION_gate          = 565 1962 790 2260
+export REGION_control       = 960 0 1250 310
+export MEMBERS_gate         = {^u_core/u_gate/} {^u_core/u_seq/}
+export MEMBERS_control      = {^u_core/u_tracker/} {^u_core/u_mbist/[^g]}
 export REGION_TYPE          = EXCLUSIVE
 # Nets with more pins than this (resets, enables) do not pull logic into a region
 export REGION_GROWTH_PINS   = 24
@@ -244,10 +250,11 @@ export FORWARDED_CLOCKS     = out_clk u_pad_out_clk
 
 # Leaf clusters stay within the cells' fanout limit of 8
 export CTS_ROOT_BUF         = sg13g2_buf_16
-export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUF_LIST         = sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 100
-export CTS_MAX_SKEW         = 0.35
+export CTS_MAX_SKEW         = 0.25
+export CTS_MAX_SLEW         = 0.15
 export CTS_SETUP_MARGIN     = 0.0
 # Hold into the SRAMs' data, mask and address pins needs this margin
 export HOLD_SLACK_MARGIN    = 0.1
@@ -262,7 +269,25 @@ export SKEW_LIMIT           = 0.6
 
 export MIN_CLOCK_LAYER      = Metal1
 export MAX_CLOCK_LAYER      = Metal5
-export GRT_ADJUST_Metal2    = 0.65
-export GRT_ADJUST_Metal3    = 0.5
-export GRT_ADJUST_Metal4    = 0.15
-export GRT_ADJUST_Metal5    = 0.15
+export GRT_ADJUST_Metal2    = 0.0
+export GRT_ADJUST_Metal3    = 0.15
+export GRT_ADJUST_Metal4    = 0.0
+export GRT_ADJUST_Metal5    = 0.0
+
+# ==============================================================================
+# Detailed routing
+# ==============================================================================
+
+export DROUTE_END_ITER      = 64
+export DROUTE_TIME_LIMIT    = 5400
+export DROUTE_EXTRA_CALLS   = 2
+export ANTENNA_CELL         = sg13g2_antennanp
+export ANTENNA_MARGIN       = 10
+
+# ==============================================================================
+# Timing repair on the routed design, fill and hand-off files
+# ==============================================================================
+
+export ECO_ROUNDS           = 3
+export RCX_RULES            = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -129,6 +129,23 @@ if {$released != [llength $site_boxes]} {
 # Clock trees
 # ------------------------------------------------------------------------------
 
+# The fences have placed the units; the tree and the repairs after it may use
+# any free site. Kept closed, they pushed every tree cell into the spine and
+# bands, which doubled skew and overflowed the spine.
+set opened 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+  incr opened
+}
+puts "$opened fences opened"
+
 set_mode [lindex $::env(MODES) 0]
 estimate_parasitics -placement
 
@@ -140,6 +157,7 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -max_skew $::env(CTS_MAX_SKEW) \
+  -max_slew $::env(CTS_MAX_SLEW) \
   -apply_ndr none
 
 # Tree cells that took a trunk site
@@ -183,42 +201,10 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 
 # With both corners loaded, the forwarded clock's latency mixes them, and
-# hold buffers on its data only cost them setup. Their nets, from the pad
-# back through buffers to the register, are held while hold is repaired; the
-# forwarded clock is judged one corner at a time at sign-off.
-set held {}
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  set forwarded 0
-  foreach pattern $::env(FORWARDED_DATA) {
-    if {[string match $pattern $name]} {
-      set forwarded 1
-    }
-  }
-  if {!$forwarded || [$port getIoType] ne "OUTPUT"} {
-    continue
-  }
-  foreach pad_pin [[$port getNet] getITerms] {
-    set input [[$pad_pin getInst] findITerm c2p]
-    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    while {$net ne "NULL"} {
-      lappend held $net
-      set driver [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
-      if {[llength $driver] != 1} {
-        break
-      }
-      set inst [[lindex $driver 0] getInst]
-      if {![regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
-        break
-      }
-      set net [[lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
-    }
-  }
-}
-puts "[llength $held] forwarded data nets held during hold repair"
-if {[llength $held] == 0} {
-  stage_error "no nets found for the forwarded data ports $::env(FORWARDED_DATA)"
-}
+# hold buffers on its data only cost them setup. Their nets are held while
+# hold is repaired; the forwarded clock is judged one corner at a time at
+# sign-off.
+set held [forwarded_data_nets]
 foreach net $held {
   $net setDoNotTouch 1
 }

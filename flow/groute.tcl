@@ -16,15 +16,10 @@ set_mode [lindex $::env(MODES) 0]
 # Global routing
 # ------------------------------------------------------------------------------
 
-set_routing_layers \
-  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_CLOCK_LAYER)
-
-# Capacity is held back most on Metal2, where the cells' pins crowd the
-# detailed router
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_$layer)
-}
+# Only Metal3 keeps some capacity back for the detailed router. The spine
+# between the middle bank rows needs every vertical track on Metal2 and
+# Metal4, since the banks block both.
+set_routing_capacity
 
 set congestion [result_path 9_groute_congestion.rpt]
 file delete $congestion

@@ -142,19 +142,48 @@ foreach inst [$block getInsts] {
   lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $tree $sync]
 }
 
+# A synchronizer's first stage may feed only its second stage, so in a chain
+# the second stage follows it at once. The second stage rides with the first
+# from here on and is put back after ordering.
+set by_name {}
+foreach flop $flops {
+  dict set by_name [plain_name [lindex $flop 0]] $flop
+}
+set partner {}
+set riders {}
+foreach flop $flops {
+  if {![lindex $flop 4]} {
+    continue
+  }
+  set name [plain_name [lindex $flop 0]]
+  set second [regsub {stage\[0\]} $name {stage[1]}]
+  if {$second ne $name && [dict exists $by_name $second]} {
+    dict set partner $name [dict get $by_name $second]
+    dict set riders $second 1
+  }
+}
+set flops [lmap flop $flops {expr {[dict exists $riders [plain_name [lindex $flop 0]]] ? [continue] : $flop}}]
+puts "[dict size $partner] synchronizer first stages chained with their second stage"
+
 # Eight slabs of equal count from south to north; chain i starts at the west
 # pad rx_data[i] and ends at the east output mux of out_data[i]. Inside a
 # slab the flops go tree by tree, then in 100 um columns from west to east,
 # up and down by turns, so each chain changes tree at most twice.
 set chains $::env(SCAN_CHAINS)
 set flops [lsort -real -index 2 $flops]
-set total [llength $flops]
+set total [expr {[llength $flops] + [dict size $partner]}]
 set tree_rank [dict create rx 0 ring 1 core 2]
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set count [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
-  set slab [lrange $flops $start [expr {$start + $count - 1}]]
-  incr start $count
+  set slab {}
+  set filled 0
+  while {$filled < $count && $start < [llength $flops]} {
+    set flop [lindex $flops $start]
+    lappend slab $flop
+    incr start
+    incr filled [expr {[dict exists $partner [plain_name [lindex $flop 0]]] ? 2 : 1}]
+  }
   set keyed {}
   foreach flop $slab {
     lassign $flop inst x y tree sync
@@ -180,7 +209,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lset order $swap $held
     }
   }
-  set chain_order($chain) $order
+
+  # Second stages back behind their first
+  set expanded {}
+  foreach flop $order {
+    lappend expanded $flop
+    set name [plain_name [lindex $flop 0]]
+    if {[dict exists $partner $name]} {
+      lappend expanded [dict get $partner $name]
+    }
+  }
+  set chain_order($chain) $expanded
+}
+if {$start != [llength $flops]} {
+  stage_error "[expr {[llength $flops] - $start}] flops left out of the chains"
 }
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,116 @@
+# ==============================================================================
+# final.tcl : timing repair on the routed design, fill cells and hand-off files
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_stage 10_route
+
+foreach mode $::loaded_modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $::env(MODES) 0]
+
+set block [ord::get_db_block]
+set rules $::env(RCX_RULES)
+set_routing_capacity
+
+# ------------------------------------------------------------------------------
+# Timing repair on extracted parasitics
+# ------------------------------------------------------------------------------
+
+# The board-side nets of the pads carry loads over the pads' limits, which no
+# buffer can mend. The forwarded data are held too, because with both corners
+# loaded their clock's latency mixes the corners. Design repair is left out:
+# in this router it stops with an internal error on this layout.
+set held [forwarded_data_nets]
+foreach port [$block getBTerms] {
+  lappend held [$port getNet]
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+
+# New cells stay out of the top rows of the core while timing is repaired:
+# looking for room there stopped the repair with an internal error
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set top_rows [odb::dbBlockage_create $block [$core xMin] \
+  [expr {[$core yMax] - 3 * $row_height}] [$core xMax] [$core yMax]]
+
+# Each round extracts, repairs, routes the changed nets again and is taken
+# back if it ends worse
+repair_routed_timing \
+  -rounds $::env(ECO_ROUNDS) \
+  -setup_margin 0 \
+  -hold_margin 0 \
+  -extract_args [list -ext_model_file $rules] \
+  -route_args [list -droute_time_limit $::env(DROUTE_TIME_LIMIT)] \
+  -skip_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+odb::dbBlockage_destroy $top_rows
+
+# ------------------------------------------------------------------------------
+# Fill cells
+# ------------------------------------------------------------------------------
+
+# Plain fill only: the decap cells break Metal1 spacing next to some cells
+filler_placement -prefix FILL_ $::env(FILL_CELLS)
+if {[catch {check_placement -verbose -report_file_name [result_path 11_final_check.rpt]} message]} {
+  stage_error "placement with fill is not legal: $message"
+}
+connect_supplies
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+
+set violations [router_violations [result_path 11_final_drc.rpt]]
+set antennas [check_antennas -report_file [result_path 11_final_antenna.rpt]]
+puts "final: $violations router violations, $antennas antenna violations"
+
+extract_parasitics -ext_model_file $rules
+write_spef [result_path final.spef]
+read_spef [result_path final.spef]
+
+set report [open [result_path 11_final_timing.rpt] w]
+puts $report [format "%-8s %-6s %-8s %10s %12s" mode check corner "WNS (ns)" "TNS (ns)"]
+foreach mode $::env(SETUP_MODES) {
+  foreach {check corner delay} {setup slow max hold fast min} {
+    set scene ${mode}_$corner
+    set wns {}
+    foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] {
+      set slack [get_property $end slack]
+      set wns [expr {$wns eq "" ? $slack : min($wns, $slack)}]
+    }
+    if {$wns eq ""} {
+      stage_error "no $delay paths at $scene"
+      continue
+    }
+    set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay] * 1e9}]
+    puts $report [format "%-8s %-6s %-8s %10.3f %12.3f" $mode $check $corner $wns $tns]
+    puts [format "final %s %s %s: WNS %.3f ns, TNS %.3f ns" $mode $check $corner $wns $tns]
+  }
+}
+puts $report ""
+puts $report "router violations  $violations"
+puts $report "antenna violations $antennas"
+close $report
+foreach mode $::env(SETUP_MODES) {
+  report_checks -scenes ${mode}_slow -path_delay max -group_path_count 5 \
+    -fields {slew capacitance fanout} > [result_path 11_final_paths_$mode.rpt]
+  report_checks -scenes ${mode}_fast -path_delay min -group_path_count 5 \
+    -fields {slew capacitance fanout} > [result_path 11_final_hold_$mode.rpt]
+}
+
+# ------------------------------------------------------------------------------
+# Hand-off files
+# ------------------------------------------------------------------------------
+
+write_verilog -remove_cells [env_list FILL_CELLS] [result_path final.v]
+write_def [result_path final.def]
+
+save_stage 11_final 1
