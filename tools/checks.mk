@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : reset and scan checks of the chip in the simulator
+# checks.mk : own checks of the chip in the simulator and on the layout
 # ==============================================================================
 
 .PHONY: check-reset-x check-reset-x-bad check-scan-flush check-scan-flush-bad \

@@ -6,7 +6,9 @@
 # Commands
 # ------------------------------------------------------------------------------
 
-THREADS ?= 4
+# Placement and routing repeat exactly only at one thread count, and the
+# stages are redone when it changes, so every run uses this one
+THREADS ?= 8
 
 SYNTH   := gatesyn
 PNR     := laypnr -no_init -no_splash -exit -threads $(THREADS)
