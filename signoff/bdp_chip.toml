@@ -204,6 +204,14 @@ names  = ["scan_lockup_*"]
 reason = "lock-up latches (sg13g2_dllrq_1) where a scan chain passes from one clock tree to another"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# Over 10,000 cells the PDK's extra rules are left out, as at a release
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
