@@ -289,5 +289,7 @@ export ANTENNA_MARGIN       = 10
 # ==============================================================================
 
 export ECO_ROUNDS           = 3
+# Hold into the SRAMs' BIST data missed by 18 ps at the fast corner with none
+export ECO_HOLD_MARGIN      = 0.05
 export RCX_RULES            = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

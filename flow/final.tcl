@@ -44,7 +44,7 @@ set top_rows [odb::dbBlockage_create $block [$core xMin] \
 repair_routed_timing \
   -rounds $::env(ECO_ROUNDS) \
   -setup_margin 0 \
-  -hold_margin 0 \
+  -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_time_limit $::env(DROUTE_TIME_LIMIT)] \
   -skip_design
