@@ -12,12 +12,14 @@ a report and a PNG map of each rail.
 
 import argparse
 import csv
+import os
 import struct
 import sys
 import zlib
 
 COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
-BIN_UM = 6.0
+BIN_UM = 12.0
+PIXELS_PER_BIN = 2
 
 
 def cannot_run(message):
@@ -84,8 +86,11 @@ def draw_map(path, pins, drop_of, limit_volts, die):
     # Bins without a pin stay black; north is up
     pixels = []
     for row in reversed(range(size)):
-        pixels.append([(0, 0, 0) if drop is None else colour(drop / limit_volts) for drop in worst[row]])
-    write_png(path, size, size, pixels)
+        line = []
+        for drop in worst[row]:
+            line += [(0, 0, 0) if drop is None else colour(drop / limit_volts)] * PIXELS_PER_BIN
+        pixels += [line] * PIXELS_PER_BIN
+    write_png(path, size * PIXELS_PER_BIN, size * PIXELS_PER_BIN, pixels)
 
 
 def main():
@@ -101,6 +106,7 @@ def main():
     options = parser.parse_args()
 
     limit_volts = options.supply * options.limit / 100.0
+    os.makedirs(options.out, exist_ok=True)
     lines = []
     misses = 0
     for entry in options.nets.split(","):
