@@ -21,13 +21,16 @@ SEAL_MARGIN = 5.0
 # ------------------------------------------------------------------------------
 
 # name, drawn layer, shape (w h), pitch (x y), spacing to drawn shapes of the
-# layer, to hard cells and between passes, second pass shape and pitch
+# layer, to hard cells and between passes, second pass shape and pitch.
+# Metal1 and Metal2 fill sit at the PDK's least spacing (0.6 um between fill,
+# 0.42 um to drawn metal), since the routing leaves Metal2 under its 35% global
+# density otherwise; Metal2 shapes stand upright, along its tracks.
 PATTERNS = [
     # name        layer   shape        pitch        space  hard   second      second pitch
     ("Activ",     1,      (3.4, 3.4),  (4.6, 4.8),  0.42,  1.1,   None,       None),
     ("GatPoly",   5,      (5.0, 1.4),  (6.0, 2.5),  1.1,   1.1,   None,       None),
-    ("Metal1",    8,      (4.8, 4.8),  (5.6, 5.6),  0.5,   1.0,   (2.0, 2.0), (3.0, 3.0)),
-    ("Metal2",    10,     (5.0, 2.0),  (6.2, 3.2),  0.5,   1.0,   (2.0, 2.0), (3.2, 3.2)),
+    ("Metal1",    8,      (5.0, 2.0),  (5.6, 2.6),  0.42,  1.0,   (2.0, 2.0), (2.6, 2.6)),
+    ("Metal2",    10,     (2.0, 5.0),  (2.6, 5.6),  0.42,  1.0,   (2.0, 2.0), (2.6, 2.6)),
     ("Metal3",    30,     (2.0, 5.0),  (3.2, 6.2),  0.5,   1.0,   (2.0, 2.0), (3.2, 3.2)),
     ("Metal4",    50,     (5.0, 2.0),  (6.2, 3.2),  0.5,   1.0,   (2.0, 2.0), (3.2, 3.2)),
     ("Metal5",    67,     (2.0, 5.0),  (3.2, 6.2),  0.5,   1.0,   (2.0, 2.0), (3.2, 3.2)),
