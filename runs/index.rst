@@ -16,6 +16,7 @@ R01    synthesis       6203ef8   -1.95 [1]_  n/a         n/a        n/a        n
 R02    placement       dd81c40   -4.61       -396.26     n/a        n/a        n/a    n/a              BIST data fan-out
 R02    placement       a2bada5   -0.21 [2]_  -59.52      n/a        n/a        n/a    856,382 um2      target met
 R03    global route    a262b8b   -1.62       -12.77      -0.68      59,793     n/a    n/a              overflow, tree skew
+R04    GDS, sign-off   d7de190   0.03 [3]_   0.00        -0.94      0          7      873,897 um2      bus hold, M2 density
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
@@ -23,3 +24,6 @@ R03    global route    a262b8b   -1.62       -12.77      -0.68      59,793     n
    clock's latency.
 .. [2] With the forwarded clock's pad delay added back to its group; the
    core clock reads +0.52 ns.
+.. [3] Sign-off slack, worst over func and bist at the slow corner. Hold is
+   the output bus against the forwarded clock; the DRC count is of Metal2
+   density markers.
