@@ -143,7 +143,15 @@ in 17 s, and the scan flush passed through all eight chains.
 The Metal2 density miss came from the fill, which kept 0.5 um from drawn
 metal and 1.2 um between its own shapes, while the routing fills Metal2
 densely enough that few such shapes fit. The fill now keeps the PDK's least
-spacings (0.42 and 0.6 um), with Metal2 shapes upright.
+spacings (0.42 and 0.6 um), with Metal2 shapes upright. On the same layout
+(commit 4ed2882) Metal2 reads 37.5% of the die and at least 27.7% in every
+800 um window, and ``signoff run --only drc`` passes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1699 s
+           note: not counted: 1140 markers inside black boxes, where a bond pad
+                 meets its I/O cell (Pad.fR_M2, ..., Pad.fR_TM2)
 
 4 Open after this run
 =====================

@@ -51,7 +51,7 @@ RESULTS_DIR=build/flow3 final gds`, 8 threads) and its whole sign-off.
 | Signal wires over macros (R1) | none | 589 nets, 151 mm on Metal5, most over the turned banks | R04 | missed |
 | History read capture | within 50 um | turned banks up to 316 um (R02) | R02 | open |
 | Lane accumulate loop | below 4 ns | 5.82 ns (synthesis estimate) | d001fef | open |
-| DRC, LVS, density | clean | LVS clean; DRC clean but Metal2 density, 32.3% against 35% (7 markers) | R04 | missed |
+| DRC, LVS, density | clean | LVS clean; DRC clean but Metal2 density (32.3% against 35%); clean after the denser fill of 4ed2882 (`--only drc`) | R04 | met |
 
 ## Sign-off
 
@@ -66,8 +66,10 @@ The whole run of R04 ended `SIGNOFF FAIL bdp_chip (not signed off): 25
 passed; failed: drc, record; open: routing, slack, electrical`. The `record`
 item failed only because its pending row stood while this first run wrote
 `runs/signoff.csv`; the row is gone. The DRC deck found the layout clean but
-for Metal2 density (M2.j, M2Fil.h). The open items and their figures are in
-`signoff/pending`:
+for Metal2 density (M2.j, M2Fil.h). With the fill of commit 4ed2882 on the
+same layout, Metal2 reads 37.5% and `signoff run --only drc` passes (3 of 3
+items); the whole run has not been repeated since. The open items and their
+figures are in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
