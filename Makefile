@@ -26,7 +26,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: all synth synth-lanes floorplan place equiv equiv-synth equiv-place \
-        early bench coverage flow-check flow-check-bad check-tools ci signoff lint clean-synth FORCE
+        early bench coverage flow-check flow-check-bad flow-check-routed flow-check-routed-bad \
+        check-tools ci signoff lint clean-synth FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -233,6 +234,25 @@ flow-check-bad: $(PLACED_DB)
 	    grep -E '^(MISS|targets:)' $(CI_OUT)/check_bad.out; \
 	    if [ $$status -ne 1 ]; then echo "the target check passed a bad layout (exit $$status)"; exit 1; fi
 
+# The same targets on the routed layout, where every signal wire and via must
+# lie on Metal1 to Metal5; the bad case adds a TopMetal1 wire to one net
+ROUTED_DEF     = $(FLOW_OUT)/final.def
+ROUTED_BAD_DEF = $(CI_OUT)/routing_bad.def
+flow-check-routed: $(FLOW_FILE_final).odb
+	$(call pnr_check,$(FLOW_CHECK),CHECK_ROUTED=1 CHECK_DEF=$(ROUTED_DEF) CHECK_FLOORPLAN_DEF=$(FLOW_FILE_floorplan).def)
+
+flow-check-routed-bad: $(FLOW_FILE_final).odb
+	@mkdir -p $(CI_OUT)
+	CHECK_DEF=$(ROUTED_DEF) BAD_DEF=$(ROUTED_BAD_DEF) $(PNR) -log $(CI_OUT)/routing_bad.log \
+	    tests/cases/routing_bad.tcl > $(CI_OUT)/routing_bad.out 2>&1
+	CHECK_ROUTED=1 CHECK_DEF=$(ROUTED_BAD_DEF) CHECK_FLOORPLAN_DEF=$(FLOW_FILE_floorplan).def $(PNR) \
+	    -log $(CI_OUT)/check_routed_bad.log $(FLOW_CHECK) > $(CI_OUT)/check_routed_bad.out 2>&1 && status=0 || status=$$?; \
+	    net=$$(sed -n 's/^NET //p' $(CI_OUT)/routing_bad.out); \
+	    grep -E '^(MISS|targets:)' $(CI_OUT)/check_routed_bad.out; \
+	    if [ $$status = 1 ] && grep -qF "MISS layers: signal net $$net has wires or vias on TopMetal1" $(CI_OUT)/check_routed_bad.out; then \
+	        echo "routing layer check on the bad input: failed as it must, at $$net"; \
+	    else echo "routing layer check on the bad input: not caught (exit $$status)"; exit 1; fi
+
 # The whole sign-off on the routed layout and its GDS, then the project's own
 # checks, each on its good input and on a planted fault. Every step runs
 # even after one fails; the summary lists each with its result and time.
@@ -242,7 +262,7 @@ SIGNOFF_OUT := build/signoff_checks
 SIGNOFF_CHECK_SETTINGS := SCAN_FLUSH_DB=$(FINAL_DB) BIST_NETLIST_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) \
                           IR_DIR=build/signoff/$(TOP)/ir MACRO_WIRES_DEF=$(FLOW_OUT)/final.def \
                           CLOCK_SPEF_slow=$(FINAL_SPEF) CLOCK_SPEF_fast=$(FINAL_SPEF)
-SIGNOFF_CHECKS := flow-check flow-check-bad check-reset-x check-reset-x-bad \
+SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-bad check-reset-x check-reset-x-bad \
                   check-scan-flush check-scan-flush-bad check-bist-netlist check-bist-netlist-bad \
                   check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_targets.tcl : placed layout held to the floorplan targets
+# check_targets.tcl : placed or routed layout held to the floorplan targets
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -7,6 +7,8 @@ source $::env(FLOW_DIR)/common.tcl
 set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : [result_path 7_place.def]}]
 set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN_DEF)] ? $::env(CHECK_FLOORPLAN_DEF) : [result_path 2_floorplan.def]}]
 set spec [expr {[info exists ::env(CHECK_SPEC)] ? $::env(CHECK_SPEC) : "doc/spec.rst"}]
+# On the routed layout the trunk sites hold the clock trunk
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 foreach file [list $placed_def $floorplan_def $spec] {
   if {![file exists $file]} {
     puts "CHECK-ERROR cannot run: $file is missing"
@@ -90,8 +92,10 @@ if {$counted == 0} {
 
 incr checks
 set keepouts [list "west band" [dict get $plan west_band] "east band" [dict get $plan east_band_box]]
-foreach site [clock_sites $plan] {
-  lappend keepouts "clock trunk site" $site
+if {!$routed} {
+  foreach site [clock_sites $plan] {
+    lappend keepouts "clock trunk site" $site
+  }
 }
 set halo $::env(MACRO_HALO)
 foreach inst [$block getInsts] {
@@ -370,19 +374,76 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
     incr wrong
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
+# Every wire and via of a signal net, read from the DEF's NETS section,
+# since the database gives no shapes here. Pins, the pad cells' own among
+# them, are no wiring. A via counts on its top layer.
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set via_top [dict create]
+foreach via [[ord::get_db_tech] getVias] {
+  dict set via_top [$via getName] [[$via getTopLayer] getName]
+}
+foreach via [$block getVias] {
+  dict set via_top [$via getName] [[$via getTopLayer] getName]
+}
+set wired 0
+set stream [open $placed_def]
+set in_nets 0
+set net_name ""
+set net_layers {}
+proc close_net {} {
+  global net_name net_layers signal_layers wrong wired
+  if {$net_name eq ""} {
+    return
   }
-  foreach layer_name [lsort -unique [lmap shape [[$net getWire] getShapes] {[[$shape getTechLayer] getName]}]] {
-    if {[lsearch -exact {Metal1 Metal2 Metal3 Metal4 Metal5} $layer_name] < 0} {
-      miss layers "signal net [$net getName] has wires on $layer_name"
+  if {[llength $net_layers] > 0} {
+    incr wired
+  }
+  foreach layer_name [lsort -unique $net_layers] {
+    if {[lsearch -exact $signal_layers $layer_name] < 0} {
+      miss layers "signal net $net_name has wires or vias on $layer_name"
       incr wrong
     }
   }
+  set net_name ""
+  set net_layers {}
+}
+while {[gets $stream line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS\s} $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    close_net
+    break
+  }
+  set tokens [regexp -all -inline {\S+} $line]
+  if {[lindex $tokens 0] eq "-"} {
+    close_net
+    set net_name [lindex $tokens 1]
+  }
+  set layer_next 0
+  foreach token $tokens {
+    if {$layer_next} {
+      lappend net_layers $token
+      set layer_next 0
+    } elseif {$token in {ROUTED NEW FIXED COVER NOSHIELD}} {
+      set layer_next 1
+    } elseif {[dict exists $via_top $token]} {
+      lappend net_layers [dict get $via_top $token]
+    }
+  }
+}
+close $stream
+if {!$in_nets} {
+  miss layers "no NETS section in $placed_def"
+  incr wrong
+}
+if {$routed && $wired == 0} {
+  miss layers "no signal net of $placed_def has wires"
+  incr wrong
 }
 if {$wrong == 0} {
-  passed layers "signals on Metal1 to Metal5, tracks at $::env(TRACK_PITCH_X) x $::env(TRACK_PITCH_Y) um"
+  passed layers "signals on Metal1 to Metal5 ($wired routed nets), tracks at $::env(TRACK_PITCH_X) x $::env(TRACK_PITCH_Y) um"
 }
 
 # ------------------------------------------------------------------------------

@@ -601,7 +601,7 @@ proc buffer_cone {net {parity 0}} {
     set inst [$iterm getInst]
     set name [[$inst getMaster] getName]
     set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
-    if {[regexp {_(buf|inv)_[0-9]+$} $name -> kind] && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+    if {[regexp {_(buf|inv|dlygate4sd[0-9])_[0-9]+$} $name -> kind] && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
       lappend cells $inst
       lassign [buffer_cone [[lindex $outputs 0] getNet] [expr {$kind eq "inv" ? 1 - $parity : $parity}]] below more
       lappend cells {*}$below
