@@ -412,10 +412,17 @@ proc plan_geometry {} {
     dict set plan channel $pod [list [expr {min($turned_edge, $open)}] $low [expr {max($turned_edge, $open)}] $high]
     dict set plan lane_x $pod [list $lane_x0 $lane_x1]
     dict set plan lane_box $pod [list $lane_x0 [expr {$low + $depth}] $lane_x1 [expr {$high - $depth}]]
-    dict set plan capture $bank [list $lane_x0 [expr {$high - $depth}] $lane_x1 $high]
-    dict set plan capture [expr {$bank + 1}] [list $lane_x0 $low $lane_x1 [expr {$low + $depth}]]
-    dict set plan capture [expr {$bank + 2}] [list [expr {min($turned_edge, $inner)}] $low \
-                                                   [expr {max($turned_edge, $inner)}] $high]
+    dict set plan capture $bank [list [list $lane_x0 [expr {$high - $depth}] $lane_x1 $high]]
+    dict set plan capture [expr {$bank + 1}] [list [list $lane_x0 $low $lane_x1 [expr {$low + $depth}]]]
+    # The turned bank's end pins face the flat banks' ends, across columns
+    # as wide as the gap, which hold the registers of those pins
+    set flat_edge [expr {$west ? $flat_x : $flat_x + $bank_length}]
+    set column_x0 [expr {min($turned_edge, $flat_edge)}]
+    set column_x1 [expr {max($turned_edge, $flat_edge)}]
+    dict set plan capture [expr {$bank + 2}] [list \
+      [list [expr {min($turned_edge, $inner)}] $low [expr {max($turned_edge, $inner)}] $high] \
+      [list $column_x0 $py $column_x1 $low] \
+      [list $column_x0 $high $column_x1 [expr {$py + $pod_height}]]]
   }
 
   # Tables: windows hanging from the top of the core on the spine, pins
@@ -424,11 +431,11 @@ proc plan_geometry {} {
   set top_row [expr {$y0 + floor(($height - $table_depth) / $row_height) * $row_height}]
   lassign [snap_to_rows $plan [expr {[dict get $plan spine_x] - $table_length / 2.0}] $top_row] wx wy
   dict set plan win_tbl [list $wx $wy R0]
-  dict set plan capture win_tbl [list $wx [expr {$wy - $depth}] [expr {$wx + $table_length}] $wy]
+  dict set plan capture win_tbl [list [list $wx [expr {$wy - $depth}] [expr {$wx + $table_length}] $wy]]
   lassign [snap_to_rows $plan [expr {$east_x + 40}] $y0] dx dy
   dict set plan det_buf [list $dx $dy MX]
-  dict set plan capture det_buf [list $dx [expr {$dy + $table_depth}] [expr {$dx + $table_length}] \
-                                      [expr {$dy + $table_depth + $depth}]]
+  dict set plan capture det_buf [list [list $dx [expr {$dy + $table_depth}] [expr {$dx + $table_length}] \
+                                            [expr {$dy + $table_depth + $depth}]]]
 
   # Gap between the pod rows of a column, beside the pods' lane areas
   foreach {column north south} {west 0 1 east 2 3} {

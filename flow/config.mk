@@ -63,15 +63,16 @@ export TRACK_PITCH_X        = 0.48
 export TRACK_PITCH_Y        = 0.42
 
 # Bands, measured from the core edge; the south band takes the rest of the height
-export WEST_BAND            = 55
-export EAST_BAND            = 30
+export WEST_BAND            = 40
+export EAST_BAND            = 20
 export NORTH_BAND           = 300
-export SPINE_WIDTH          = 185
+export SPINE_WIDTH          = 150
 export POD_ROW_GAP          = 60
 
-# Pods: two flat banks across a 402 um channel, a turned bank at the closed end
+# Pods: two flat banks across a 402 um channel, a turned bank at the closed end,
+# and between the turned bank and the flat banks' ends a column of cells
 export BANK_CHANNEL         = 402
-export TURNED_BANK_GAP      = 20
+export TURNED_BANK_GAP      = 50
 export MACRO_HALO           = 10
 
 # Clock trunk sites, held by placement blockages until the clock tree step
@@ -129,6 +130,8 @@ export REGION_GROWTH_PINS   = 24
 # of this depth in front of its pins, halo included
 export CAPTURE_DEPTH        = 40
 export CAPTURE_DEPTH_TURNED = 60
+# Capture cells aim this far past the macro's halo
+export CAPTURE_OFFSET       = 10
 
 # ==============================================================================
 # Pads

@@ -6,11 +6,14 @@
 #   Macros: 12 banks of 784.48 x 191.34 = 1.801 mm2 and 2 tables of 702.83 x
 #   136.97 = 0.193 mm2, together 1.994 mm2. With about 0.6 mm2 of cells, 52%
 #   utilization needs a core of 4.99 mm2, or 2,233 um square.
-#   A pod is a turned bank (191.34), a 20 um gap that carries the wires of
-#   the turned bank's end pins, and a flat bank (784.48): 995.82 wide. Its
-#   two flat banks across the 402 um channel make it 784.68 tall.
-#   Width: west band 80 + pod 995.82 + spine 140 + pod 995.82 + east band 50
-#   = 2,261.64, rounded up to 4,713 sites of 0.48 = 2,262.24.
+#   A pod is a turned bank (191.34), a 50 um column and a flat bank
+#   (784.48): 1,025.82 wide. The column, 30 um of rows between the halos,
+#   holds the registers of the turned bank's pins that face the flat banks'
+#   ends. The two flat banks across the 402 um channel make it 784.68 tall.
+#   Width: west band 40 + pod 1,025.82 + spine 150 + pod 1,025.82 + east
+#   band 20.6 = 2,262.24, or 4,713 sites of 0.48. The sites were set for
+#   the first plan (bands of 80 and 50, spine 140, columns of 20), and the
+#   columns take their width from the bands and the spine.
 #   Height: north band 300 + pods 2 x 784.68 + gap 60 + south band 331.08
 #   = 598 rows of 3.78 = 2,260.44.
 #   Core area 5.114 mm2: 52% holds 2.66 mm2, or 0.665 mm2 of cells.
@@ -171,7 +174,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach {key macro pins home} $macro_keys {
-  set group [make_fence capture_$key [list [dict get $plan capture $key]]]
+  set group [make_fence capture_$key [dict get $plan capture $key]]
   set family(capture_$key) $home
   foreach iterm [$macro getITerms] {
     if {![string match $pins* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {

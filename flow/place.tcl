@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage 6_scan
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
 # Placement and repair
@@ -69,7 +70,31 @@ proc read_data_cells {net} {
   return $cells
 }
 
+# Distance from a pin's box to a region box, in database units
+proc box_distance {box pin} {
+  set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
+  set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
+  return [expr {$dx + $dy}]
+}
+
+# Tie cells on a macro pin go in front of it like the capture cells, so that
+# each stays a short net
+proc tie_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Cells aim past the halo, so that the legalizer spreads them both ways
+# rather than all away from the macro
+set clearance [expr {round(($::env(MACRO_HALO) + $::env(CAPTURE_OFFSET)) * $dbu)}]
 set moved 0
+set ties 0
 foreach macro [$block getInsts] {
   set name [plain_name $macro]
   if {[regexp [unbrace $::env(HIST_PATTERN)] $name -> key]} {
@@ -82,26 +107,52 @@ foreach macro [$block getInsts] {
     continue
   }
   set group [$block findGroup capture_$key]
-  set strip [lindex [[$group getRegion] getBoundaries] 0]
+  set strips [[$group getRegion] getBoundaries]
   foreach iterm [$macro getITerms] {
-    if {![string match $pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    if {[string match $pins [[$iterm getMTerm] getName]]} {
+      set cells [read_data_cells [$iterm getNet]]
+    } elseif {[$iterm isInputSignal]} {
+      set cells [tie_cells [$iterm getNet]]
+      incr ties [llength $cells]
+    } else {
       continue
     }
     set box [$iterm getBBox]
-    foreach cell [read_data_cells [$iterm getNet]] {
+    set strip [lindex $strips 0]
+    foreach candidate $strips {
+      if {[box_distance $candidate $box] < [box_distance $strip $box]} {
+        set strip $candidate
+      }
+    }
+    foreach cell $cells {
       if {[$cell getGroup] eq "NULL"} {
         $group addInst $cell
       } elseif {[$cell getGroup] ne $group} {
         continue
       }
-      set x [expr {max([$strip xMin], min([$strip xMax] - [[$cell getMaster] getWidth], ([$box xMin] + [$box xMax]) / 2))}]
-      set y [expr {max([$strip yMin], min([$strip yMax] - [[$cell getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+      set width [[$cell getMaster] getWidth]
+      set height [[$cell getMaster] getHeight]
+      set x [expr {max([$strip xMin], min([$strip xMax] - $width, ([$box xMin] + [$box xMax]) / 2))}]
+      set y [expr {max([$strip yMin], min([$strip yMax] - $height, ([$box yMin] + [$box yMax]) / 2))}]
+      if {[$box xMax] <= [$strip xMin]} {
+        set x [expr {[$strip xMin] + $clearance}]
+      } elseif {[$box xMin] >= [$strip xMax]} {
+        set x [expr {[$strip xMax] - $clearance - $width}]
+      }
+      if {[$box yMax] <= [$strip yMin]} {
+        set y [expr {[$strip yMin] + $clearance}]
+      } elseif {[$box yMin] >= [$strip yMax]} {
+        set y [expr {[$strip yMax] - $clearance - $height}]
+      }
       $cell setLocation $x $y
       incr moved
     }
   }
 }
-puts "$moved capture cells put in front of their pins"
+puts "$moved capture and tie cells put in front of their pins ($ties ties)"
 
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name [result_path 7_place_check.rpt]} message]} {
