@@ -264,7 +264,8 @@ SIGNOFF_CHECK_SETTINGS := SCAN_FLUSH_DB=$(FINAL_DB) BIST_NETLIST_DB=$(FINAL_DB) 
                           CLOCK_SPEF_slow=$(FINAL_SPEF) CLOCK_SPEF_fast=$(FINAL_SPEF)
 SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-bad check-reset-x check-reset-x-bad \
                   check-scan-flush check-scan-flush-bad check-bist-netlist check-bist-netlist-bad \
-                  check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad
+                  check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad \
+                  cell-kinds
 
 signoff: $(FINAL_DB) gds
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary.txt; failed=0; \
@@ -280,6 +281,18 @@ signoff: $(FINAL_DB) gds
 	    printf '%-22s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_OUT)/summary.txt; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Cells that the layout adds
+# ------------------------------------------------------------------------------
+
+# The routed layout's standard cells against the synthesized netlist, the
+# added ones by kind (clock tree, repair, hold, diodes, ties, lock-up latches)
+CELL_KINDS_OUT ?= build/checks/cell_kinds.txt
+.PHONY: cell-kinds
+cell-kinds: $(FLOW_FILE_final).odb
+	@mkdir -p $(dir $(CELL_KINDS_OUT))
+	python3 scripts/cell_kinds.py --netlist $(NETLIST) --def $(FLOW_OUT)/final.def | tee $(CELL_KINDS_OUT)
 
 # ------------------------------------------------------------------------------
 # Signal wires over the macros
