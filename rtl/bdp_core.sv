@@ -263,13 +263,13 @@ module bdp_core #(
   logic [1:0]            hw_bank_in_pod;
   logic [1:0]            hw_pod;
 
-  logic        hist_bist_en;
-  logic        hist_bist_men;
-  logic        hist_bist_wen;
-  logic        hist_bist_ren;
-  logic [8:0]  hist_bist_addr;
-  logic [11:0] hist_bist_data;
-  logic        bist_active;
+  logic             hist_bist_en;
+  logic             hist_bist_men;
+  logic             hist_bist_wen;
+  logic             hist_bist_ren;
+  logic [8:0]       hist_bist_addr;
+  logic [11:0][1:0] hist_bist_data;
+  logic             bist_active;
 
   // Global bank to pod and bank in pod
   always_comb begin
@@ -451,7 +451,7 @@ module bdp_core #(
   logic        a_bist_men;
   logic        a_bist_wen;
   logic [7:0]  a_bist_addr;
-  logic        a_bist_data;
+  logic [1:0]  a_bist_data;
   logic        b_bist_men;
   logic        b_bist_ren;
   logic [7:0]  b_bist_addr;
@@ -499,7 +499,7 @@ module bdp_core #(
     .a_bist_men  (a_bist_men),
     .a_bist_wen  (a_bist_wen),
     .a_bist_addr (a_bist_addr),
-    .a_bist_din  ({32{a_bist_data}}),
+    .a_bist_din  ({16{a_bist_data}}),
     .a_bist_bm   ({32{a_bist_wen}}),
     .b_bist_men  (b_bist_men),
     .b_bist_ren  (b_bist_ren),
@@ -537,7 +537,7 @@ module bdp_core #(
     .a_bist_men  (a_bist_men),
     .a_bist_wen  (a_bist_wen),
     .a_bist_addr (a_bist_addr),
-    .a_bist_din  ({32{a_bist_data}}),
+    .a_bist_din  ({16{a_bist_data}}),
     .a_bist_bm   ({32{a_bist_wen}}),
     .b_bist_men  (b_bist_men),
     .b_bist_ren  (b_bist_ren),

@@ -27,7 +27,7 @@ module bdp_hist_pod #(
   input  logic             bist_wen,
   input  logic             bist_ren,
   input  logic [8:0]       bist_addr,
-  input  logic [2:0]       bist_data
+  input  logic [2:0][1:0]  bist_data
 );
 
   // --------------------------------------------------------------------------
@@ -119,9 +119,9 @@ module bdp_hist_pod #(
 
   assign write_data = {4'd0, bank_sample, 4'd0, bank_sample};
   assign write_mask = {{32{mask_high}}, {32{mask_low}}};
-  assign bist_din[0] = {64{bist_data[0]}};
-  assign bist_din[1] = {64{bist_data[1]}};
-  assign bist_din[2] = {64{bist_data[2]}};
+  assign bist_din[0] = {32{bist_data[0]}};
+  assign bist_din[1] = {32{bist_data[1]}};
+  assign bist_din[2] = {32{bist_data[2]}};
   assign bist_bm    = {64{1'b1}};
 
   // --------------------------------------------------------------------------

@@ -20,13 +20,13 @@ module bdp_mbist (
   output logic             hist_bist_wen,
   output logic             hist_bist_ren,
   output logic [8:0]       hist_bist_addr,
-  output logic [11:0]      hist_bist_data,
+  output logic [11:0][1:0] hist_bist_data,
   input  logic [11:0][63:0] hist_dout,
   output logic             tbl_bist_en,
   output logic             a_bist_men,
   output logic             a_bist_wen,
   output logic [7:0]       a_bist_addr,
-  output logic             a_bist_data,
+  output logic [1:0]       a_bist_data,
   output logic             b_bist_men,
   output logic             b_bist_ren,
   output logic [7:0]       b_bist_addr,
@@ -147,10 +147,12 @@ module bdp_mbist (
   // March C- sequence
   // --------------------------------------------------------------------------
 
-  // Elements: (w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) (r0)
+  // Elements: (w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) (r0), run
+  // once with the solid background and once with the checkerboard
   logic [2:0] element;
   logic [8:0] count;
   logic       second_op;
+  logic       checkerboard;
   logic       two_ops;
   logic       pattern;
   logic       op_read;
@@ -158,6 +160,7 @@ module bdp_mbist (
   logic       op_down;
   logic [8:0] op_addr;
   logic       op_table;
+  logic [1:0] op_background;
 
   assign two_ops  = (element != 3'd0) && (element != 3'd5);
   assign pattern  = (element == 3'd2) || (element == 3'd4);
@@ -166,24 +169,34 @@ module bdp_mbist (
   assign op_down  = (element == 3'd3) || (element == 3'd4);
   assign op_addr  = op_down ? ~count : count;
   assign op_table = !op_addr[8];
-  assign last_op  = (element == 3'd5) && (count == 9'd511);
+  assign last_op  = checkerboard && (element == 3'd5) && (count == 9'd511);
+
+  // Even and odd data bits, which the checkerboard sets apart and inverts on
+  // odd rows
+  assign op_background[0] = op_data ^ (checkerboard && op_addr[0]);
+  assign op_background[1] = op_data ^ (checkerboard && !op_addr[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      element   <= '0;
-      count     <= '0;
-      second_op <= 1'b0;
+      element      <= '0;
+      count        <= '0;
+      second_op    <= 1'b0;
+      checkerboard <= 1'b0;
     end else if (state == BIST_PRE) begin
-      element   <= '0;
-      count     <= '0;
-      second_op <= 1'b0;
+      element      <= '0;
+      count        <= '0;
+      second_op    <= 1'b0;
+      checkerboard <= 1'b0;
     end else if (op_valid) begin
       if (two_ops && !second_op) begin
         second_op <= 1'b1;
       end else begin
         second_op <= 1'b0;
         count     <= count + 9'd1;
-        if (count == 9'd511) begin
+        if ((count == 9'd511) && (element == 3'd5)) begin
+          element      <= 3'd0;
+          checkerboard <= 1'b1;
+        end else if (count == 9'd511) begin
           element <= element + 3'd1;
         end
       end
@@ -211,14 +224,15 @@ module bdp_mbist (
     end
   end
 
-  // Address and background, with one data flop for each history bank, since
-  // a single flop would drive 768 macro pins across the die
+  // Address and background, with an even and an odd data flop for each
+  // history bank, since one shared pair would drive 768 macro pins across the
+  // die
   always_ff @(posedge clk) begin
     if (op_valid) begin
       hist_bist_addr <= op_addr;
-      hist_bist_data <= {12{op_data}};
+      hist_bist_data <= {12{op_background}};
       a_bist_addr    <= op_addr[7:0];
-      a_bist_data    <= op_data;
+      a_bist_data    <= op_background;
       b_bist_addr    <= op_addr[7:0];
     end
   end

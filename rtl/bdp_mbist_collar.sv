@@ -10,17 +10,17 @@ module bdp_mbist_collar #(
   input  logic             clear,
   input  logic             capture,
   input  logic             check,
-  input  logic             background,
+  input  logic [1:0]       background,
   input  logic [WIDTH-1:0] dout,
   output logic             fail
 );
 
   logic [WIDTH-1:0] captured;
-  logic             expected_1;
-  logic             expected_2;
+  logic [1:0]       expected_1;
+  logic [1:0]       expected_2;
 
-  // Background of the read in flight, kept in each collar so that no single
-  // flop feeds every compare on the die
+  // Even and odd background bits of the read in flight, kept in each collar
+  // so that no single flop feeds every compare on the die
   always_ff @(posedge clk) begin
     expected_1 <= background;
     expected_2 <= expected_1;
@@ -38,7 +38,7 @@ module bdp_mbist_collar #(
       fail <= 1'b0;
     end else if (clear) begin
       fail <= 1'b0;
-    end else if (check && (captured != {WIDTH{expected_2}})) begin
+    end else if (check && (captured != {(WIDTH/2){expected_2}})) begin
       fail <= 1'b1;
     end
   end
