@@ -491,12 +491,32 @@ words), drops every beat that leaves the FIFO, and hands the macros to the
 BIST, which changes ``A_BIST_EN`` from a flop with both enables low in the
 cycle before and after. BIST runs March C- on the 12 banks in parallel and
 on both ports of each table: ``(w0) up(r0,w1) up(r1,w0) down(r0,w1)
-down(r1,w0) (r0)``, with the data background 0 as all zeros and 1 as all
-ones. ``bist_done`` rises when it ends and ``bist_fail`` is high if any
-macro failed, and both hold until ``bist_en`` falls. Each macro's pass bit
-is in the ring's ``BIST`` register. When ``bist_en`` falls the core returns
-to idle. BIST leaves the tables overwritten, so the windows must be loaded
-again.
+down(r1,w0) (r0)``. The sequence runs twice, first with the solid data
+background and then with the checkerboard. The checkerboard gives
+neighbouring bits of a word, and the same bit of neighbouring rows, opposite
+values, so it finds shorts and coupling between neighbouring bit lines that
+solid words cannot show. The backgrounds are defined below for bit i of the
+word at address a, with 0 and 1 the values that March C- writes and reads.
+
+=============  =========================  ================================
+Background     0                          1
+=============  =========================  ================================
+Solid          0                          1
+Checkerboard   (i mod 2) xor a[0]         not ((i mod 2) xor a[0])
+=============  =========================  ================================
+
+Each operation takes one core cycle, so a run is 2 x 10 x 512 = 10,240
+operation cycles. The tables take part at addresses 0 to 255 of each
+element and are idle at the others. With synchronization, entry and drain,
+``bist_done`` rose 10,252 core cycles (89.1 us) after ``bist_en`` in the
+chip testbench run ``+test=bist +seed=9`` on the RTL.
+
+``bist_done`` rises when the checkerboard pass ends and ``bist_fail`` is
+high if any macro failed in either pass, and both hold until ``bist_en``
+falls. Each macro's pass bit is in the ring's ``BIST`` register. When
+``bist_en`` falls the core returns to idle. BIST leaves every word at the
+checkerboard background 0 (0xAAAA_AAAA at even addresses and 0x5555_5555 at
+odd ones), so the windows must be loaded again.
 
 13 Status and observation
 =========================
