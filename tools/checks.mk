@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: check-reset-x check-reset-x-bad check-scan-flush check-scan-flush-bad \
-        check-bist-netlist check-bist-netlist-bad
+        check-bist-netlist check-bist-netlist-bad check-bist-netlist-bridge-bad
 
 CHECKS_OUT   := build/checks
 CHECK_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -191,6 +191,25 @@ check-bist-netlist-bad:
 	@grep -E '^ERROR' $(BIST_NETLIST_OUT)/bad/sim.log | head -10 || true
 	$(call check_catches,$(BIST_NETLIST_OUT)/bad,bdp_chip_tb,first BIST: BIST failed$$)
 	$(call check_catches,$(BIST_NETLIST_OUT)/bad,bdp_chip_tb,first BIST: BIST register 0x$(BIST_BAD_PASS)$$)
+
+# Data outputs 10 and 11 of one history bank read as the AND of the two in a
+# copy of the netlist. Solid backgrounds write both bits equal, so only the
+# checkerboard pass finds the bridge, and it must clear exactly that bank's
+# pass bit.
+BIST_BRIDGE_BANK    := 9
+BIST_BRIDGE_BIT     := 10
+BIST_BRIDGE_NETLIST  = $(BIST_NETLIST_OUT)/bridge/$(TOP).bridge.v
+BIST_BRIDGE_PASS     = $(shell printf '%08x' $$(( 0x3fff & ~(1 << $(BIST_BRIDGE_BANK)) )))
+
+check-bist-netlist-bridge-bad:
+	$(bist_netlist_prepare)
+	@mkdir -p $(dir $(BIST_BRIDGE_NETLIST))
+	python3 tests/cases/bist_bridge.py $(BIST_NETLIST) $(BIST_BRIDGE_NETLIST) $(BIST_BRIDGE_BANK) $(BIST_BRIDGE_BIT) and
+	! cmp -s $(BIST_NETLIST) $(BIST_BRIDGE_NETLIST)
+	$(call check_sim,$(BIST_NETLIST_OUT)/bridge,bdp_chip_tb,$(CHECK_MODELS) $(BIST_BRIDGE_NETLIST) $(BIST_BENCH),$(BIST_NETLIST_SIM))
+	@grep -E '^ERROR' $(BIST_NETLIST_OUT)/bridge/sim.log | head -10 || true
+	$(call check_catches,$(BIST_NETLIST_OUT)/bridge,bdp_chip_tb,first BIST: BIST failed$$)
+	$(call check_catches,$(BIST_NETLIST_OUT)/bridge,bdp_chip_tb,first BIST: BIST register 0x$(BIST_BRIDGE_PASS)$$)
 
 # ------------------------------------------------------------------------------
 # Clock insertion and skew, on the routed layout
