@@ -146,8 +146,9 @@ a request completes within 10 ring_clk cycles (500 ns) of its frame.
 A ``WINREAD`` write is a request as well. The core reads the beam's window
 when idle and returns it with the acknowledge. ``WINREAD`` then reads with
 bit 31 set until the next ``WINREAD`` write. After a memory BIST run the
-window entry of an even beam reads 0xAAAAA and that of an odd beam 0x55555,
-the checkerboard that BIST leaves, until the beam's window is written.
+window entry of beam b reads 0x55555 where bits 0 and 2 of b differ and
+0xAAAAA elsewhere, the checkerboard that BIST leaves, until the beam's window
+is written.
 
 A ring reset alone clears the ring's copies, so they read their reset values
 while the core keeps its shadow registers. After a ring reset the host

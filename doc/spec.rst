@@ -493,17 +493,23 @@ cycle before and after. BIST runs March C- on the 12 banks in parallel and
 on both ports of each table: ``(w0) up(r0,w1) up(r1,w0) down(r0,w1)
 down(r1,w0) (r0)``. The sequence runs twice, first with the solid data
 background and then with the checkerboard. The checkerboard gives
-neighbouring bits of a word, and the same bit of neighbouring rows, opposite
-values, so it finds shorts and coupling between neighbouring bit lines that
-solid words cannot show. The backgrounds are defined below for bit i of the
-word at address a, with 0 and 1 the values that March C- writes and reads.
+neighbouring bits of a word opposite values, and so finds shorts and
+coupling between the data lines of neighbouring bits that solid words
+cannot show. The macros take address bits 1 and 0 as the column within each
+bit's group of four bit-line pairs and bits 2 and up as the row, so the
+background is also inverted on a[0] and a[2]. Cells next to each other in
+one bit's columns, and in neighbouring rows, then hold opposite values. The
+backgrounds are defined below for bit i of the word at address a, with 0 and
+1 the values that March C- writes and reads. The column and row order comes
+from the macros' netlists, since the datasheet gives the floorplan only
+roughly.
 
-=============  =========================  ================================
-Background     0                          1
-=============  =========================  ================================
-Solid          0                          1
-Checkerboard   (i mod 2) xor a[0]         not ((i mod 2) xor a[0])
-=============  =========================  ================================
+=============  ===========================  =================================
+Background     0                            1
+=============  ===========================  =================================
+Solid          0                            1
+Checkerboard   (i mod 2) xor a[0] xor a[2]  not ((i mod 2) xor a[0] xor a[2])
+=============  ===========================  =================================
 
 Each operation takes one core cycle, so a run is 2 x 10 x 512 = 10,240
 operation cycles. The tables take part at addresses 0 to 255 of each
@@ -515,8 +521,8 @@ chip testbench run ``+test=bist +seed=9`` on the RTL.
 high if any macro failed in either pass, and both hold until ``bist_en``
 falls. Each macro's pass bit is in the ring's ``BIST`` register. When
 ``bist_en`` falls the core returns to idle. BIST leaves every word at the
-checkerboard background 0 (0xAAAA_AAAA at even addresses and 0x5555_5555 at
-odd ones), so the windows must be loaded again.
+checkerboard background 0 (0x5555_5555 where a[0] and a[2] differ and
+0xAAAA_AAAA elsewhere), so the windows must be loaded again.
 
 13 Status and observation
 =========================

@@ -153,6 +153,7 @@ module bdp_mbist (
   logic [8:0] count;
   logic       second_op;
   logic       checkerboard;
+  logic       cell_parity;
   logic       two_ops;
   logic       pattern;
   logic       op_read;
@@ -171,10 +172,13 @@ module bdp_mbist (
   assign op_table = !op_addr[8];
   assign last_op  = checkerboard && (element == 3'd5) && (count == 9'd511);
 
-  // Even and odd data bits, which the checkerboard sets apart and inverts on
-  // odd rows
-  assign op_background[0] = op_data ^ (checkerboard && op_addr[0]);
-  assign op_background[1] = op_data ^ (checkerboard && !op_addr[0]);
+  // Even and odd data bits, which the checkerboard sets apart. The macros
+  // take address bits 1 and 0 as the column within a bit and bit 2 up as the
+  // row, so inverting on bits 0 and 2 also sets apart the cells next to each
+  // other in one bit's columns and in neighbouring rows.
+  assign cell_parity      = op_addr[0] ^ op_addr[2];
+  assign op_background[0] = op_data ^ (checkerboard && cell_parity);
+  assign op_background[1] = op_data ^ (checkerboard && !cell_parity);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -213,8 +213,8 @@ module mbist_tb;
     data             = (element >= 1) && (element <= 4) && (second ^ ((element == 2) || (element == 4)));
     op.read          = !second || (element == 5);
     op.addr          = ((element == 3) || (element == 4)) ? 9'(511 - word) : 9'(word);
-    op.background[0] = data ^ (checkerboard && op.addr[0]);
-    op.background[1] = data ^ (checkerboard && !op.addr[0]);
+    op.background[0] = data ^ (checkerboard && (op.addr[0] ^ op.addr[2]));
+    op.background[1] = data ^ (checkerboard && !(op.addr[0] ^ op.addr[2]));
     return op;
   endfunction
 
