@@ -63,16 +63,16 @@ export TRACK_PITCH_X        = 0.48
 export TRACK_PITCH_Y        = 0.42
 
 # Bands, measured from the core edge; the south band takes the rest of the height
-export WEST_BAND            = 40
+export WEST_BAND            = 30
 export EAST_BAND            = 20
 export NORTH_BAND           = 300
-export SPINE_WIDTH          = 150
+export SPINE_WIDTH          = 180
 export POD_ROW_GAP          = 60
 
 # Pods: two flat banks across a 402 um channel, a turned bank at the closed end,
 # and between the turned bank and the flat banks' ends a column of cells
 export BANK_CHANNEL         = 402
-export TURNED_BANK_GAP      = 50
+export TURNED_BANK_GAP      = 40
 export MACRO_HALO           = 10
 
 # Clock trunk sites, held by placement blockages until the clock tree step
@@ -127,9 +127,11 @@ export REGION_TYPE          = EXCLUSIVE
 export REGION_GROWTH_PINS   = 24
 
 # Capture strips: the registers loaded by a macro's read data sit in a strip
-# of this depth in front of its pins, halo included
+# of this depth in front of its pins, halo included. Along a turned bank the
+# strip is as deep as the column beside it with the flat bank's halo, so
+# that the flat banks' end pins face their own strips.
 export CAPTURE_DEPTH        = 40
-export CAPTURE_DEPTH_TURNED = 60
+export CAPTURE_DEPTH_TURNED = 50
 # Capture cells aim this far past the macro's halo
 export CAPTURE_OFFSET       = 10
 
