@@ -290,6 +290,22 @@ proc forwarded_data_nets {} {
 }
 
 # Markers of the router's own check, counted from its report
+# Slew, capacitance and fanout limits broken in the current mode, written to
+# a report; returns their number. The pads' bond pad pins carry the board's
+# load, over their Liberty limit by design, and are not counted.
+proc limit_violations {report} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set stream [open $report]
+  set count 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {\(VIOLATED\)\s*$} $line] && ![regexp {^\s*u_pad_\S+/pad\s} $line]} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+
 proc router_violations {report} {
   file delete $report
   detailed_route -check_only -output_drc $report -verbose 0

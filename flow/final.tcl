@@ -17,13 +17,12 @@ set rules $::env(RCX_RULES)
 set_routing_capacity
 
 # ------------------------------------------------------------------------------
-# Timing repair on extracted parasitics
+# Design and timing repair on extracted parasitics
 # ------------------------------------------------------------------------------
 
 # The board-side nets of the pads carry loads over the pads' limits, which no
 # buffer can mend. The forwarded data are held too, because with both corners
-# loaded their clock's latency mixes the corners. Design repair is left out:
-# in this router it stops with an internal error on this layout.
+# loaded their clock's latency mixes the corners.
 set held [forwarded_data_nets]
 foreach port [$block getBTerms] {
   lappend held [$port getNet]
@@ -32,15 +31,28 @@ foreach net $held {
   $net setDoNotTouch 1
 }
 
-# New cells stay out of the top rows of the core while timing is repaired:
-# looking for room there stopped the repair with an internal error
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set top_rows [odb::dbBlockage_create $block [$core xMin] \
-  [expr {[$core yMax] - 3 * $row_height}] [$core xMax] [$core yMax]]
+# Design repair inside the routed repair stops with an internal error of the
+# router (tools/README.rst), so slew, load and fanout are mended first by a
+# repair of their own, with the changed nets routed again
+extract_parasitics -ext_model_file $rules
+set limits [limit_violations [result_path 11_final_limits_routed.rpt]]
+puts "routed: $limits slew, capacitance and fanout violations"
+if {$limits > 0} {
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -output_drc [result_path 11_final_eco_drc.rpt] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
+    -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
+    -or_seed $::env(PNR_SEED)
+}
 
-# Each round extracts, repairs, routes the changed nets again and is taken
-# back if it ends worse
+# Each round extracts, repairs timing, routes the changed nets again and is
+# taken back if it ends worse
 repair_routed_timing \
   -rounds $::env(ECO_ROUNDS) \
   -setup_margin 0 \
@@ -51,7 +63,6 @@ repair_routed_timing \
 foreach net $held {
   $net setDoNotTouch 0
 }
-odb::dbBlockage_destroy $top_rows
 
 # ------------------------------------------------------------------------------
 # Fill cells
@@ -95,9 +106,12 @@ foreach mode $::env(SETUP_MODES) {
     puts [format "final %s %s %s: WNS %.3f ns, TNS %.3f ns" $mode $check $corner $wns $tns]
   }
 }
+set limits [limit_violations [result_path 11_final_limits.rpt]]
 puts $report ""
 puts $report "router violations  $violations"
 puts $report "antenna violations $antennas"
+puts $report "slew, capacitance and fanout violations $limits"
+puts "final: $limits slew, capacitance and fanout violations"
 close $report
 foreach mode $::env(SETUP_MODES) {
   report_checks -scenes ${mode}_slow -path_delay max -group_path_count 5 \

@@ -24,8 +24,34 @@ set_routing_capacity
 set congestion [result_path 9_groute_congestion.rpt]
 file delete $congestion
 global_route -allow_congestion -verbose \
-  -congestion_report_file $congestion \
   -guide_file [result_path 9_groute.guide]
+
+# ------------------------------------------------------------------------------
+# Design repair on the routes
+# ------------------------------------------------------------------------------
+
+# Slew, load and fanout are mended here on the global routes' parasitics,
+# since the routed repair can't run design repair (tools/README.rst). The
+# board-side pad nets and the forwarded data stay as they are.
+set held [forwarded_data_nets]
+foreach port [[ord::get_db_block] getBTerms] {
+  lappend held [$port getNet]
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $congestion
+foreach net $held {
+  $net setDoNotTouch 0
+}
+if {[catch {check_placement -verbose -report_file_name [result_path 9_groute_check.rpt]} message]} {
+  stage_error "placement is not legal: $message"
+}
 
 # The router writes the congested gcells only when some are left
 set overflow 0
@@ -64,6 +90,10 @@ foreach mode $::env(SETUP_MODES) {
     puts [format "global route %s %s %s: WNS %.3f ns, TNS %.3f ns" $mode $check $corner $wns $tns]
   }
 }
+set limits [limit_violations [result_path 9_groute_limits.rpt]]
+puts $report ""
+puts $report "slew, capacitance and fanout violations $limits"
+puts "global route: $limits slew, capacitance and fanout violations"
 close $report
 foreach mode $::env(SETUP_MODES) {
   report_checks -scenes ${mode}_slow -path_delay max -group_path_count 5 \

@@ -136,6 +136,16 @@ def main():
         lines.append("%-4s %7d pins  worst %6.2f mV %5.3f%%  mean %6.2f mV  worst instance %s/%s at (%.1f, %.1f)"
                      % (net, len(pins), 1000 * drop_of(worst), worst_pct, 1000 * mean,
                         worst[0], worst[1], worst[2], worst[3]))
+
+        # Instances by their worst pin, against steps of the supply
+        instance_drop = {}
+        for pin in cells:
+            instance_drop[pin[0]] = max(instance_drop.get(pin[0], 0.0), drop_of(pin))
+        steps = []
+        for step in (1.0, 1.5, 2.0):
+            count = sum(1 for drop in instance_drop.values() if drop > options.supply * step / 100.0)
+            steps.append("%d over %.1f%%" % (count, step))
+        lines.append("%-4s %7d instances: %s" % (net, len(instance_drop), ", ".join(steps)))
         if over:
             misses += 1
             for pin in sorted(over, key=drop_of, reverse=True)[:10]:
