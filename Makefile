@@ -265,7 +265,7 @@ SIGNOFF_CHECK_SETTINGS := SCAN_FLUSH_DB=$(FINAL_DB) BIST_NETLIST_DB=$(FINAL_DB) 
 SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-bad check-reset-x check-reset-x-bad \
                   check-scan-flush check-scan-flush-bad check-bist-netlist check-bist-netlist-bad check-bist-netlist-bridge-bad \
                   check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad \
-                  cell-kinds
+                  check-macro-stripe-bad cell-kinds
 
 signoff: $(FINAL_DB) gds
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary.txt; failed=0; \
@@ -298,15 +298,20 @@ cell-kinds: $(FLOW_FILE_final).odb
 # Signal wires over the macros
 # ------------------------------------------------------------------------------
 
-# No signal wire may cross a macro; clock nets and the nets that MACRO_WIRES_ALLOW
-# matches are listed but allowed. The bad case adds a wire across bank 0.
+# Signal nets over the macros are listed by class, and the check fails on a
+# read-data net over a macro or a broken supply stripe. A stripe may stop
+# short of a macro edge by one core strap pitch, since the power grid trims
+# each stripe back to its last via. The bad cases plant a read-data wire over
+# bank 0 and cut one of its Metal5 stripes in three ways.
 MACRO_WIRES_DEF   ?= $(FLOW_OUT)/final.def
 MACRO_WIRES_OUT   ?= build/checks/macro_wires
-MACRO_WIRES_ALLOW ?=
-MACRO_WIRES_CHECK  = python3 scripts/macro_wires.py --lef $(MACRO_LEFS) $(if $(MACRO_WIRES_ALLOW),--allow '$(MACRO_WIRES_ALLOW)')
+MACRO_WIRES_CHECK  = python3 scripts/macro_wires.py --lef $(MACRO_LEFS) \
+                     --strap $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH) $(MACRO_STRAP_OFFSET) \
+                     --core-pitch $(TOP_STRAP_PITCH)
 MACRO_WIRES_BANK  := u_core/u_pod_0/g_banks.u_hist_0/u_macro
+MACRO_STRIPE_CUTS := gap:cut half:in.from whole:missing
 
-.PHONY: check-macro-wires check-macro-wires-bad
+.PHONY: check-macro-wires check-macro-wires-bad check-macro-stripe-bad
 check-macro-wires:
 	@mkdir -p $(MACRO_WIRES_OUT)
 	$(MACRO_WIRES_CHECK) --def $(MACRO_WIRES_DEF) --report $(MACRO_WIRES_OUT)/macro_wires.rpt
@@ -314,13 +319,28 @@ check-macro-wires:
 check-macro-wires-bad:
 	@mkdir -p $(MACRO_WIRES_OUT)/bad
 	python3 tests/cases/macro_wires_bad.py $(MACRO_WIRES_DEF) $(MACRO_WIRES_OUT)/bad/bad.def \
-	    '$(subst /,\/,$(MACRO_WIRES_BANK))' > $(MACRO_WIRES_OUT)/bad/net.txt
+	    '$(MACRO_WIRES_BANK)' > $(MACRO_WIRES_OUT)/bad/net.txt
 	$(MACRO_WIRES_CHECK) --def $(MACRO_WIRES_OUT)/bad/bad.def --report $(MACRO_WIRES_OUT)/bad/macro_wires.rpt \
 	    > $(MACRO_WIRES_OUT)/bad/check.out 2>&1 && status=0 || status=$$?; \
 	    tail -1 $(MACRO_WIRES_OUT)/bad/check.out; \
-	    if [ $$status = 1 ] && grep -q "^MISS $$(cat $(MACRO_WIRES_OUT)/bad/net.txt):.*$(MACRO_WIRES_BANK)" $(MACRO_WIRES_OUT)/bad/macro_wires.rpt; then \
-	        echo "macro wire check on the bad input: failed as it must, at $$(cat $(MACRO_WIRES_OUT)/bad/net.txt)"; \
+	    net=$$(cat $(MACRO_WIRES_OUT)/bad/net.txt); \
+	    if [ $$status = 1 ] && awk -v line="MISS $$net: read data," -v bank='$(MACRO_WIRES_BANK)' \
+	        'index($$0, line) == 1 && index($$0, bank) { found = 1 } END { exit !found }' \
+	        $(MACRO_WIRES_OUT)/bad/macro_wires.rpt; then \
+	        echo "macro wire check on the bad input: failed as it must, at $$net"; \
 	    else echo "macro wire check on the bad input: not caught (exit $$status)"; exit 1; fi
+
+check-macro-stripe-bad:
+	@mkdir -p $(MACRO_WIRES_OUT)/stripe_bad
+	for cut in $(MACRO_STRIPE_CUTS); do \
+	    mode=$${cut%%:*}; fault=$${cut#*:}; out=$(MACRO_WIRES_OUT)/stripe_bad/$$mode; \
+	    python3 tests/cases/macro_stripe_bad.py $(MACRO_WIRES_DEF) $$out.def '$(MACRO_WIRES_BANK)' $$mode > $$out.txt; \
+	    $(MACRO_WIRES_CHECK) --def $$out.def --report $$out.rpt > $$out.out 2>&1 && status=0 || status=$$?; \
+	    tail -1 $$out.out; \
+	    if [ $$status = 1 ] && grep -q "^MISS stripe $(MACRO_WIRES_BANK) Metal5 $$(cat $$out.txt)[ :].*$$fault" $$out.rpt; then \
+	        echo "stripe check, $$mode cut at $$(cat $$out.txt): failed as it must"; rm -f $$out.def; \
+	    else echo "stripe check, $$mode cut: not caught (exit $$status)"; exit 1; fi; \
+	done
 
 # ------------------------------------------------------------------------------
 # IR drop at 1.25 times the virus power
