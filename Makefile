@@ -182,6 +182,63 @@ $(GDS_WORK)/density.log: $(GDS)
 gds-density: $(GDS_WORK)/density.log
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The closed layout's views for a team that builds on the chip. VIEWS_DB and
+# VIEWS_OUT point them at another layout, which is then taken as it is.
+VIEWS_DB      ?= $(FLOW_FILE_final).odb
+VIEWS_OUT     ?= $(FLOW_OUT)/views
+VIEWS_WORK    := $(VIEWS_OUT)/work
+VIEWS_SCRIPT  := flow/views.tcl
+VIEWS_INPUTS  := $(VIEWS_DB) $(VIEWS_SCRIPT) $(FLOW_COMMON) $(SDC)
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Liberty of each corner, as the sign-off command reads them
+VIEWS_LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
+VIEWS_LIBS_typ_1p20V_25C   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                             $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+VIEWS_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+
+VIEWS_LAYOUT := $(addprefix $(VIEWS_OUT)/$(TOP),.lef .v _pg.v $(addsuffix .sdc,$(addprefix _,$(MODES))))
+VIEWS_FILES  := $(VIEWS_OUT)/$(TOP).gds $(VIEWS_LAYOUT) \
+                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib $(VIEWS_OUT)/$(TOP)_$(corner).spef)
+
+# $(call views_session,NAME,SETTINGS)
+define views_session
+	@mkdir -p $(VIEWS_WORK)
+	$(2) VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) \
+	$(PNR) -log $(VIEWS_WORK)/$(1).log $(VIEWS_SCRIPT) > $(VIEWS_WORK)/$(1).out 2>&1 \
+	    || { grep -E 'FLOW-ERROR' $(VIEWS_WORK)/$(1).out; tail -5 $(VIEWS_WORK)/$(1).out; exit 1; }
+	@grep '^views:' $(VIEWS_WORK)/$(1).out
+endef
+
+$(VIEWS_OUT)/$(TOP).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_LAYOUT) &: $(VIEWS_INPUTS)
+	$(call views_session,layout,VIEWS_STEP=layout VIEWS_LIB_FILES='$(VIEWS_LIBS_slow_1p08V_125C)')
+
+# Each corner's parasitics and timing model in a session of its own
+define views_corner_rules
+$(VIEWS_OUT)/$(TOP)_$(1).lib $(VIEWS_OUT)/$(TOP)_$(1).spef &: $(VIEWS_INPUTS)
+	$$(call views_session,$(1),VIEWS_STEP=corner VIEWS_CORNER=$(1) VIEWS_LIB_FILES='$(VIEWS_LIBS_$(1))')
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner_rules,$(corner))))
+
+# A missing or empty view fails the target; the checksums go with the views
+.PHONY: views
+views: $(VIEWS_FILES)
+	@missing=0; for file in $(VIEWS_FILES); do \
+	    if [ -s $$file ]; then printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
+	    else echo "MISSING $$file"; missing=1; fi; \
+	done; exit $$missing
+	cd $(VIEWS_OUT) && sha256sum $(notdir $(VIEWS_FILES)) > $(TOP).sha256
+
+# ------------------------------------------------------------------------------
 # Equivalence against the RTL
 # ------------------------------------------------------------------------------
 
