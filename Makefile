@@ -311,8 +311,9 @@ flow-check-routed-bad: $(FLOW_FILE_final).odb
 	    else echo "routing layer check on the bad input: not caught (exit $$status)"; exit 1; fi
 
 # The whole sign-off on the routed layout and its GDS, then the project's own
-# checks, each on its good input and on a planted fault. Every step runs
-# even after one fails; the summary lists each with its result and time.
+# checks, each on its good input and on a planted fault, and the hand-off
+# views. Every step runs even after one fails; the summary lists each with
+# its result and time.
 FINAL_DB   := $(FLOW_FILE_final).odb
 FINAL_SPEF := $(FLOW_OUT)/final.spef
 SIGNOFF_OUT := build/signoff_checks
@@ -331,7 +332,7 @@ signoff: $(FINAL_DB) gds
 	    then result=pass; else result=FAIL; failed=1; fi; \
 	tail -3 $(SIGNOFF_OUT)/signoff.log; \
 	printf '%-22s %-5s %6d s\n' signoff $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_OUT)/summary.txt; \
-	for step in $(SIGNOFF_CHECKS); do \
+	for step in $(SIGNOFF_CHECKS) views; do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $(SIGNOFF_CHECK_SETTINGS) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; \
 	    else result=FAIL; failed=1; tail -20 $(SIGNOFF_OUT)/$$step.log; fi; \
