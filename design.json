@@ -37,7 +37,7 @@
   ],
   "bench": {
     "top": "bdp_chip_tb",
-    "files": ["tb/bdp_model_pkg.sv", "tb/bdp_chip_tb.sv"],
+    "files": ["tb/bdp_model_pkg.sv", "tb/bdp_chip_tb.sv", "tb/bdp_output_phase_checks.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
