@@ -3,7 +3,8 @@
 # ==============================================================================
 
 .PHONY: check-reset-x check-reset-x-bad check-scan-flush check-scan-flush-bad \
-        check-bist-netlist check-bist-netlist-bad check-bist-netlist-bridge-bad
+        check-bist-netlist check-bist-netlist-bad check-bist-netlist-bridge-bad \
+        check-output-phase check-output-phase-bad
 
 CHECKS_OUT   := build/checks
 CHECK_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -79,6 +80,57 @@ check-reset-x-bad:
 	$(call check_sim,$(CHECKS_OUT)/reset_x_bad,reset_x_tb,$(CHECK_MODELS) \
 	    $(filter-out rtl/bdp_core_regs.sv,$(RTL)) $(RESET_X_BAD) $(RESET_X_TB),)
 	$(call check_catches,$(CHECKS_OUT)/reset_x_bad,reset_x_tb,unknown after reset: status\[4\])
+
+# ------------------------------------------------------------------------------
+# Phase of the frame outputs, on the RTL
+# ------------------------------------------------------------------------------
+
+# The check that the frame outputs change only at core edges at which out_clk
+# falls (tb/bdp_output_phase_checks.sv) runs in the chip bench. A copy of the
+# framer moves its words to the other phase, and one short bench run on it
+# must stop at that check.
+OUTPUT_PHASE_OUT    := $(CHECKS_OUT)/output_phase
+OUTPUT_PHASE_FRAMER := $(OUTPUT_PHASE_OUT)/bdp_framer.sv
+OUTPUT_PHASE_BIND   := $(OUTPUT_PHASE_OUT)/bind.sv
+OUTPUT_PHASE_BENCH   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+OUTPUT_PHASE_RUN    := +test=ping +seed=1
+
+# The sign-off command refuses a bind in the bench itself, so the check is
+# bound here for as long as the bench top does not instantiate it
+define output_phase_bind
+	@mkdir -p $(OUTPUT_PHASE_OUT)
+	@if grep -qE '^\s*bdp_output_phase_checks\b' tb/bdp_chip_tb.sv; then : > $(OUTPUT_PHASE_BIND); \
+	 else echo 'bind bdp_chip_tb bdp_output_phase_checks u_output_phase_checks (.*);' > $(OUTPUT_PHASE_BIND); fi
+endef
+
+# $(call output_phase_verdict,FOLDER): exit 0, the bench's pass line, and
+# changes of the outputs seen, none of them at the wrong phase
+define output_phase_verdict
+	@grep -E '^(BENCH|output phase)' $(1)/sim.log || true
+	@status=$$(cat $(1)/status.txt); \
+	 if [ "$$status" = 0 ] && grep -qx 'BENCH PASS' $(1)/sim.log \
+	        && grep -qE '^output phase: [1-9][0-9]* changes .*, 0 not as out_clk fell' $(1)/sim.log; then \
+	     echo "output phase check on the RTL: pass in $$(cat $(1)/seconds.txt) s"; \
+	 else \
+	     echo "output phase check on the RTL: FAIL, exit $$status, log $(1)/sim.log"; exit 1; \
+	 fi
+endef
+
+check-output-phase:
+	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(OUTPUT_PHASE_BENCH))
+	$(output_phase_bind)
+	$(call check_sim,$(OUTPUT_PHASE_OUT)/good,bdp_chip_tb,$(CHECK_MODELS) $(RTL) \
+	    $(OUTPUT_PHASE_BENCH) $(OUTPUT_PHASE_BIND),$(OUTPUT_PHASE_RUN))
+	$(call output_phase_verdict,$(OUTPUT_PHASE_OUT)/good)
+
+check-output-phase-bad:
+	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(OUTPUT_PHASE_BENCH))
+	$(output_phase_bind)
+	python3 tests/cases/output_phase_bad.py rtl/bdp_framer.sv $(OUTPUT_PHASE_FRAMER)
+	$(call check_sim,$(OUTPUT_PHASE_OUT)/bad,bdp_chip_tb,$(CHECK_MODELS) $(filter-out rtl/bdp_framer.sv,$(RTL)) \
+	    $(OUTPUT_PHASE_FRAMER) $(OUTPUT_PHASE_BENCH) $(OUTPUT_PHASE_BIND),$(OUTPUT_PHASE_RUN))
+	@grep -E '^(BENCH|output phase)' $(OUTPUT_PHASE_OUT)/bad/sim.log || true
+	$(call check_catches,$(OUTPUT_PHASE_OUT)/bad,bdp_chip_tb,changed at a core edge at which out_clk did not fall)
 
 # ------------------------------------------------------------------------------
 # Scan flush, on the placed netlist
