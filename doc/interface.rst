@@ -58,6 +58,26 @@ the receive or the core domain is in reset and until the flush has finished
 The receiver takes ``out_data``, ``out_valid`` and ``out_last`` at the
 rising edge of ``out_clk``. The chip has no flow control on the output.
 
+``out_clk`` is the core clock divided by 2. The framer loads its output
+registers only at core clock edges at which ``out_clk`` falls, so a word
+leaves one core period (8.695 ns) ahead of the rising edge at which it is
+taken and stays on the pins for one core period after that edge. Outside a
+core reset the outputs never change at a rising edge of ``out_clk``. A core
+reset clears them at the core edge at which it reaches the framer, whatever
+the phase of ``out_clk``.
+
+The outputs are timed at every corner to the figures below, against the
+rising edge of ``out_clk`` at its pin. The setup time leaves 1.7 ns of the
+core period for the skew between the clock and data pads.
+
+=====================================  ========  ==========================================
+Parameter                              Value     Timed against
+=====================================  ========  ==========================================
+Setup before the rising edge, minimum  7.0 ns    the next rising edge after the launch
+Hold after the rising edge, minimum    0 ns      the rising edge one core period before
+                                                 the launch
+=====================================  ========  ==========================================
+
 1.3 Status pins
 ---------------
 
