@@ -18,8 +18,9 @@ set_timing_derate -late  -net_delay  1.05
 # Board
 # ----------------------------------------------------------------------------
 
-# Board drivers, at the pads' outside pins
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Every input, the clocks included, gets the board's 1.0 ns edge (10 to 90%)
+# at its bond pad, so that a clock and its data see the same pad delay
+set_input_transition 1.0 [all_inputs]
 
 # A 16 mA pad drives a board trace and one receiver, taken as 5 pF. That is
 # over the pad's Liberty limit, which lies below any board load.

@@ -87,6 +87,24 @@ the rising edge of ``core_clk`` at its pin at which it changes, into 5 pF,
 and keeps its old value for at least 3.3 ns after that edge. Bits that
 change at one edge may settle in different core cycles.
 
+1.4 Board
+---------
+
+The chip is timed with the board's inputs driven as in the table below, at
+the bond pads, with the edge measured from 10% to 90% of the swing as the
+pad library measures it. The figure is taken for the 3.3 V CMOS drivers of
+the board, which stays from the previous generation, and lies well inside
+the input pad's tables (0.12 to 3.5 ns). The clock pins take the same edge
+as the data, so that a clock and its data see the same pad delay and the
+clock insertion from the pad is not understated.
+
+=======================================  ============================
+Inputs                                   Edge, 10% to 90%
+=======================================  ============================
+``core_clk``, ``rx_clk``, ``ring_clk``   1.0 ns
+every other input                        1.0 ns
+=======================================  ============================
+
 2 Register ring
 ===============
 

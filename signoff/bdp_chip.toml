@@ -113,7 +113,8 @@ modes     = ["shift", "capture"]
 input_ns  = [5.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Board drivers and loads
+# Board drivers and loads. The SDC gives the inputs the board's edge of 1.0 ns
+# as an input transition, for which this file has no key.
 [[timing.port]]
 name    = "*"
 driver  = "sg13g2_buf_4"
