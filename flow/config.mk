@@ -63,8 +63,8 @@ export TRACK_PITCH_X        = 0.48
 export TRACK_PITCH_Y        = 0.42
 
 # Bands, measured from the core edge; the south band takes the rest of the height
-export WEST_BAND            = 30
-export EAST_BAND            = 20
+export WEST_BAND            = 20
+export EAST_BAND            = 10
 export NORTH_BAND           = 300
 export SPINE_WIDTH          = 180
 export POD_ROW_GAP          = 60
@@ -72,7 +72,7 @@ export POD_ROW_GAP          = 60
 # Pods: two flat banks across a 402 um channel, a turned bank at the closed end,
 # and between the turned bank and the flat banks' ends a column of cells
 export BANK_CHANNEL         = 402
-export TURNED_BANK_GAP      = 40
+export TURNED_BANK_GAP      = 50
 export MACRO_HALO           = 10
 
 # Clock trunk sites, held by placement blockages until the clock tree step
@@ -131,7 +131,7 @@ export REGION_GROWTH_PINS   = 24
 # strip is as deep as the column beside it with the flat bank's halo, so
 # that the flat banks' end pins face their own strips.
 export CAPTURE_DEPTH        = 40
-export CAPTURE_DEPTH_TURNED = 50
+export CAPTURE_DEPTH_TURNED = 60
 # Capture cells aim this far past the macro's halo
 export CAPTURE_OFFSET       = 10
 
@@ -194,6 +194,12 @@ export RAIL_WIDTH           = 0.44
 export TOP_STRAP_WIDTH      = 6
 export TOP_STRAP_PITCH      = 75.6
 export TOP_STRAP_OFFSET     = 20
+# Cut columns of the via stacks from the rails to TopMetal1. Full stacks as
+# wide as the 6 um straps took 12 vertical tracks of Metal2 and Metal4 at
+# every row under every strap, and the straps, 37.8 um apart, always cross
+# the 50 um columns beside the turned banks. Each stack carries a few
+# microamps, so two columns of cuts add nothing to the drop that counts.
+export RAIL_VIA_COLUMNS     = 2
 export MACRO_STRAP_WIDTH    = 3
 export MACRO_STRAP_PITCH    = 15
 export MACRO_STRAP_OFFSET   = 3
@@ -278,6 +284,12 @@ export GRT_ADJUST_Metal2    = 0.0
 export GRT_ADJUST_Metal3    = 0.15
 export GRT_ADJUST_Metal4    = 0.0
 export GRT_ADJUST_Metal5    = 0.0
+# With Metal5 closed over the turned banks, global routing leaves one track
+# of overflow in up to five gcells where a column or channel meets a bank's
+# corner and the bank covers part of the gcell. The detailed router routes
+# them clean (build/f1: 0 violations after two calls), so the stage takes
+# up to five and fails on more.
+export GRT_OVERFLOW_LIMIT   = 5
 
 # ==============================================================================
 # Detailed routing

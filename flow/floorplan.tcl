@@ -6,16 +6,18 @@
 #   Macros: 12 banks of 784.48 x 191.34 = 1.801 mm2 and 2 tables of 702.83 x
 #   136.97 = 0.193 mm2, together 1.994 mm2. With about 0.6 mm2 of cells, 52%
 #   utilization needs a core of 4.99 mm2, or 2,233 um square.
-#   A pod is a turned bank (191.34), a 40 um column and a flat bank
-#   (784.48): 1,015.82 wide. The column, 20 um of rows between the halos,
+#   A pod is a turned bank (191.34), a 50 um column and a flat bank
+#   (784.48): 1,025.82 wide. The column, 30 um of rows between the halos,
 #   holds the registers of the turned bank's pins that face the flat banks'
-#   ends. The two flat banks across the 402 um channel make it 784.68 tall.
-#   Width: west band 30 + pod 1,015.82 + spine 180 + pod 1,015.82 + east
-#   band 20.6 = 2,262.24, or 4,713 sites of 0.48. The sites were set for
-#   the first plan (bands of 80 and 50, spine 140, gaps of 20); the columns
-#   take their width from the bands, and the spine keeps the width that the
-#   lanes' nets between a pod's channel and the gap between the pod rows
-#   need where they turn round the banks' corners.
+#   ends, and carries their wires, since Metal5 over the turned banks is
+#   closed to signals. The two flat banks across the 402 um channel make it
+#   784.68 tall.
+#   Width: west band 20 + pod 1,025.82 + spine 180 + pod 1,025.82 + east
+#   band 10.6 = 2,262.24, or 4,713 sites of 0.48. The sites were set for
+#   the first plan (bands of 80 and 50, spine 140, gaps of 20). The columns
+#   take their width from the bands, which carry 22 and 19 pad nets. The
+#   spine keeps the width that the lanes' nets between a pod's channel and
+#   the gap between the pod rows need where they turn round the banks.
 #   Height: north band 300 + pods 2 x 784.68 + gap 60 + south band 331.08
 #   = 598 rows of 3.78 = 2,260.44.
 #   Core area 5.114 mm2: 52% holds 2.66 mm2, or 0.665 mm2 of cells.

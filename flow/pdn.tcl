@@ -21,7 +21,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TOP_STRAP_WIDTH) \
   -pitch $::env(TOP_STRAP_PITCH) -offset $::env(TOP_STRAP_OFFSET) -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TOP_STRAP_WIDTH) \
   -pitch $::env(TOP_STRAP_PITCH) -offset $::env(TOP_STRAP_OFFSET) -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(RAIL_VIA_COLUMNS)
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ------------------------------------------------------------------------------
