@@ -324,7 +324,7 @@ SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-
                   check-output-phase check-output-phase-bad \
                   check-scan-flush check-scan-flush-bad check-bist-netlist check-bist-netlist-bad check-bist-netlist-bridge-bad \
                   check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad \
-                  check-macro-stripe-bad cell-kinds
+                  check-macro-stripe-bad cell-kinds report-paths maps
 
 signoff: $(FINAL_DB) gds
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary.txt; failed=0; \
@@ -340,6 +340,33 @@ signoff: $(FINAL_DB) gds
 	    printf '%-22s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_OUT)/summary.txt; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Layout maps
+# ------------------------------------------------------------------------------
+
+# The routed layout with its clock tree over it, alone and with the signal
+# wiring; doc/images holds copies of the closing run's maps
+MAP_LEFS = $(SC_LEF) $(IO_LEFS) $(MACRO_LEFS)
+.PHONY: maps
+maps: $(FLOW_FILE_final).odb
+	python3 scripts/layout_map.py --def $(FLOW_OUT)/final.def --lef $(MAP_LEFS) \
+	    --out $(FLOW_OUT)/bdp_chip_clock.png --um-per-pixel 4
+	python3 scripts/layout_map.py --def $(FLOW_OUT)/final.def --lef $(MAP_LEFS) \
+	    --out $(FLOW_OUT)/bdp_chip_map.png --um-per-pixel 5 --signals
+
+# ------------------------------------------------------------------------------
+# Paths that the plan budgets
+# ------------------------------------------------------------------------------
+
+# Slack of the lane accumulate loops, the lanes' best-segment registers and
+# the tracker on the routed layout at the slow corner, each worst path with
+# its clocks expanded, into $(FLOW_OUT)/paths_report
+.PHONY: report-paths
+report-paths: $(FLOW_FILE_final).odb
+	$(PNR) -log $(FLOW_OUT)/report_paths.log flow/report_paths.tcl > $(FLOW_OUT)/report_paths.out 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/report_paths.out; exit 1; }
+	cat $(FLOW_OUT)/paths_report/summary.txt
 
 # ------------------------------------------------------------------------------
 # Cells that the layout adds
