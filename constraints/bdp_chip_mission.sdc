@@ -90,10 +90,9 @@ set_output_delay -clock ring_clk -min 0.0  [get_ports ring_sdo]
 set status_outputs [get_ports {status[*] obs[*] bist_done bist_fail}]
 
 set_output_delay -clock core_clk -max -3.305 $status_outputs
-# The host samples these levels at its own times, so it needs no hold after
-# the edge. A hold of 3.3 ns, three times longer at the slow corner once
-# delay cells give it at the fast one, took the settle time to 12.25 ns.
-set_output_delay -clock core_clk -min 0.0 $status_outputs
+# The old value stays for 3.3 ns after the edge, so the window between the
+# two delays is as wide as it can be
+set_output_delay -clock core_clk -min -3.305 $status_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

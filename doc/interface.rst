@@ -84,9 +84,9 @@ Hold after the rising edge, minimum    0 ns      the rising edge one core period
 ``status``, ``obs``, ``bist_done`` and ``bist_fail`` are levels that the
 host reads through synchronizers of its own. Each settles within 12 ns of
 the rising edge of ``core_clk`` at its pin at which it changes, into 5 pF,
-and does not change before that edge. Bits that change at one edge may
-settle in different core cycles, so the host must read a group of bits
-twice or take each bit alone.
+and keeps its old value for at least 3.3 ns after that edge. Bits that
+change at one edge may settle in different core cycles, so the host must
+read a group of bits twice or take each bit alone.
 
 1.4 Board
 ---------

@@ -704,9 +704,9 @@ Output bus              output delay 7.0 ns to the rising edge of out_clk at its
 Ring                    input delay 20 ns, clock-to-output 12 ns into 10 pF, which is an
                         output delay of 38 ns in the 50 ns period
 Status pins             ``status``, ``obs``, ``bist_done`` and ``bist_fail`` settle within
-                        12 ns of the core clock edge at its pin, into 5 pF, an output
-                        delay of 8.695 - 12 = -3.305 ns, and change no earlier than that
-                        edge, a minimum output delay of 0
+                        12 ns of the core clock edge at its pin, into 5 pF, and hold for
+                        3.3 ns, which are output delays of 8.695 - 12 = -3.305 ns, both
+                        maximum and minimum
 Lane accumulate         one-cycle 40-bit add, below 4 ns
 Core clock insertion    3.5 ns max from the pad to every flop and SRAM clock pin, skew 0.6 ns
 ======================  ===================================================================

@@ -290,6 +290,11 @@ export GRT_ADJUST_Metal5    = 0.0
 # them clean (build/f1: 0 violations after two calls), so the stage takes
 # up to five and fails on more.
 export GRT_OVERFLOW_LIMIT   = 5
+# Design repair on the routes keeps this share of each capacitance and slew
+# limit in hand, since sign-off reads the slow corner with the maximum RC,
+# 1.12 times the capacitance that the flow extracts
+export REPAIR_CAP_MARGIN    = 15
+export REPAIR_SLEW_MARGIN   = 15
 
 # ==============================================================================
 # Detailed routing

@@ -33,23 +33,22 @@ foreach net $held {
 
 # Design repair inside the routed repair stops with an internal error of the
 # router (tools/README.rst), so slew, load and fanout are mended first by a
-# repair of their own, with the changed nets routed again
+# repair of their own, with the changed nets routed again. It runs even with
+# no violation at the nominal RC, for the margin that the maximum RC needs.
 extract_parasitics -ext_model_file $rules
 set limits [limit_violations [result_path 11_final_limits_routed.rpt]]
 puts "routed: $limits slew, capacitance and fanout violations"
-if {$limits > 0} {
-  global_route -start_incremental
-  repair_design
-  detailed_placement
-  global_route -end_incremental
-  detailed_route \
-    -output_drc [result_path 11_final_eco_drc.rpt] \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(DROUTE_END_ITER) \
-    -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
-    -or_seed $::env(PNR_SEED)
-}
+global_route -start_incremental
+repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route \
+  -output_drc [result_path 11_final_eco_drc.rpt] \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
+  -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
+  -or_seed $::env(PNR_SEED)
 
 # Each round extracts, repairs timing, routes the changed nets again and is
 # taken back if it ends worse

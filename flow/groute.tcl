@@ -64,7 +64,7 @@ foreach net $held {
 }
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $congestion

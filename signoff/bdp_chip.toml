@@ -85,26 +85,26 @@ period_ns      = 17.39
 uncertainty_ns = [0.05, 0.25]
 
 # Status pins settle within 12 ns of the core clock edge at which they change,
-# and change no earlier than that edge
+# and keep their old value for 3.3 ns after it
 [[timing.port]]
 name      = "status*"
 modes     = ["func", "bist"]
-output_ns = [0.0, -3.305]
+output_ns = [-3.305, -3.305]
 
 [[timing.port]]
 name      = "obs*"
 modes     = ["func", "bist"]
-output_ns = [0.0, -3.305]
+output_ns = [-3.305, -3.305]
 
 [[timing.port]]
 name      = "bist_done"
 modes     = ["func", "bist"]
-output_ns = [0.0, -3.305]
+output_ns = [-3.305, -3.305]
 
 [[timing.port]]
 name      = "bist_fail"
 modes     = ["func", "bist"]
-output_ns = [0.0, -3.305]
+output_ns = [-3.305, -3.305]
 
 # Tester timing at the 40 ns test period
 [[timing.port]]
