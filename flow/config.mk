@@ -311,7 +311,9 @@ export ANTENNA_MARGIN       = 10
 # ==============================================================================
 
 export ECO_ROUNDS           = 3
-# Hold into the SRAMs' BIST data missed by 18 ps at the fast corner with none
-export ECO_HOLD_MARGIN      = 0.05
+# Hold into the SRAMs' BIST data missed by 18 ps at the fast corner with
+# none, and with 0.05 the status pins missed by 42 ps at sign-off, which
+# reads the fast corner with the minimum RC (0.88 times the flow's)
+export ECO_HOLD_MARGIN      = 0.1
 export RCX_RULES            = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

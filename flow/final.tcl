@@ -32,23 +32,27 @@ foreach net $held {
 }
 
 # Design repair inside the routed repair stops with an internal error of the
-# router (tools/README.rst), so slew, load and fanout are mended first by a
-# repair of their own, with the changed nets routed again. It runs even with
+# router (tools/README.rst), so slew, load and fanout are mended by a repair
+# of their own, with the changed nets routed again. It runs before and after
+# the timing repair, whose new buffers can break a limit too, and even with
 # no violation at the nominal RC, for the margin that the maximum RC needs.
-extract_parasitics -ext_model_file $rules
-set limits [limit_violations [result_path 11_final_limits_routed.rpt]]
-puts "routed: $limits slew, capacitance and fanout violations"
-global_route -start_incremental
-repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
-detailed_placement
-global_route -end_incremental
-detailed_route \
-  -output_drc [result_path 11_final_eco_drc.rpt] \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DROUTE_END_ITER) \
-  -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
-  -or_seed $::env(PNR_SEED)
+proc repair_limits {stage} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set limits [limit_violations [result_path 11_final_limits_$stage.rpt]]
+  puts "$stage: $limits slew, capacitance and fanout violations"
+  global_route -start_incremental
+  repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -output_drc [result_path 11_final_${stage}_drc.rpt] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
+    -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
+    -or_seed $::env(PNR_SEED)
+}
+repair_limits routed
 
 # Each round extracts, repairs timing, routes the changed nets again and is
 # taken back if it ends worse
@@ -59,6 +63,7 @@ repair_routed_timing \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_time_limit $::env(DROUTE_TIME_LIMIT)] \
   -skip_design
+repair_limits repaired
 foreach net $held {
   $net setDoNotTouch 0
 }
