@@ -328,3 +328,84 @@ check-clock-bad:
 	 else \
 	     echo "clock check on the bad input: not caught (exit $$status)"; exit 1; \
 	 fi
+
+# ------------------------------------------------------------------------------
+# Clock gate and macro read checks, on the RTL
+# ------------------------------------------------------------------------------
+
+.PHONY: check-activity check-activity-bad virus
+
+ACTIVITY_OUT   := $(CHECKS_OUT)/activity
+ACTIVITY_BENCH := tb/bdp_model_pkg.sv tb/bdp_chip_tb.sv tb/bdp_activity_checks.sv
+ACTIVITY_FILES  = $(abspath $(CHECK_MODELS) $(ACTIVITY_BENCH))
+ACTIVITY_BAD   := tests/cases/activity_bad.py
+
+# $(call bench_runs,FOLDER,WORD): a file of plusargs, run_N.f, for each bench
+# run of design.json that holds WORD (every run for an empty WORD), with the
+# first clock's period added last as the bench runs do
+define bench_runs
+	@mkdir -p $(1)
+	@rm -f $(1)/run_*.f
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    runs = [run for run in design["bench"]["plusargs"] if "$(2)" in run.split() + [""]]; \
+	    runs or sys.exit("design.json has no bench run with $(2)"); \
+	    period = "+period_ns=%s" % design["clocks"][0]["period_ns"]; \
+	    [open("$(1)/run_%d.f" % number, "w").write("\n".join(run.split() + [period]) + "\n") \
+	     for number, run in enumerate(runs)]'
+endef
+
+# A run passes on exit 0 with the bench's pass line, no error and the checks'
+# summary line, which counts the cycles and reads that were judged
+check-activity:
+	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(ACTIVITY_BENCH) design.json)
+	$(call bench_runs,$(ACTIVITY_OUT)/good,)
+	@failed=0; for args in $(ACTIVITY_OUT)/good/run_*.f; do \
+	    folder=$$PWD/$${args%.f}; args=$$PWD/$$args; mkdir -p $$folder; start=$$(date +%s); \
+	    ( cd $$folder && $(CHECK_SIM) --top bdp_chip_tb -f $$args +activity_summary \
+	        $(ACTIVITY_FILES) $(abspath $(RTL)) > sim.log 2>&1 ) && status=0 || status=$$?; \
+	    summary=$$(grep '^activity: ' $$folder/sim.log | tail -1); \
+	    if [ $$status = 0 ] && grep -qx 'BENCH PASS' $$folder/sim.log && ! grep -qE '^ERROR|BENCH FAIL' $$folder/sim.log \
+	            && echo "$$summary" | grep -q '; 0 errors$$'; then result=pass; \
+	    else result=FAIL; failed=1; grep -E '^ERROR' $$folder/sim.log | head -5; fi; \
+	    echo "$$(tr '\n' ' ' < $$args): $$result, $$(( $$(date +%s) - start )) s, $${summary#activity: }"; \
+	 done; exit $$failed
+
+# Each case of the script leaves one clock gate or read on in a copy of the
+# RTL, and the ping run must then fail with that case's message
+ACTIVITY_BAD_RUN := +test=ping
+
+check-activity-bad:
+	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(ACTIVITY_BENCH) design.json $(ACTIVITY_BAD))
+	$(call bench_runs,$(ACTIVITY_OUT)/bad,$(ACTIVITY_BAD_RUN))
+	@printf '%s\n' $(RTL) > $(ACTIVITY_OUT)/bad/rtl.f
+	@failed=0; for case in $$(python3 $(ACTIVITY_BAD) --list); do \
+	    folder=$(ACTIVITY_OUT)/bad/$$case; rm -rf $$folder; \
+	    python3 $(ACTIVITY_BAD) $$case $(ACTIVITY_OUT)/bad/rtl.f $$folder > /dev/null || { failed=1; continue; }; \
+	    ( cd $$folder && $(CHECK_SIM) --top bdp_chip_tb -f $(abspath $(ACTIVITY_OUT)/bad/run_0.f) \
+	        -f sources.f $(ACTIVITY_FILES) > sim.log 2>&1 ) && status=0 || status=$$?; \
+	    expected=$$(cat $$folder/expected.txt); \
+	    if [ $$status != 0 ] && grep -qE "$$expected" $$folder/sim.log; then \
+	        echo "$$case: failed as it must (exit $$status): $$(grep -m1 -oE "$$expected.*" $$folder/sim.log)"; \
+	    else echo "$$case: not caught (exit $$status), log $$folder/sim.log"; failed=1; fi; \
+	 done; exit $$failed
+
+# The power-virus run alone, with its figures and the activity of lanes and
+# banks; a run without its figures fails
+VIRUS_RUN := +test=workload
+VIRUS_OUT := $(ACTIVITY_OUT)/virus
+
+virus:
+	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(ACTIVITY_BENCH) design.json)
+	$(call bench_runs,$(VIRUS_OUT),$(VIRUS_RUN))
+	@[ "$$(ls $(VIRUS_OUT)/run_*.f)" = "$(VIRUS_OUT)/run_0.f" ] \
+	    || { echo "design.json has more than one bench run with $(VIRUS_RUN)"; exit 1; }
+	$(call check_sim,$(VIRUS_OUT),bdp_chip_tb,$(CHECK_MODELS) $(RTL) $(ACTIVITY_BENCH),\
+	    -f $(abspath $(VIRUS_OUT)/run_0.f) +activity_summary)
+	@log=$(VIRUS_OUT)/sim.log; status=$$(cat $(VIRUS_OUT)/status.txt); \
+	 grep -E '^(FIGURE|virus ping|activity:|ERROR)' $$log || true; \
+	 if [ "$$status" = 0 ] && grep -qx 'BENCH PASS' $$log && grep -q '^FIGURE detect_cycles ' $$log \
+	        && ! grep -qE '^ERROR|BENCH FAIL' $$log; then \
+	     echo "virus run ($$(tr '\n' ' ' < $(VIRUS_OUT)/run_0.f)): pass in $$(cat $(VIRUS_OUT)/seconds.txt) s"; \
+	 else \
+	     echo "virus run: FAIL, exit $$status, log $$log"; exit 1; \
+	 fi
