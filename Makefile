@@ -321,7 +321,7 @@ SIGNOFF_CHECK_SETTINGS := SCAN_FLUSH_DB=$(FINAL_DB) BIST_NETLIST_DB=$(FINAL_DB) 
                           IR_DIR=build/signoff/$(TOP)/ir MACRO_WIRES_DEF=$(FLOW_OUT)/final.def \
                           CLOCK_SPEF_slow=$(FINAL_SPEF) CLOCK_SPEF_fast=$(FINAL_SPEF)
 SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-bad check-reset-x check-reset-x-bad \
-                  check-output-phase check-output-phase-bad \
+                  check-output-phase check-output-phase-bad check-activity check-activity-bad \
                   check-scan-flush check-scan-flush-bad check-bist-netlist check-bist-netlist-bad check-bist-netlist-bridge-bad \
                   check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad \
                   check-macro-stripe-bad cell-kinds report-paths maps
@@ -459,7 +459,8 @@ check-ir-bad:
 # ------------------------------------------------------------------------------
 
 CI_OUT   := build/ci
-CI_STEPS := check-tools bench coverage synth place equiv-place early flow-check flow-check-bad
+CI_STEPS := check-tools bench coverage check-activity check-activity-bad synth place equiv-place early \
+            flow-check flow-check-bad
 
 # Every step runs even after one fails, so that a run shows all its faults;
 # the summary lists each step with its result and time.
