@@ -74,6 +74,27 @@ name = "bist"
 sdc  = ["constraints/bdp_chip_bist.sdc"]
 
 # ------------------------------------------------------------------------------
+# Activity bench
+# ------------------------------------------------------------------------------
+
+# The chip bench again with the clock-gate and macro-read checks, which sit
+# in the kit's cells and so reach inside the design. The design's own bench
+# may not, so they run here, for the mutants and coverage.
+[[extra_bench]]
+top      = "bdp_chip_tb"
+files    = ["tb/bdp_model_pkg.sv", "tb/bdp_output_phase_checks.sv", "tb/bdp_chip_tb.sv",
+            "tb/bdp_activity_checks.sv"]
+plusargs = ["+test=ping +seed=1",
+            "+test=workload +seed=2",
+            "+test=range +seed=3",
+            "+test=framing +seed=4",
+            "+test=ring +seed=5",
+            "+test=reset_alone +seed=6",
+            "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+            "+test=reset_fifo +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+            "+test=bist +seed=9"]
+
+# ------------------------------------------------------------------------------
 # Timing of what the specification leaves to the implementation
 # ------------------------------------------------------------------------------
 
