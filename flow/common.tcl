@@ -615,6 +615,11 @@ proc pin_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc pin_point_microns {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [pin_point $iterm] {expr {$value / double($dbu)}}]
+}
+
 # Walks the buffers and inverters below a net; returns them and the end
 # pins, each with the number of inverters on its way
 proc buffer_cone {net {parity 0}} {

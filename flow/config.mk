@@ -267,6 +267,19 @@ export CTS_CLUSTER_DIAMETER = 100
 export CTS_MAX_SKEW         = 0.25
 export CTS_MAX_SLEW         = 0.15
 export CTS_SETUP_MARGIN     = 0.0
+# Trunk from the core clock pad through the trunk sites to its taps on the
+# spine, 1 at the core's middle or 2 for the north and south halves
+export CLOCK_TRUNK_PAD      = u_pad_core_clk
+export CLOCK_TRUNK_CELL     = sg13g2_buf_16
+export CLOCK_TRUNK_TAPS     = 2
+# Longest wire that a trunk buffer drives, in um, and the trunk's layers
+export CLOCK_TRUNK_REACH    = 900
+export CLOCK_TRUNK_LAYERS   = Metal4-Metal5
+# Spacing of the trunk nets' routing rule, in multiples of the layers' own
+# (1 is no rule of their own)
+export CLOCK_TRUNK_SPACING  = 2
+# Free sites beside each tree buffer in the pod nearest the clock pad
+export CLOCK_SPREAD_SITES   = 8
 # Hold into the SRAMs' data, mask and address pins needs this margin
 export HOLD_SLACK_MARGIN    = 0.1
 # Data timed against a forwarded clock at their pins
