@@ -317,9 +317,12 @@ flow-check-routed-bad: $(FLOW_FILE_final).odb
 FINAL_DB   := $(FLOW_FILE_final).odb
 FINAL_SPEF := $(FLOW_OUT)/final.spef
 SIGNOFF_OUT := build/signoff_checks
+# --record renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECK_SETTINGS := SCAN_FLUSH_DB=$(FINAL_DB) BIST_NETLIST_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) \
                           IR_DIR=build/signoff/$(TOP)/ir MACRO_WIRES_DEF=$(FLOW_OUT)/final.def \
-                          CLOCK_SPEF_slow=$(FINAL_SPEF) CLOCK_SPEF_fast=$(FINAL_SPEF)
+                          CLOCK_SPEF_slow=build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef \
+                          CLOCK_SPEF_fast=build/signoff/$(TOP)/parasitics/fast_1p32V_m40C.spef
 SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-bad check-reset-x check-reset-x-bad \
                   check-output-phase check-output-phase-bad check-activity check-activity-bad \
                   check-scan-flush check-scan-flush-bad check-bist-netlist check-bist-netlist-bad check-bist-netlist-bridge-bad \
@@ -329,7 +332,7 @@ SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-
 signoff: $(FINAL_DB) gds
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary.txt; failed=0; \
 	start=$$(date +%s); \
-	if $(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_OUT)) > $(SIGNOFF_OUT)/signoff.log 2>&1; \
+	if $(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_OUT)) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/signoff.log 2>&1; \
 	    then result=pass; else result=FAIL; failed=1; fi; \
 	tail -3 $(SIGNOFF_OUT)/signoff.log; \
 	printf '%-22s %-5s %6d s\n' signoff $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_OUT)/summary.txt; \

@@ -13,7 +13,11 @@ The plan was reviewed before design work by working concrete cases through
 it. Each finding below has a failing case, a severity, the change made to the
 plan or the reason for none, and the test or run that covers it. Findings R1
 to R9 come from the first review of the plan, and C1 to C5 from a second one.
-All findings held for the plan as first written.
+All findings held for the plan as first written. Findings D1 to D7 come from
+a review of the changes after the first routed layout: the floorplan widths,
+the columns beside the turned banks, the status pin timing, the output bus
+relation, the scripted clock trunk, the second BIST background and the
+board's input edge.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +160,77 @@ All findings held for the plan as first written.
      - Bench runs with the core reset at every cycle offset of a table write,
        then a table read-back, and recovery and removal timing of the
        synchronized resets.
+   * - D1
+     - A trunk with a buffer in each of the 19 reserved sites from the pad to
+       the foot of the spine costs 0.12 to 0.14 ns a stage at the slow corner,
+       2.4 to 2.8 ns in all, and with 0.9 ns of leaf levels and the 5% derate
+       the insertion reaches 3.4 to 3.9 ns against 3.5 ns.
+     - high
+     - The trunk takes a buffer only where the wire from the last one reaches
+       900 um, on Metal4 and Metal5: five ``sg13g2_buf_16`` from the pad
+       along the north band and down the spine, with the tree builder's
+       leaf trees below two taps.
+     - The own clock check from the pad at both corners in every mode on the
+       closing layout, and the trunk report of the clock tree stage.
+   * - D2
+     - Taps at different trunk depths (north band at stage 8, south band at
+       stage 19) spread the leaf trees' arrivals by 1.3 to 1.5 ns at the slow
+       corner, and trees built from separate taps are not balanced.
+     - high
+     - Two taps, for the north and south halves, at equal depth: the branch
+       that is shorter in wire gets a second buffer in the middle site, and
+       every register and macro hangs below one of the two taps.
+     - The own clock check's skew at both corners in every mode on the
+       closing layout.
+   * - D3
+     - The macros decode address bits 1 and 0 as the column within a bit's
+       four bit-line pairs and bits 2 up as the row. A checkerboard inverted on
+       address bit 0 alone leaves neighbouring rows equal, so it tests the bit
+       lines no better than solid words.
+     - medium
+     - Bit i is (i mod 2) xor a[0] xor a[2] (specification 12). Neighbouring
+       bits of a word, neighbouring rows and three of every four neighbouring
+       columns then differ; the columns where one bit's group meets the next
+       stay equal.
+     - The BIST unit bench, which checks the data of every operation and
+       finds two planted bridges that the solid pass misses, and the BIST
+       run on the final netlist with a planted bridge.
+   * - D4
+     - The BIST mask pins are tied high, so no BIST write is masked. A mask
+       bit stuck at 1 lets the odd sample's write overwrite bit 8 of the even
+       sample, and both passes still report a pass.
+     - medium
+     - None in this release: the RTL is frozen but for the second background,
+       and masked BIST writes need the mask driven as two nets. Listed in the
+       README.
+     - None. The chip bench's half-word writes, checked against the model,
+       exercise the mask on the banks in every detection run.
+   * - D5
+     - The output clock's divider and the frame output registers clear
+       asynchronously on the synchronized core reset. A core reset in
+       mid-frame that lands just after a core edge at which ``out_clk`` rose
+       gives a high pulse of 0.6 to 1.5 ns at the pad while the outputs
+       clear.
+     - medium
+     - None in this release, since the RTL is frozen. The specification
+       states that a core reset aborts a frame and that the receiver must
+       ignore the bus until ``out_valid`` rises again; the phase assertion is
+       held off while the core reset is asserted.
+     - The bench's reset runs, in which the phase assertion checks every
+       output change outside the core reset.
+   * - D6
+     - A multicycle hold given only from the framer's output registers also
+       moves the hold check of ``out_valid`` into the framer's clock-gate
+       enable by a core period, inside one clock and with no proof.
+     - low
+     - The exception names the 18 frame ports as its end points.
+     - The sign-off exceptions check, which lists each exception's end
+       points.
+   * - D7
+     - With the spine at 150 um, global routing left congested gcells where
+       each lane's nets between a pod's channel and the gap between the pod
+       rows turn round the banks' corners into the spine.
+     - medium
+     - The spine stays at 180 um, and the 50 um columns take their width
+       from the side bands (20 and 10.6 um), which carry 22 and 19 pad nets.
+     - Global routing of the closing layout with 0 congested gcells.
