@@ -88,6 +88,11 @@ def parse_element(text):
         index += 1
     while index < len(tokens) and "=" in tokens[index]:
         index += 1
+    # A non-default rule's nets may go back to the layer's own width
+    if index < len(tokens) and tokens[index] == "TAPER":
+        index += 1
+    elif index < len(tokens) and tokens[index] == "TAPERRULE":
+        index += 2
 
     points, wires, via_seen = [], [], False
     while index < len(tokens):
