@@ -188,7 +188,7 @@ check-scan-flush-bad:
 BIST_NETLIST_DB  ?= $(FLOW_OUT)/11_final.odb
 BIST_NETLIST_OUT ?= $(CHECKS_OUT)/bist_netlist
 BIST_NETLIST      = $(BIST_NETLIST_OUT)/$(TOP).final.v
-BIST_BENCH       := tb/bdp_model_pkg.sv tb/bdp_chip_tb.sv
+BIST_BENCH       := tb/bdp_model_pkg.sv tb/bdp_output_phase_checks.sv tb/bdp_chip_tb.sv
 BIST_RUN         := +test=bist
 
 # The netlist is written again whenever the database differs from the one it
@@ -336,7 +336,7 @@ check-clock-bad:
 .PHONY: check-activity check-activity-bad virus
 
 ACTIVITY_OUT   := $(CHECKS_OUT)/activity
-ACTIVITY_BENCH := tb/bdp_model_pkg.sv tb/bdp_chip_tb.sv tb/bdp_activity_checks.sv
+ACTIVITY_BENCH := tb/bdp_model_pkg.sv tb/bdp_output_phase_checks.sv tb/bdp_chip_tb.sv tb/bdp_activity_checks.sv
 ACTIVITY_FILES  = $(abspath $(CHECK_MODELS) $(ACTIVITY_BENCH))
 ACTIVITY_BAD   := tests/cases/activity_bad.py
 
