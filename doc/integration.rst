@@ -272,11 +272,11 @@ figures of the closing run.
 ===========================================  ===================================
 Figure                                       Value
 ===========================================  ===================================
-Core clock insertion from the pad, slow      (figure of the closing run)
-Core clock insertion from the pad, fast      (figure of the closing run)
-Core clock skew, slow and fast               (figure of the closing run)
-``core_clk`` pin to ``out_clk`` pin, slow    (figure of the closing run)
-``core_clk`` pin to ``out_clk`` pin, fast    (figure of the closing run)
+Core clock insertion from the pad, slow      2.413 to 2.740 ns (run R05)
+Core clock insertion from the pad, fast      1.034 to 1.205 ns (run R05)
+Core clock skew, slow and fast               0.327 and 0.171 ns (run R05)
+``core_clk`` pin to ``out_clk`` pin, slow    not read out in run R05        
+``core_clk`` pin to ``out_clk`` pin, fast    not read out in run R05        
 ===========================================  ===================================
 
 5.2 Resets
@@ -311,7 +311,7 @@ host writes the configuration again after it.
 All figures are at the pins, against the rising edge of the named clock at
 its own pin. Outputs drive 5 pF, and ``ring_sdo`` 10 pF. The input
 transition that the board must give every input, clocks included, is
-stated in the board section of Durgan-BDP Ports and Ring Registers.
+stated in section 1.4 (Board) of Durgan-BDP Ports and Ring Registers.
 
 6.1 Receive bus
 ---------------
@@ -335,8 +335,8 @@ windows that sign-off measures at the pins are given below.
 =====================================  ===================================
 Window at the pins                     Value
 =====================================  ===================================
-Setup to ``out_clk`` rise, slow        (figure of the closing run)
-Hold after ``out_clk`` rise, fast      (figure of the closing run)
+Setup to ``out_clk`` rise, slow        met in run R05, not read out      
+Hold after ``out_clk`` rise, fast      met in run R05, not read out      
 =====================================  ===================================
 
 6.3 Register ring
@@ -434,10 +434,10 @@ is 2% at 1.25 times the virus power. The figures are listed below.
 ===========================================  ===================================
 Figure                                       Value
 ===========================================  ===================================
-Power over the virus, typical corner         (figure of the closing run)
-Share of the macros                          (figure of the closing run)
-Static drop on ``VDD`` at the virus power    (figure of the closing run)
-Static drop on ``VSS`` at the virus power    (figure of the closing run)
+Power over the virus, typical corner         150.0 mW (run R05)          
+Share of the macros                          95.0 mW (run R05)           
+Static drop on ``VDD`` at the virus power    0.822%, 9.86 mV (run R05)   
+Static drop on ``VSS`` at the virus power    0.683%, 8.20 mV (run R05)   
 ===========================================  ===================================
 
 The following were not checked:

@@ -620,21 +620,26 @@ pins down, the lower one MX with its pins up), and the third bank is turned
 by 90 degrees and closes one end of the channel with its pins facing along
 it. The lane's logic and the capture flops of all three banks sit in that
 channel, so each read word is captured within 50 um of its pins and no read
-bus crosses a macro. A pod is about 985 x 785 um.
+bus crosses a macro. A pod is 1,025.82 x 784.68 um.
 
-The pods stand 2 x 2 with their open ends facing a vertical spine 185 um
+The pods stand 2 x 2 with their open ends facing a vertical spine 180 um
 wide in the middle of the core. The west pods (0 and 1) are closed at the
 west by a bank in R90, and the east pods (2 and 3) at the east by a bank in
-R270, with a gap of 20 um for the turned bank's end pins, so a pod is
-995.82 um wide. A channel of 60 um separates the pod rows. The core width is
-then 55 + 995.82 + 185 + 995.82 + 30.6 = 2,262.24 um and its height 300 +
+R270. A turned bank's 784 um pin edge is longer than the channel it closes,
+so the pins in front of the flat banks' ends face a column of cells 50 um
+wide (30 um of rows between the halos) between the turned bank and those
+ends, which holds their capture registers and ties. A pod is therefore
+1,025.82 um wide. A channel of 60 um separates the pod rows. The core width
+is 20 + 1,025.82 + 180 + 1,025.82 + 10.6 = 2,262.24 um and its height 300 +
 2 x 784.68 + 60 + 331 = 2,260 um.
 
 At 2 lanes a lane's logic fills the channels of both pods of its column,
 and the nets between them can only pass the two middle bank rows in the
 spine and the side bands, since the banks block Metal1 to Metal4. The spine
-is therefore wider than the first plan's 140 um, and the side bands are
-narrower, which the first global routes showed to be needed.
+is therefore wider than the first plan's 140 um, and the side bands, which
+carry only the 22 and 19 pad nets past the turned banks, give the columns
+their width, which the global routes of the closing runs showed to be
+needed.
 
 The bands around the pods hold the rest of the logic, as listed below.
 
@@ -645,10 +650,10 @@ North         300         receive FIFO at the west end, beam gate and ping seque
                           ``u_win_tbl``, core clock entry at the east end
 South         331         ring with the core registers, reset synchronizers, tracker and BIST
                           sequencer below the spine, ``u_det_buf``, framer at the east end
-Spine         185         write bus to the pod mouths, detections to ``u_det_buf``, clock tree,
+Spine         180         write bus to the pod mouths, detections to ``u_det_buf``, clock tree,
                           BIST and scan wiring, nets between the pods of a column
-West          55          pad wiring past the turned banks
-East          30.6        pad wiring past the turned banks
+West          20          pad wiring past the turned banks
+East          10.6        pad wiring past the turned banks
 ============  ==========  ===================================================================
 
 15.3 Layers and power
@@ -657,8 +662,13 @@ East          30.6        pad wiring past the turned banks
 Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, and their
 supply pins run on Metal4, upright on the flat banks and level on the turned
 ones, so Metal5 stripes cross them. The core grid is Metal5, TopMetal1 and
-TopMetal2, and the core ring is TopMetal2. Metal5 over the macros carries the
-supply stripes and a few clock and control nets, and no signal bus.
+TopMetal2, and the core ring is TopMetal2. Metal5 over the flat banks and
+tables carries the supply stripes and a few clock and control nets, and no
+read bus crosses a macro. Metal5 over the turned banks, whose straps are on
+TopMetal1, is closed to signals, since every pin of a turned bank faces a
+column or a channel. The via stacks from the TopMetal1 straps to the rails
+keep two columns of cuts, so that they take few of the columns' vertical
+tracks.
 
 15.4 Clock tree
 ---------------
@@ -672,11 +682,13 @@ logic. The estimate is 0.3 ns in the pad, 1.6 ns in trunk and branches and
 clock pins counted as sinks. Leaf clusters hold at most 8 sinks, the fanout
 limit of the PDK's cells.
 
-The layout builds the tree with the router's tree builder once the unit
-fences are opened, with buffers of drive 8 and 16 and a slew aim of 0.15 ns
-at the registers. The reserved sites are released to it, but its trunk is
-not placed in them by script. With the fences closed every tree cell had to
-sit in the spine and bands, and skew and routing overflow doubled. The rx_clk tree after its pad and test
+The trunk is placed by script in the reserved sites: five ``sg13g2_buf_16``,
+each where the wire from the last one reaches 900 um, on Metal4 and Metal5
+with double spacing, from the pad along the north band and down the spine to
+two taps at equal depth for the north and south halves. The tree builder
+builds the leaf trees below the taps once the unit fences are opened, with
+buffers of drive 8 and 16 and a slew aim of 0.15 ns at the registers, and
+keeps room beside its leaf buffers in the pod nearest the pad. The rx_clk tree after its pad and test
 mux must stay under 0.5 ns at the slow corner, or the receive inputs need
 hold delay.
 

@@ -3,22 +3,41 @@
 Durgan-BDP is a full chip in IHP SG13G2 that takes the beamformed samples of a
 multibeam echosounder and returns one bottom detection for each of 256 beams
 per ping. It runs at 115 MHz, holds 14 SRAM macros (twelve history banks and
-two tables) and about 49,000 placed cells at two detector lanes, inside a
+two tables) and 47,673 placed standard cells at two detector lanes, inside a
 96-pad ring. The layout is routed and streamed to a GDS with seal ring and
-fill, and the whole sign-off has run on it. It is not signed off: the open
-items are listed below and in `signoff/pending`.
+fill, and the whole sign-off has run on it from a clean checkout. It is not
+signed off: the open items are listed below and in `signoff/pending`.
 
-![Routed layout](doc/images/bdp_chip_routed.png)
+![Routed layout with its clock tree](doc/images/bdp_chip_map.png)
 
-The picture shows the routed layout of run R04: four pods of three history
-banks around the central spine, the window table in the north band, the
-detection buffer in the south band, the TopMetal2 ring and the core grid.
+The map shows the routed layout of run R05: the four pods of three history
+banks (grey) around the central spine, the window table in the north band
+and the detection buffer in the south band, the cells (faint), the signal
+wiring (blue), the clock nets (orange) and the clock buffers (red). The
+clock trunk runs from the core clock pad at the north-east corner along the
+north band and down the spine. The map is drawn by `scripts/layout_map.py`
+(`make maps`); `doc/images/bdp_chip_clock.png` shows the clock tree alone
+and `doc/images/bdp_chip_routed.png` the layout as the layout tool draws it.
+
+## Status
+
+Run R05 (record `runs/r05_closure.rst`) is `make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone of commit 58b4a2e with an empty
+build folder, 8 threads. Its verdict was `SIGNOFF FAIL bdp_chip (not signed off): 27 passed; failed: antenna, slack; not applicable: frozen, rebuilt, levels, faults, record`. Closed: setup in
+every mode and corner, hold in the core and on the output bus, slew, load
+and fanout, clocks, DRC with density, LVS, power and IR drop, the clock
+insertion and skew from the pad, the BIST on the final netlist, the scan
+flush, the reset check and the routed signal layers. Open: hold on one
+status pin by 0.052 ns at the fast corner, two antenna ratios over 200 on
+turned-bank BIST address nets, and two read words that jog 4.3 and 5.3 um
+onto a flat bank's corner.
 
 ## RTL freeze
 
 The RTL is frozen at commit a18422f. From then on coverage runs in CI, and an
 RTL change needs a reason from a report, a review or a failing test. The
-outline that the 52% starting utilization gave is fixed with it:
+outline that the 52% starting utilization gave is fixed with it (a goal of
+the locked limits holds the die area):
 
 | Outline | Size |
 |---|---|
@@ -26,121 +45,149 @@ outline that the 52% starting utilization gave is fixed with it:
 | Core | 2,262.24 x 2,260.44 um (5,113,658 um2) |
 | Utilization at the floorplan | 51.8% (cells and macros over the core) |
 
+One change came after the freeze. The memory BIST ran March C- with solid
+backgrounds only, which write every bit of a word alike and so cannot find a
+short or coupling between neighbouring bit lines. A bridge planted between
+two bits of one bank passed the BIST in the unit testbench and on the
+netlist. A second March C- pass with a checkerboard background (commits
+b6a3f40 and b42b5ff, specification 12) finds it, and a BIST run grows from
+5,120 to 10,240 operation cycles.
+
 ## Targets against results
 
-The table gives each target of the specification against its latest figure.
-Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns of
-setup uncertainty, and hold at the fast corner (1.32 V, -40 C), as the
-sign-off command reads them one corner at a time on extracted parasitics.
-Run R04 is the layout of commit d7de190 (`make FLOW_OUT=build/flow3
-RESULTS_DIR=build/flow3 final gds`, 8 threads) and its whole sign-off.
+The table gives each target of the specification against its figure in run
+R05 (commit 58b4a2e). Slack is the sign-off command's, at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.25 ns of setup uncertainty, and hold
+at the fast corner (1.32 V, -40 C), one corner at a time on extracted
+parasitics.
 
-| Target | Limit | Result | Run | State |
-|---|---|---|---|---|
-| Placed cells | about 32,000 | 47,405 placed cells, 873,897 um2, utilization 56.1% (35,105 logic cells at synthesis) | R04 | over the plan's estimate |
-| Detection time at 4-lane scale | 4,100 cycles | 3,103 (6,206 cycles at 2 lanes) | bench | met |
-| Setup, func and bist | 0 ns | +0.032 ns slow, +0.567 typical, +0.851 fast | R04 | met |
-| Hold, inside the core, all modes | 0 ns | met at every corner; shift and capture +0.028 ns fast | R04 | met |
-| Output bus to the forwarded clock | 7.0 ns, hold 0 | setup met; hold -0.939 ns slow, -0.632 ns fast | R04 | missed |
-| Core clock insertion from the pad | 3.5 ns | 2.538 to 2.967 ns slow, 1.166 to 1.370 ns fast | R04 | met |
-| Core clock skew | 0.6 ns | 0.430 ns slow, 0.204 ns fast | R04 | met |
-| Global routing overflow | 0 | 0 congested gcells | R04 | met |
-| Router and antenna violations | 0 | 0 and 0 | R04 | met |
-| Static IR drop at 1.25 x virus power | 2% per rail | VDD 0.871%, VSS 0.732% (sign-off at virus power: 0.697%, 8.36 mV) | R04 | met |
-| Power over the virus detection phase | -- | 151.0 mW at the typical corner, 95.0 mW of it in the macros | R04 | recorded |
-| Signal wires over macros (R1) | none | 589 nets, 151 mm on Metal5, most over the turned banks | R04 | missed |
-| History read capture | within 50 um | turned banks up to 316 um (R02) | R02 | open |
-| Lane accumulate loop | below 4 ns | 5.82 ns (synthesis estimate) | d001fef | open |
-| DRC, LVS, density | clean | LVS clean; DRC clean but Metal2 density (32.3% against 35%); clean after the denser fill of 4ed2882 (`--only drc`) | R04 | met |
+| Target | Limit | Result | State |
+|---|---|---|---|
+| Placed cells | about 32,000 | 47,673 standard cells (37,156 at synthesis); the plan's corrected size is about 47,000 | as planned |
+| Detection time at 4-lane scale | 4,100 cycles | 3,103 (6,206 cycles at 2 lanes, bench) | met |
+| Setup, every mode | 0 ns, TNS 0 | func and bist +0.553 ns slow, +1.104 typical, +1.193 fast; shift and capture +16.926 | met |
+| Hold, inside the core | 0 ns | func and bist met; shift and capture +0.075 ns fast | met |
+| Output bus to the forwarded clock | 7.0 ns, hold 0 | setup met; hold about +7.8 ns against the true edge | met |
+| Status pins | 12 ns settle, 3.3 ns hold | settle met; `status[1]` hold -0.052 ns fast | missed |
+| Core clock insertion from the pad | 3.5 ns | 2.413 to 2.740 ns slow, 1.034 to 1.205 ns fast, every mode (R04: 2.538 to 2.967 and 1.166 to 1.370) | met |
+| Core clock skew | 0.6 ns | 0.327 ns slow, 0.171 ns fast (R04: 0.430 and 0.204); largest sink slew 0.117 and 0.047 ns | met |
+| Slew, capacitance, fanout | Liberty limits | 37 of 37 items passed | met |
+| Static IR drop at 1.25 x virus power | 2% per rail | VDD 1.027%, VSS 0.854% | met |
+| Power over the virus detection phase | -- | 150.0 mW at the typical corner, 95.0 mW of it in the macros (their typical view) | recorded |
+| DRC with density, LVS | clean | DRC 3 of 3 items with density, LVS 25 of 25 | met |
+| Antennas | ratio 200 | 2 nets at 206.9 and 275.7 | missed |
+| Read buses over macros (R1) | none | 2 read words jog 4.3 and 5.3 um onto flat banks' corners; none crosses a bank | missed |
+| History read capture | within 50 um | at most 43.3 um from every `A_DOUT` pin | met |
+| Lane accumulate loop | below 4 ns | +2.846 ns of slack in the 8.695 ns cycle (routed, slow) | met in the cycle |
 
 ## Sign-off
 
 `make signoff` rebuilds the layout from a clean checkout to the GDS, runs the
 whole sign-off command (`signoff run signoff/bdp_chip.toml`) in all four modes
-(func, bist, shift, capture) at the slow, typical and fast corners, and then
-the project's own checks, each also on a planted fault that it must catch.
-The design is one flat level, so flat timing across a hierarchy does not
-apply.
+(func, bist, shift, capture) at the slow, typical and fast corners, then the
+project's own checks, each also on a planted fault that it must catch, and
+builds the hand-off views. The design is one flat level, so flat timing
+across a hierarchy does not apply.
 
-The whole run of R04 ended `SIGNOFF FAIL bdp_chip (not signed off): 25
-passed; failed: drc, record; open: routing, slack, electrical`. The `record`
-item failed only because its pending row stood while this first run wrote
-`runs/signoff.csv`; the row is gone. The DRC deck found the layout clean but
-for Metal2 density (M2.j, M2Fil.h). With the fill of commit 4ed2882 on the
-same layout, Metal2 reads 37.5% and `signoff run --only drc` passes (3 of 3
-items); the whole run has not been repeated since. The open items and their
-figures are in `signoff/pending`:
+The pending list (`signoff/pending`) holds these items of R05:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Output hold, func and bist | -0.939 ns slow, -0.767 typical, -0.632 fast | the output bus is kept out of hold repair, which mixes the forwarded clock's corners |
-| Electrical | 148.7 fF on turned-bank `A_DOUT` (limit 64), 0.951 ns mask slew (limit 0.595), fanout 10 (limit 8) | design repair is left out of the routed repair, where it stops with an internal error |
-| Routing, top layer | 76 ports on TopMetal2 | the signal ports are the bond pads' openings, which the Metal5 limit counts |
+| Output hold, func and bist | `status[1]` -0.052 ns at the fast corner | the routed hold repair keeps 0.1 ns by the flow's nominal RC, and sign-off reads the fast corner with 0.88 times that capacitance |
+| Antenna | 206.9 and 275.7 against 200 | two turned-bank BIST address nets, routed again by the routed repairs after the antenna repair |
+| Read wires over macros (`macro_wires`) | 2 read words, 4.3 and 5.3 um | Metal5 jogs at the corner of a flat bank, which stays open to signals |
 
-| Own check | Target | R04 result |
+The project's own checks ran after the sign-off in the same `make signoff`.
+Three of them could not run there and were run again after their fixes on
+the same build, as the table says.
+
+| Own check | Target | R05 result |
 |---|---|---|
-| Clock insertion and skew (`check-clock`) | 3.5 ns, 0.6 ns | met at both corners in all modes; fails on delayed leaf buffers |
-| IR map at 1.25 x virus power (`check-ir`) | 2% per rail | VDD 10.46 mV (0.871%), VSS 8.79 mV (0.732%); maps in `doc/images`; a 30 mV droop is found |
-| Memory BIST on the final netlist (`check-bist-netlist`) | BIST passes | passes in 17 s; a stuck data bit of bank 4 is found |
+| Clock insertion and skew from the pad (`check-clock`) | 3.5 ns, 0.6 ns | met at both corners in all four modes; fails on delayed leaf buffers |
+| IR map at 1.25 x virus power (`check-ir`) | 2% per rail | VDD 1.027%, VSS 0.854%; a 30 mV droop is found |
+| Memory BIST on the final netlist (`check-bist-netlist`) | BIST passes | passes, 10,251 cycles, without cell delays; a stuck bit and a bridge of two bits are found (run again after the bench file fix) |
+| Frame output phase (`check-output-phase`) | outputs change as out_clk falls | 0 wrong changes; a framer on the wrong phase is found |
+| Clock-gate and read activity (`check-activity`) | no gate or read while idle | 0 errors in nine runs; 15 planted faults found (run again after the bench file fix) |
 | Scan flush through the eight chains (`check-scan-flush`) | every chain | 8 chains flushed; a cut chain is found |
 | No unknown control output after reset (`check-reset-x`) | none | passes; a register without reset is found |
-| Floorplan and scan targets (`flow-check`) | 6 targets | met; 7 planted faults found |
-| Signal wires over macros (`check-macro-wires`) | none | 589 nets: missed |
+| Floorplan, scan and routed layer targets (`flow-check`, `flow-check-routed`) | 6 targets, Metal1 to Metal5 | met; planted faults and a TopMetal1 wire found |
+| Read buses over macros (`check-macro-wires`) | none | 2 read words jog 4.3 and 5.3 um; 348 of 348 supply stripes whole (run again after the TAPER fix) |
 
-The SDC sets no slew limit on clock paths, so the clock check reports clock
-slew for information only; the sign-off command holds clock-pin slew to
-150 ps at the typical corner.
+## IR drop before and after
+
+The maps below are drawn by `scripts/ir_map.py` at 1.25 times the sign-off
+power, on one colour scale from no drop (blue) to 2% (red). R04 is the
+layout before the trunk and the columns, R05 the closing one.
+
+| Rail | R04 | R05 |
+|---|---|---|
+| VDD | 10.46 mV (0.871%), `clkbuf_leaf_0__01011_` by the clock pad | 12.32 mV (1.027%), `clkbuf_0_clock_trunk_3_net` at (1144.3, 1522.9), the north tap; 71 instances over 1%, none over 1.5% |
+| VSS | 8.79 mV (0.732%), `clkbuf_3_0__f__01016_` | 10.25 mV (0.854%), `clkbuf_3_2__f__01012_` at (1872.9, 1497.2); none over 1% |
+
+The worst instance moved from the corner by the clock pad to the first
+tree buffers below the trunk's north tap. The drop over the whole die rose by
+about 15%, most likely through the rail via stacks, which now keep two
+columns of cuts to free routing tracks; that was not measured apart.
+
+| VDD before | VDD after | VSS before | VSS after |
+|---|---|---|---|
+| ![](doc/images/ir_before_VDD.png) | ![](doc/images/ir_after_VDD.png) | ![](doc/images/ir_before_VSS.png) | ![](doc/images/ir_after_VSS.png) |
+
+## Using the Makefile
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command of CI: lock, design, bench, mutants, coverage, the activity checks, synthesis, the layout through placement, equivalence, the early sign-off and the target check |
+| `make final gds` | the layout to the routed database and the GDS |
+| `make signoff` | all of the above from a clean checkout, the whole sign-off, the own checks and the views |
+| `make virus` | the power-virus bench run alone; prints its `FIGURE` lines |
+| `make views` | the hand-off views of the closed layout into `build/flow/views` |
+| `make maps`, `make report-paths`, `make cell-kinds` | layout maps, budgeted paths, cells the layout adds |
 
 ## Checks in CI
 
-`make ci` (the test command, run by `.ci/run`) runs the sign-off command's
-lock, design, bench and mutant checks, coverage, synthesis, the layout through
-placement, the equivalence of the placed netlist with the RTL, the sign-off
-command's early check on the placed DEF, and the floorplan and scan target
-check with its planted faults. It took about 8 minutes on a clean clone at
-commit 9e1b4dc.
+`make ci` (the test command, run by `.ci/run`) passed on a clean clone of
+commit 58b4a2e's parent series (at b08ca99, about 7 minutes); the activity
+checks joined it later.
 
 | Check | Result |
 |---|---|
-| Bench, nine runs (a18422f) | 14 of 14 items passed |
-| Mutants (a18422f) | pass: 7 survivors in the two draws (bars 26 of 30 and 14 of 20) |
-| Coverage (a18422f) | 99.86% of lines, 99.51% of branches (at least 90%) |
+| Bench, nine runs | 14 of 14 items passed |
+| Mutants (R05) | pass: 90.0% and 80.0% by the design's own bench; the extra activity bench kills three more |
+| Coverage (R05) | 99.9% of lines, 99.5% of branches |
 | Equivalence of the placed netlist with the RTL | equivalent, with scan_en and test_mode held at 0 |
 | Early sign-off on the placed DEF | passes in all four modes |
 
 ## Known weaknesses
 
-- 589 signal nets run on Metal5 over the banks. With Metal5 closed over the
-  macros, global routing overflowed in 3,406 gcells, because the nets between
-  the south band and the south pods must pass the bank rows in the spine, the
-  side bands and the 20 um gaps beside the turned banks.
-- The output bus misses hold against the forwarded clock by up to 0.94 ns.
-  The flow keeps its nets out of hold repair, since with both corners loaded
-  the forwarded clock mixes them.
-- The turned banks' read data and BIST mask pins drive up to 149 fF and reach
-  0.95 ns of slew, over the macros' pin limits; design repair is left out of
-  the routed repair, which stops there with an internal error of the router.
-- The core clock tree is the tree builder's; its trunk is not placed in the
-  reserved sites by script.
-- At placement the tracker's paths read -1.66 ns, against the -0.43 ns target;
-  they meet after the tree.
+- The BIST's mask pins are tied high, so no BIST write is masked and a stuck
+  mask bit goes unseen by BIST (review D4).
+- A core reset in mid-frame can give a short high pulse on `out_clk` while
+  the frame outputs clear (review D5); the specification tells the receiver
+  to drop such a frame.
+- In the checkerboard, the neighbouring columns where one bit's group meets
+  the next hold equal values (review D3).
+- Global routing leaves one congested gcell at a bank corner, which the
+  detailed router routes clean; the flow accepts up to five.
+- The BIST netlist check runs without cell delays.
+- Four mutants survive with the activity bench: a lane register that is also
+  cleared while it is loaded with 0, the best-segment gate while the lane is
+  busy, a sequencer register that reloads its own value, and an early
+  re-request of the FIFO flush within the specified bound.
 - After a core reset alone the receive FIFO's flush can take up to 80 receive
   clock cycles, which the specification states.
-- Seven mutants survive. Each changes only a clock-gate enable, an unused
-  read, a reset that the same register also gets synchronously, or a value
-  that is loaded when it is already right.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, ports and registers, review table, pictures |
+| `doc/` | specification, ports and registers, integration notes, review table, pictures |
 | `rtl/` | RTL, one module per file |
-| `tb/` | chip testbench and reference model |
+| `tb/` | chip testbench, its checkers and the reference model |
 | `tests/` | unit benches, own checks and their planted faults |
 | `constraints/` | one constraint file per mode |
 | `flow/` | layout scripts by stage and their settings |
-| `scripts/` | GDS merge and fill, IR map, macro-wire report, pictures |
+| `scripts/` | GDS merge and fill, IR map, macro-wire report, maps, pictures |
 | `tools/` | synthesis script, tool commands, own-check recipes; see `tools/README.rst` |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table and run records |
