@@ -147,8 +147,8 @@ columns of cuts to free routing tracks; that was not measured apart.
 ## Checks in CI
 
 `make ci` (the test command, run by `.ci/run`) passed on a clean clone of
-commit 58b4a2e's parent series (at b08ca99, about 7 minutes); the activity
-checks joined it later.
+commit df85d0b with an empty home folder in about 16 minutes, 7.7 of them in
+the bench and mutant step, which runs the activity bench too.
 
 | Check | Result |
 |---|---|
