@@ -185,7 +185,7 @@ check-scan-flush-bad:
 # Memory BIST, on the final netlist
 # ------------------------------------------------------------------------------
 
-BIST_NETLIST_DB  ?= $(FLOW_OUT)/11_final.odb
+BIST_NETLIST_DB  ?= $(FLOW_OUT)/12_eco.odb
 BIST_NETLIST_OUT ?= $(CHECKS_OUT)/bist_netlist
 BIST_NETLIST      = $(BIST_NETLIST_OUT)/$(TOP).final.v
 BIST_BENCH       := tb/bdp_model_pkg.sv tb/bdp_output_phase_checks.sv tb/bdp_chip_tb.sv
@@ -269,7 +269,7 @@ check-bist-netlist-bridge-bad:
 
 .PHONY: check-clock check-clock-bad
 
-CLOCK_DB          ?= build/flow/11_final.odb
+CLOCK_DB          ?= build/flow/12_eco.odb
 CLOCK_SPEF_slow   ?= build/flow/final_slow.spef
 CLOCK_SPEF_fast   ?= build/flow/final_fast.spef
 CLOCK_PARASITICS  ?= spef

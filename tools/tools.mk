@@ -18,6 +18,9 @@ VIEWER  := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 TOOL_FILES := tools/tools.mk
 
+# Hold repair of the last layout stage, whose options are the tool's own
+export ECO_HOLD_HOOK := tools/eco_hold.tcl
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
