@@ -95,7 +95,7 @@ synth-lanes: $(LANES_OUT)/$(TOP).v
 
 # The stage scripts write into RESULTS_DIR of flow/config.mk
 FLOW_OUT    := $(or $(RESULTS_DIR),build/flow)
-FLOW_STAGES := setup floorplan pads macros pdn scan place cts groute route final
+FLOW_STAGES := setup floorplan pads macros pdn scan place cts groute route final eco
 FLOW_COMMON := flow/common.tcl flow/config.mk
 
 # A stage saves <n>_<stage>.odb and .def, n counting from 1 in the order above,
@@ -108,9 +108,15 @@ flow_pairs = $(if $(word 2,$(1)),$(eval FLOW_PREVIOUS_$(word 2,$(1)) := $(FLOW_F
 FLOW_PREVIOUS_setup := $(NETLIST)
 $(call flow_pairs,$(FLOW_STAGES))
 
+# The last stage also reads two checks of the routed DEF before it: the
+# antenna ratios as OpenROAD counts them, and the keep-out boxes of the
+# read words over macros
+ECO_INPUTS     := $(FLOW_OUT)/eco_inputs
+FLOW_EXTRA_eco := $(ECO_INPUTS)/antenna.rpt $(ECO_INPUTS)/keepouts.txt $(ECO_HOLD_HOOK)
+
 define flow_stage_rules
-$(FLOW_FILE_$(1)).stamp: $(FLOW_PREVIOUS_$(1)) FORCE
-	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(SDC) $(FLOW_PREVIOUS_$(1)) $(TOOL_FILES),stage=$(1) threads=$(THREADS))
+$(FLOW_FILE_$(1)).stamp: $(FLOW_PREVIOUS_$(1)) $(FLOW_EXTRA_$(1)) FORCE
+	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(SDC) $(FLOW_PREVIOUS_$(1)) $(FLOW_EXTRA_$(1)) $(TOOL_FILES),stage=$(1) threads=$(THREADS))
 
 $(FLOW_FILE_$(1)).odb: $(FLOW_FILE_$(1)).stamp
 	$$(call pnr_stage,$(1))
@@ -121,7 +127,23 @@ $(1): $(FLOW_FILE_$(1)).odb
 endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rules,$(stage))))
 
+$(ECO_INPUTS)/antenna.rpt: $(FLOW_FILE_final).odb flow/antenna_check.tcl
+	@mkdir -p $(@D)
+	ANTENNA_DEF=$(FLOW_FILE_final).def ANTENNA_REPORT=$@.new $(VIEWER) -log $@.log flow/antenna_check.tcl > $@.out 2>&1 \
+	    || { tail -20 $@.out; exit 1; }
+	@tail -1 $@.out
+	@mv $@.new $@
+
+# The macro wire check exits 1 on the read words that it lists
+$(ECO_INPUTS)/keepouts.txt: $(FLOW_FILE_final).odb scripts/macro_wires.py
+	@mkdir -p $(@D)
+	$(MACRO_WIRES_CHECK) --def $(FLOW_FILE_final).def --report $(ECO_INPUTS)/macro_wires.rpt \
+	    --keepout $@.new --keepout-margin $(ECO_KEEPOUT_MARGIN) > $(ECO_INPUTS)/macro_wires.out 2>&1 \
+	    && status=0 || status=$$?; tail -1 $(ECO_INPUTS)/macro_wires.out; [ $$status -le 1 ]
+	@mv $@.new $@
+
 PLACED_DB  := $(FLOW_FILE_place).odb
+FLOW_LAST  := $(FLOW_FILE_$(lastword $(FLOW_STAGES)))
 PLACED_DEF := $(FLOW_FILE_place).def
 
 # ------------------------------------------------------------------------------
@@ -148,7 +170,7 @@ GDS_MERGE    = $(GDS_PYTHON) scripts/gds_merge.py $(1) --def $(GDS_DEF) --top $(
 .PHONY: gds gds-density
 
 # The flow's own DEF is built first; another one is taken as it is
-$(GDS_WORK)/inputs.stamp: $(if $(filter $(FLOW_OUT)/final.def,$(GDS_DEF)),$(FLOW_FILE_final).odb) FORCE
+$(GDS_WORK)/inputs.stamp: $(if $(filter $(FLOW_OUT)/final.def,$(GDS_DEF)),$(FLOW_LAST).odb) FORCE
 	$(call stamp,$(GDS_DEF) $(GDS_SCRIPTS) $(GDS_LEFS) $(GDS_CELLS),die=$(DIE_SIZE) threads=$(GDS_THREADS))
 
 # The seal ring script needs the kit's technology loaded by name
@@ -187,7 +209,7 @@ gds-density: $(GDS_WORK)/density.log
 
 # The closed layout's views for a team that builds on the chip. VIEWS_DB and
 # VIEWS_OUT point them at another layout, which is then taken as it is.
-VIEWS_DB      ?= $(FLOW_FILE_final).odb
+VIEWS_DB      ?= $(FLOW_LAST).odb
 VIEWS_OUT     ?= $(FLOW_OUT)/views
 VIEWS_WORK    := $(VIEWS_OUT)/work
 VIEWS_SCRIPT  := flow/views.tcl
@@ -295,10 +317,10 @@ flow-check-bad: $(PLACED_DB)
 # lie on Metal1 to Metal5; the bad case adds a TopMetal1 wire to one net
 ROUTED_DEF     = $(FLOW_OUT)/final.def
 ROUTED_BAD_DEF = $(CI_OUT)/routing_bad.def
-flow-check-routed: $(FLOW_FILE_final).odb
+flow-check-routed: $(FLOW_LAST).odb
 	$(call pnr_check,$(FLOW_CHECK),CHECK_ROUTED=1 CHECK_DEF=$(ROUTED_DEF) CHECK_FLOORPLAN_DEF=$(FLOW_FILE_floorplan).def)
 
-flow-check-routed-bad: $(FLOW_FILE_final).odb
+flow-check-routed-bad: $(FLOW_LAST).odb
 	@mkdir -p $(CI_OUT)
 	CHECK_DEF=$(ROUTED_DEF) BAD_DEF=$(ROUTED_BAD_DEF) $(PNR) -log $(CI_OUT)/routing_bad.log \
 	    tests/cases/routing_bad.tcl > $(CI_OUT)/routing_bad.out 2>&1
@@ -314,7 +336,7 @@ flow-check-routed-bad: $(FLOW_FILE_final).odb
 # checks, each on its good input and on a planted fault, and the hand-off
 # views. Every step runs even after one fails; the summary lists each with
 # its result and time.
-FINAL_DB   := $(FLOW_FILE_final).odb
+FINAL_DB   := $(FLOW_LAST).odb
 FINAL_SPEF := $(FLOW_OUT)/final.spef
 SIGNOFF_OUT := build/signoff_checks
 # --record renews runs/signoff.csv from this run's figures
@@ -352,7 +374,7 @@ signoff: $(FINAL_DB) gds
 # wiring; doc/images holds copies of the closing run's maps
 MAP_LEFS = $(SC_LEF) $(IO_LEFS) $(MACRO_LEFS)
 .PHONY: maps
-maps: $(FLOW_FILE_final).odb
+maps: $(FLOW_LAST).odb
 	python3 scripts/layout_map.py --def $(FLOW_OUT)/final.def --lef $(MAP_LEFS) \
 	    --out $(FLOW_OUT)/bdp_chip_clock.png --um-per-pixel 4
 	python3 scripts/layout_map.py --def $(FLOW_OUT)/final.def --lef $(MAP_LEFS) \
@@ -366,7 +388,7 @@ maps: $(FLOW_FILE_final).odb
 # the tracker on the routed layout at the slow corner, each worst path with
 # its clocks expanded, into $(FLOW_OUT)/paths_report
 .PHONY: report-paths
-report-paths: $(FLOW_FILE_final).odb
+report-paths: $(FLOW_LAST).odb
 	$(PNR) -log $(FLOW_OUT)/report_paths.log flow/report_paths.tcl > $(FLOW_OUT)/report_paths.out 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/report_paths.out; exit 1; }
 	cat $(FLOW_OUT)/paths_report/summary.txt
@@ -379,7 +401,7 @@ report-paths: $(FLOW_FILE_final).odb
 # added ones by kind (clock tree, repair, hold, diodes, ties, lock-up latches)
 CELL_KINDS_OUT ?= build/checks/cell_kinds.txt
 .PHONY: cell-kinds
-cell-kinds: $(FLOW_FILE_final).odb
+cell-kinds: $(FLOW_LAST).odb
 	@mkdir -p $(dir $(CELL_KINDS_OUT))
 	python3 scripts/cell_kinds.py --netlist $(NETLIST) --def $(FLOW_OUT)/final.def | tee $(CELL_KINDS_OUT)
 

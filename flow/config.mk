@@ -329,4 +329,24 @@ export ECO_ROUNDS           = 3
 # reads the fast corner with the minimum RC (0.88 times the flow's)
 export ECO_HOLD_MARGIN      = 0.1
 export RCX_RULES            = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# ==============================================================================
+# Last changes on the routed design (flow/eco.tcl)
+# ==============================================================================
+
+# Sign-off times the slow corner with the maximum and the fast corner with
+# the minimum RC, which it writes as the extraction with its capacitance
+# unit scaled by these factors (the C_UNIT of its corner SPEF files, run
+# R05), and it leaves the board-side pad nets unextracted
+export SIGNOFF_C_SCALE_slow = 1.12
+export SIGNOFF_C_SCALE_fast = 0.88
+# Hold slack aimed for on that reading. In R05 the flow's reading put
+# status[1] at +0.100 ns and sign-off at -0.052 ns; this stage's reading put
+# it at -0.119 ns, 67 ps below sign-off, so the margin holds with room.
+export ECO_SIGNOFF_HOLD_MARGIN = 0.05
+# A read word over a macro is routed again with Metal5 closed over its wires
+# there and this far round them (um)
+export ECO_KEEPOUT_MARGIN   = 5
+export ECO_ANTENNA_REPORT   = $(RESULTS_DIR)/eco_inputs/antenna.rpt
+export ECO_KEEPOUTS         = $(RESULTS_DIR)/eco_inputs/keepouts.txt
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,5 +1,5 @@
 # ==============================================================================
-# final.tcl : timing repair on the routed design, fill cells and hand-off files
+# final.tcl : timing repair on the routed design and fill cells
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -88,8 +88,8 @@ set antennas [check_antennas -report_file [result_path 11_final_antenna.rpt]]
 puts "final: $violations router violations, $antennas antenna violations"
 
 extract_parasitics -ext_model_file $rules
-write_spef [result_path final.spef]
-read_spef [result_path final.spef]
+write_spef [result_path 11_final.spef]
+read_spef [result_path 11_final.spef]
 
 set report [open [result_path 11_final_timing.rpt] w]
 puts $report [format "%-8s %-6s %-8s %10s %12s" mode check corner "WNS (ns)" "TNS (ns)"]
@@ -124,11 +124,6 @@ foreach mode $::env(SETUP_MODES) {
     -fields {slew capacitance fanout} > [result_path 11_final_hold_$mode.rpt]
 }
 
-# ------------------------------------------------------------------------------
-# Hand-off files
-# ------------------------------------------------------------------------------
-
-write_verilog -remove_cells [env_list FILL_CELLS] [result_path final.v]
-write_def [result_path final.def]
+# The hand-off files come from the last stage, flow/eco.tcl
 
 save_stage 11_final 1

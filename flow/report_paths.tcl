@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage 11_final
+load_stage 12_eco
 
 foreach mode $::loaded_modes {
   set_mode $mode

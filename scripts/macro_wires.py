@@ -4,9 +4,16 @@
 # ============================================================================
 """Usage: macro_wires.py --def DEF --lef LEF... --report FILE
                       --strap WIDTH PITCH OFFSET --core-pitch PITCH
+                      [--keepout FILE --keepout-margin UM]
 
 Exits 1 when a read-data net crosses a macro or a supply stripe over a macro
-is missing, cut or short, and 2 when the inputs cannot be read."""
+is missing, cut or short, and 2 when the inputs cannot be read.
+
+With --keepout, each read-data net over a macro gets one line in FILE for the
+layout's change stage: the net as the DEF names it, the macro, the layer and
+the box (um) of its wires over the macro grown by the margin and clipped to
+the part of the macro that counts (1 um in from its edges), then the other
+nets with wires of that layer in the box, or '-'."""
 
 import argparse
 import collections
@@ -224,6 +231,36 @@ def crossings(nets, macros, dbu):
     return over
 
 
+def write_keepouts(path, nets, macros, over, read, margin_um, dbu):
+    inset, margin = INSET_UM * dbu, round(margin_um * dbu)
+    lines = []
+    for name in sorted(over, key=plain):
+        if name not in read:
+            continue
+        for macro in sorted(over[name]["macros"], key=plain):
+            left, bottom, right, top = macros[macro][2]
+            for layer in sorted(over[name]["layers"]):
+                parts = [(max(min(x0, x1), left + inset), max(min(y0, y1), bottom + inset),
+                          min(max(x0, x1), right - inset), min(max(y0, y1), top - inset))
+                         for wire_layer, width, x0, y0, x1, y1 in nets[name]["wires"] if wire_layer == layer]
+                parts = [part for part in parts if part[0] <= part[2] and part[1] <= part[3]]
+                if not parts:
+                    continue
+                box = (max(min(part[0] for part in parts) - margin, left + inset),
+                       max(min(part[1] for part in parts) - margin, bottom + inset),
+                       min(max(part[2] for part in parts) + margin, right - inset),
+                       min(max(part[3] for part in parts) + margin, top - inset))
+                others = sorted(other for other, net in nets.items()
+                             if other != name and net["use"] not in ("POWER", "GROUND")
+                             and any(wire_layer == layer and max(x0, x1) >= box[0] and min(x0, x1) <= box[2]
+                                     and max(y0, y1) >= box[1] and min(y0, y1) <= box[3]
+                                     for wire_layer, width, x0, y0, x1, y1 in net["wires"]))
+                lines.append("%s %s %s %.3f %.3f %.3f %.3f %s" % (name, macro, layer, box[0] / dbu, box[1] / dbu,
+                                                                  box[2] / dbu, box[3] / dbu, " ".join(others) or "-"))
+    with open(path, "w") as stream:
+        stream.write("".join(line + "\n" for line in lines))
+
+
 # ----------------------------------------------------------------------------
 # Supply stripes
 # ----------------------------------------------------------------------------
@@ -305,6 +342,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--strap", nargs=3, type=float, required=True, metavar=("WIDTH", "PITCH", "OFFSET"))
     parser.add_argument("--core-pitch", type=float, required=True)
+    parser.add_argument("--keepout")
+    parser.add_argument("--keepout-margin", type=float, default=10.0)
     options = parser.parse_args()
 
     lef_cells = read_lefs(options.lef)
@@ -375,6 +414,9 @@ def main():
             lines.append("MISS " + line)
         else:
             lines.append("ok   " + line)
+
+    if options.keepout:
+        write_keepouts(options.keepout, nets, macros, over, read, options.keepout_margin, dbu)
 
     # Supply stripes over the macros
     pieces = stripe_pieces(special, supply_nets, round(options.strap[0] * dbu))
