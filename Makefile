@@ -349,7 +349,7 @@ SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-
                   check-output-phase check-output-phase-bad check-activity check-activity-bad \
                   check-scan-flush check-scan-flush-bad check-bist-netlist check-bist-netlist-bad check-bist-netlist-bridge-bad \
                   check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad \
-                  check-macro-stripe-bad cell-kinds report-paths maps
+                  check-macro-stripe-bad cell-kinds report-paths report-windows maps
 
 signoff: $(FINAL_DB) gds
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary.txt; failed=0; \
@@ -392,6 +392,16 @@ report-paths: $(FLOW_LAST).odb
 	$(PNR) -log $(FLOW_OUT)/report_paths.log flow/report_paths.tcl > $(FLOW_OUT)/report_paths.out 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/report_paths.out; exit 1; }
 	cat $(FLOW_OUT)/paths_report/summary.txt
+
+# Setup and hold windows at the output pins and the out_clk delay, on the
+# SPEF files of the whole sign-off, into $(FLOW_OUT)/windows_report.txt
+WINDOWS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+.PHONY: report-windows
+report-windows: $(FLOW_LAST).odb
+	WINDOWS_SPEF_slow=$(WINDOWS_SPEF_DIR)/slow_1p08V_125C.spef WINDOWS_SPEF_fast=$(WINDOWS_SPEF_DIR)/fast_1p32V_m40C.spef \
+	$(PNR) -log $(FLOW_OUT)/report_windows.log flow/report_windows.tcl > $(FLOW_OUT)/report_windows.out 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/report_windows.out; exit 1; }
+	cat $(FLOW_OUT)/windows_report.txt
 
 # ------------------------------------------------------------------------------
 # Cells that the layout adds
