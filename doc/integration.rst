@@ -272,11 +272,11 @@ figures of the closing run.
 ===========================================  ===================================
 Figure                                       Value
 ===========================================  ===================================
-Core clock insertion from the pad, slow      2.413 to 2.740 ns (run R05)
-Core clock insertion from the pad, fast      1.034 to 1.205 ns (run R05)
-Core clock skew, slow and fast               0.327 and 0.171 ns (run R05)
-``core_clk`` pin to ``out_clk`` pin, slow    not read out in run R05        
-``core_clk`` pin to ``out_clk`` pin, fast    not read out in run R05        
+Core clock insertion from the pad, slow      2.413 to 2.740 ns (run R06)
+Core clock insertion from the pad, fast      1.034 to 1.205 ns (run R06)
+Core clock skew, slow and fast               0.327 and 0.171 ns (run R06)
+``core_clk`` pin to ``out_clk`` pin, slow    6.477 ns (run R06)             
+``core_clk`` pin to ``out_clk`` pin, fast    2.724 ns (run R06)             
 ===========================================  ===================================
 
 5.2 Resets
@@ -330,13 +330,14 @@ one core period (8.695 ns) on each side of the rising edge at which it is
 taken, less the skew between the data and clock pads. The chip is timed to
 present each word at its pins 7.0 ns before that rising edge of ``out_clk``
 at its pin, which leaves 1.7 ns of the core period to the pads' skew. The
-windows that sign-off measures at the pins are given below.
+windows at the pins below are read by ``make report-windows`` on the
+sign-off's SPEF files of run R06; its slacks equal the sign-off's.
 
 =====================================  ===================================
 Window at the pins                     Value
 =====================================  ===================================
-Setup to ``out_clk`` rise, slow        met in run R05, not read out      
-Hold after ``out_clk`` rise, fast      met in run R05, not read out      
+Setup to ``out_clk`` rise, slow        7.908 ns (7.0 asked; run R06)      
+Hold after ``out_clk`` rise, fast      8.034 ns (0 asked; run R06)       
 =====================================  ===================================
 
 6.3 Register ring
@@ -434,10 +435,10 @@ is 2% at 1.25 times the virus power. The figures are listed below.
 ===========================================  ===================================
 Figure                                       Value
 ===========================================  ===================================
-Power over the virus, typical corner         150.0 mW (run R05)          
-Share of the macros                          95.0 mW (run R05)           
-Static drop on ``VDD`` at the virus power    0.822%, 9.86 mV (run R05)   
-Static drop on ``VSS`` at the virus power    0.683%, 8.20 mV (run R05)   
+Power over the virus, typical corner         150.0 mW (run R06)          
+Share of the macros                          95.0 mW (run R06)           
+Static drop on ``VDD`` at the virus power    0.821%, 9.86 mV (run R06)   
+Static drop on ``VSS`` at the virus power    0.683%, 8.20 mV (run R06)   
 ===========================================  ===================================
 
 The following were not checked:

@@ -18,6 +18,7 @@ R02    placement       a2bada5   -0.21 [2]_  -59.52      n/a        n/a        n
 R03    global route    a262b8b   -1.62       -12.77      -0.68      59,793     n/a    n/a              overflow, tree skew
 R04    GDS, sign-off   d7de190   0.03 [3]_   0.00        -0.94      0          7      873,897 um2      bus hold, M2 density
 R05    GDS, sign-off   58b4a2e   0.55 [4]_   0.00        -0.05      1 [5]_     0      880,929 um2      status hold, 2 antennas
+R06    GDS, sign-off   50b9088   0.55 [4]_   0.00        0.07       1 [5]_     0      881,044 um2      SIGNOFF PASS
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
@@ -30,6 +31,7 @@ R05    GDS, sign-off   58b4a2e   0.55 [4]_   0.00        -0.05      1 [5]_     0
    density markers.
 .. [4] Sign-off slack of the whole run from a clean checkout
    (``make signoff``), worst over func and bist at the slow corner; hold is
-   ``status[1]`` at the fast corner.
+   ``status[1]`` at the fast corner in R05 and the worst of all modes and
+   corners in R06 (+0.065 ns, slow).
 .. [5] One congested gcell at a bank corner, which the detailed router
    routed clean (0 markers).

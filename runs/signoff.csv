@@ -3,18 +3,18 @@ bdp_chip,bench_detect_cycles,6206
 bdp_chip,bench_lanes,2
 bdp_chip,bench_virus_end_ns,825207
 bdp_chip,bench_virus_start_ns,771240
-bdp_chip,cell_area_um2,880929
+bdp_chip,cell_area_um2,881044
 bdp_chip,core_area_um2,5.11366e+06
 bdp_chip,detect_cycles_at_4_lanes,3103
 bdp_chip,die_area_um2,8.89232e+06
 bdp_chip,excepted_endpoints,2970
 bdp_chip,exceptions,32
-bdp_chip,hold_slack_ns,-0.051948
+bdp_chip,hold_slack_ns,0.065159
 bdp_chip,max_delays_ns,86.085
 bdp_chip,multicycles,1
 bdp_chip,period_ns,8.695
-bdp_chip,power_mw,149.99
-bdp_chip,setup_slack_ns,0.552626
+bdp_chip,power_mw,149.988
+bdp_chip,setup_slack_ns,0.552655
 bdp_chip,synth_cells,37232
 bdp_chip,timed_endpoints,88286
-bdp_chip,wire_length_um,4.5337e+06
+bdp_chip,wire_length_um,4.53397e+06

@@ -3,14 +3,14 @@
 Durgan-BDP is a full chip in IHP SG13G2 that takes the beamformed samples of a
 multibeam echosounder and returns one bottom detection for each of 256 beams
 per ping. It runs at 115 MHz, holds 14 SRAM macros (twelve history banks and
-two tables) and 47,673 placed standard cells at two detector lanes, inside a
+two tables) and 47,682 placed standard cells at two detector lanes, inside a
 96-pad ring. The layout is routed and streamed to a GDS with seal ring and
-fill, and the whole sign-off has run on it from a clean checkout. It is not
-signed off: the open items are listed below and in `signoff/pending`.
+fill, and the whole sign-off passes on it from a clean checkout
+(`SIGNOFF PASS`, run R06, commit 50b9088). Nothing stands on the pending list.
 
 ![Routed layout with its clock tree](doc/images/bdp_chip_map.png)
 
-The map shows the routed layout of run R05: the four pods of three history
+The map shows the routed layout of run R06: the four pods of three history
 banks (grey) around the central spine, the window table in the north band
 and the detection buffer in the south band, the cells (faint), the signal
 wiring (blue), the clock nets (orange) and the clock buffers (red). The
@@ -21,16 +21,19 @@ and `doc/images/bdp_chip_routed.png` the layout as the layout tool draws it.
 
 ## Status
 
-Run R05 (record `runs/r05_closure.rst`) is `make signoff
-SIGNOFF_FLAGS=--record` on a fresh clone of commit 58b4a2e with an empty
-build folder, 8 threads. Its verdict was `SIGNOFF FAIL bdp_chip (not signed off): 27 passed; failed: antenna, slack; not applicable: frozen, rebuilt, levels, faults, record`. Closed: setup in
-every mode and corner, hold in the core and on the output bus, slew, load
-and fanout, clocks, DRC with density, LVS, power and IR drop, the clock
-insertion and skew from the pad, the BIST on the final netlist, the scan
-flush, the reset check and the routed signal layers. Open: hold on one
-status pin by 0.052 ns at the fast corner, two antenna ratios over 200 on
-turned-bank BIST address nets, and two read words that jog 4.3 and 5.3 um
-onto a flat bank's corner.
+Run R06 (record `runs/r06_signoff_pass.rst`) is `make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone of commit 50b9088 with an empty
+build folder, 8 threads. Its verdict was `SIGNOFF PASS bdp_chip: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record`. Every own check
+passed in the same run (table below). RELEASE_STATUS
+
+Closed in R06: the hold miss of `status[1]`, the two antenna ratios and the
+two read words on bank corners that R05 left. A last layout stage, `eco`
+(`flow/eco.tcl`), reads the routed design as sign-off does (capacitance
+scaled by 1.12 and 0.88 at the slow and fast corners, board-side pad nets
+unextracted), repairs hold there, puts a diode at each pin that OpenROAD's
+antenna count of the routed DEF names, and routes the read words that lay
+on a macro again with Metal5 closed there.
 
 ## RTL freeze
 
@@ -56,29 +59,29 @@ b6a3f40 and b42b5ff, specification 12) finds it, and a BIST run grows from
 ## Targets against results
 
 The table gives each target of the specification against its figure in run
-R05 (commit 58b4a2e). Slack is the sign-off command's, at the slow corner
+R06 (commit 50b9088). Slack is the sign-off command's, at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns of setup uncertainty, and hold
 at the fast corner (1.32 V, -40 C), one corner at a time on extracted
 parasitics.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Placed cells | about 32,000 | 47,673 standard cells (37,156 at synthesis); the plan's corrected size is about 47,000 | as planned |
+| Placed cells | about 32,000 | 47,682 standard cells (37,232 at synthesis by sign-off's count); the plan's corrected size is about 47,000 | as planned |
 | Detection time at 4-lane scale | 4,100 cycles | 3,103 (6,206 cycles at 2 lanes, bench) | met |
 | Setup, every mode | 0 ns, TNS 0 | func and bist +0.553 ns slow, +1.104 typical, +1.193 fast; shift and capture +16.926 | met |
-| Hold, inside the core | 0 ns | func and bist met; shift and capture +0.075 ns fast | met |
-| Output bus to the forwarded clock | 7.0 ns, hold 0 | setup met; hold about +7.8 ns against the true edge | met |
-| Status pins | 12 ns settle, 3.3 ns hold | settle met; `status[1]` hold -0.052 ns fast | missed |
+| Hold, inside the core | 0 ns | +0.065 ns slow, +0.075 ns fast, every mode | met |
+| Output bus to the forwarded clock | 7.0 ns, hold 0 | setup +0.908 ns slow; hold +8.034 ns fast (`make report-windows`) | met |
+| Status pins | 12 ns settle, 3.3 ns hold | setup +0.687 ns slow; hold +0.142 ns fast (`make report-windows`) | met |
 | Core clock insertion from the pad | 3.5 ns | 2.413 to 2.740 ns slow, 1.034 to 1.205 ns fast, every mode (R04: 2.538 to 2.967 and 1.166 to 1.370) | met |
-| Core clock skew | 0.6 ns | 0.327 ns slow, 0.171 ns fast (R04: 0.430 and 0.204); largest sink slew 0.117 and 0.047 ns | met |
+| Core clock skew | 0.6 ns | 0.327 ns slow, 0.171 ns fast (R04: 0.430 and 0.204); largest sink slew 0.116 and 0.047 ns | met |
 | Slew, capacitance, fanout | Liberty limits | 37 of 37 items passed | met |
 | Static IR drop at 1.25 x virus power | 2% per rail | VDD 1.027%, VSS 0.854% | met |
 | Power over the virus detection phase | -- | 150.0 mW at the typical corner, 95.0 mW of it in the macros (their typical view) | recorded |
 | DRC with density, LVS | clean | DRC 3 of 3 items with density, LVS 25 of 25 | met |
-| Antennas | ratio 200 | 2 nets at 206.9 and 275.7 | missed |
-| Read buses over macros (R1) | none | 2 read words jog 4.3 and 5.3 um onto flat banks' corners; none crosses a bank | missed |
+| Antennas | ratio 200 | 1 of 1 items passed | met |
+| Read buses over macros (R1) | none | no read word over a macro; 52 control and clock nets cross flat banks and tables | met |
 | History read capture | within 50 um | at most 43.3 um from every `A_DOUT` pin | met |
-| Lane accumulate loop | below 4 ns | +2.846 ns of slack in the 8.695 ns cycle (routed, slow) | met in the cycle |
+| Lane accumulate loop | below 4 ns | +2.844 ns of slack in the 8.695 ns cycle (routed, slow, `make report-paths`) | met in the cycle |
 
 ## Sign-off
 
@@ -89,37 +92,49 @@ project's own checks, each also on a planted fault that it must catch, and
 builds the hand-off views. The design is one flat level, so flat timing
 across a hierarchy does not apply.
 
-The pending list (`signoff/pending`) holds these items of R05:
+The layout's stages run from `setup` to `final` (routed repair and fill) and
+end in `eco`, which reads the routed design as sign-off reads it and makes
+the last changes (`runs/r06_signoff_pass.rst`, section 1). In R06 it added 7
+hold buffers and 2 antenna diodes, routed the two antenna nets and the eight
+nets round the two keep-outs again, and the router left no marker.
 
-| Item | Figure | Cause |
-|---|---|---|
-| Output hold, func and bist | `status[1]` -0.052 ns at the fast corner | the routed hold repair keeps 0.1 ns by the flow's nominal RC, and sign-off reads the fast corner with 0.88 times that capacitance |
-| Antenna | 206.9 and 275.7 against 200 | two turned-bank BIST address nets, routed again by the routed repairs after the antenna repair |
-| Read wires over macros (`macro_wires`) | 2 read words, 4.3 and 5.3 um | Metal5 jogs at the corner of a flat bank, which stays open to signals |
+The pending list is empty: R06 ended with `SIGNOFF PASS`, so `signoff/pending`
+was removed. Excerpt of the run's log:
 
-The project's own checks ran after the sign-off in the same `make signoff`.
-Three of them could not run there and were run again after their fixes on
-the same build, as the table says.
+```text
+PASS  antenna      1 of 1 items passed
+PASS  electrical   37 of 37 items passed
+PASS  slack        78 of 78 items passed
+PASS  ir           2 of 2 items passed
+PASS  lvs          25 of 25 items passed
+PASS  drc          3 of 3 items passed
+figures: ... power_mw=149.99 period_ns=8.695 setup_slack_ns=0.55266 hold_slack_ns=0.065159 ...
+SIGNOFF PASS bdp_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+```
 
-| Own check | Target | R05 result |
+The project's own checks ran after the sign-off in the same `make signoff`,
+and all passed.
+
+| Own check | Target | R06 result |
 |---|---|---|
 | Clock insertion and skew from the pad (`check-clock`) | 3.5 ns, 0.6 ns | met at both corners in all four modes; fails on delayed leaf buffers |
 | IR map at 1.25 x virus power (`check-ir`) | 2% per rail | VDD 1.027%, VSS 0.854%; a 30 mV droop is found |
-| Memory BIST on the final netlist (`check-bist-netlist`) | BIST passes | passes, 10,251 cycles, without cell delays; a stuck bit and a bridge of two bits are found (run again after the bench file fix) |
+| Memory BIST on the final netlist (`check-bist-netlist`) | BIST passes | passes, 10,251 cycles, without cell delays; a stuck bit and a bridge of two bits are found |
 | Frame output phase (`check-output-phase`) | outputs change as out_clk falls | 0 wrong changes; a framer on the wrong phase is found |
-| Clock-gate and read activity (`check-activity`) | no gate or read while idle | 0 errors in nine runs; 15 planted faults found (run again after the bench file fix) |
+| Clock-gate and read activity (`check-activity`) | no gate or read while idle | 0 errors in nine runs; the planted faults are found |
 | Scan flush through the eight chains (`check-scan-flush`) | every chain | 8 chains flushed; a cut chain is found |
 | No unknown control output after reset (`check-reset-x`) | none | passes; a register without reset is found |
 | Floorplan, scan and routed layer targets (`flow-check`, `flow-check-routed`) | 6 targets, Metal1 to Metal5 | met; planted faults and a TopMetal1 wire found |
-| Read buses over macros (`check-macro-wires`) | none | 2 read words jog 4.3 and 5.3 um; 348 of 348 supply stripes whole (run again after the TAPER fix) |
+| Read buses over macros (`check-macro-wires`) | none | 0 read words over a macro; 51 nets (49 control, 2 clock, 8.5 mm) cross flat banks and tables; 348 of 348 supply stripes whole; a planted read wire and three stripe cuts are found |
 
 ## IR drop before and after
 
 The maps below are drawn by `scripts/ir_map.py` at 1.25 times the sign-off
 power, on one colour scale from no drop (blue) to 2% (red). R04 is the
-layout before the trunk and the columns, R05 the closing one.
+layout before the trunk and the columns, R06 the signed-off one. R06's
+figures equal R05's: the last stage's nine cells did not move them.
 
-| Rail | R04 | R05 |
+| Rail | R04 | R06 |
 |---|---|---|
 | VDD | 10.46 mV (0.871%), `clkbuf_leaf_0__01011_` by the clock pad | 12.32 mV (1.027%), `clkbuf_0_clock_trunk_3_net` at (1144.3, 1522.9), the north tap; 71 instances over 1%, none over 1.5% |
 | VSS | 8.79 mV (0.732%), `clkbuf_3_0__f__01016_` | 10.25 mV (0.854%), `clkbuf_3_2__f__01012_` at (1872.9, 1497.2); none over 1% |
@@ -128,6 +143,7 @@ The worst instance moved from the corner by the clock pad to the first
 tree buffers below the trunk's north tap. The drop over the whole die rose by
 about 15%, most likely through the rail via stacks, which now keep two
 columns of cuts to free routing tracks; that was not measured apart.
+R04's counts over 1, 1.5 and 2% were not taken.
 
 | VDD before | VDD after | VSS before | VSS after |
 |---|---|---|---|
@@ -138,17 +154,18 @@ columns of cuts to free routing tracks; that was not measured apart.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: lock, design, bench, mutants, coverage, the activity checks, synthesis, the layout through placement, equivalence, the early sign-off and the target check |
-| `make final gds` | the layout to the routed database and the GDS |
+| `make eco gds` | the layout to the last stage's routed database and the GDS |
 | `make signoff` | all of the above from a clean checkout, the whole sign-off, the own checks and the views |
 | `make virus` | the power-virus bench run alone; prints its `FIGURE` lines |
 | `make views` | the hand-off views of the closed layout into `build/flow/views` |
-| `make maps`, `make report-paths`, `make cell-kinds` | layout maps, budgeted paths, cells the layout adds |
+| `make maps`, `make report-paths`, `make report-windows`, `make cell-kinds` | layout maps, budgeted paths, output windows on sign-off's SPEF, cells the layout adds |
 
 ## Checks in CI
 
 `make ci` (the test command, run by `.ci/run`) passed on a clean clone of
-commit df85d0b with an empty home folder in about 16 minutes, 7.7 of them in
-the bench and mutant step, which runs the activity bench too.
+commit 50b9088 with an empty home folder in about 16.5 minutes (981 s of
+steps), 7.7 of them in the bench and mutant step, which runs the activity
+bench too.
 
 | Check | Result |
 |---|---|
@@ -170,6 +187,14 @@ the bench and mutant step, which runs the activity bench too.
 - Global routing leaves one congested gcell at a bank corner, which the
   detailed router routes clean; the flow accepts up to five.
 - The BIST netlist check runs without cell delays.
+- Only the last layout stage reads the extraction as sign-off does; the
+  routed repair of `final` still reads the nominal one. On `status[1]` the
+  last stage's reading was 67 ps below sign-off's, mostly in the clock's
+  latency (75 ps shorter at the fast corner), which the two timers compute
+  differently; the cause was not traced further.
+- The router's own antenna check under-counts nets into the macros' address
+  pins (`tools/README.rst`, Known faults), so the layout depends on the
+  OpenROAD count that runs before the last stage.
 - Four mutants survive with the activity bench: a lane register that is also
   cleared while it is loaded with 0, the best-segment gate while the lane is
   busy, a sequencer register that reloads its own value, and an early
@@ -189,7 +214,7 @@ the bench and mutant step, which runs the activity bench too.
 | `flow/` | layout scripts by stage and their settings |
 | `scripts/` | GDS merge and fill, IR map, macro-wire report, maps, pictures |
 | `tools/` | synthesis script, tool commands, own-check recipes; see `tools/README.rst` |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration and locked limits (the pending list, when there is one) |
 | `runs/` | run table and run records |
 
 The project needs the sign-off command `signoff`, the tools listed in
