@@ -195,7 +195,26 @@ Removed from synthesis   -2,516
 Against R05, the last stage added 7 hold buffers and 2 diodes; cell area is
 881,044 um2 and utilization 56.2%.
 
-7 Open after this run
+7 Release
+=========
+
+``signoff run signoff/bdp_chip.toml -D flow=flow --release --out
+build/signoff_release`` ran on the same build folder after the run, on
+2026-12-24. Excerpt:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 752 s
+           note: survivor 5 (all): rtl/bdp_framer.sv:110: u_core.u_framer.clock_enable stuck at 1
+           ... seven survivors in all, the extra activity bench not counted at a release
+   PASS  lvs          25 of 25 items passed, 1500 s
+   PASS  drc          3 of 3 items passed, 1728 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: not counted: 1140 markers inside black boxes, where a bond pad meets its I/O cell
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bdp_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+8 Open after this run
 =====================
 
 - Global routing leaves one congested gcell, which the detailed router

@@ -25,7 +25,8 @@ Run R06 (record `runs/r06_signoff_pass.rst`) is `make signoff
 SIGNOFF_FLAGS=--record` on a fresh clone of commit 50b9088 with an empty
 build folder, 8 threads. Its verdict was `SIGNOFF PASS bdp_chip: 29 passed;
 not applicable: frozen, rebuilt, levels, faults, record`. Every own check
-passed in the same run (table below). RELEASE_STATUS
+passed in the same run (table below). The release run of the sign-off
+(`--release`) passed on the same build: release 1.0 (section below).
 
 Closed in R06: the hold miss of `status[1]`, the two antenna ratios and the
 two read words on bank corners that R05 left. A last layout stage, `eco`
@@ -148,6 +149,32 @@ R04's counts over 1, 1.5 and 2% were not taken.
 | VDD before | VDD after | VSS before | VSS after |
 |---|---|---|---|
 | ![](doc/images/ir_before_VDD.png) | ![](doc/images/ir_after_VDD.png) | ![](doc/images/ir_before_VSS.png) | ![](doc/images/ir_after_VSS.png) |
+
+## Release 1.0
+
+| | |
+|---|---|
+| Version | 1.0 |
+| Commit | 50b9088 (RTL frozen at a18422f, with the BIST change of b6a3f40 and b42b5ff) |
+| Run | R06: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, then `signoff run signoff/bdp_chip.toml -D flow=flow --release` on that build, 2026-12-24 |
+| Verdict | `SIGNOFF PASS bdp_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
+
+Signed off: the sign-off command's checks of function (bench, gate
+simulation, coverage, mutants), logic (equivalence, structure, crossings),
+timing in all four modes at three corners, layout (placement, routing,
+grid, power, IR drop, antennas, electrical), DRC with density, LVS, goals and
+the record of figures. The release's DRC left out the kit's extra rules, as
+it does for a design of over 10,000 cells, and counted none of the 1,140
+markers inside the kit's pad cells, where a bond pad meets its I/O cell.
+At a release the extra activity bench does not count, so the mutant check
+passed with seven survivors, the three that only that bench kills among
+them.
+
+Still listed: the known weaknesses below (review findings D4 and D5 on the
+frozen RTL, the BIST netlist check without cell delays, the four mutants
+that no test kills, one congested gcell accepted in global routing), and
+the checks that `doc/integration.rst` names as not done (dynamic drop,
+corner power, simultaneous switching, ESD).
 
 ## Using the Makefile
 
