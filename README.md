@@ -197,8 +197,8 @@ bench too.
 | Check | Result |
 |---|---|
 | Bench, nine runs | 14 of 14 items passed |
-| Mutants (R05) | pass: 90.0% and 80.0% by the design's own bench; the extra activity bench kills three more |
-| Coverage (R05) | 99.9% of lines, 99.5% of branches |
+| Mutants (R06) | pass: 96.7% (29 of 30) and 85% (17 of 20) with the activity bench; 90.0% by the design's own bench alone, which binds at a release |
+| Coverage (R06) | 99.9% of lines (1,407 of 1,409), 99.5% of branches (609 of 612) |
 | Equivalence of the placed netlist with the RTL | equivalent, with scan_en and test_mode held at 0 |
 | Early sign-off on the placed DEF | passes in all four modes |
 
