@@ -16,10 +16,12 @@ SIM     := poppy
 EQUIV   := eqcheck
 VIEWER  := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-TOOL_FILES := tools/tools.mk
-
-# Hold repair of the last layout stage, whose options are the tool's own
+# Layout steps with the tool's own commands and options, and the hold repair
+# of the last layout stage
+export ROUTER_HOOK   := tools/router.tcl
 export ECO_HOLD_HOOK := tools/eco_hold.tcl
+
+TOOL_FILES := tools/tools.mk $(ROUTER_HOOK)
 
 # ------------------------------------------------------------------------------
 # Synthesis
