@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set_thread_count $::env(NUM_CORES)
+source $::env(ROUTER_HOOK)
 
 set ::stage_errors {}
 set ::loaded_modes {}
@@ -308,7 +309,7 @@ proc limit_violations {report} {
 
 proc router_violations {report} {
   file delete $report
-  detailed_route -check_only -output_drc $report -verbose 0
+  check_routes $report
   if {![file exists $report]} {
     stage_error "the router's check wrote no report $report"
     return -1

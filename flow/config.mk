@@ -249,7 +249,7 @@ export SCAN_ENABLE_MAX_FANOUT= 16
 # ==============================================================================
 
 export PLACE_DENSITY        = 0.60
-export PNR_SEED             = 1
+export OR_SEED              = 1
 export WNS_TARGET           = -0.43
 export SETUP_MODES          = func bist
 # Clocks that leave through a pad, with their pad

@@ -270,7 +270,7 @@ if {$::env(CLOCK_TRUNK_TAPS) == 1} {
 # buffer drive the reach; the tap nets are left to the tree builder
 set tap_nets [lmap {tap low high} $taps {set tap}]
 set routed_trunk [lmap net $::trunk_nets {expr {$net in $tap_nets ? [continue] : [$net getName]}}]
-set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $routed_trunk]
+route_on_layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $routed_trunk]
 
 # The pad's loads move to the tap of their half
 set moved 0
@@ -329,13 +329,11 @@ estimate_parasitics -placement
 
 # The tree's nets stay on the default rule, because non-default rules on
 # them stopped repair after the tree (ODB-0445)
-clock_tree_synthesis \
+build_clock_tree \
   -root_buf $::env(CTS_ROOT_BUF) \
   -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW) \
-  -max_slew $::env(CTS_MAX_SLEW) \
   -apply_ndr none
 
 # The trunk must stand as it was built

@@ -121,13 +121,12 @@ proc timing_table {tag} {
 }
 
 proc route_changes {tag} {
-  detailed_route \
+  route_detailed \
     -output_drc [result_path 12_eco_${tag}_drc.rpt] \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DROUTE_END_ITER) \
-    -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
-    -or_seed $::env(PNR_SEED)
+    -or_seed $::env(OR_SEED)
 }
 
 proc destroy_wire {net} {

@@ -44,25 +44,16 @@ proc repair_limits {stage} {
   repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
   detailed_placement
   global_route -end_incremental
-  detailed_route \
+  route_detailed \
     -output_drc [result_path 11_final_${stage}_drc.rpt] \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DROUTE_END_ITER) \
-    -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
-    -or_seed $::env(PNR_SEED)
+    -or_seed $::env(OR_SEED)
 }
 repair_limits routed
 
-# Each round extracts, repairs timing, routes the changed nets again and is
-# taken back if it ends worse
-repair_routed_timing \
-  -rounds $::env(ECO_ROUNDS) \
-  -setup_margin 0 \
-  -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -droute_time_limit $::env(DROUTE_TIME_LIMIT)] \
-  -skip_design
+repair_routed $::env(ECO_HOLD_MARGIN) $rules
 repair_limits repaired
 foreach net $held {
   $net setDoNotTouch 0

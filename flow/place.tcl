@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Placement and repair
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PNR_SEED)
+place_global -timing_driven -density $::env(PLACE_DENSITY)
 
 # The placer buffers nets of thousands of loads as chains; these are built
 # again as trees by location

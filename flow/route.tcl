@@ -25,16 +25,13 @@ global_route -guide_file [result_path 10_route.guide]
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-# The time limit stops a route that does not converge; what is left is
-# reported and judged at sign-off
 set drc_report [result_path 10_route_drc.rpt]
-detailed_route \
+route_detailed \
   -output_drc $drc_report \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DROUTE_END_ITER) \
-  -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
-  -or_seed $::env(PNR_SEED) \
+  -or_seed $::env(OR_SEED) \
   -verbose 1
 
 set violations [router_violations [result_path 10_route_check_drc.rpt]]
@@ -49,13 +46,12 @@ for {set call 1} {$call <= $::env(DROUTE_EXTRA_CALLS) && $violations + $antennas
     detailed_placement
     connect_supplies
   }
-  detailed_route \
+  route_detailed \
     -output_drc $drc_report \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DROUTE_END_ITER) \
-    -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
-    -or_seed $::env(PNR_SEED) \
+    -or_seed $::env(OR_SEED) \
     -verbose 1
   set violations [router_violations [result_path 10_route_check_drc.rpt]]
   set antennas [check_antennas -report_file [result_path 10_route_antenna.rpt]]

@@ -71,7 +71,7 @@ connect_supplies
 # First placement
 # ------------------------------------------------------------------------------
 
-global_placement -density $::env(SCAN_PLACE_DENSITY) -random_seed $::env(PNR_SEED)
+place_global -density $::env(SCAN_PLACE_DENSITY)
 
 # ------------------------------------------------------------------------------
 # Clock trees
