@@ -441,6 +441,44 @@ if {[llength $slew_rows] == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Slew at every tree pin
+# ------------------------------------------------------------------------------
+
+# Every pin of the tree from the pad's core side to the sinks, by mode and
+# clock, into a listing beside the report. The board side of the pad carries
+# the board's edge and is left out.
+set board_side [list $clock_port {*}[lmap pin [get_pins -of_objects [get_nets -of_objects [get_ports $clock_port]]] {get_full_name $pin}]]
+set tree_listing [file rootname $report_file]_tree_slew.txt
+set stream [open $tree_listing w]
+puts $stream [format "%-8s %-10s %9s %9s  %s" mode clock "rise (ns)" "fall (ns)" pin]
+set tree_rows {}
+dict for {key pins} $tree {
+  lassign [split $key ,] mode clock
+  set worst 0.0
+  set worst_pin ""
+  set count 0
+  dict for {name pin} $pins {
+    if {$name in $board_side} {
+      continue
+    }
+    set rise [slew_at $pin ${mode}_$corner rise]
+    set fall [slew_at $pin ${mode}_$corner fall]
+    puts $stream [format "%-8s %-10s %9.3f %9.3f  %s" $mode $clock $rise $fall $name]
+    incr count
+    if {max($rise, $fall) > $worst} {
+      set worst [expr {max($rise, $fall)}]
+      set worst_pin $name
+    }
+  }
+  if {$count == 0} {
+    cannot_run "no tree pin of $clock in mode $mode"
+  }
+  puts [format "info %s %s %s: tree slew at most %.3f ns over %d pins, at %s" $corner $mode $clock $worst $count $worst_pin]
+  lappend tree_rows [list $mode $clock $count $worst $worst_pin]
+}
+close $stream
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -483,6 +521,14 @@ if {[llength $slew_rows] == 0} {
   foreach row $slew_rows {
     puts $report [format "%-8s %-10s %-5s %10s %6d %10.3f %6d  %s" {*}$row]
   }
+}
+puts $report ""
+puts $report "Largest slew, rise or fall, over every pin of the tree from the pad's core side to the sinks."
+puts $report "Each pin's slew is listed in $tree_listing."
+puts $report ""
+puts $report [format "%-8s %-10s %6s %10s  %s" mode clock pins "slew (ns)" "at pin"]
+foreach row $tree_rows {
+  puts $report [format "%-8s %-10s %6d %10.3f  %s" {*}$row]
 }
 puts $report ""
 puts $report "Result: $misses misses"
