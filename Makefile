@@ -226,7 +226,7 @@ VIEWS_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
 
 VIEWS_LAYOUT := $(addprefix $(VIEWS_OUT)/$(TOP),.lef .v _pg.v $(addsuffix .sdc,$(addprefix _,$(MODES))))
 VIEWS_FILES  := $(VIEWS_OUT)/$(TOP).gds $(VIEWS_LAYOUT) \
-                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib $(VIEWS_OUT)/$(TOP)_$(corner).spef)
+                $(foreach corner,$(VIEWS_CORNERS),$(addprefix $(VIEWS_OUT)/$(TOP)_$(corner),.lib .spef .sdf))
 
 # $(call views_session,NAME,SETTINGS)
 define views_session
@@ -244,9 +244,9 @@ $(VIEWS_OUT)/$(TOP).gds: $(GDS)
 $(VIEWS_LAYOUT) &: $(VIEWS_INPUTS)
 	$(call views_session,layout,VIEWS_STEP=layout VIEWS_LIB_FILES='$(VIEWS_LIBS_slow_1p08V_125C)')
 
-# Each corner's parasitics and timing model in a session of its own
+# Each corner's parasitics, delays and timing model in a session of its own
 define views_corner_rules
-$(VIEWS_OUT)/$(TOP)_$(1).lib $(VIEWS_OUT)/$(TOP)_$(1).spef &: $(VIEWS_INPUTS)
+$(addprefix $(VIEWS_OUT)/$(TOP)_$(1),.lib .spef .sdf) &: $(VIEWS_INPUTS)
 	$$(call views_session,$(1),VIEWS_STEP=corner VIEWS_CORNER=$(1) VIEWS_LIB_FILES='$(VIEWS_LIBS_$(1))')
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner_rules,$(corner))))

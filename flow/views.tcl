@@ -246,6 +246,63 @@ if {$step eq "layout"} {
   finish
 
   # ----------------------------------------------------------------------------
+  # Delays
+  # ----------------------------------------------------------------------------
+
+  # The functional constraints with the board's drivers and loads give the
+  # pads' edges and the propagated clock tree. Arcs that a constant of the
+  # mode turns off get their values too, since the simulator drives them.
+  read_mode delays $::env(SDC_func)
+  finish
+  set sdf_file [file join $out ${top}_$corner.sdf]
+  write_sdf -divider / -digits 4 -compute_unused_arcs $sdf_file
+  if {[check_written $sdf_file]} {
+    set text [read_text $sdf_file]
+    if {![regexp {\(DIVIDER /\)} $text]} {
+      stage_error "$sdf_file has no divider /"
+    }
+    set written {}
+    foreach {match name} [regexp -all -inline {\(INSTANCE ([^)]*)\)} $text] {
+      dict set written [string map {\\ {}} $name] 1
+    }
+
+    # Every cell with a timing arc, the macros and pads among them
+    set timed 0
+    set absent {}
+    set arcs {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $arcs $master]} {
+        set cell [get_lib_cells -quiet */$master]
+        dict set arcs $master [expr {$cell ne "" && [llength [get_timing_edges -of_objects $cell]] > 0}]
+      }
+      if {![dict get $arcs $master]} {
+        continue
+      }
+      incr timed
+      if {![dict exists $written [plain_name $inst]]} {
+        lappend absent [plain_name $inst]
+      }
+    }
+    if {[llength $absent] > 0} {
+      stage_error "$sdf_file lacks [llength $absent] of $timed timed cells, [lrange $absent 0 4]"
+    }
+    set macros 0
+    set pads 0
+    foreach inst [$block getInsts] {
+      set class [[$inst getMaster] getType]
+      if {[string match BLOCK* $class] && [dict exists $written [plain_name $inst]]} {
+        incr macros
+      } elseif {[string match PAD* $class] && [dict exists $written [plain_name $inst]]} {
+        incr pads
+      }
+    }
+    puts "views: ${top}_$corner.sdf times all $timed cells with timing arcs,\
+          $macros macros and $pads pads among them"
+  }
+  finish
+
+  # ----------------------------------------------------------------------------
   # Timing model
   # ----------------------------------------------------------------------------
 
