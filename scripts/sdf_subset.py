@@ -8,6 +8,7 @@ Only wire delays may be dropped: a cell entry of a missing instance, or an
 entry that can't be read, stops the copy with exit 1."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -70,8 +71,9 @@ def main():
                         dropped[name] = dropped.get(name, 0) + 1
                     continue
             kept.append(line)
-    with open(args.out, 'w') as stream:
+    with open(args.out + '.new', 'w') as stream:
         stream.writelines(kept)
+    os.replace(args.out + '.new', args.out)
     lines = sum(dropped.values())
     print(f'sdf subset: {cells} cell entries kept, {lines} wire entries dropped at '
           f'{len(dropped)} instances missing from the netlist'
