@@ -264,6 +264,170 @@ check-bist-netlist-bridge-bad:
 	$(call check_catches,$(BIST_NETLIST_OUT)/bridge,bdp_chip_tb,first BIST: BIST register 0x$(BIST_BRIDGE_PASS)$$)
 
 # ------------------------------------------------------------------------------
+# Memory BIST, on the final netlist with the routed delays
+# ------------------------------------------------------------------------------
+
+.PHONY: check-bist-sdf-slow check-bist-sdf-fast check-bist-sdf-bad-slow check-bist-sdf-bad-fast \
+        check-bist-sdf-bridge-bad-slow check-bist-sdf-bridge-bad-fast check-bist-sdf-timing-bad
+
+# The run of check-bist-netlist with the SDF of one corner of the hand-off
+# views, written from the same database: the slow corner's maximum delays and
+# the fast corner's minimum, timing checks on
+BIST_SDF_OUT           = $(BIST_NETLIST_OUT)/sdf
+BIST_SDF_VIEWS         = $(BIST_SDF_OUT)/views
+BIST_SDF_SCOPE        := bdp_chip_tb.dut
+BIST_SDF_CORNER_slow  := slow_1p08V_125C
+BIST_SDF_CORNER_fast  := fast_1p32V_m40C
+BIST_SDF_DELAYS_slow  := max
+BIST_SDF_DELAYS_fast  := min
+
+# Windows of clock-to-output at the pins, in ns after the launching edge.
+# Core outputs: the routed runs change them 6.3 to 10.2 ns after the edge at
+# the slow corner and 2.5 to 4.3 ns at the fast one; the windows keep over a
+# nanosecond to either side, and the slow one ends at the constraints' 12 ns.
+# The ring output settles within 12 ns of its edge by the constraints.
+BIST_SDF_WINDOWS_slow := +output_window_ns=5.0:12.0 +ring_window_ns=0.0:12.0
+BIST_SDF_WINDOWS_fast := +output_window_ns=1.2:6.0 +ring_window_ns=0.0:12.0
+
+# The bench holds every reset low for its first twelve ring periods, about
+# 600 ns, while the netlist settles from its unknown start
+BIST_SDF_SETTLE_NS    := 500
+BIST_SDF_SYNCHRONIZER := /stage\[0\]
+
+# $(call bist_sdf_prepare,CORNER): the netlist, the corner's views from
+# BIST_NETLIST_DB, made again when the database differs by path or content,
+# and the SDF without the wires to cells that the netlist leaves out
+define bist_sdf_prepare
+	$(bist_netlist_prepare)
+	@mkdir -p $(BIST_SDF_VIEWS) $(BIST_SDF_OUT)/$(1)
+	@source="$$(cat $(BIST_NETLIST).source)"; \
+	 if [ "$$source" != "$$(cat $(BIST_SDF_VIEWS)/source.txt 2>/dev/null)" ]; then \
+	     rm -rf $(BIST_SDF_VIEWS); mkdir -p $(BIST_SDF_VIEWS); echo "$$source" > $(BIST_SDF_VIEWS)/source.txt; \
+	 fi
+	$(MAKE) --no-print-directory VIEWS_DB=$(BIST_NETLIST_DB) VIEWS_OUT=$(BIST_SDF_VIEWS) \
+	    $(BIST_SDF_VIEWS)/$(TOP)_$(BIST_SDF_CORNER_$(1)).sdf
+	python3 scripts/sdf_subset.py --sdf $(BIST_SDF_VIEWS)/$(TOP)_$(BIST_SDF_CORNER_$(1)).sdf \
+	    --netlist $(BIST_NETLIST) --out $(BIST_SDF_OUT)/$(1)/$(TOP).sdf
+endef
+
+# $(call bist_sdf_run,FOLDER,NETLIST,CORNER,SDF)
+define bist_sdf_run
+	@rm -f $(1)/tchk.rpt
+	$(call check_sim,$(1),bdp_chip_tb,$(CHECK_MODELS) $(2) $(BIST_BENCH),--build-threads $(THREADS) \
+	    -f $(abspath $(BIST_NETLIST_OUT)/plusargs.f) $(BIST_SDF_WINDOWS_$(3)) \
+	    -sdf $(BIST_SDF_DELAYS_$(3)):$(BIST_SDF_SCOPE)=$(abspath $(4)) -sdf_port_wires \
+	    -tchk_report $(abspath $(1))/tchk.rpt)
+endef
+
+# $(call bist_sdf_annotated,FOLDER,SDF): the annotation summary must count
+# every cell, path, wire and check of the file as applied, with nothing
+# skipped or unparsed and every macro matched
+define bist_sdf_annotated
+	@log=$(1)/sim.log; sdf=$(abspath $(2)); \
+	 summary=$$(grep -F "[sdf] $$sdf " $$log || true); \
+	 echo "$${summary#*scope $(BIST_SDF_SCOPE)): }" | sed 's/; bus order:.*//'; \
+	 if [ "$$(grep -cF "[sdf] $$sdf " $$log)" = 1 ] && ! grep -qF "$$sdf: " $$log \
+	        && echo "$$summary" | grep -qE 'cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT ([0-9]+) \(\3 applied(, 0 unresolved)?\); TIMINGCHECK ([0-9]+) \(\5 applied\);' \
+	        && echo "$$summary" | grep -qE 'skipped constructs 0; parse errors 0;' \
+	        && echo "$$summary" | grep -qE 'macro shells: ([1-9][0-9]*)/\1 matched'; then \
+	     echo "SDF annotation: every entry of $(2) applied"; \
+	 else \
+	     grep -F "$$sdf" $$log | grep -v '^\[sdf\]' | head -5; \
+	     echo "SDF annotation: FAIL, not every entry of $(2) applied, log $$log"; exit 1; \
+	 fi
+endef
+
+# $(call bist_sdf_timing,FOLDER,CORNER,SDF): tools/timing_checks.py gives the
+# classes of the report's violations and fails on a real one
+define bist_sdf_timing
+	python3 tools/timing_checks.py --report $(1)/tchk.rpt --log $(1)/sim.log --sdf $(3) \
+	    --select $(BIST_SDF_DELAYS_$(2)) --scope $(BIST_SDF_SCOPE) --settle-ns $(BIST_SDF_SETTLE_NS) \
+	    --synchronizer '$(BIST_SDF_SYNCHRONIZER)' --out $(1)/timing_checks.txt
+endef
+
+# $(call bist_sdf_check,CORNER): the bench's pass line and exit 0, all of the
+# file applied and no real timing-check violation; each part is judged even
+# when one before it failed
+define bist_sdf_check
+	$(call bist_sdf_prepare,$(1))
+	$(call bist_sdf_run,$(BIST_SDF_OUT)/$(1)/run,$(BIST_NETLIST),$(1),$(BIST_SDF_OUT)/$(1)/$(TOP).sdf)
+	@folder=$(BIST_SDF_OUT)/$(1)/run; failed=0; \
+	 $(MAKE) --no-print-directory -s bist-sdf-verdict BIST_SDF_FOLDER=$$folder BIST_SDF_AT=$(1) || failed=1; \
+	 if [ $$failed = 0 ]; then echo "bdp_chip_tb $(BIST_RUN) on $(BIST_NETLIST), $(1) corner SDF: pass in $$(cat $$folder/seconds.txt) s"; \
+	 else echo "bdp_chip_tb $(BIST_RUN) on $(BIST_NETLIST), $(1) corner SDF: FAIL, log $$folder/sim.log"; exit 1; fi
+endef
+
+# The three parts of one run's verdict, each one printed
+.PHONY: bist-sdf-verdict bist-sdf-bench bist-sdf-annotation bist-sdf-timing
+bist-sdf-verdict:
+	@failed=0; for part in bist-sdf-bench bist-sdf-annotation bist-sdf-timing; do \
+	     $(MAKE) --no-print-directory -s $$part || failed=1; \
+	 done; exit $$failed
+
+bist-sdf-bench:
+	@log=$(BIST_SDF_FOLDER)/sim.log; status=$$(cat $(BIST_SDF_FOLDER)/status.txt); \
+	 grep -E '^(ERROR|BENCH)|BIST done' $$log | head -20 || true; \
+	 if [ "$$status" = 0 ] && grep -qx 'BENCH PASS' $$log && grep -q 'BIST done after' $$log \
+	        && ! grep -qE '^ERROR|BENCH FAIL' $$log; then echo "bench: pass"; \
+	 else echo "bench: FAIL, exit $$status"; exit 1; fi
+
+bist-sdf-annotation:
+	$(call bist_sdf_annotated,$(BIST_SDF_FOLDER),$(BIST_SDF_OUT)/$(BIST_SDF_AT)/$(TOP).sdf)
+
+bist-sdf-timing:
+	@$(call bist_sdf_timing,$(BIST_SDF_FOLDER),$(BIST_SDF_AT),$(BIST_SDF_OUT)/$(BIST_SDF_AT)/$(TOP).sdf)
+
+check-bist-sdf-slow:
+	$(call bist_sdf_check,slow)
+
+check-bist-sdf-fast:
+	$(call bist_sdf_check,fast)
+
+# $(call bist_sdf_catches,FOLDER,CORNER,BAD_NETLIST,PASS_REGISTER): a faulty
+# netlist of check-bist-netlist-bad or -bridge-bad with the corner's delays;
+# the BIST must clear exactly the faulty bank's pass bit. The bench reads
+# bist_fail as bist_done rises, before bist_fail's later pad has switched, so
+# its "BIST failed" miss is not asked for here.
+define bist_sdf_catches
+	$(call bist_sdf_run,$(1),$(3),$(2),$(BIST_SDF_OUT)/$(2)/$(TOP).sdf)
+	@grep -E '^ERROR' $(1)/sim.log | head -10 || true
+	$(call bist_sdf_annotated,$(1),$(BIST_SDF_OUT)/$(2)/$(TOP).sdf)
+	$(call check_catches,$(1),bdp_chip_tb,first BIST: BIST register 0x$(4)$$)
+endef
+
+check-bist-sdf-bad-slow check-bist-sdf-bad-fast: check-bist-sdf-bad-%:
+	$(call bist_sdf_prepare,$*)
+	@mkdir -p $(dir $(BIST_BAD_NETLIST))
+	python3 tests/cases/bist_stuck_dout.py $(BIST_NETLIST) $(BIST_BAD_NETLIST) $(BIST_BAD_BANK) $(BIST_BAD_BIT) 0
+	$(call bist_sdf_catches,$(BIST_SDF_OUT)/$*/bad,$*,$(BIST_BAD_NETLIST),$(BIST_BAD_PASS))
+
+check-bist-sdf-bridge-bad-slow check-bist-sdf-bridge-bad-fast: check-bist-sdf-bridge-bad-%:
+	$(call bist_sdf_prepare,$*)
+	@mkdir -p $(dir $(BIST_BRIDGE_NETLIST))
+	python3 tests/cases/bist_bridge.py $(BIST_NETLIST) $(BIST_BRIDGE_NETLIST) $(BIST_BRIDGE_BANK) $(BIST_BRIDGE_BIT) and
+	$(call bist_sdf_catches,$(BIST_SDF_OUT)/$*/bridge,$*,$(BIST_BRIDGE_NETLIST),$(BIST_BRIDGE_PASS))
+
+# One collar's expected-data register needs 1 ns of hold on D in a copy of
+# the fast corner's SDF, more than its path from the stage before it gives;
+# the check must fail with a real violation there
+BIST_SDF_HOLD_INSTANCE := u_core/u_mbist/g_hist_collar[0].u_collar/expected_2[0]$$_DFF_P_
+BIST_SDF_HOLD_NS       := 1.0
+BIST_SDF_HOLD_OUT       = $(BIST_SDF_OUT)/fast/hold
+
+check-bist-sdf-timing-bad:
+	$(call bist_sdf_prepare,fast)
+	@mkdir -p $(BIST_SDF_HOLD_OUT)
+	python3 tests/cases/sdf_hold_limit.py $(BIST_SDF_OUT)/fast/$(TOP).sdf $(BIST_SDF_HOLD_OUT)/$(TOP).sdf \
+	    '$(BIST_SDF_HOLD_INSTANCE)' D $(BIST_SDF_HOLD_NS)
+	$(call bist_sdf_run,$(BIST_SDF_HOLD_OUT)/run,$(BIST_NETLIST),fast,$(BIST_SDF_HOLD_OUT)/$(TOP).sdf)
+	@$(call bist_sdf_timing,$(BIST_SDF_HOLD_OUT)/run,fast,$(BIST_SDF_HOLD_OUT)/$(TOP).sdf) \
+	    > $(BIST_SDF_HOLD_OUT)/timing.out && status=0 || status=$$?; cat $(BIST_SDF_HOLD_OUT)/timing.out; \
+	 if [ $$status = 1 ] && grep -qF 'MISS real' $(BIST_SDF_HOLD_OUT)/timing.out \
+	        && grep '^MISS real' $(BIST_SDF_HOLD_OUT)/timing.out | grep -qF '$(BIST_SDF_HOLD_INSTANCE)'; then \
+	     echo 'timing checks on the bad input: failed as they must, at $(BIST_SDF_HOLD_INSTANCE)'; \
+	 else echo "timing checks on the bad input: not caught (exit $$status)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
 # Clock insertion and skew, on the routed layout
 # ------------------------------------------------------------------------------
 
