@@ -348,6 +348,8 @@ SIGNOFF_CHECK_SETTINGS := SCAN_FLUSH_DB=$(FINAL_DB) BIST_NETLIST_DB=$(FINAL_DB) 
 SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-bad check-reset-x check-reset-x-bad \
                   check-output-phase check-output-phase-bad check-activity check-activity-bad \
                   check-scan-flush check-scan-flush-bad check-bist-netlist check-bist-netlist-bad check-bist-netlist-bridge-bad \
+                  check-bist-sdf-slow check-bist-sdf-fast check-bist-sdf-bad-slow check-bist-sdf-bad-fast \
+                  check-bist-sdf-bridge-bad-slow check-bist-sdf-bridge-bad-fast check-bist-sdf-timing-bad \
                   check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad \
                   check-macro-stripe-bad cell-kinds report-paths report-windows maps
 
