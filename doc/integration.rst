@@ -38,6 +38,7 @@ File                        Content
 ``bdp_chip_pg.v``           netlist with supply pins
 ``bdp_chip_<corner>.lib``   timing model of the chip in func mode, one file a corner
 ``bdp_chip_<corner>.spef``  parasitics of the routed design, one file a corner
+``bdp_chip_<corner>.sdf``   cell and wire delays of the routed design, one file a corner
 ``bdp_chip_<mode>.sdc``     constraints of func, bist, shift and capture
 ==========================  ========================================================
 
@@ -101,7 +102,20 @@ the last digits of a few coupling capacitances, as two runs of the
 extraction do. The minimum and maximum RC with which sign-off times the fast
 and slow corners are not in them.
 
-2.5 Constraints
+2.5 Delays
+----------
+
+Each corner's SDF is written in the session of its timing model, with only
+that corner's Liberty loaded, from the parasitics of section 2.4. Unlike the
+models, it is timed in func mode with the board drivers and loads of the
+constraints, so the pads' delays hold the board's 1.0 ns edges. It covers
+all 46,597 cells with timing arcs, the 14 memories and 76 pads among them,
+and uses ``/`` as the divider, with names escaped as in the netlists. Because
+the wires come from one extraction, their delays are almost equal at both
+corners. The SDF of the slow and fast corners times the memory BIST run on
+the final netlist at sign-off.
+
+2.6 Constraints
 ---------------
 
 Each mode's file is written by the timer after its source has been read on
@@ -415,10 +429,14 @@ run as follows:
    resets released.
 2. Raise ``bist_en``. The core stops any ping in progress and hands the
    macros to the BIST.
-3. Wait for ``bist_done``. ``bist_fail`` is then high if any macro failed.
-   Both hold until ``bist_en`` falls, and the pass bit of each macro can be
-   read in the ring's ``BIST`` register (Durgan-BDP Ports and Ring
-   Registers, section 2.2).
+3. Wait for ``bist_done``, then read ``bist_fail`` one ``core_clk`` period
+   later. It is high if any macro failed. Both hold until ``bist_en`` falls,
+   and the pass bit of each macro can be read in the ring's ``BIST``
+   register (Durgan-BDP Ports and Ring Registers, section 2.2). The two
+   pins change on the same clock edge, but in the slow corner's routed
+   delays ``bist_fail`` reaches its pin about 0.2 ns after ``bist_done``, so
+   a receiver that samples it as ``bist_done`` rises can read the old
+   value.
 4. Drop ``bist_en``. The core returns to idle.
 5. Load the windows again, since BIST overwrites both tables.
 
