@@ -19,6 +19,7 @@ R03    global route    a262b8b   -1.62       -12.77      -0.68      59,793     n
 R04    GDS, sign-off   d7de190   0.03 [3]_   0.00        -0.94      0          7      873,897 um2      bus hold, M2 density
 R05    GDS, sign-off   58b4a2e   0.55 [4]_   0.00        -0.05      1 [5]_     0      880,929 um2      status hold, 2 antennas
 R06    GDS, sign-off   50b9088   0.55 [4]_   0.00        0.07       1 [5]_     0      881,044 um2      SIGNOFF PASS
+R07    GDS, sign-off   2d283cd   0.55 [4]_   0.00        0.07       1 [5]_     0      881,044 um2      R06 again, BIST with SDF
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
@@ -32,6 +33,6 @@ R06    GDS, sign-off   50b9088   0.55 [4]_   0.00        0.07       1 [5]_     0
 .. [4] Sign-off slack of the whole run from a clean checkout
    (``make signoff``), worst over func and bist at the slow corner; hold is
    ``status[1]`` at the fast corner in R05 and the worst of all modes and
-   corners in R06 (+0.065 ns, slow).
+   corners in R06 and R07 (+0.065 ns, slow).
 .. [5] One congested gcell at a bank corner, which the detailed router
    routed clean (0 markers).

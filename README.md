@@ -6,11 +6,12 @@ per ping. It runs at 115 MHz, holds 14 SRAM macros (twelve history banks and
 two tables) and 47,682 placed standard cells at two detector lanes, inside a
 96-pad ring. The layout is routed and streamed to a GDS with seal ring and
 fill, and the whole sign-off passes on it from a clean checkout
-(`SIGNOFF PASS`, run R06, commit 50b9088). Nothing stands on the pending list.
+(`SIGNOFF PASS`, run R07, commit 2d283cd, which rebuilt the layout of R06
+byte for byte). Nothing stands on the pending list.
 
 ![Routed layout with its clock tree](doc/images/bdp_chip_map.png)
 
-The map shows the routed layout of run R06: the four pods of three history
+The map shows the routed layout of runs R06 and R07: the four pods of three history
 banks (grey) around the central spine, the window table in the north band
 and the detection buffer in the south band, the cells (faint), the signal
 wiring (blue), the clock nets (orange) and the clock buffers (red). The
@@ -21,12 +22,19 @@ and `doc/images/bdp_chip_routed.png` the layout as the layout tool draws it.
 
 ## Status
 
-Run R06 (record `runs/r06_signoff_pass.rst`) is `make signoff
-SIGNOFF_FLAGS=--record` on a fresh clone of commit 50b9088 with an empty
-build folder, 8 threads. Its verdict was `SIGNOFF PASS bdp_chip: 29 passed;
-not applicable: frozen, rebuilt, levels, faults, record`. Every own check
-passed in the same run (table below). The release run of the sign-off
-(`--release`) passed on the same build: release 1.0 (section below).
+Run R07 (run record R07) is `make signoff SIGNOFF_FLAGS=--record` on a fresh
+clone of commit 2d283cd with an empty build folder, 8 threads. Its verdict
+was `SIGNOFF PASS bdp_chip: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`, every own check passed in the same run, and the
+release run passed on its build (`SIGNOFF PASS bdp_chip: 30 passed`). Since R06 the layout scripts
+call the router's own commands and options only through the hook in
+`tools/`, the clock check lists the slew at every tree pin, and the memory
+BIST also runs on the final netlist with the routed delays of the slow and
+fast corners. Every stage's DEF and every sign-off figure of R07 equals
+R06's, so the figures below hold for both runs.
+
+Run R06 (run record R06), the same command on commit 50b9088, gave the same
+verdict and is release 1.0 (section below).
 
 Closed in R06: the hold miss of `status[1]`, the two antenna ratios and the
 two read words on bank corners that R05 left. A last layout stage, `eco`
@@ -60,7 +68,7 @@ b6a3f40 and b42b5ff, specification 12) finds it, and a BIST run grows from
 ## Targets against results
 
 The table gives each target of the specification against its figure in run
-R06 (commit 50b9088). Slack is the sign-off command's, at the slow corner
+R07 (commit 2d283cd), which equals R06's (commit 50b9088). Slack is the sign-off command's, at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns of setup uncertainty, and hold
 at the fast corner (1.32 V, -40 C), one corner at a time on extracted
 parasitics.
@@ -74,7 +82,7 @@ parasitics.
 | Output bus to the forwarded clock | 7.0 ns, hold 0 | setup +0.908 ns slow; hold +8.034 ns fast (`make report-windows`) | met |
 | Status pins | 12 ns settle, 3.3 ns hold | setup +0.687 ns slow; hold +0.142 ns fast (`make report-windows`) | met |
 | Core clock insertion from the pad | 3.5 ns | 2.413 to 2.740 ns slow, 1.034 to 1.205 ns fast, every mode (R04: 2.538 to 2.967 and 1.166 to 1.370) | met |
-| Core clock skew | 0.6 ns | 0.327 ns slow, 0.171 ns fast (R04: 0.430 and 0.204); largest sink slew 0.116 and 0.047 ns | met |
+| Core clock skew | 0.6 ns | 0.327 ns slow, 0.171 ns fast (R04: 0.430 and 0.204); largest slew at a tree pin 0.322 and 0.160 ns, at a sink 0.116 and 0.047 ns | met |
 | Slew, capacitance, fanout | Liberty limits | 37 of 37 items passed | met |
 | Static IR drop at 1.25 x virus power | 2% per rail | VDD 1.027%, VSS 0.854% | met |
 | Power over the virus detection phase | -- | 150.0 mW at the typical corner, 95.0 mW of it in the macros (their typical view) | recorded |
@@ -95,12 +103,12 @@ across a hierarchy does not apply.
 
 The layout's stages run from `setup` to `final` (routed repair and fill) and
 end in `eco`, which reads the routed design as sign-off reads it and makes
-the last changes (`runs/r06_signoff_pass.rst`, section 1). In R06 it added 7
+the last changes (run record R06, section 1). In R06 it added 7
 hold buffers and 2 antenna diodes, routed the two antenna nets and the eight
 nets round the two keep-outs again, and the router left no marker.
 
 The pending list is empty: R06 ended with `SIGNOFF PASS`, so `signoff/pending`
-was removed. Excerpt of the run's log:
+was removed. Excerpt of the log of R07:
 
 ```text
 PASS  antenna      1 of 1 items passed
@@ -116,11 +124,12 @@ SIGNOFF PASS bdp_chip: 29 passed; not applicable: frozen, rebuilt, levels, fault
 The project's own checks ran after the sign-off in the same `make signoff`,
 and all passed.
 
-| Own check | Target | R06 result |
+| Own check | Target | R07 result |
 |---|---|---|
-| Clock insertion and skew from the pad (`check-clock`) | 3.5 ns, 0.6 ns | met at both corners in all four modes; fails on delayed leaf buffers |
+| Clock insertion and skew from the pad (`check-clock`) | 3.5 ns, 0.6 ns | met at both corners in all four modes; tree slew at most 0.322 ns slow, 0.160 ns fast; fails on delayed leaf buffers |
 | IR map at 1.25 x virus power (`check-ir`) | 2% per rail | VDD 1.027%, VSS 0.854%; a 30 mV droop is found |
 | Memory BIST on the final netlist (`check-bist-netlist`) | BIST passes | passes, 10,251 cycles, without cell delays; a stuck bit and a bridge of two bits are found |
+| Memory BIST with routed delays (`check-bist-sdf-slow`, `-fast`) | BIST passes, every SDF entry applied, no real timing violation | passes at both corners (10,253 and 10,252 cycles); 46,598 of 46,598 cells annotated; 0 real violations; stuck bit, bridge and a raised hold limit are found |
 | Frame output phase (`check-output-phase`) | outputs change as out_clk falls | 0 wrong changes; a framer on the wrong phase is found |
 | Clock-gate and read activity (`check-activity`) | no gate or read while idle | 0 errors in nine runs; the planted faults are found |
 | Scan flush through the eight chains (`check-scan-flush`) | every chain | 8 chains flushed; a cut chain is found |
@@ -137,14 +146,15 @@ figures equal R05's: the last stage's nine cells did not move them.
 
 | Rail | R04 | R06 |
 |---|---|---|
-| VDD | 10.46 mV (0.871%), `clkbuf_leaf_0__01011_` by the clock pad | 12.32 mV (1.027%), `clkbuf_0_clock_trunk_3_net` at (1144.3, 1522.9), the north tap; 71 instances over 1%, none over 1.5% |
-| VSS | 8.79 mV (0.732%), `clkbuf_3_0__f__01016_` | 10.25 mV (0.854%), `clkbuf_3_2__f__01012_` at (1872.9, 1497.2); none over 1% |
+| VDD | 10.46 mV (0.871%), `clkbuf_leaf_0__01011_` by the clock pad; none over 1% | 12.32 mV (1.027%), `clkbuf_0_clock_trunk_3_net` at (1144.3, 1522.9), the north tap; 71 instances over 1%, none over 1.5% |
+| VSS | 8.79 mV (0.732%), `clkbuf_3_0__f__01016_`; none over 1% | 10.25 mV (0.854%), `clkbuf_3_2__f__01012_` at (1872.9, 1497.2); none over 1% |
 
 The worst instance moved from the corner by the clock pad to the first
 tree buffers below the trunk's north tap. The drop over the whole die rose by
 about 15%, most likely through the rail via stacks, which now keep two
 columns of cuts to free routing tracks; that was not measured apart.
-R04's counts over 1, 1.5 and 2% were not taken.
+R04's worst instances stood below 1% on both rails, so none of its
+instances was over 1, 1.5 or 2%.
 
 | VDD before | VDD after | VSS before | VSS after |
 |---|---|---|---|
@@ -159,6 +169,9 @@ R04's counts over 1, 1.5 and 2% were not taken.
 | Run | R06: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, then `signoff run signoff/bdp_chip.toml -D flow=flow --release` on that build, 2026-12-24 |
 | Verdict | `SIGNOFF PASS bdp_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
 
+The release run passed again on the build of R07 (commit 2d283cd, the same
+layout), on 2026-12-24, with the same verdict and the record compared.
+
 Signed off: the sign-off command's checks of function (bench, gate
 simulation, coverage, mutants), logic (equivalence, structure, crossings),
 timing in all four modes at three corners, layout (placement, routing,
@@ -171,7 +184,7 @@ passed with seven survivors, the three that only that bench kills among
 them.
 
 Still listed: the known weaknesses below (review findings D4 and D5 on the
-frozen RTL, the BIST netlist check without cell delays, the four mutants
+frozen RTL, the limits of the BIST runs with delays, the four mutants
 that no test kills, one congested gcell accepted in global routing), and
 the checks that `doc/integration.rst` names as not done (dynamic drop,
 corner power, simultaneous switching, ESD).
@@ -184,15 +197,15 @@ corner power, simultaneous switching, ESD).
 | `make eco gds` | the layout to the last stage's routed database and the GDS |
 | `make signoff` | all of the above from a clean checkout, the whole sign-off, the own checks and the views |
 | `make virus` | the power-virus bench run alone; prints its `FIGURE` lines |
-| `make views` | the hand-off views of the closed layout into `build/flow/views` |
+| `make views` | the hand-off views of the closed layout into `build/flow/views`, SDF per corner among them |
 | `make maps`, `make report-paths`, `make report-windows`, `make cell-kinds` | layout maps, budgeted paths, output windows on sign-off's SPEF, cells the layout adds |
 
 ## Checks in CI
 
 `make ci` (the test command, run by `.ci/run`) passed on a clean clone of
-commit 50b9088 with an empty home folder in about 16.5 minutes (981 s of
-steps), 7.7 of them in the bench and mutant step, which runs the activity
-bench too.
+commit 0461afd with an empty home folder in about 17 minutes (1,018 s of
+steps), 8.1 of them in the bench and mutant step, which runs the activity
+bench too. The commits after it change documents and run records only.
 
 | Check | Result |
 |---|---|
@@ -213,14 +226,24 @@ bench too.
   the next hold equal values (review D3).
 - Global routing leaves one congested gcell at a bank corner, which the
   detailed router routes clean; the flow accepts up to five.
-- The BIST netlist check runs without cell delays.
+- The BIST runs with routed delays pass the bench output windows measured
+  on this layout with about 1 ns of margin (5 to 12 ns slow, 1.2 to 6 ns
+  fast); only the 12 ns ends come from the constraints. At the fast corner
+  the status pins change 39 ps before the bench samples them.
+- The bench reads `bist_fail` as `bist_done` rises, about 0.2 ns before
+  `bist_fail` reaches its pin with the slow delays, so in those runs the
+  planted faults are caught through the BIST register.
+- In the BIST runs with delays the SRAMs are timed at their pins by the
+  simulator's macro shells, since the kit's functional models have no
+  specify block, and the SDF's wire delays come from the one extraction
+  model without sign-off's 1.12 and 0.88 scaling.
 - Only the last layout stage reads the extraction as sign-off does; the
   routed repair of `final` still reads the nominal one. On `status[1]` the
   last stage's reading was 67 ps below sign-off's, mostly in the clock's
   latency (75 ps shorter at the fast corner), which the two timers compute
   differently; the cause was not traced further.
 - The router's own antenna check under-counts nets into the macros' address
-  pins (`tools/README.rst`, Known faults), so the layout depends on the
+  pins (bdp_chip build tools, section 5), so the layout depends on the
   OpenROAD count that runs before the last stage.
 - Four mutants survive with the activity bench: a lane register that is also
   cleared while it is loaded with 0, the best-segment gate while the lane is
@@ -240,9 +263,10 @@ bench too.
 | `constraints/` | one constraint file per mode |
 | `flow/` | layout scripts by stage and their settings |
 | `scripts/` | GDS merge and fill, IR map, macro-wire report, maps, pictures |
-| `tools/` | synthesis script, tool commands, own-check recipes; see `tools/README.rst` |
+| `tools/` | synthesis script, tool commands and hooks, own-check recipes, and their README |
 | `signoff/` | sign-off configuration and locked limits (the pending list, when there is one) |
 | `runs/` | run table and run records |
 
-The project needs the sign-off command `signoff`, the tools listed in
-`tools/README.rst`, KLayout, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+The project needs the sign-off command `signoff`, the tools listed in the
+README of `tools/` (bdp_chip build tools, section 7), KLayout, and the IHP
+SG13G2 PDK in `$PDK_ROOT`.
