@@ -758,3 +758,136 @@ buffered as a tree.
 Memory BIST is described in section 12. Each wrapper drives every clock pin
 of its macro from one gated clock net, so the functional clock arcs time the
 BIST reads.
+
+19 Release 1.1
+==============
+
+Release 1.1 changes three behaviours of release 1.0 and nothing else. The
+change is made as a functional ECO on the routed database of release 1.0,
+which keeps its pins, outline and every placed cell. Where this section
+differs from sections 9, 11, 12 and 18, it holds for release 1.1, and those
+sections hold for release 1.0.
+
+19.1 Output clock at a core reset
+---------------------------------
+
+The ``out_clk`` divider and the frame output registers clear synchronously,
+at the first core edge at which the synchronized core reset is low. The
+divider otherwise toggles at every core edge. The pin therefore changes only
+at core edges, and every high and every low phase at the pin lasts at least
+one core period (8.695 ns), with or without a reset.
+
+- A reset asserted while ``out_clk`` is high ends the high phase at the next
+  core edge, one core period after it began.
+- During the reset ``out_clk`` is low.
+- At the first core edge after the synchronized reset is released,
+  ``out_clk`` rises, so the low phase that spans the reset lasts at least
+  the reset's length.
+- ``out_valid``, ``out_last`` and ``out_data`` clear at the same core edge
+  as the divider. At that edge ``out_clk`` falls, or stays low if it was
+  low, so the frame outputs never change at an edge at which ``out_clk``
+  rises and the receiver takes a word. A frame in flight is aborted as in
+  section 9, and the receiver drops a frame that ends without ``out_last``.
+- The first frame after the reset starts as every frame does. Its header is
+  the first word after ``out_valid`` rises, and it carries ping count 0.
+
+The frame words keep their relation to ``out_clk``. Outside a reset they
+change only at the core edge at which ``out_clk`` falls.
+
+19.2 Masked BIST writes
+-----------------------
+
+The BIST drives the mask of each pod's three history banks as two nets, the
+high half (bits 63 to 32) and the low half (bits 31 to 0), as the functional
+mask is driven. The BIST data of each bank is also driven as halves, each
+with an even and an odd bit. After the three March C- passes of section
+19.3, two elements run on the history banks alone, with the checkerboard
+background. The tables are idle in them, since their functional writes are
+full words.
+
+============  ===================================  ===================================
+Element       Operations on each word, up          Word after the element
+============  ===================================  ===================================
+6             w1 high half, w1 low half, r1        background 1
+7             w0 low half, w0 high half, r0        background 0
+============  ===================================  ===================================
+
+In a half-masked write the masked half is driven with the inverse of the
+data that the element writes, so that each masked bit holds the opposite
+value to the one it would get. A mask bit stuck at 1 then writes that bit in
+the second write of element 6 (high half) or element 7 (low half), and the
+read that follows finds it. A mask bit stuck at 0 leaves its bit unwritten,
+which the full-word writes of every March C- pass already find. A fault
+shows as for any other fault of a macro. ``bist_fail`` is high when
+``bist_done`` rises, and the macro's pass bit is clear in the ``BIST``
+register.
+
+19.3 Column background
+----------------------
+
+Each data bit of a history bank owns four neighbouring bit-line pairs, and
+the groups of neighbouring bits touch, so column 3 of bit i lies next to
+column 0 of the bit beside it. The checkerboard of section 12 gives those
+two columns the same value. A pass of March C- with the column background,
+in which every bit of the word at address a is a[0] xor a[2], runs between
+the solid and the checkerboard pass. Every cell and its four neighbours in
+the array then hold opposite values, across the groups' edges too. The
+checkerboard pass stays, since only it gives neighbouring bits of a word
+opposite values, and it runs last, so that BIST leaves the macros as in
+release 1.0.
+
+=============  ===========================  =================================
+Background     0                            1
+=============  ===========================  =================================
+Solid          0                            1
+Column         a[0] xor a[2]                not (a[0] xor a[2])
+Checkerboard   (i mod 2) xor a[0] xor a[2]  not ((i mod 2) xor a[0] xor a[2])
+=============  ===========================  =================================
+
+A bridge between the two edge columns that acts on reads is also found by
+the solid pass, since March C- visits their two words at different times
+and so makes the two cells differ. The column background adds the state in
+which all four neighbours of an edge cell differ from it.
+
+19.4 BIST length and end state
+------------------------------
+
+A run is 3 x 10 x 512 + 2 x 3 x 512 = 18,432 operation cycles. With
+synchronization, entry and drain, ``bist_done`` rises 18,444 core cycles
+(160.4 us) after ``bist_en`` in the chip testbench run ``+test=bist
++seed=9`` on the RTL, one cycle more or less with the phase of ``bist_en``.
+BIST leaves every word at the checkerboard background 0, as in release 1.0
+(section 12), so the windows must be loaded again.
+
+19.5 ECO targets
+----------------
+
+The ECO's targets are derived from the patch. They bound the figures of the
+frozen check of the ECO's sign-off configuration.
+
+The patch is found by comparing the synthesis of the patched RTL with the
+release's synthesis, register by register. In it 68 registers change their
+next state (u_core/u_mbist's sequencer, data, enables and counters, the
+framer's divider and its 18 frame output registers), 36 registers are added
+(8 mask, 24 high-half data, and the sequencer's step and background
+counters of two bits each) and 2 are removed (the single-bit step and
+background registers that those replace). It connects 1,152 macro pins anew, the 768 ``A_BIST_BM`` pins
+and the 384 pins of ``A_BIST_DIN[63:32]`` of the 12 history banks.
+
+=================  ======  ==================================================
+Figure             Goal    Derivation
+=================  ======  ==================================================
+cells_added        1,200   511 patch cells (36 registers, 424 gates, 51 ties),
+                           8 mask trees of 14 buffers for 96 pins at a fanout
+                           of 8, 24 data nets of 16 pins with 2 buffers each,
+                           and about 250 for hold repair at the macros' BIST
+                           pins and for antenna diodes
+cells_removed      1,200   768 tie cells on ``A_BIST_BM``, 2 registers and
+                           the 354 gates and buffers of the old next-state
+                           cones that no longer drive a live load
+cells_moved        0       every release cell is held in place
+nets_rerouted      4,500   about 1,450 nets whose pins change, and three
+                           times that, since the detailed router also moves
+                           neighbouring wires in each region it reopens (an
+                           estimate)
+=================  ======  ==================================================
