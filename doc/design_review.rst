@@ -17,7 +17,9 @@ All findings held for the plan as first written. Findings D1 to D7 come from
 a review of the changes after the first routed layout: the floorplan widths,
 the columns beside the turned banks, the status pin timing, the output bus
 relation, the scripted clock trunk, the second BIST background and the
-board's input edge.
+board's input edge. Findings E1 to E9 come from a review of the release 1.1
+ECO (specification 19), given only the requirements, the specification and
+the ECO's plan. D3, D4 and D5 are closed in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -191,20 +193,27 @@ board's input edge.
      - Bit i is (i mod 2) xor a[0] xor a[2] (specification 12). Neighbouring
        bits of a word, neighbouring rows and three of every four neighbouring
        columns then differ; the columns where one bit's group meets the next
-       stay equal.
-     - The BIST unit bench, which checks the data of every operation and
-       finds two planted bridges that the solid pass misses, and the BIST
-       run on the final netlist with a planted bridge.
+       stay equal. Release 1.1 adds a March C- pass with the column
+       background a[0] xor a[2], in which all four neighbours of every cell
+       differ (specification 19.3).
+     - The BIST unit bench, and the BIST run on the final netlist with a
+       planted bridge. In release 1.1 a cell at a group edge that fails only
+       when its four neighbours hold the opposite value, planted in the macro
+       model of one bank, is missed by release 1.0 and found by release 1.1.
+       A read bridge between the two edge columns is found by both, because
+       March C- makes the two cells differ in the solid pass.
    * - D4
      - The BIST mask pins are tied high, so no BIST write is masked. A mask
        bit stuck at 1 lets the odd sample's write overwrite bit 8 of the even
        sample, and both passes still report a pass.
      - medium
-     - None in this release: the RTL is frozen but for the second background,
-       and masked BIST writes need the mask driven as two nets. Listed in the
-       README.
-     - None. The chip bench's half-word writes, checked against the model,
-       exercise the mask on the banks in every detection run.
+     - Release 1.1 drives each pod's BIST mask as two nets and adds two
+       elements of half-masked writes, with the masked half driven inverted
+       (specification 19.2).
+     - A mask bit stuck at 1, planted in the macro model of one bank, is
+       missed by release 1.0 and found by release 1.1 on the RTL and on the
+       final netlist. A mask bit stuck at 0 is found by both releases, by the
+       full-word writes.
    * - D5
      - The output clock's divider and the frame output registers clear
        asynchronously on the synchronized core reset. A core reset in
@@ -212,12 +221,13 @@ board's input edge.
        gives a high pulse of 0.6 to 1.5 ns at the pad while the outputs
        clear.
      - medium
-     - None in this release, since the RTL is frozen. The specification
-       states that a core reset aborts a frame and that the receiver must
-       ignore the bus until ``out_valid`` rises again; the phase assertion is
-       held off while the core reset is asserted.
-     - The bench's reset runs, in which the phase assertion checks every
-       output change outside the core reset.
+     - Release 1.1 clears the divider synchronously, so every ``out_clk``
+       phase lasts at least one core period (specification 19.1).
+     - A bench assertion on the length of every ``out_clk`` phase, in every
+       run, and the run ``reset_clock``, which asserts the core reset at each
+       offset within the ``out_clk`` period and at four frame words. On
+       release 1.0 it fails at 161,541.244 ns (core cycle 18,577) with a high
+       phase of zero length in the RTL.
    * - D6
      - A multicycle hold given only from the framer's output registers also
        moves the hold check of ``out_valid`` into the framer's clock-gate
@@ -234,3 +244,88 @@ board's input edge.
      - The spine stays at 180 um, and the 50 um columns take their width
        from the side bands (20 and 10.6 um), which carry 22 and 19 pad nets.
      - Global routing of the closing layout with 0 congested gcells.
+   * - E1
+     - A core reset that asserts just after the edge at which ``out_clk``
+       rose clears ``out_valid``, ``out_last`` and ``out_data`` between
+       edges, before that rise reaches the pin. At the last word the receiver
+       can take ``out_valid`` and ``out_last`` high with data bits already
+       cleared, a whole frame with a wrong last word, and the output bus's
+       relaxed hold does not time the reset path.
+     - medium
+     - The frame outputs clear synchronously at the same core edge as the
+       divider, so they never change at an edge at which ``out_clk`` rises
+       (specification 19.1).
+     - A bench assertion, active in the core reset too, that the frame
+       outputs never change at a core edge at which ``out_clk`` rises. It
+       fails on a patch that kept the asynchronous clear, at words 0, 256 and
+       512 of ``reset_clock``.
+   * - E2
+     - The BIST writes through the macros' BIST port, so the functional mask
+       nets (two a pod, 96 pins each) and the functional mask inputs are
+       tested by neither BIST nor scan. A functional low-half mask stuck at 1
+       in one pod passes both, and each odd sample's write then overwrites
+       the even sample.
+     - medium
+     - None in this release. Running the masked elements through the
+       functional port would put a multiplexer on every functional input of
+       the 12 banks, on the history read and write paths. The fault changes
+       every detection, so a functional ping with known samples finds it.
+       Listed in the README.
+     - The chip bench's detection runs, checked against the model, exercise
+       both functional mask nets of every pod.
+   * - E3
+     - No check shows that elements 6 and 7 find anything. With the masked
+       half driven with the written data instead of its inverse, the BIST
+       still passes a good memory.
+     - medium
+     - Faults planted in the macro model of one bank, each of which must
+       clear that bank's pass bit.
+     - The BIST unit bench, which checks the data, high-half data and mask of
+       every operation and fails on a sequencer that does not invert the
+       masked half, and the mask faults on the RTL and the final netlist.
+   * - E4
+     - With the column pass last, BIST would leave the window table at
+       a[0] xor a[2], so half the beams at width 0, against release 1.0 and
+       interface 2.3.
+     - medium
+     - The passes run solid, column, checkerboard, and the masked elements
+       use the checkerboard, so BIST leaves the macros as release 1.0 did.
+     - The chip bench's table read-back after BIST, unchanged from release
+       1.0.
+   * - E5
+     - The frozen check's exceptions named only the 768 tie cells, while the
+       ECO also removes two registers and the old next-state gates and
+       buffers.
+     - low
+     - The exception list is written from the ECO's own list of removed
+       cells, and the targets are derived from the patch (specification
+       19.5).
+     - The frozen check and goals of the ECO's sign-off.
+   * - E6
+     - 34 more flops stitched each to its nearest chain would spread the
+       chain lengths by up to eight, against chains of equal length.
+     - low
+     - New flops are assigned by count, so the chains stay within one flop of
+       each other.
+     - The scan flush check on the ECO database, and the chain report.
+   * - E7
+     - Each high-half BIST data net drives 16 pins against a fanout limit of
+       8, and the release's low-half nets lose half their load, which cuts
+       their hold slack at the macros.
+     - low
+     - The ECO buffers the nets that it adds and repairs hold in every mode
+       at both corners, on release nets too.
+     - The electrical and slack checks of the ECO's sign-off.
+   * - E8
+     - Equivalence against the patched synthesis proves the copy of the
+       cones, not the patch.
+     - low
+     - The sign-off also compares the ECO netlist with the patched RTL.
+     - The equiv and rtl checks of the ECO's sign-off.
+   * - E9
+     - The BIST length varies by a cycle with the phase of ``bist_en``, so a
+       check on one exact count can fail with routed delays.
+     - low
+     - The specification gives 18,444 cycles within one, and the bench
+       checks a lower bound.
+     - The BIST runs on the RTL and on the final netlist with delays.
