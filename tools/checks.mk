@@ -17,6 +17,12 @@ CHECK_MODELS  = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 CHECK_SIM     = $(SIM) sim +define+FUNCTIONAL --threads $(THREADS)
 
+# Sources of the checks. CHECK_ROOT, with its trailing slash, points them at
+# a copy of rtl/, tb/ and tests/, and DESIGN_JSON at that copy's design file.
+CHECK_ROOT  ?=
+CHECK_RTL   ?= $(sort $(wildcard $(CHECK_ROOT)rtl/*.sv))
+DESIGN_JSON ?= design.json
+
 # ------------------------------------------------------------------------------
 # Common steps
 # ------------------------------------------------------------------------------
@@ -63,22 +69,22 @@ endef
 # Reset from an unknown state, on the RTL
 # ------------------------------------------------------------------------------
 
-RESET_X_TB  := tests/checks/reset_x_tb.sv
+RESET_X_TB  := $(CHECK_ROOT)tests/checks/reset_x_tb.sv
 RESET_X_BAD := $(CHECKS_OUT)/reset_x_bad/bdp_core_regs.sv
 
 check-reset-x:
-	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(RESET_X_TB))
-	$(call check_sim,$(CHECKS_OUT)/reset_x,reset_x_tb,$(CHECK_MODELS) $(RTL) $(RESET_X_TB),)
+	$(call check_inputs,$(CHECK_MODELS) $(CHECK_RTL) $(RESET_X_TB))
+	$(call check_sim,$(CHECKS_OUT)/reset_x,reset_x_tb,$(CHECK_MODELS) $(CHECK_RTL) $(RESET_X_TB),)
 	$(call check_verdict,$(CHECKS_OUT)/reset_x,reset_x_tb)
 
 # The FIFO overflow flag, status[4], loses its reset in a copy of its file
 check-reset-x-bad:
-	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(RESET_X_TB))
+	$(call check_inputs,$(CHECK_MODELS) $(CHECK_RTL) $(RESET_X_TB))
 	@mkdir -p $(dir $(RESET_X_BAD))
-	sed '0,/overflow_flag <= 1.b0;/{//d}' rtl/bdp_core_regs.sv > $(RESET_X_BAD)
-	! cmp -s rtl/bdp_core_regs.sv $(RESET_X_BAD)
+	sed '0,/overflow_flag <= 1.b0;/{//d}' $(CHECK_ROOT)rtl/bdp_core_regs.sv > $(RESET_X_BAD)
+	! cmp -s $(CHECK_ROOT)rtl/bdp_core_regs.sv $(RESET_X_BAD)
 	$(call check_sim,$(CHECKS_OUT)/reset_x_bad,reset_x_tb,$(CHECK_MODELS) \
-	    $(filter-out rtl/bdp_core_regs.sv,$(RTL)) $(RESET_X_BAD) $(RESET_X_TB),)
+	    $(filter-out $(CHECK_ROOT)rtl/bdp_core_regs.sv,$(CHECK_RTL)) $(RESET_X_BAD) $(RESET_X_TB),)
 	$(call check_catches,$(CHECKS_OUT)/reset_x_bad,reset_x_tb,unknown after reset: status\[4\])
 
 # ------------------------------------------------------------------------------
@@ -92,14 +98,14 @@ check-reset-x-bad:
 OUTPUT_PHASE_OUT    := $(CHECKS_OUT)/output_phase
 OUTPUT_PHASE_FRAMER := $(OUTPUT_PHASE_OUT)/bdp_framer.sv
 OUTPUT_PHASE_BIND   := $(OUTPUT_PHASE_OUT)/bind.sv
-OUTPUT_PHASE_BENCH   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+OUTPUT_PHASE_BENCH   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 OUTPUT_PHASE_RUN    := +test=ping +seed=1
 
 # The sign-off command refuses a bind in the bench itself, so the check is
 # bound here for as long as the bench top does not instantiate it
 define output_phase_bind
 	@mkdir -p $(OUTPUT_PHASE_OUT)
-	@if grep -qE '^\s*bdp_output_phase_checks\b' tb/bdp_chip_tb.sv; then : > $(OUTPUT_PHASE_BIND); \
+	@if grep -qE '^\s*bdp_output_phase_checks\b' $(CHECK_ROOT)tb/bdp_chip_tb.sv; then : > $(OUTPUT_PHASE_BIND); \
 	 else echo 'bind bdp_chip_tb bdp_output_phase_checks u_output_phase_checks (.*);' > $(OUTPUT_PHASE_BIND); fi
 endef
 
@@ -117,17 +123,17 @@ define output_phase_verdict
 endef
 
 check-output-phase:
-	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(OUTPUT_PHASE_BENCH))
+	$(call check_inputs,$(CHECK_MODELS) $(CHECK_RTL) $(OUTPUT_PHASE_BENCH))
 	$(output_phase_bind)
-	$(call check_sim,$(OUTPUT_PHASE_OUT)/good,bdp_chip_tb,$(CHECK_MODELS) $(RTL) \
+	$(call check_sim,$(OUTPUT_PHASE_OUT)/good,bdp_chip_tb,$(CHECK_MODELS) $(CHECK_RTL) \
 	    $(OUTPUT_PHASE_BENCH) $(OUTPUT_PHASE_BIND),$(OUTPUT_PHASE_RUN))
 	$(call output_phase_verdict,$(OUTPUT_PHASE_OUT)/good)
 
 check-output-phase-bad:
-	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(OUTPUT_PHASE_BENCH))
+	$(call check_inputs,$(CHECK_MODELS) $(CHECK_RTL) $(OUTPUT_PHASE_BENCH))
 	$(output_phase_bind)
-	python3 tests/cases/output_phase_bad.py rtl/bdp_framer.sv $(OUTPUT_PHASE_FRAMER)
-	$(call check_sim,$(OUTPUT_PHASE_OUT)/bad,bdp_chip_tb,$(CHECK_MODELS) $(filter-out rtl/bdp_framer.sv,$(RTL)) \
+	python3 $(CHECK_ROOT)tests/cases/output_phase_bad.py $(CHECK_ROOT)rtl/bdp_framer.sv $(OUTPUT_PHASE_FRAMER)
+	$(call check_sim,$(OUTPUT_PHASE_OUT)/bad,bdp_chip_tb,$(CHECK_MODELS) $(filter-out $(CHECK_ROOT)rtl/bdp_framer.sv,$(CHECK_RTL)) \
 	    $(OUTPUT_PHASE_FRAMER) $(OUTPUT_PHASE_BENCH) $(OUTPUT_PHASE_BIND),$(OUTPUT_PHASE_RUN))
 	@grep -E '^(BENCH|output phase)' $(OUTPUT_PHASE_OUT)/bad/sim.log || true
 	$(call check_catches,$(OUTPUT_PHASE_OUT)/bad,bdp_chip_tb,changed at a core edge at which out_clk did not fall)
@@ -140,7 +146,7 @@ SCAN_FLUSH_DB      ?= $(PLACED_DB)
 SCAN_FLUSH_CHAINS  ?= $(dir $(SCAN_FLUSH_DB))scan_chains.rpt
 SCAN_FLUSH_OUT     := $(CHECKS_OUT)/scan_flush
 SCAN_FLUSH_NETLIST := $(SCAN_FLUSH_OUT)/$(TOP).placed.v
-SCAN_FLUSH_TB      := tests/checks/scan_flush_tb.sv
+SCAN_FLUSH_TB      := $(CHECK_ROOT)tests/checks/scan_flush_tb.sv
 SCAN_FLUSH_COUNT   := 8
 
 # The netlist is written again whenever the database is newer. Chain lengths
@@ -176,7 +182,7 @@ SCAN_FLUSH_CUT := $(SCAN_FLUSH_OUT)/bad/$(TOP).cut.v
 check-scan-flush-bad:
 	$(scan_flush_prepare)
 	@mkdir -p $(dir $(SCAN_FLUSH_CUT))
-	python3 tests/checks/cut_scan_link.py $(SCAN_FLUSH_NETLIST) $(SCAN_FLUSH_CUT) 3 400
+	python3 $(CHECK_ROOT)tests/checks/cut_scan_link.py $(SCAN_FLUSH_NETLIST) $(SCAN_FLUSH_CUT) 3 400
 	$(call check_sim,$(SCAN_FLUSH_OUT)/bad,scan_flush_tb,$(CHECK_MODELS) $(SCAN_FLUSH_CUT) $(SCAN_FLUSH_TB),\
 	    -nospecify -f $(abspath $(SCAN_FLUSH_OUT)/lengths.f))
 	$(call check_catches,$(SCAN_FLUSH_OUT)/bad,scan_flush_tb,MISS chain 3:)
@@ -188,14 +194,14 @@ check-scan-flush-bad:
 BIST_NETLIST_DB  ?= $(FLOW_OUT)/12_eco.odb
 BIST_NETLIST_OUT ?= $(CHECKS_OUT)/bist_netlist
 BIST_NETLIST      = $(BIST_NETLIST_OUT)/$(TOP).final.v
-BIST_BENCH       := tb/bdp_model_pkg.sv tb/bdp_output_phase_checks.sv tb/bdp_chip_tb.sv
+BIST_BENCH       := $(CHECK_ROOT)tb/bdp_model_pkg.sv $(CHECK_ROOT)tb/bdp_output_phase_checks.sv $(CHECK_ROOT)tb/bdp_chip_tb.sv
 BIST_RUN         := +test=bist
 
 # The netlist is written again whenever the database differs from the one it
 # was written from, by path or content. The run takes its plusargs from
 # design.json, with the first clock's period added last as the bench runs do.
 define bist_netlist_prepare
-	$(call check_inputs,$(CHECK_MODELS) $(BIST_NETLIST_DB) $(BIST_BENCH) design.json)
+	$(call check_inputs,$(CHECK_MODELS) $(BIST_NETLIST_DB) $(BIST_BENCH) $(DESIGN_JSON))
 	@mkdir -p $(BIST_NETLIST_OUT)
 	@source="$$(realpath $(BIST_NETLIST_DB)) $$(sha256sum < $(BIST_NETLIST_DB) | cut -c1-64)"; \
 	 if [ ! -s $(BIST_NETLIST) ] || [ "$$source" != "$$(cat $(BIST_NETLIST).source 2>/dev/null)" ]; then \
@@ -206,7 +212,7 @@ define bist_netlist_prepare
 	     [ -s $(BIST_NETLIST) ] || { echo "no netlist written from $(BIST_NETLIST_DB)" >&2; exit 1; }; \
 	     echo "$$source" > $(BIST_NETLIST).source; \
 	 fi
-	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	@python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); \
 	    runs = [run for run in design["bench"]["plusargs"] if "$(BIST_RUN)" in run.split()]; \
 	    len(runs) == 1 or sys.exit("design.json has %d bench runs with $(BIST_RUN), not one" % len(runs)); \
 	    print("\n".join(runs[0].split() + ["+period_ns=%s" % design["clocks"][0]["period_ns"]]))' \
@@ -237,7 +243,7 @@ BIST_BAD_PASS     = $(shell printf '%08x' $$(( 0x3fff & ~(1 << $(BIST_BAD_BANK))
 check-bist-netlist-bad:
 	$(bist_netlist_prepare)
 	@mkdir -p $(dir $(BIST_BAD_NETLIST))
-	python3 tests/cases/bist_stuck_dout.py $(BIST_NETLIST) $(BIST_BAD_NETLIST) $(BIST_BAD_BANK) $(BIST_BAD_BIT) 0
+	python3 $(CHECK_ROOT)tests/cases/bist_stuck_dout.py $(BIST_NETLIST) $(BIST_BAD_NETLIST) $(BIST_BAD_BANK) $(BIST_BAD_BIT) 0
 	! cmp -s $(BIST_NETLIST) $(BIST_BAD_NETLIST)
 	$(call check_sim,$(BIST_NETLIST_OUT)/bad,bdp_chip_tb,$(CHECK_MODELS) $(BIST_BAD_NETLIST) $(BIST_BENCH),$(BIST_NETLIST_SIM))
 	@grep -E '^ERROR' $(BIST_NETLIST_OUT)/bad/sim.log | head -10 || true
@@ -256,7 +262,7 @@ BIST_BRIDGE_PASS     = $(shell printf '%08x' $$(( 0x3fff & ~(1 << $(BIST_BRIDGE_
 check-bist-netlist-bridge-bad:
 	$(bist_netlist_prepare)
 	@mkdir -p $(dir $(BIST_BRIDGE_NETLIST))
-	python3 tests/cases/bist_bridge.py $(BIST_NETLIST) $(BIST_BRIDGE_NETLIST) $(BIST_BRIDGE_BANK) $(BIST_BRIDGE_BIT) and
+	python3 $(CHECK_ROOT)tests/cases/bist_bridge.py $(BIST_NETLIST) $(BIST_BRIDGE_NETLIST) $(BIST_BRIDGE_BANK) $(BIST_BRIDGE_BIT) and
 	! cmp -s $(BIST_NETLIST) $(BIST_BRIDGE_NETLIST)
 	$(call check_sim,$(BIST_NETLIST_OUT)/bridge,bdp_chip_tb,$(CHECK_MODELS) $(BIST_BRIDGE_NETLIST) $(BIST_BENCH),$(BIST_NETLIST_SIM))
 	@grep -E '^ERROR' $(BIST_NETLIST_OUT)/bridge/sim.log | head -10 || true
@@ -338,11 +344,13 @@ define bist_sdf_annotated
 endef
 
 # $(call bist_sdf_timing,FOLDER,CORNER,SDF): tools/timing_checks.py gives the
-# classes of the report's violations and fails on a real one
+# classes of the report's violations and fails on a real one. The runs hold
+# scan_en low, so no check can break at a scan enable pin.
+BIST_SDF_TIMING_OPTIONS ?=
 define bist_sdf_timing
 	python3 tools/timing_checks.py --report $(1)/tchk.rpt --log $(1)/sim.log --sdf $(3) \
 	    --select $(BIST_SDF_DELAYS_$(2)) --scope $(BIST_SDF_SCOPE) --settle-ns $(BIST_SDF_SETTLE_NS) \
-	    --synchronizer '$(BIST_SDF_SYNCHRONIZER)' --out $(1)/timing_checks.txt
+	    --synchronizer '$(BIST_SDF_SYNCHRONIZER)' --held SCE $(BIST_SDF_TIMING_OPTIONS) --out $(1)/timing_checks.txt
 endef
 
 # $(call bist_sdf_check,CORNER): the bench's pass line and exit 0, all of the
@@ -398,13 +406,13 @@ endef
 check-bist-sdf-bad-slow check-bist-sdf-bad-fast: check-bist-sdf-bad-%:
 	$(call bist_sdf_prepare,$*)
 	@mkdir -p $(dir $(BIST_BAD_NETLIST))
-	python3 tests/cases/bist_stuck_dout.py $(BIST_NETLIST) $(BIST_BAD_NETLIST) $(BIST_BAD_BANK) $(BIST_BAD_BIT) 0
+	python3 $(CHECK_ROOT)tests/cases/bist_stuck_dout.py $(BIST_NETLIST) $(BIST_BAD_NETLIST) $(BIST_BAD_BANK) $(BIST_BAD_BIT) 0
 	$(call bist_sdf_catches,$(BIST_SDF_OUT)/$*/bad,$*,$(BIST_BAD_NETLIST),$(BIST_BAD_PASS))
 
 check-bist-sdf-bridge-bad-slow check-bist-sdf-bridge-bad-fast: check-bist-sdf-bridge-bad-%:
 	$(call bist_sdf_prepare,$*)
 	@mkdir -p $(dir $(BIST_BRIDGE_NETLIST))
-	python3 tests/cases/bist_bridge.py $(BIST_NETLIST) $(BIST_BRIDGE_NETLIST) $(BIST_BRIDGE_BANK) $(BIST_BRIDGE_BIT) and
+	python3 $(CHECK_ROOT)tests/cases/bist_bridge.py $(BIST_NETLIST) $(BIST_BRIDGE_NETLIST) $(BIST_BRIDGE_BANK) $(BIST_BRIDGE_BIT) and
 	$(call bist_sdf_catches,$(BIST_SDF_OUT)/$*/bridge,$*,$(BIST_BRIDGE_NETLIST),$(BIST_BRIDGE_PASS))
 
 # One collar's expected-data register needs 1 ns of hold on D in a copy of
@@ -417,7 +425,7 @@ BIST_SDF_HOLD_OUT       = $(BIST_SDF_OUT)/fast/hold
 check-bist-sdf-timing-bad:
 	$(call bist_sdf_prepare,fast)
 	@mkdir -p $(BIST_SDF_HOLD_OUT)
-	python3 tests/cases/sdf_hold_limit.py $(BIST_SDF_OUT)/fast/$(TOP).sdf $(BIST_SDF_HOLD_OUT)/$(TOP).sdf \
+	python3 $(CHECK_ROOT)tests/cases/sdf_hold_limit.py $(BIST_SDF_OUT)/fast/$(TOP).sdf $(BIST_SDF_HOLD_OUT)/$(TOP).sdf \
 	    '$(BIST_SDF_HOLD_INSTANCE)' D $(BIST_SDF_HOLD_NS)
 	$(call bist_sdf_run,$(BIST_SDF_HOLD_OUT)/run,$(BIST_NETLIST),fast,$(BIST_SDF_HOLD_OUT)/$(TOP).sdf)
 	@$(call bist_sdf_timing,$(BIST_SDF_HOLD_OUT)/run,fast,$(BIST_SDF_HOLD_OUT)/$(TOP).sdf) \
@@ -480,7 +488,7 @@ check-clock-bad:
 	@mkdir -p $(CLOCK_BAD_OUT)
 	@rm -f $(CLOCK_BAD_DB) $(CLOCK_BAD_SINKS)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_BAD_DB=$(CLOCK_BAD_DB) CLOCK_BAD_SINKS=$(CLOCK_BAD_SINKS) \
-	$(CLOCK_PNR) -log $(CLOCK_BAD_OUT)/clock_bad.log tests/cases/clock_bad.tcl > $(CLOCK_BAD_OUT)/clock_bad.out 2>&1 \
+	$(CLOCK_PNR) -log $(CLOCK_BAD_OUT)/clock_bad.log $(CHECK_ROOT)tests/cases/clock_bad.tcl > $(CLOCK_BAD_OUT)/clock_bad.out 2>&1 \
 	    || { tail -20 $(CLOCK_BAD_OUT)/clock_bad.out; exit 1; }
 	@grep '^fault:' $(CLOCK_BAD_OUT)/clock_bad.out
 	$(call check_inputs,$(CLOCK_BAD_DB) $(CLOCK_BAD_SINKS))
@@ -500,9 +508,9 @@ check-clock-bad:
 .PHONY: check-activity check-activity-bad virus
 
 ACTIVITY_OUT   := $(CHECKS_OUT)/activity
-ACTIVITY_BENCH := tb/bdp_model_pkg.sv tb/bdp_output_phase_checks.sv tb/bdp_chip_tb.sv tb/bdp_activity_checks.sv
+ACTIVITY_BENCH := $(CHECK_ROOT)tb/bdp_model_pkg.sv $(CHECK_ROOT)tb/bdp_output_phase_checks.sv $(CHECK_ROOT)tb/bdp_chip_tb.sv $(CHECK_ROOT)tb/bdp_activity_checks.sv
 ACTIVITY_FILES  = $(abspath $(CHECK_MODELS) $(ACTIVITY_BENCH))
-ACTIVITY_BAD   := tests/cases/activity_bad.py
+ACTIVITY_BAD   := $(CHECK_ROOT)tests/cases/activity_bad.py
 
 # $(call bench_runs,FOLDER,WORD): a file of plusargs, run_N.f, for each bench
 # run of design.json that holds WORD (every run for an empty WORD), with the
@@ -510,7 +518,7 @@ ACTIVITY_BAD   := tests/cases/activity_bad.py
 define bench_runs
 	@mkdir -p $(1)
 	@rm -f $(1)/run_*.f
-	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	@python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); \
 	    runs = [run for run in design["bench"]["plusargs"] if "$(2)" in run.split() + [""]]; \
 	    runs or sys.exit("design.json has no bench run with $(2)"); \
 	    period = "+period_ns=%s" % design["clocks"][0]["period_ns"]; \
@@ -521,12 +529,12 @@ endef
 # A run passes on exit 0 with the bench's pass line, no error and the checks'
 # summary line, which counts the cycles and reads that were judged
 check-activity:
-	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(ACTIVITY_BENCH) design.json)
+	$(call check_inputs,$(CHECK_MODELS) $(CHECK_RTL) $(ACTIVITY_BENCH) $(DESIGN_JSON))
 	$(call bench_runs,$(ACTIVITY_OUT)/good,)
 	@failed=0; for args in $(ACTIVITY_OUT)/good/run_*.f; do \
 	    folder=$$PWD/$${args%.f}; args=$$PWD/$$args; mkdir -p $$folder; start=$$(date +%s); \
 	    ( cd $$folder && $(CHECK_SIM) --top bdp_chip_tb -f $$args +activity_summary \
-	        $(ACTIVITY_FILES) $(abspath $(RTL)) > sim.log 2>&1 ) && status=0 || status=$$?; \
+	        $(ACTIVITY_FILES) $(abspath $(CHECK_RTL)) > sim.log 2>&1 ) && status=0 || status=$$?; \
 	    summary=$$(grep '^activity: ' $$folder/sim.log | tail -1); \
 	    if [ $$status = 0 ] && grep -qx 'BENCH PASS' $$folder/sim.log && ! grep -qE '^ERROR|BENCH FAIL' $$folder/sim.log \
 	            && echo "$$summary" | grep -q '; 0 errors$$'; then result=pass; \
@@ -539,12 +547,13 @@ check-activity:
 ACTIVITY_BAD_RUN := +test=ping
 
 check-activity-bad:
-	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(ACTIVITY_BENCH) design.json $(ACTIVITY_BAD))
+	$(call check_inputs,$(CHECK_MODELS) $(CHECK_RTL) $(ACTIVITY_BENCH) $(DESIGN_JSON) $(ACTIVITY_BAD))
 	$(call bench_runs,$(ACTIVITY_OUT)/bad,$(ACTIVITY_BAD_RUN))
-	@printf '%s\n' $(RTL) > $(ACTIVITY_OUT)/bad/rtl.f
+	@printf '%s\n' $(patsubst $(CHECK_ROOT)%,%,$(CHECK_RTL)) > $(ACTIVITY_OUT)/bad/rtl.f
 	@failed=0; for case in $$(python3 $(ACTIVITY_BAD) --list); do \
 	    folder=$(ACTIVITY_OUT)/bad/$$case; rm -rf $$folder; \
-	    python3 $(ACTIVITY_BAD) $$case $(ACTIVITY_OUT)/bad/rtl.f $$folder > /dev/null || { failed=1; continue; }; \
+	    ( cd ./$(CHECK_ROOT) && python3 $(abspath $(ACTIVITY_BAD)) $$case $(abspath $(ACTIVITY_OUT)/bad/rtl.f) \
+	        $(CURDIR)/$$folder ) > /dev/null || { failed=1; continue; }; \
 	    ( cd $$folder && $(CHECK_SIM) --top bdp_chip_tb -f $(abspath $(ACTIVITY_OUT)/bad/run_0.f) \
 	        -f sources.f $(ACTIVITY_FILES) > sim.log 2>&1 ) && status=0 || status=$$?; \
 	    expected=$$(cat $$folder/expected.txt); \
@@ -559,11 +568,11 @@ VIRUS_RUN := +test=workload
 VIRUS_OUT := $(ACTIVITY_OUT)/virus
 
 virus:
-	$(call check_inputs,$(CHECK_MODELS) $(RTL) $(ACTIVITY_BENCH) design.json)
+	$(call check_inputs,$(CHECK_MODELS) $(CHECK_RTL) $(ACTIVITY_BENCH) $(DESIGN_JSON))
 	$(call bench_runs,$(VIRUS_OUT),$(VIRUS_RUN))
 	@[ "$$(ls $(VIRUS_OUT)/run_*.f)" = "$(VIRUS_OUT)/run_0.f" ] \
 	    || { echo "design.json has more than one bench run with $(VIRUS_RUN)"; exit 1; }
-	$(call check_sim,$(VIRUS_OUT),bdp_chip_tb,$(CHECK_MODELS) $(RTL) $(ACTIVITY_BENCH),\
+	$(call check_sim,$(VIRUS_OUT),bdp_chip_tb,$(CHECK_MODELS) $(CHECK_RTL) $(ACTIVITY_BENCH),\
 	    -f $(abspath $(VIRUS_OUT)/run_0.f) +activity_summary)
 	@log=$(VIRUS_OUT)/sim.log; status=$$(cat $(VIRUS_OUT)/status.txt); \
 	 grep -E '^(FIGURE|virus ping|activity:|ERROR)' $$log || true; \
@@ -573,3 +582,92 @@ virus:
 	 else \
 	     echo "virus run: FAIL, exit $$status, log $$log"; exit 1; \
 	 fi
+
+# ------------------------------------------------------------------------------
+# Memory BIST on faults planted in a macro model
+# ------------------------------------------------------------------------------
+
+# A copy of the kit's single-port core model holds one fault in history bank
+# SRAM_FAULT_BANK: a mask bit stuck at 1 or at 0, a read bridge between the
+# edge columns of two bits' groups, or an edge cell that fails only while its
+# four neighbours hold the opposite value. The BIST must fail and clear
+# exactly that bank's pass bit, on the RTL and on the final netlist with the
+# delays of either corner.
+SRAM_FAULT_KINDS := mask_stuck1 mask_stuck0 edge_bridge edge_pattern
+SRAM_FAULT_BANK  := 4
+SRAM_FAULT_BIT   := 37
+SRAM_FAULT_PASS   = $(shell printf '%08x' $$(( 0x3fff & ~(1 << $(SRAM_FAULT_BANK)) )))
+SRAM_FAULT_OUT    = $(CHECKS_OUT)/sram_fault
+SRAM_CORE_MODEL  := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# $(call sram_fault_model,KIND,FOLDER): the faulty model, and the models
+# list with it in place of the kit's
+define sram_fault_model
+	$(call check_inputs,$(SRAM_CORE_MODEL) $(CHECK_ROOT)tests/cases/sram_fault.py)
+	@mkdir -p $(2)
+	python3 $(CHECK_ROOT)tests/cases/sram_fault.py $(SRAM_CORE_MODEL) $(2)/core.v \
+	    $(SRAM_FAULT_BANK) $(1) $(SRAM_FAULT_BIT)
+endef
+sram_fault_models = $(filter-out $(SRAM_CORE_MODEL),$(CHECK_MODELS)) $(1)/core.v
+
+# $(call sram_fault_caught,FOLDER): one fault planted, and the BIST's miss
+# with exactly the faulty bank's pass bit clear
+define sram_fault_caught
+	@planted=$$(grep -c '^sram_fault: .* planted in ' $(1)/sim.log || true); \
+	 if [ "$$planted" != 1 ]; then echo "the fault was planted $$planted times, not once"; exit 1; fi
+	$(call check_catches,$(1),bdp_chip_tb,first BIST: BIST register 0x$(SRAM_FAULT_PASS)$$)
+endef
+
+.PHONY: $(addprefix check-sram-fault-rtl-,$(SRAM_FAULT_KINDS))
+$(addprefix check-sram-fault-rtl-,$(SRAM_FAULT_KINDS)): check-sram-fault-rtl-%:
+	$(call check_inputs,$(CHECK_MODELS) $(CHECK_RTL) $(BIST_BENCH) $(DESIGN_JSON))
+	$(call sram_fault_model,$*,$(SRAM_FAULT_OUT)/rtl/$*)
+	@python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); \
+	    runs = [run for run in design["bench"]["plusargs"] if "$(BIST_RUN)" in run.split()]; \
+	    len(runs) == 1 or sys.exit("design.json has %d bench runs with $(BIST_RUN), not one" % len(runs)); \
+	    print("\n".join(runs[0].split() + ["+period_ns=%s" % design["clocks"][0]["period_ns"]]))' \
+	    > $(SRAM_FAULT_OUT)/rtl/$*/plusargs.f
+	$(call check_sim,$(SRAM_FAULT_OUT)/rtl/$*,bdp_chip_tb,$(call sram_fault_models,$(SRAM_FAULT_OUT)/rtl/$*) \
+	    $(CHECK_RTL) $(BIST_BENCH),-f $(abspath $(SRAM_FAULT_OUT)/rtl/$*/plusargs.f))
+	$(call sram_fault_caught,$(SRAM_FAULT_OUT)/rtl/$*)
+
+# The faults that the masked elements and the column background exist for,
+# and the stuck-at-0 mask, on the final netlist with each corner's delays
+SRAM_FAULT_SDF := $(foreach kind,mask_stuck1 mask_stuck0 edge_pattern, \
+                    $(addprefix check-sram-fault-sdf-$(kind)-,slow fast))
+
+.PHONY: $(SRAM_FAULT_SDF)
+$(SRAM_FAULT_SDF): check-sram-fault-sdf-%:
+	$(call bist_sdf_prepare,$(lastword $(subst -, ,$*)))
+	$(call sram_fault_model,$(firstword $(subst -, ,$*)),$(SRAM_FAULT_OUT)/sdf/$*)
+	$(MAKE) --no-print-directory -s 'CHECK_MODELS=$(call sram_fault_models,$(SRAM_FAULT_OUT)/sdf/$*)' \
+	    SRAM_FAULT_RUN=$(SRAM_FAULT_OUT)/sdf/$* SRAM_FAULT_CORNER=$(lastword $(subst -, ,$*)) sram-fault-sdf-run
+	$(call bist_sdf_annotated,$(SRAM_FAULT_OUT)/sdf/$*,$(BIST_SDF_OUT)/$(lastword $(subst -, ,$*))/$(TOP).sdf)
+	$(call sram_fault_caught,$(SRAM_FAULT_OUT)/sdf/$*)
+
+.PHONY: sram-fault-sdf-run
+sram-fault-sdf-run:
+	$(call bist_sdf_run,$(SRAM_FAULT_RUN),$(BIST_NETLIST),$(SRAM_FAULT_CORNER),$(BIST_SDF_OUT)/$(SRAM_FAULT_CORNER)/$(TOP).sdf)
+
+# ------------------------------------------------------------------------------
+# Output clock across core resets, on the final netlist with routed delays
+# ------------------------------------------------------------------------------
+
+# The bench's reset_clock run with each corner's delays, judged as the BIST
+# runs are. The status, observation and BIST pins clear through their
+# registers' asynchronous reset, up to 15.8 ns after the edge at the slow
+# corner and 6.4 ns at the fast one, so falling bits in a reset get a later
+# window. Each reset holds the core's flops for 16 core cycles from the edge
+# at which it reaches them, of which the timing checks take 15 (130 ns) as
+# in reset.
+RESET_CLOCK_RUN         := +test=reset_clock
+RESET_CLOCK_OUT          = $(CHECKS_OUT)/reset_clock
+RESET_CLOCK_WINDOWS_slow := +reset_window_ns=12.0:17.0
+RESET_CLOCK_WINDOWS_fast := +reset_window_ns=5.0:7.5
+
+.PHONY: check-reset-clock-sdf-slow check-reset-clock-sdf-fast
+check-reset-clock-sdf-slow check-reset-clock-sdf-fast: check-reset-clock-sdf-%:
+	$(MAKE) --no-print-directory BIST_RUN=$(RESET_CLOCK_RUN) BIST_NETLIST_OUT=$(RESET_CLOCK_OUT) \
+	    'BIST_SDF_WINDOWS_$*=$(BIST_SDF_WINDOWS_$*) $(RESET_CLOCK_WINDOWS_$*)' \
+	    "BIST_SDF_TIMING_OPTIONS=--reset-from 'core reset reaches the framer at ([0-9.]+) ns' --reset-ns 130" \
+	    check-bist-sdf-$*

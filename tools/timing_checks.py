@@ -4,13 +4,17 @@
 # ==============================================================================
 """Sorts every row of a poppy -tchk_report file into a class and fails on the
 real ones. The pin of a row is the one whose SDF limit equals the row's
-limit; a row that matches no pin, or pins of two kinds, counts as real.
+limit; a row that matches no pin, or pins of two kinds, counts as real. A pin
+that the run holds at one value (--held, the scan enable in a functional run)
+has no edge and so breaks no check, and is no candidate.
 
   synchronizer  D of a synchronizer's first stage (asynchronous by design),
                 or SCD there where the limits of the two pins are alike
   scan data     SCD of a scan flop while scan_en is low, so the flop takes D
   settling      before the resets are released, while the netlist settles
                 from its unknown start
+  in reset      D of a flop with an asynchronous reset, while the core reset
+                that the bench asserts in mid-run holds it (--reset-from)
   real          any other
 
 Exit 0 with no real row, 1 with one, 2 when the report or the log can't be
@@ -100,6 +104,13 @@ def main():
     parser.add_argument('--settle-ns', type=float, required=True)
     parser.add_argument('--synchronizer', required=True,
                         help='regular expression of first synchronizer stages')
+    parser.add_argument('--held', action='append', default=[],
+                        help='a pin that the run holds constant; repeat for more')
+    parser.add_argument('--reset-from', default=None,
+                        help='regular expression of the log line that gives, in its first '
+                             'group, the time in ns at which a core reset holds the flops')
+    parser.add_argument('--reset-ns', type=float, default=0.0,
+                        help='how long each such reset holds them')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -114,13 +125,24 @@ def main():
         row['instance'] = row['instance'][len(prefix):]
     limits = read_limits(args.sdf, {row['instance'] for row in rows}, args.select)
     synchronizer = re.compile(args.synchronizer)
+    resets = []
+    if args.reset_from:
+        pattern = re.compile(args.reset_from)
+        with open(args.log) as stream:
+            for line in stream:
+                match = pattern.search(line)
+                if match:
+                    start = round(float(match.group(1)) * 1000)
+                    resets.append((start, start + round(args.reset_ns * 1000)))
+        if not resets:
+            stop(f'{args.log} has no line that matches {args.reset_from}')
 
-    classes = {'synchronizer': 0, 'scan data': 0, 'settling': 0, 'real': 0}
+    classes = {'synchronizer': 0, 'scan data': 0, 'settling': 0, 'in reset': 0, 'real': 0}
     lines = []
     for row in rows:
         kind = KINDS.get(row['check'])
         pins = {pin for check, pin, limit in limits.get(row['instance'], [])
-                if check == kind and abs(limit - int(row['limit'])) <= 1}
+                if check == kind and abs(limit - int(row['limit'])) <= 1 and pin not in args.held}
         pin = '/'.join(sorted(pins)) or '?'
         if int(row['t']) < args.settle_ns * 1000:
             name = 'settling'
@@ -128,6 +150,9 @@ def main():
             name = 'scan data'
         elif pins and pins <= {'D', 'SCD'} and synchronizer.search(row['instance']):
             name = 'synchronizer'
+        elif pins == {'D'} and 'rbp' in row['cell'] and \
+                any(start <= int(row['t']) <= end for start, end in resets):
+            name = 'in reset'
         else:
             name = 'real'
         classes[name] += 1
