@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage 12_eco
+load_stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "12_eco"}]
 
 foreach mode $::loaded_modes {
   set_mode $mode

@@ -12,7 +12,7 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 set ::env(MODES) func
-load_stage 12_eco
+load_stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "12_eco"}]
 set_mode func
 set_propagated_clock [all_clocks]
 
