@@ -27,7 +27,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: all synth synth-lanes floorplan place equiv equiv-synth equiv-place \
         early bench coverage flow-check flow-check-bad flow-check-routed flow-check-routed-bad \
-        check-tools ci signoff lint clean-synth FORCE
+        check-tools ci signoff lint clean-synth eco-bench FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -39,11 +39,13 @@ all: place
 
 # $(call stamp,FILES,SETTINGS): the stamp holds the sha256 of each input and
 # the settings, and is written only when that text changes, so a target that
-# depends on it is redone by content, not by date.
+# depends on it is redone by content, not by date. The release's and the
+# ECO's sign-off run side by side and both look at the release's stamps, so
+# each writes its own temporary file.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # ------------------------------------------------------------------------------
@@ -55,8 +57,8 @@ NETLIST   := $(SYNTH_OUT)/$(TOP).v
 
 $(SYNTH_OUT)/sources.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; printf '%s\n' $(RTL) > $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_OUT)/inputs.stamp: $(SYNTH_OUT)/sources.f FORCE
 	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(TOOL_FILES),$(SYNTH_SETTINGS))
@@ -281,6 +283,147 @@ equiv-place: $(PLACED_NETLIST) $(NETLIST)
 equiv: equiv-place
 
 # ------------------------------------------------------------------------------
+# Release 1.1 ECO: sources and synthesis
+# ------------------------------------------------------------------------------
+
+# The release's RTL, bench and tests stay as they are. The ECO's patches
+# (eco/*.patch, for patch -p1) are applied to a copy in build/eco/src, which
+# is made again whenever a source or a patch changes in content.
+ECO_OUT     := build/eco
+ECO_SRC     := $(ECO_OUT)/src
+ECO_TREES   := rtl tb tests
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch eco/tests.patch)
+ECO_INPUTS_SRC := $(shell find $(ECO_TREES) -type f | LC_ALL=C sort)
+
+$(ECO_SRC)/inputs.stamp: FORCE
+	$(call stamp,$(ECO_INPUTS_SRC) $(ECO_PATCHES),trees=$(ECO_TREES) patches=$(ECO_PATCHES))
+
+# A hunk that does not apply exactly fails the target; the listing of the
+# patched files is written last
+$(ECO_SRC)/patched.txt: $(ECO_SRC)/inputs.stamp
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_TREES)) $@ $(ECO_SRC)/patch.log
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	for patch in $(abspath $(ECO_PATCHES)); do \
+	    echo "$$patch" >> $(ECO_SRC)/patch.log; \
+	    ( cd $(ECO_SRC) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	        < $$patch ) >> $(ECO_SRC)/patch.log 2>&1 \
+	        || { cat $(ECO_SRC)/patch.log; echo "$$patch does not apply" >&2; exit 1; }; \
+	done
+	cd $(ECO_SRC) && find $(ECO_TREES) -type f | LC_ALL=C sort | xargs sha256sum > patched.txt.new
+	mv $@.new $@
+	@echo "$$(grep -c . $@) files in $(ECO_SRC), patched with $(or $(ECO_PATCHES),nothing)"
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/patched.txt
+
+ECO_SYNTH   := $(ECO_OUT)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
+
+$(ECO_SYNTH)/sources.f: $(ECO_SRC)/patched.txt FORCE
+	@mkdir -p $(@D)
+	@new=$@.new.$$$$; printf '%s\n' $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort > $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_SYNTH)/inputs.stamp: $(ECO_SYNTH)/sources.f FORCE
+	$(call stamp,$$(cat $(ECO_SYNTH)/sources.f) $(SDC) $(SYNTH_SCRIPT) $(TOOL_FILES),$(SYNTH_SETTINGS))
+
+$(ECO_NETLIST): $(ECO_SYNTH)/inputs.stamp
+	$(call synthesize,$(ECO_SYNTH),$(ECO_SYNTH)/sources.f,,)
+
+eco-synth: $(ECO_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Release 1.1 ECO: layout, GDS and views
+# ------------------------------------------------------------------------------
+
+ECO_NAME   := $(TOP)-eco
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_DESIGN := eco/design.json
+ECO_FLOW   := $(ECO_OUT)/flow
+ECO_STAGE  := 13_functional
+ECO_LAST   := $(ECO_FLOW)/$(ECO_STAGE)
+ECO_BASE   := $(FLOW_FILE_$(lastword $(FLOW_STAGES)))
+
+# The patch: the changed and new registers' cones of the patched synthesis,
+# against the release's synthesis and its routed netlist
+ECO_PATCH := $(ECO_OUT)/eco_patch.tcl
+
+$(ECO_PATCH): $(ECO_BASE).odb $(NETLIST) $(ECO_NETLIST) scripts/eco_patch.py
+	python3 scripts/eco_patch.py --old-synth $(NETLIST) --new-synth $(ECO_NETLIST) \
+	    --layout $(dir $(ECO_BASE))final.v --liberty $(SLOW_LIB_FILES) --hold scan_en=0 test_mode=0 \
+	    --patch $@.new --summary $(ECO_OUT)/eco_patch.txt > $(ECO_OUT)/eco_patch.out 2>&1 \
+	    || { cat $(ECO_OUT)/eco_patch.out; exit 1; }
+	@grep -vE '^ ' $(ECO_OUT)/eco_patch.txt | head -20
+	mv $@.new $@
+
+# The stage reads the release's routed database and chains and writes its
+# own database, DEF, netlist, parasitics, chains and reports into ECO_FLOW.
+# A new scan link with less than ECO_HOLD_MARGIN of hold gets the delay
+# cell, and each clock, reset or scan-enable leaf takes at most two of the
+# new registers, which keeps the leaves' slew within the clock limit.
+ECO_SETTINGS := ECO_SCAN_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_LEAF_NEW_SINKS=2
+
+$(ECO_LAST).stamp: $(ECO_BASE).odb $(ECO_PATCH) FORCE
+	$(call stamp,flow/eco_functional.tcl $(FLOW_COMMON) $(SDC) $(ECO_BASE).odb $(dir $(ECO_BASE))scan_chains.rpt \
+	    $(ECO_PATCH) $(TOOL_FILES),stage=$(ECO_STAGE) threads=$(THREADS) $(ECO_SETTINGS))
+
+$(ECO_LAST).odb: $(ECO_LAST).stamp
+	@mkdir -p $(ECO_FLOW)
+	RESULTS_DIR=$(ECO_FLOW) ECO_BASE_DB=$(ECO_BASE).odb ECO_BASE_CHAINS=$(dir $(ECO_BASE))scan_chains.rpt \
+	ECO_PATCH=$(ECO_PATCH) $(ECO_SETTINGS) $(PNR) -log $(ECO_FLOW)/eco_functional.log flow/eco_functional.tcl \
+	    > $(ECO_FLOW)/eco_functional.out 2>&1 \
+	    || { grep -E 'FLOW-ERROR|^\[?ERROR|^Error' $(ECO_FLOW)/eco_functional.out | tail -40; \
+	         tail -5 $(ECO_FLOW)/eco_functional.out; exit 1; }
+	$(call picture,$(ECO_FLOW)/final.def,$(ECO_LAST).png)
+
+# The release cells that the patch removes, as the frozen check of the ECO's
+# configuration lists them. The committed list must equal the one written
+# from the patch: a cell that the patch adds to it is reviewed first.
+ECO_REMOVED := signoff/$(TOP)_eco.removed.toml
+
+$(ECO_OUT)/removed.toml: $(ECO_PATCH)
+	@awk -v rule=$$(printf '%078d' 0 | tr 0 -) 'BEGIN { print "# " rule; print "# $(notdir $(ECO_REMOVED)) : release cells that the ECO removes"; print "# " rule; \
+	              print ""; print "# Written from the patch by make eco-removed"; print ""; print "[frozen]"; print "except = [" } \
+	      /^# / { group = substr($$0, 3) } \
+	      /^remove / { name = $$2; gsub(/[{}]/, "", name); \
+	                   if (group != last) { print "  # " tolower(substr(group, 1, 1)) substr(group, 2); last = group } \
+	                   print "  \"" name "\","; count++ } \
+	      END { print "]"; if (count == 0) exit 1 }' $< > $@.new
+	@mv $@.new $@
+
+.PHONY: eco-removed
+eco-removed: $(ECO_OUT)/removed.toml
+	@if diff -q $(ECO_REMOVED) $< > /dev/null; then \
+	     echo "$(ECO_REMOVED): the $$(grep -c '^  \"' $<) cells that the patch removes"; \
+	 else \
+	     diff $(ECO_REMOVED) $< | head -20; \
+	     echo "$(ECO_REMOVED) differs from the patch's list $<"; exit 1; \
+	 fi
+
+# The ECO's routed netlist against the patched RTL's synthesis, scan held
+# in functional mode as for the placed release
+ECO_FINAL_NETLIST := $(EQUIV_OUT)/eco_final/$(TOP).final.v
+
+$(ECO_FINAL_NETLIST): $(ECO_LAST).odb
+	$(call write_placed_netlist,$(ECO_LAST).odb,$@)
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_FINAL_NETLIST) $(ECO_NETLIST)
+	$(call equivalence,$(EQUIV_OUT)/eco,$(ECO_FINAL_NETLIST),$(ECO_SYNTH),$(FUNCTIONAL_MODE))
+
+# The GDS and the hand-off views of the ECO's layout by the release's recipes
+ECO_GDS_SETTINGS := GDS_DEF=$(ECO_FLOW)/final.def GDS_OUT=$(ECO_FLOW)
+
+.PHONY: eco-layout eco-gds eco-views
+eco-layout: $(ECO_LAST).odb
+
+eco-gds: $(ECO_LAST).odb
+	$(MAKE) --no-print-directory $(ECO_GDS_SETTINGS) gds
+
+eco-views: $(ECO_LAST).odb
+	$(MAKE) --no-print-directory $(ECO_GDS_SETTINGS) VIEWS_DB=$(ECO_LAST).odb VIEWS_OUT=$(ECO_FLOW)/views views
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -291,6 +434,9 @@ early: $(PLACED_DB)
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+
+eco-bench: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff_eco_bench
 
 # Line and branch coverage of the RTL over all bench runs (at least 90%)
 coverage:
@@ -353,19 +499,70 @@ SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-
                   check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad \
                   check-macro-stripe-bad cell-kinds report-paths report-windows maps
 
-signoff: $(FINAL_DB) gds
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary.txt; failed=0; \
+# $(call signoff_steps,OUT,CONFIG,FLOW_OUT,SETTINGS,STEPS)
+define signoff_steps
+	@mkdir -p $(1); rm -f $(1)/summary.txt; failed=0; \
 	start=$$(date +%s); \
-	if $(SIGNOFF) run $(CONFIG) -D flow=$(patsubst build/%,%,$(FLOW_OUT)) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/signoff.log 2>&1; \
+	if $(SIGNOFF) run $(2) -D flow=$(patsubst build/%,%,$(3)) $(SIGNOFF_FLAGS) > $(1)/signoff.log 2>&1; \
 	    then result=pass; else result=FAIL; failed=1; fi; \
-	tail -3 $(SIGNOFF_OUT)/signoff.log; \
-	printf '%-22s %-5s %6d s\n' signoff $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_OUT)/summary.txt; \
-	for step in $(SIGNOFF_CHECKS) views; do \
+	tail -3 $(1)/signoff.log; \
+	printf '%-22s %-5s %6d s\n' signoff $$result $$(( $$(date +%s) - start )) | tee -a $(1)/summary.txt; \
+	for step in $(5); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $(SIGNOFF_CHECK_SETTINGS) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; \
-	    else result=FAIL; failed=1; tail -20 $(SIGNOFF_OUT)/$$step.log; fi; \
-	    printf '%-22s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	    if $(MAKE) --no-print-directory $(4) $$step > $(1)/$$step.log 2>&1; then result=pass; \
+	    else result=FAIL; failed=1; tail -20 $(1)/$$step.log; fi; \
+	    printf '%-22s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(1)/summary.txt; \
 	done; \
+	exit $$failed
+endef
+
+.PHONY: signoff-release signoff-eco
+
+signoff-release: $(FINAL_DB) gds
+	$(call signoff_steps,$(SIGNOFF_OUT),$(CONFIG),$(FLOW_OUT),$(SIGNOFF_CHECK_SETTINGS),$(SIGNOFF_CHECKS) views)
+
+# The ECO's sign-off and the same checks on its database, RTL and bench, each
+# into build/eco/checks, with the summary in build/eco/signoff_checks
+ECO_SIGNOFF_OUT    := $(ECO_OUT)/signoff_checks
+ECO_SIGNOFF_DIR    := build/signoff/$(ECO_NAME)
+ECO_CHECKS         := $(ECO_OUT)/checks
+ECO_FINAL_DEF      := $(ECO_FLOW)/final.def
+ECO_CHECK_SETTINGS := FLOW_LAST=$(ECO_LAST) PLACED_DB=$(ECO_LAST).odb PLACED_DEF=$(ECO_FINAL_DEF) \
+                      ROUTED_DEF=$(ECO_FINAL_DEF) CI_OUT=$(ECO_CHECKS)/flow_check \
+                      CHECKS_OUT=$(ECO_CHECKS) CHECK_ROOT=$(ECO_SRC)/ DESIGN_JSON=$(ECO_DESIGN) \
+                      SCAN_FLUSH_DB=$(ECO_LAST).odb BIST_NETLIST_DB=$(ECO_LAST).odb CLOCK_DB=$(ECO_LAST).odb \
+                      IR_DIR=$(ECO_SIGNOFF_DIR)/ir IR_OUT=$(ECO_CHECKS)/ir \
+                      MACRO_WIRES_DEF=$(ECO_FINAL_DEF) MACRO_WIRES_OUT=$(ECO_CHECKS)/macro_wires \
+                      CLOCK_SPEF_slow=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+                      CLOCK_SPEF_fast=$(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
+                      WINDOWS_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics REPORT_DIR=$(ECO_FLOW) \
+                      CELL_KINDS_OUT=$(ECO_CHECKS)/cell_kinds.txt CELL_KINDS_NETLIST=$(ECO_NETLIST) \
+                      CELL_KINDS_DEF=$(ECO_FINAL_DEF) MAPS_DEF=$(ECO_FINAL_DEF) MAPS_OUT=$(ECO_CHECKS)/maps \
+                      $(ECO_GDS_SETTINGS) VIEWS_OUT=$(ECO_FLOW)/views
+ECO_SIGNOFF_CHECKS := $(filter-out flow-check flow-check-bad,$(SIGNOFF_CHECKS)) \
+                      $(addprefix check-sram-fault-rtl-,$(SRAM_FAULT_KINDS)) $(SRAM_FAULT_SDF) \
+                      check-reset-clock-sdf-slow check-reset-clock-sdf-fast \
+                      report-ir-change eco-removed eco-equiv
+
+signoff-eco: eco-gds
+	$(call signoff_steps,$(ECO_SIGNOFF_OUT),$(ECO_CONFIG),$(ECO_FLOW),$(ECO_CHECK_SETTINGS),$(ECO_SIGNOFF_CHECKS) views)
+
+# One step of the ECO's list alone, as signoff-eco runs it: make
+# eco-step-check-clock runs check-clock on the ECO. Give it no THREADS: the
+# stamps of every layout stage hold the thread count, so another one
+# rebuilds the release's layout before the step.
+eco-step-%:
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $*
+
+# Release 1.0's layout first, then its sign-off beside the ECO's, which
+# builds on that layout; each runs to its end even when the other fails
+signoff:
+	$(MAKE) --no-print-directory $(FINAL_DB)
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-release > build/signoff_release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > build/signoff_eco.log 2>&1 || failed=1; \
+	wait $$release || failed=1; \
+	cat $(SIGNOFF_OUT)/summary.txt; cat $(ECO_SIGNOFF_OUT)/summary.txt; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------
@@ -374,13 +571,16 @@ signoff: $(FINAL_DB) gds
 
 # The routed layout with its clock tree over it, alone and with the signal
 # wiring; doc/images holds copies of the closing run's maps
-MAP_LEFS = $(SC_LEF) $(IO_LEFS) $(MACRO_LEFS)
+MAP_LEFS  = $(SC_LEF) $(IO_LEFS) $(MACRO_LEFS)
+MAPS_DEF ?= $(FLOW_OUT)/final.def
+MAPS_OUT ?= $(FLOW_OUT)
 .PHONY: maps
 maps: $(FLOW_LAST).odb
-	python3 scripts/layout_map.py --def $(FLOW_OUT)/final.def --lef $(MAP_LEFS) \
-	    --out $(FLOW_OUT)/bdp_chip_clock.png --um-per-pixel 4
-	python3 scripts/layout_map.py --def $(FLOW_OUT)/final.def --lef $(MAP_LEFS) \
-	    --out $(FLOW_OUT)/bdp_chip_map.png --um-per-pixel 5 --signals
+	@mkdir -p $(MAPS_OUT)
+	python3 scripts/layout_map.py --def $(MAPS_DEF) --lef $(MAP_LEFS) \
+	    --out $(MAPS_OUT)/bdp_chip_clock.png --um-per-pixel 4
+	python3 scripts/layout_map.py --def $(MAPS_DEF) --lef $(MAP_LEFS) \
+	    --out $(MAPS_OUT)/bdp_chip_map.png --um-per-pixel 5 --signals
 
 # ------------------------------------------------------------------------------
 # Paths that the plan budgets
@@ -388,22 +588,27 @@ maps: $(FLOW_LAST).odb
 
 # Slack of the lane accumulate loops, the lanes' best-segment registers and
 # the tracker on the routed layout at the slow corner, each worst path with
-# its clocks expanded, into $(FLOW_OUT)/paths_report
+# its clocks expanded, into $(REPORT_DIR)/paths_report. Both reports load
+# the database REPORT_STAGE of REPORT_DIR and write beside it.
+REPORT_DIR   ?= $(FLOW_OUT)
+REPORT_STAGE ?= $(notdir $(FLOW_LAST))
+REPORT_RUN    = RESULTS_DIR=$(REPORT_DIR) REPORT_STAGE=$(REPORT_STAGE) $(PNR)
+
 .PHONY: report-paths
-report-paths: $(FLOW_LAST).odb
-	$(PNR) -log $(FLOW_OUT)/report_paths.log flow/report_paths.tcl > $(FLOW_OUT)/report_paths.out 2>&1 \
-	    || { tail -20 $(FLOW_OUT)/report_paths.out; exit 1; }
-	cat $(FLOW_OUT)/paths_report/summary.txt
+report-paths: $(REPORT_DIR)/$(REPORT_STAGE).odb
+	$(REPORT_RUN) -log $(REPORT_DIR)/report_paths.log flow/report_paths.tcl > $(REPORT_DIR)/report_paths.out 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/report_paths.out; exit 1; }
+	cat $(REPORT_DIR)/paths_report/summary.txt
 
 # Setup and hold windows at the output pins and the out_clk delay, on the
-# SPEF files of the whole sign-off, into $(FLOW_OUT)/windows_report.txt
+# SPEF files of the whole sign-off, into $(REPORT_DIR)/windows_report.txt
 WINDOWS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
 .PHONY: report-windows
-report-windows: $(FLOW_LAST).odb
+report-windows: $(REPORT_DIR)/$(REPORT_STAGE).odb
 	WINDOWS_SPEF_slow=$(WINDOWS_SPEF_DIR)/slow_1p08V_125C.spef WINDOWS_SPEF_fast=$(WINDOWS_SPEF_DIR)/fast_1p32V_m40C.spef \
-	$(PNR) -log $(FLOW_OUT)/report_windows.log flow/report_windows.tcl > $(FLOW_OUT)/report_windows.out 2>&1 \
-	    || { tail -20 $(FLOW_OUT)/report_windows.out; exit 1; }
-	cat $(FLOW_OUT)/windows_report.txt
+	$(REPORT_RUN) -log $(REPORT_DIR)/report_windows.log flow/report_windows.tcl > $(REPORT_DIR)/report_windows.out 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/report_windows.out; exit 1; }
+	cat $(REPORT_DIR)/windows_report.txt
 
 # ------------------------------------------------------------------------------
 # Cells that the layout adds
@@ -411,11 +616,13 @@ report-windows: $(FLOW_LAST).odb
 
 # The routed layout's standard cells against the synthesized netlist, the
 # added ones by kind (clock tree, repair, hold, diodes, ties, lock-up latches)
-CELL_KINDS_OUT ?= build/checks/cell_kinds.txt
+CELL_KINDS_OUT     ?= build/checks/cell_kinds.txt
+CELL_KINDS_NETLIST ?= $(NETLIST)
+CELL_KINDS_DEF     ?= $(FLOW_OUT)/final.def
 .PHONY: cell-kinds
 cell-kinds: $(FLOW_LAST).odb
 	@mkdir -p $(dir $(CELL_KINDS_OUT))
-	python3 scripts/cell_kinds.py --netlist $(NETLIST) --def $(FLOW_OUT)/final.def | tee $(CELL_KINDS_OUT)
+	python3 scripts/cell_kinds.py --netlist $(CELL_KINDS_NETLIST) --def $(CELL_KINDS_DEF) | tee $(CELL_KINDS_OUT)
 
 # ------------------------------------------------------------------------------
 # Signal wires over the macros
@@ -491,6 +698,24 @@ check-ir-bad:
 	        echo "IR check on the bad input: failed as it must, at $$(cat $(IR_OUT)/bad/pin.txt)"; \
 	    else echo "IR check on the bad input: not caught (exit $$status)"; exit 1; fi
 
+# The worst and mean drop of each rail beside the release's check, from the
+# two reports; a rail missing from either, or a line not read, fails
+IR_RELEASE ?= build/checks/ir/ir.rpt
+
+.PHONY: report-ir-change
+report-ir-change:
+	$(call check_inputs,$(IR_RELEASE) $(IR_OUT)/ir.rpt)
+	@awk 'FNR == 1 { file++ } \
+	      / pins  worst / { if ($$5 !~ /^[0-9.]+$$/ || $$9 !~ /^[0-9.]+$$/) { print "unread: " $$0; bad = 1; next } \
+	                       if (!($$1 in rails)) order[++count] = $$1; worst[file, $$1] = $$5; mean[file, $$1] = $$9; rails[$$1] = 1 } \
+	      END { printf "%-5s %14s %14s %10s %14s %14s\n", "rail", "release worst", "this worst", "change", "release mean", "this mean"; \
+	            for (number = 1; number <= count; number++) { rail = order[number]; \
+	                if (!((1, rail) in worst) || !((2, rail) in worst)) { print "rail " rail " missing from a report"; bad = 1; continue } \
+	                printf "%-5s %11.2f mV %11.2f mV %+7.2f mV %11.2f mV %11.2f mV\n", rail, worst[1, rail], worst[2, rail], \
+	                    worst[2, rail] - worst[1, rail], mean[1, rail], mean[2, rail] } \
+	            if (count == 0) { print "no rail in the reports"; bad = 1 } \
+	            exit bad }' $(IR_RELEASE) $(IR_OUT)/ir.rpt | tee $(IR_OUT)/change.txt
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -499,16 +724,31 @@ CI_OUT   := build/ci
 CI_STEPS := check-tools bench coverage check-activity check-activity-bad synth place equiv-place early \
             flow-check flow-check-bad
 
-# Every step runs even after one fails, so that a run shows all its faults;
-# the summary lists each step with its result and time.
-ci:
-	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/summary.txt; failed=0; \
-	for step in $(CI_STEPS); do \
+# The ECO's lock, design, bench and mutants, and its synthesis, in a second
+# lane beside the release's steps, so that the two benches together keep the
+# run near 20 minutes. The ECO's synthesis follows its bench, some minutes
+# ahead of the release's.
+CI_ECO_STEPS := eco-src eco-bench eco-synth
+
+# $(call ci_lane,STEPS,SUMMARY): every step runs even after one fails, so
+# that a run shows all its faults; the summary lists each step with its
+# result and time
+define ci_lane
+	failed=0; for step in $(1); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then result=pass; \
 	    else result=FAIL; failed=1; tail -30 $(CI_OUT)/$$step.log; fi; \
-	    printf '%-16s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI_OUT)/summary.txt; \
-	done; \
+	    printf '%-16s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(2); \
+	done; exit $$failed
+endef
+
+# The ECO lane's lines follow the release's in the summary
+ci:
+	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/summary.txt $(CI_OUT)/summary_eco.txt; failed=0; \
+	( $(call ci_lane,$(CI_ECO_STEPS),$(CI_OUT)/summary_eco.txt) ) & eco=$$!; \
+	( $(call ci_lane,$(CI_STEPS),$(CI_OUT)/summary.txt) ) || failed=1; \
+	wait $$eco || failed=1; \
+	cat $(CI_OUT)/summary_eco.txt >> $(CI_OUT)/summary.txt; \
 	exit $$failed
 
 check-tools:

@@ -193,9 +193,13 @@ corner power, simultaneous switching, ESD).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: lock, design, bench, mutants, coverage, the activity checks, synthesis, the layout through placement, equivalence, the early sign-off and the target check |
+| `make ci` | the test command of CI: lock, design, bench, mutants, coverage, the activity checks, synthesis, the layout through placement, equivalence, the early sign-off and the target check; beside them the release 1.1 ECO's lock, design, bench and mutants and its synthesis |
 | `make eco gds` | the layout to the last stage's routed database and the GDS |
-| `make signoff` | all of the above from a clean checkout, the whole sign-off, the own checks and the views |
+| `make signoff` | all of the above from a clean checkout, the whole sign-off, the own checks and the views, then the same for the release 1.1 ECO (`make signoff-release`, `make signoff-eco`) |
+| `make eco-src`, `make eco-synth` | the release 1.1 ECO's patches (`eco/*.patch`) applied to a copy of `rtl/`, `tb/` and `tests/` in `build/eco/src`, and its synthesis in `build/eco/synth` |
+| `make eco-layout`, `make eco-gds`, `make eco-views` | the ECO stage on the release's routed database into `build/eco/flow`, its GDS and its hand-off views |
+| `make eco-bench`, `make eco-equiv`, `make eco-removed` | the ECO's lock, design, bench and mutants; its routed netlist proved against its synthesis; its list of removed release cells against the patch |
+| `make eco-step-STEP` | one step of the ECO's sign-off list alone on the ECO, such as `make eco-step-check-clock` |
 | `make virus` | the power-virus bench run alone; prints its `FIGURE` lines |
 | `make views` | the hand-off views of the closed layout into `build/flow/views`, SDF per corner among them |
 | `make maps`, `make report-paths`, `make report-windows`, `make cell-kinds` | layout maps, budgeted paths, output windows on sign-off's SPEF, cells the layout adds |
