@@ -18,3 +18,22 @@ bdp_chip,setup_slack_ns,0.552655
 bdp_chip,synth_cells,37232
 bdp_chip,timed_endpoints,88286
 bdp_chip,wire_length_um,4.53397e+06
+bdp_chip-eco,bench_detect_cycles,6206
+bdp_chip-eco,bench_lanes,2
+bdp_chip-eco,bench_virus_end_ns,825207
+bdp_chip-eco,bench_virus_start_ns,771240
+bdp_chip-eco,cell_area_um2,885919
+bdp_chip-eco,core_area_um2,5.11366e+06
+bdp_chip-eco,detect_cycles_at_4_lanes,3103
+bdp_chip-eco,die_area_um2,8.89232e+06
+bdp_chip-eco,excepted_endpoints,2970
+bdp_chip-eco,exceptions,32
+bdp_chip-eco,hold_slack_ns,0.063566
+bdp_chip-eco,max_delays_ns,86.085
+bdp_chip-eco,multicycles,1
+bdp_chip-eco,period_ns,8.695
+bdp_chip-eco,power_mw,150.349
+bdp_chip-eco,setup_slack_ns,0.562805
+bdp_chip-eco,synth_cells,37342
+bdp_chip-eco,timed_endpoints,91579
+bdp_chip-eco,wire_length_um,4.80893e+06
