@@ -212,8 +212,8 @@ the ECO's plan. D3, D4 and D5 are closed in release 1.1.
        (specification 19.2).
      - A mask bit stuck at 1, planted in the macro model of one bank, is
        missed by release 1.0 and found by release 1.1 on the RTL and on the
-       final netlist. A mask bit stuck at 0 is found by both releases, by the
-       full-word writes.
+       final netlist with the delays of both corners (run R08). A mask bit
+       stuck at 0 is found by both releases, by the full-word writes.
    * - D5
      - The output clock's divider and the frame output registers clear
        asynchronously on the synchronized core reset. A core reset in
@@ -226,8 +226,11 @@ the ECO's plan. D3, D4 and D5 are closed in release 1.1.
      - A bench assertion on the length of every ``out_clk`` phase, in every
        run, and the run ``reset_clock``, which asserts the core reset at each
        offset within the ``out_clk`` period and at four frame words. On
-       release 1.0 it fails at 161,541.244 ns (core cycle 18,577) with a high
-       phase of zero length in the RTL.
+       release 1.0 it fails at 821,011.100 ns (core cycle 94,413) with a high
+       phase of zero length in the RTL, and with five high phases of 4.652 ns
+       on release 1.0's netlist with the slow delays. Release 1.1 passes on
+       the RTL and on the ECO's netlist with the delays of both corners
+       (run R08).
    * - D6
      - A multicycle hold given only from the framer's output registers also
        moves the hold check of ``out_valid`` into the framer's clock-gate

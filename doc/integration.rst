@@ -27,7 +27,9 @@ folder ``views`` beside the final database, and ``make signoff`` builds them
 as one of its steps. A missing or empty view fails the target, and the
 folder also holds ``bdp_chip.sha256`` with the checksum of every view. The
 logs and the models' copy of the constraints stay in its ``work`` folder.
-None of the views is kept under version control.
+None of the views is kept under version control. The views of release 1.1,
+the functional ECO on release 1.0's layout, are built the same way by
+``make eco-views`` into ``build/eco/flow/views``.
 
 ==========================  ========================================================
 File                        Content
@@ -319,6 +321,17 @@ flush takes up to 80 ``rx_clk`` cycles (800 ns). A ring reset alone clears
 the ring's copies of the registers while the core keeps its own, so the
 host writes the configuration again after it.
 
+In release 1.1 the ``out_clk`` divider and the frame outputs clear at the
+first ``core_clk`` edge at which the synchronized core reset is low. At that
+edge ``out_clk`` falls, or stays low if it was low, and it stays low for the
+whole reset. It rises at the first core edge after the synchronized reset is
+released. Every phase at the pin therefore lasts a core period, less the
+difference between the rise and fall delays of the output path, and the
+frame outputs never change as ``out_clk`` rises. A frame that the reset cuts
+short ends without ``out_last`` and must be dropped. In release 1.0 the
+divider and the outputs cleared between core edges, so a reset just after
+the edge at which ``out_clk`` rose cut its high phase short.
+
 6 Board timing
 ==============
 
@@ -439,6 +452,13 @@ run as follows:
    value.
 4. Drop ``bist_en``. The core returns to idle.
 5. Load the windows again, since BIST overwrites both tables.
+
+In release 1.1 a run is 18,432 operation cycles, three passes of March C-
+and two elements of half-masked writes on the history banks, and
+``bist_done`` rises 18,444 core cycles (160.4 us) after ``bist_en``, give or
+take one cycle. Release 1.0 ran 10,240 operation cycles and raised
+``bist_done`` after 10,252. Both leave the macros at the checkerboard
+background.
 
 8 Power and IR drop
 ===================

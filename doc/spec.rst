@@ -774,8 +774,10 @@ sections hold for release 1.0.
 The ``out_clk`` divider and the frame output registers clear synchronously,
 at the first core edge at which the synchronized core reset is low. The
 divider otherwise toggles at every core edge. The pin therefore changes only
-at core edges, and every high and every low phase at the pin lasts at least
-one core period (8.695 ns), with or without a reset.
+at core edges, and every high and every low phase lasts at least one core
+period (8.695 ns), with or without a reset. At the pin a phase is shorter or
+longer than that by the difference between the rise and fall delays of the
+output path, as it is outside a reset.
 
 - A reset asserted while ``out_clk`` is high ends the high phase at the next
   core edge, one core period after it began.
@@ -877,7 +879,7 @@ and the 384 pins of ``A_BIST_DIN[63:32]`` of the 12 history banks.
 =================  ======  ==================================================
 Figure             Goal    Derivation
 =================  ======  ==================================================
-cells_added        1,200   511 patch cells (36 registers, 424 gates, 51 ties),
+cells_added        1,200   507 patch cells (36 registers, 420 gates, 51 ties),
                            8 mask trees of 14 buffers for 96 pins at a fanout
                            of 8, 24 data nets of 16 pins with 2 buffers each,
                            and about 250 for hold repair at the macros' BIST
@@ -886,8 +888,8 @@ cells_removed      1,200   768 tie cells on ``A_BIST_BM``, 2 registers and
                            the 354 gates and buffers of the old next-state
                            cones that no longer drive a live load
 cells_moved        0       every release cell is held in place
-nets_rerouted      4,500   about 1,450 nets whose pins change, and three
-                           times that, since the detailed router also moves
-                           neighbouring wires in each region it reopens (an
-                           estimate)
+nets_rerouted      4,500   about 1,450 nets that the ECO routes again or anew,
+                           and three times that, since the detailed router
+                           also moves neighbouring wires in each region it
+                           reopens (an estimate)
 =================  ======  ==================================================

@@ -20,6 +20,7 @@ R04    GDS, sign-off   d7de190   0.03 [3]_   0.00        -0.94      0          7
 R05    GDS, sign-off   58b4a2e   0.55 [4]_   0.00        -0.05      1 [5]_     0      880,929 um2      status hold, 2 antennas
 R06    GDS, sign-off   50b9088   0.55 [4]_   0.00        0.07       1 [5]_     0      881,044 um2      SIGNOFF PASS
 R07    GDS, sign-off   2d283cd   0.55 [4]_   0.00        0.07       1 [5]_     0      881,044 um2      R06 again, BIST with SDF
+R08    GDS, sign-off   5e06a55   0.56 [4]_   0.00        0.06       1 [5]_     0      885,920 um2      release 1.1 ECO, both pass
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
@@ -33,6 +34,7 @@ R07    GDS, sign-off   2d283cd   0.55 [4]_   0.00        0.07       1 [5]_     0
 .. [4] Sign-off slack of the whole run from a clean checkout
    (``make signoff``), worst over func and bist at the slow corner; hold is
    ``status[1]`` at the fast corner in R05 and the worst of all modes and
-   corners in R06 and R07 (+0.065 ns, slow).
+   corners in R06 and R07 (+0.065 ns, slow). R08's row is release 1.1's
+   ECO (+0.064 ns hold, slow); release 1.0 in R08 equals R07.
 .. [5] One congested gcell at a bank corner, which the detailed router
    routed clean (0 markers).

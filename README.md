@@ -3,46 +3,40 @@
 Durgan-BDP is a full chip in IHP SG13G2 that takes the beamformed samples of a
 multibeam echosounder and returns one bottom detection for each of 256 beams
 per ping. It runs at 115 MHz, holds 14 SRAM macros (twelve history banks and
-two tables) and 47,682 placed standard cells at two detector lanes, inside a
-96-pad ring. The layout is routed and streamed to a GDS with seal ring and
-fill, and the whole sign-off passes on it from a clean checkout
-(`SIGNOFF PASS`, run R07, commit 2d283cd, which rebuilt the layout of R06
-byte for byte). Nothing stands on the pending list.
+two tables) and about 48,000 placed standard cells at two detector lanes,
+inside a 96-pad ring. The layout is routed and streamed to a GDS with seal
+ring and fill. Release 1.1 is a functional ECO on the routed database of
+release 1.0, which closes three review findings on the output clock at a
+core reset and on the memory BIST. `make signoff` rebuilds both releases
+from a clean checkout, and both pass the whole sign-off (`SIGNOFF PASS`,
+run R08, commit 5e06a55). Nothing stands on the pending list.
 
-![Routed layout with its clock tree](doc/images/bdp_chip_map.png)
+![Routed layout with its clock tree](doc/images/bdp_chip_1_1_map.png)
 
-The map shows the routed layout of runs R06 and R07: the four pods of three history
+The map shows the routed layout of release 1.1 (run R08): the four pods of three history
 banks (grey) around the central spine, the window table in the north band
 and the detection buffer in the south band, the cells (faint), the signal
 wiring (blue), the clock nets (orange) and the clock buffers (red). The
 clock trunk runs from the core clock pad at the north-east corner along the
 north band and down the spine. The map is drawn by `scripts/layout_map.py`
-(`make maps`); `doc/images/bdp_chip_clock.png` shows the clock tree alone
-and `doc/images/bdp_chip_routed.png` the layout as the layout tool draws it.
+(`make maps`); `doc/images/bdp_chip_1_1_clock.png` shows the clock tree
+alone, `doc/images/bdp_chip_map.png` and `bdp_chip_clock.png` release 1.0
+(R06), and `doc/images/bdp_chip_routed.png` release 1.0 as the layout tool
+draws it.
 
 ## Status
 
-Run R07 (run record R07) is `make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone of commit 2d283cd with an empty build folder, 8 threads. Its verdict
-was `SIGNOFF PASS bdp_chip: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`, every own check passed in the same run, and the
-release run passed on its build (`SIGNOFF PASS bdp_chip: 30 passed`). Since R06 the layout scripts
-call the router's own commands and options only through the hook in
-`tools/`, the clock check lists the slew at every tree pin, and the memory
-BIST also runs on the final netlist with the routed delays of the slow and
-fast corners. Every stage's DEF and every sign-off figure of R07 equals
-R06's, so the figures below hold for both runs.
+Run R08 (run record R08) is `make signoff SIGNOFF_FLAGS=--record` on a fresh
+clone of commit 5e06a55 with an empty build folder, 8 threads. It rebuilt
+release 1.0's layout byte for byte, signed it off (`SIGNOFF PASS bdp_chip:
+29 passed`), built the release 1.1 ECO on it and signed that off beside it
+(`SIGNOFF PASS bdp_chip-eco: 30 passed; not applicable: rebuilt, levels,
+faults, record`). Every own check passed on both releases in the same run (35 steps on release 1.0, 48 on release 1.1). The release run on the ECO's
+configuration then passed on the same build (`SIGNOFF PASS bdp_chip-eco: 31 passed; not applicable: rebuilt, levels, faults`, with the record compared (21 of 21)).
 
-Run R06 (run record R06), the same command on commit 50b9088, gave the same
-verdict and is release 1.0 (section below).
-
-Closed in R06: the hold miss of `status[1]`, the two antenna ratios and the
-two read words on bank corners that R05 left. A last layout stage, `eco`
-(`flow/eco.tcl`), reads the routed design as sign-off does (capacitance
-scaled by 1.12 and 0.88 at the slow and fast corners, board-side pad nets
-unextracted), repairs hold there, puts a diode at each pin that OpenROAD's
-antenna count of the routed DEF names, and routes the read words that lay
-on a macro again with Metal5 closed there.
+Run R06 (commit 50b9088) is release 1.0, and R07 repeated it with the
+memory BIST on routed delays. The figures of release 1.0 below are those of
+R07, which R08 reproduced.
 
 ## RTL freeze
 
@@ -68,74 +62,86 @@ b6a3f40 and b42b5ff, specification 12) finds it, and a BIST run grows from
 ## Targets against results
 
 The table gives each target of the specification against its figure in run
-R07 (commit 2d283cd), which equals R06's (commit 50b9088). Slack is the sign-off command's, at the slow corner
+R08 (commit 5e06a55), for release 1.0 (whose figures equal R06's and R07's)
+and for release 1.1. Slack is the sign-off command's, at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns of setup uncertainty, and hold
 at the fast corner (1.32 V, -40 C), one corner at a time on extracted
 parasitics.
 
-| Target | Limit | Result | State |
-|---|---|---|---|
-| Placed cells | about 32,000 | 47,682 standard cells (37,232 at synthesis by sign-off's count); the plan's corrected size is about 47,000 | as planned |
-| Detection time at 4-lane scale | 4,100 cycles | 3,103 (6,206 cycles at 2 lanes, bench) | met |
-| Setup, every mode | 0 ns, TNS 0 | func and bist +0.553 ns slow, +1.104 typical, +1.193 fast; shift and capture +16.926 | met |
-| Hold, inside the core | 0 ns | +0.065 ns slow, +0.075 ns fast, every mode | met |
-| Output bus to the forwarded clock | 7.0 ns, hold 0 | setup +0.908 ns slow; hold +8.034 ns fast (`make report-windows`) | met |
-| Status pins | 12 ns settle, 3.3 ns hold | setup +0.687 ns slow; hold +0.142 ns fast (`make report-windows`) | met |
-| Core clock insertion from the pad | 3.5 ns | 2.413 to 2.740 ns slow, 1.034 to 1.205 ns fast, every mode (R04: 2.538 to 2.967 and 1.166 to 1.370) | met |
-| Core clock skew | 0.6 ns | 0.327 ns slow, 0.171 ns fast (R04: 0.430 and 0.204); largest slew at a tree pin 0.322 and 0.160 ns, at a sink 0.116 and 0.047 ns | met |
-| Slew, capacitance, fanout | Liberty limits | 37 of 37 items passed | met |
-| Static IR drop at 1.25 x virus power | 2% per rail | VDD 1.027%, VSS 0.854% | met |
-| Power over the virus detection phase | -- | 150.0 mW at the typical corner, 95.0 mW of it in the macros (their typical view) | recorded |
-| DRC with density, LVS | clean | DRC 3 of 3 items with density, LVS 25 of 25 | met |
-| Antennas | ratio 200 | 1 of 1 items passed | met |
-| Read buses over macros (R1) | none | no read word over a macro; 52 control and clock nets cross flat banks and tables | met |
-| History read capture | within 50 um | at most 43.3 um from every `A_DOUT` pin | met |
-| Lane accumulate loop | below 4 ns | +2.844 ns of slack in the 8.695 ns cycle (routed, slow, `make report-paths`) | met in the cycle |
+| Target | Limit | Release 1.0 | Release 1.1 | State |
+|---|---|---|---|---|
+| Placed cells | about 32,000 | 47,682 standard cells (37,232 at synthesis by sign-off's count) | 47,519 (37,342 at synthesis) | as the plan's corrected 47,000 |
+| Detection time at 4-lane scale | 4,100 cycles | 3,103 (6,206 cycles at 2 lanes, bench) | 3,103 | met |
+| Setup, every mode | 0 ns, TNS 0 | func and bist +0.553 ns slow, +1.104 typical, +1.193 fast; shift and capture +16.926 | +0.563 slow, +1.307 typical, +1.305 fast; shift and capture +16.877 | met |
+| Hold, inside the core | 0 ns | +0.065 ns slow, +0.075 ns fast, every mode | +0.064 slow, +0.070 fast | met |
+| Output bus to the forwarded clock | 7.0 ns, hold 0 | setup +0.908 ns slow; hold +8.034 ns fast (`make report-windows`) | +1.259; +7.833 | met |
+| Status pins | 12 ns settle, 3.3 ns hold | setup +0.687 ns slow; hold +0.142 ns fast | +0.587; +0.186 | met |
+| Core clock insertion from the pad | 3.5 ns | 2.413 to 2.740 ns slow, 1.034 to 1.205 ns fast, every mode | 2.436 to 2.775, 1.042 to 1.221 | met |
+| Core clock skew | 0.6 ns | 0.327 ns slow, 0.171 ns fast; largest slew at a tree pin 0.322 and 0.160 ns | 0.339 and 0.179; 0.322 and 0.167 | met |
+| Slew, capacitance, fanout | Liberty limits | 37 of 37 items passed | 37 of 37 | met |
+| Static IR drop at 1.25 x virus power | 2% per rail | VDD 1.027%, VSS 0.854% | VDD 1.032%, VSS 0.863% | met |
+| Power over the virus detection phase | -- | 150.0 mW at the typical corner, 95.0 mW of it in the macros (their typical view) | 150.4 mW | recorded |
+| DRC with density, LVS | clean | DRC 3 of 3 items with density, LVS 25 of 25 | the same | met |
+| Antennas | ratio 200 | 1 of 1 items passed | 1 of 1 | met |
+| Read buses over macros (R1) | none | no read word over a macro; 51 control and clock nets cross flat banks and tables | none; 66 nets cross (the ECO's mask and data nets among them) | met |
+| History read capture | within 50 um | at most 43.3 um from every `A_DOUT` pin | unchanged (no release cell moved) | met |
+| Lane accumulate loop | below 4 ns | +2.844 ns of slack in the 8.695 ns cycle (`make report-paths`) | +2.815 | met in the cycle |
+| ECO size (specification 19.5) | 1,200 added, 1,200 removed, 0 moved, 4,500 nets | -- | 961 added, 1,124 removed, 0 moved, 3,808 nets rerouted | met |
 
 ## Sign-off
 
-`make signoff` rebuilds the layout from a clean checkout to the GDS, runs the
-whole sign-off command (`signoff run signoff/bdp_chip.toml`) in all four modes
+`make signoff` rebuilds release 1.0's layout from a clean checkout to the
+GDS, then runs two halves side by side. One runs the whole sign-off command
+on release 1.0 (`signoff run signoff/bdp_chip.toml`) in all four modes
 (func, bist, shift, capture) at the slow, typical and fast corners, then the
 project's own checks, each also on a planted fault that it must catch, and
-builds the hand-off views. The design is one flat level, so flat timing
-across a hierarchy does not apply.
+builds the hand-off views. The other applies the ECO's patches to a copy of
+the sources, synthesizes them, runs the ECO stage on release 1.0's routed
+database, streams its GDS and runs the ECO's own configuration
+(`signoff/bdp_chip_eco.toml`: the same locked limits, a frozen table against
+release 1.0's DEF and the ECO's goals) and the same own checks on it, with
+the fault and reset runs that release 1.1 adds. The design is one flat
+level, so flat timing across a hierarchy does not apply.
 
 The layout's stages run from `setup` to `final` (routed repair and fill) and
 end in `eco`, which reads the routed design as sign-off reads it and makes
-the last changes (run record R06, section 1). In R06 it added 7
-hold buffers and 2 antenna diodes, routed the two antenna nets and the eight
-nets round the two keep-outs again, and the router left no marker.
+the last changes (run record R06, section 1). The ECO stage
+(`flow/eco_functional.tcl`) follows it for release 1.1 (run record R08).
 
-The pending list is empty: R06 ended with `SIGNOFF PASS`, so `signoff/pending`
-was removed. Excerpt of the log of R07:
+The pending list is empty. Excerpts of the logs of R08:
 
 ```text
-PASS  antenna      1 of 1 items passed
-PASS  electrical   37 of 37 items passed
-PASS  slack        78 of 78 items passed
-PASS  ir           2 of 2 items passed
-PASS  lvs          25 of 25 items passed
-PASS  drc          3 of 3 items passed
-figures: ... power_mw=149.99 period_ns=8.695 setup_slack_ns=0.55266 hold_slack_ns=0.065159 ...
 SIGNOFF PASS bdp_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+PASS  frozen       6 of 6 items passed, 351 s
+PASS  equiv        6 of 6 items passed, 192 s
+PASS  rtl          6 of 6 items passed, 430 s
+PASS  slack        78 of 78 items passed, 315 s
+PASS  drc          3 of 3 items passed
+PASS  goals        7 of 7 items passed, 0 s
+figures: ... power_mw=150.35 period_ns=8.695 setup_slack_ns=0.5628 hold_slack_ns=0.063566 ...
+SIGNOFF PASS bdp_chip-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 ```
 
-The project's own checks ran after the sign-off in the same `make signoff`,
-and all passed.
+The project's own checks ran in the same `make signoff`, and all passed
+(35 steps on release 1.0 and 48 on release 1.1).
 
-| Own check | Target | R07 result |
-|---|---|---|
-| Clock insertion and skew from the pad (`check-clock`) | 3.5 ns, 0.6 ns | met at both corners in all four modes; tree slew at most 0.322 ns slow, 0.160 ns fast; fails on delayed leaf buffers |
-| IR map at 1.25 x virus power (`check-ir`) | 2% per rail | VDD 1.027%, VSS 0.854%; a 30 mV droop is found |
-| Memory BIST on the final netlist (`check-bist-netlist`) | BIST passes | passes, 10,251 cycles, without cell delays; a stuck bit and a bridge of two bits are found |
-| Memory BIST with routed delays (`check-bist-sdf-slow`, `-fast`) | BIST passes, every SDF entry applied, no real timing violation | passes at both corners (10,253 and 10,252 cycles); 46,598 of 46,598 cells annotated; 0 real violations; stuck bit, bridge and a raised hold limit are found |
-| Frame output phase (`check-output-phase`) | outputs change as out_clk falls | 0 wrong changes; a framer on the wrong phase is found |
-| Clock-gate and read activity (`check-activity`) | no gate or read while idle | 0 errors in nine runs; the planted faults are found |
-| Scan flush through the eight chains (`check-scan-flush`) | every chain | 8 chains flushed; a cut chain is found |
-| No unknown control output after reset (`check-reset-x`) | none | passes; a register without reset is found |
-| Floorplan, scan and routed layer targets (`flow-check`, `flow-check-routed`) | 6 targets, Metal1 to Metal5 | met; planted faults and a TopMetal1 wire found |
-| Read buses over macros (`check-macro-wires`) | none | 0 read words over a macro; 51 nets (49 control, 2 clock, 8.5 mm) cross flat banks and tables; 348 of 348 supply stripes whole; a planted read wire and three stripe cuts are found |
+| Own check | Target | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Clock insertion and skew from the pad (`check-clock`) | 3.5 ns, 0.6 ns | met in all four modes; skew 0.327 ns slow, 0.171 ns fast; tree slew at most 0.322 and 0.160 ns; delayed leaf buffers are found | skew 0.339 and 0.179 ns; tree slew 0.322 and 0.167 ns |
+| IR map at 1.25 x virus power (`check-ir`) | 2% per rail | VDD 1.027%, VSS 0.854%; a 30 mV droop is found | VDD 1.032% (89 instances over 1%), VSS 0.863% |
+| Memory BIST on the final netlist (`check-bist-netlist`) | BIST passes | passes, 10,251 cycles, without cell delays; a stuck bit and a bridge of two bits are found | passes, 18,443 cycles; the same faults are found |
+| Memory BIST with routed delays (`check-bist-sdf-slow`, `-fast`) | BIST passes, every SDF entry applied, no real timing violation | 46,598 of 46,598 cells annotated, 0 real violations; stuck bit, bridge and a raised hold limit found | 47,152 of 47,152 cells, 0 real violations, 18,445 and 18,444 cycles; the same faults found |
+| Planted macro faults (`check-sram-fault-*`) | that bank's pass bit clear | -- (release 1.0 misses the stuck-at-1 mask and the edge pattern fault) | mask stuck at 1 and at 0, edge bridge and edge pattern found on the RTL; mask faults and edge pattern found with delays at both corners |
+| Core resets with routed delays (`check-reset-clock-sdf-*`) | bench passes, every out_clk phase a core period | -- (fails: five high phases of 4.652 ns) | passes at both corners: 246,124 and 246,106 phases, none short, shortest 8.245 and 8.269 ns; every SDF entry applied, 0 real timing violations |
+| Frame output phase (`check-output-phase`) | outputs change as out_clk falls | 0 wrong changes; a framer on the wrong phase is found | 0 wrong, 0 as it rose |
+| Clock-gate and read activity (`check-activity`) | no gate or read while idle | 0 errors; the planted faults are found | 0 errors |
+| Scan flush through the eight chains (`check-scan-flush`) | every chain | 8 chains flushed; a cut chain is found | 8 chains of 975 and 976 flops flushed |
+| No unknown control output after reset (`check-reset-x`) | none | passes; a register without reset is found | passes |
+| Floorplan, scan and routed layer targets (`flow-check`, `flow-check-routed`) | 6 targets, Metal1 to Metal5 | met; planted faults and a TopMetal1 wire found | routed targets met |
+| Read buses over macros (`check-macro-wires`) | none | 0 read words; 51 nets (8.5 mm) cross flat banks and tables; 348 of 348 stripes whole | 0 read words; 66 nets (9.4 mm); 348 of 348 stripes whole |
+| Removed release cells (`eco-removed`) | the committed list | -- | equals the patch's 1,124 |
+| ECO netlist against its synthesis (`eco-equiv`) | equivalent | -- | equivalent (scan_en and test_mode held at 0) |
 
 ## IR drop before and after
 
@@ -160,6 +166,46 @@ instances was over 1, 1.5 or 2%.
 |---|---|---|---|
 | ![](doc/images/ir_before_VDD.png) | ![](doc/images/ir_after_VDD.png) | ![](doc/images/ir_before_VSS.png) | ![](doc/images/ir_after_VSS.png) |
 
+Release 1.1 (R08) on the same scale moves the worst drop by 0.07 mV on VDD
+(12.39 mV, 1.032%, the same instance) and by 0.10 mV on VSS (10.35 mV,
+0.863%); 89 VDD instances lie over 1% against 71, none over 1.5%, and the
+mean drop rises by 0.02 mV on each rail (`report-ir-change`).
+
+| VDD, release 1.1 | VSS, release 1.1 |
+|---|---|
+| ![](doc/images/ir_1_1_VDD.png) | ![](doc/images/ir_1_1_VSS.png) |
+
+## Release 1.1
+
+| | |
+|---|---|
+| Version | 1.1 |
+| Commit | 5e06a55 (release 1.0's RTL and layout scripts unchanged; the change is `eco/*.patch` and the ECO stage) |
+| Run | R08: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, then `signoff run signoff/bdp_chip_eco.toml -D flow=eco/flow --release` on that build, 2026-12-25 |
+| Verdict | `SIGNOFF PASS bdp_chip-eco: 31 passed; not applicable: rebuilt, levels, faults`, with the record compared (21 of 21) |
+
+What changed, as a functional ECO on release 1.0's routed database
+(specification 19, run record R08):
+
+- The `out_clk` divider and the frame outputs clear at a core edge, so a
+  core reset no longer cuts an `out_clk` phase short and the frame outputs
+  never change as `out_clk` rises (review D5 and E1).
+- The BIST drives each pod's mask as two nets and each bank's data in
+  halves, and two March elements write half-masked words with the masked
+  half inverted, which finds a mask bit stuck at 1 (review D4).
+- A third March C- pass with the column background, a[0] xor a[2], sets
+  apart the columns where one bit's group meets the next (review D3). The
+  checkerboard runs last, so BIST leaves the macros as release 1.0 did
+  (review E4). A run is 18,432 operation cycles instead of 10,240.
+
+The ECO added 961 cells and removed 1,124 (768 tie cells on the mask pins,
+two registers and the dead cones), moved none, and rerouted 3,808 nets. Pins,
+outline and every other release cell are unchanged, which the sign-off's
+frozen check holds against release 1.0's DEF.
+
+Still listed for release 1.1: review E2 (the functional mask nets, which
+neither BIST nor scan tests) and the known weaknesses below.
+
 ## Release 1.0
 
 | | |
@@ -183,8 +229,8 @@ At a release the extra activity bench does not count, so the mutant check
 passed with seven survivors, the three that only that bench kills among
 them.
 
-Still listed: the known weaknesses below (review findings D4 and D5 on the
-frozen RTL, the limits of the BIST runs with delays, the four mutants
+Still listed for release 1.0: the known weaknesses below (review findings
+D3, D4 and D5 on the frozen RTL, closed in release 1.1, the limits of the BIST runs with delays, the four mutants
 that no test kills, one congested gcell accepted in global routing), and
 the checks that `doc/integration.rst` names as not done (dynamic drop,
 corner power, simultaneous switching, ESD).
@@ -207,13 +253,17 @@ corner power, simultaneous switching, ESD).
 ## Checks in CI
 
 `make ci` (the test command, run by `.ci/run`) passed on a clean clone of
-commit 0461afd with an empty home folder in about 17 minutes (1,018 s of
-steps), 8.1 of them in the bench and mutant step, which runs the activity
-bench too. The commits after it change documents and run records only.
+commit 5e06a55 with an empty home folder in about 17 minutes (1,002 s of
+release steps, 8.0 minutes of them in the bench and mutant step, which runs
+the activity bench too). The ECO's lane (its lock, design, bench and
+mutants, 512 s, and its synthesis) ran beside them. The commits after it
+change documents, images and run records only.
 
 | Check | Result |
 |---|---|
 | Bench, nine runs | 14 of 14 items passed |
+| ECO bench, ten runs with `reset_clock` | 15 of 15 items passed |
+| ECO mutants | pass: 96.7% (29 of 30) and 85% (17 of 20); the same survivors as release 1.0 |
 | Mutants (R06) | pass: 96.7% (29 of 30) and 85% (17 of 20) with the activity bench; 90.0% by the design's own bench alone, which binds at a release |
 | Coverage (R06) | 99.9% of lines (1,407 of 1,409), 99.5% of branches (609 of 612) |
 | Equivalence of the placed netlist with the RTL | equivalent, with scan_en and test_mode held at 0 |
@@ -221,13 +271,37 @@ bench too. The commits after it change documents and run records only.
 
 ## Known weaknesses
 
-- The BIST's mask pins are tied high, so no BIST write is masked and a stuck
-  mask bit goes unseen by BIST (review D4).
-- A core reset in mid-frame can give a short high pulse on `out_clk` while
-  the frame outputs clear (review D5); the specification tells the receiver
-  to drop such a frame.
-- In the checkerboard, the neighbouring columns where one bit's group meets
-  the next hold equal values (review D3).
+- Release 1.0 only (closed in release 1.1): the BIST's mask pins are tied
+  high, so a mask bit stuck at 1 goes unseen by BIST (review D4); a core
+  reset in mid-frame can cut an `out_clk` high phase short while the frame
+  outputs clear (review D5); the checkerboard leaves the columns where one
+  bit's group meets the next equal (review D3).
+- Release 1.1: the functional mask nets (two a pod, 96 macro pins each) are
+  tested by neither BIST nor scan, only by functional pings (review E2).
+- The chip bench runs on fault-free macro models, so a mutant that dropped
+  the inversion of the masked half would survive it. None was drawn in
+  R08; the BIST unit bench and the planted mask faults catch such a change.
+- At the `out_clk` pin a phase is short of a core period by the output
+  path's rise and fall difference (0.45 ns slow, 0.43 ns fast in the
+  reset runs with delays), and the bench's phase assertion allows 0.5 ns.
+- At a core reset the status, observation and BIST pins clear through their
+  registers' asynchronous reset, up to 15.8 ns after the edge with the slow
+  delays, beyond the 12 ns that the constraints give them; this is release
+  1.0's behaviour and is not timed. The reset runs with delays give falling
+  bits in a reset a window of their own.
+- The ECO's patch script judged 2,259 register and macro inputs unchanged by
+  random simulation alone; the sign-off's equivalence of the ECO netlist
+  with the patched RTL's synthesis, and with the patched RTL, proves the
+  result.
+- The timing-check class "in reset" rests on the reset times that the bench
+  prints; that the ten rows at `obs[1]` fall while its reset holds it was
+  traced in a waveform for the first reset only.
+- The ECO's wire length is 275 mm (6%) above release 1.0's by the sign-off's
+  count; it was not broken down by net.
+- The placed-design target check does not run on the ECO, whose routed DEF
+  holds fill cells in the keep-outs; the routed target check does.
+- The ten bench runs take about 32 s on an idle machine and up to 43 s under
+  load, against the 40 s that the sign-off's bench asks for.
 - Global routing leaves one congested gcell at a bank corner, which the
   detailed router routes clean; the flow accepts up to five.
 - The BIST runs with routed delays pass the bench output windows measured
@@ -261,7 +335,8 @@ bench too. The commits after it change documents and run records only.
 | Folder | Content |
 |---|---|
 | `doc/` | specification, ports and registers, integration notes, review table, pictures |
-| `rtl/` | RTL, one module per file |
+| `rtl/` | RTL, one module per file (release 1.0, frozen) |
+| `eco/` | release 1.1: patches of the RTL, bench and unit tests, and the ECO's design file |
 | `tb/` | chip testbench, its checkers and the reference model |
 | `tests/` | unit benches, own checks and their planted faults |
 | `constraints/` | one constraint file per mode |
