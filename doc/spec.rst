@@ -482,14 +482,14 @@ level has not fallen 63 rx_clk cycles after the request dropped.
 
 The four modes are set by pins, and each mode has its own constraint file.
 
-========  =============  ===========  ==========  =========================================================
+========  =============  ===========  ===========  =========================================================
 Mode      ``test_mode``  ``scan_en``  ``bist_en``  Clocks
-========  =============  ===========  ==========  =========================================================
-func      0              0            0           all four as in section 10
-shift     1              1            0           core_clk pad at 25 MHz clocks every domain through the muxes
-capture   1              0            0           as shift
-bist      0              0            1           as func, BIST at speed on core_clk
-========  =============  ===========  ==========  =========================================================
+========  =============  ===========  ===========  =========================================================
+func      0              0            0            all four as in section 10
+shift     1              1            0            core_clk pad at 25 MHz clocks every domain through the muxes
+capture   1              0            0            as shift
+bist      0              0            1            as func, BIST at speed on core_clk
+========  =============  ===========  ===========  =========================================================
 
 ``bist_en`` is synchronized into the core clock. When it rises, the core
 stops the ping in progress (no further history writes, detections or frame
@@ -777,7 +777,11 @@ divider otherwise toggles at every core edge. The pin therefore changes only
 at core edges, and every high and every low phase lasts at least one core
 period (8.695 ns), with or without a reset. At the pin a phase is shorter or
 longer than that by the difference between the rise and fall delays of the
-output path, as it is outside a reset.
+output path, as it is outside a reset. The testbench's output checks, and
+with them the core reset runs on routed delays, therefore accept a phase
+down to 0.5 ns less than one core period at the pin. The pad's own rise and
+fall delays differ by 0.45 ns at the slow corner and 0.43 ns at the fast
+corner, which leaves the rest of the output path 50 ps at most.
 
 - A reset asserted while ``out_clk`` is high ends the high phase at the next
   core edge, one core period after it began.
