@@ -19,7 +19,10 @@ the columns beside the turned banks, the status pin timing, the output bus
 relation, the scripted clock trunk, the second BIST background and the
 board's input edge. Findings E1 to E9 come from a review of the release 1.1
 ECO (specification 19), given only the requirements, the specification and
-the ECO's plan. D3, D4 and D5 are closed in release 1.1.
+the ECO's plan. D3, D4 and D5 are closed in release 1.1. Findings F1 to F5
+come from a review of the plan for release 1.2, and G1 to G8 from a review
+of release 1.2's targets and margins (specification 20), given only the
+requirements, the specification and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +335,101 @@ the ECO's plan. D3, D4 and D5 are closed in release 1.1.
      - The specification gives 18,444 cycles within one, and the bench
        checks a lower bound.
      - The BIST runs on the RTL and on the final netlist with delays.
+   * - F1
+     - Raising the constraints' fanout limit of 8 either recovers nothing or
+       fails sign-off's electrical check on every net of 9 to 64 loads, and
+       takes the split buffers that give the SRAM BIST data nets their hold.
+     - high
+     - The limit stays, with the kit's Liberty as its reason; only cells
+       beyond fanout 8, slew, capacitance, setup and hold are candidates.
+     - The cell analysis of run R09 by step and rule, and the electrical
+       check of release 1.2's sign-off.
+   * - F2
+     - Fixed floors on cells, area and power contradicted each other: half
+       the repair buffers left 117 cells of headroom and asked 9.13 um2 of
+       each removed buffer.
+     - high
+     - Goals on placed_cells, cell_area_um2 and power_mw, derived from the
+       analysis and each below release 1.1's (specification 20.5).
+     - The goals of release 1.2's sign-off, set before its first layout.
+   * - F3
+     - A release 1.2 setting in the common constraints, the settings file or
+       a hashed path reruns and changes release 1.0's database.
+     - high
+     - Release 1.2 has its own constraints, settings, stage scripts and
+       synthesis script outside the files that release 1.0's stages hash.
+     - The DEF digests of releases 1.0 and 1.1, compared by make signoff.
+   * - F4
+     - A third bench lane repeats 512 s of bench and mutants on the same
+       sources and pushes CI well past 20 minutes.
+     - medium
+     - One lane judges the patched sources under release 1.2's
+       configuration; release 1.0 keeps lock, design and synthesis.
+     - The CI time of the closing commit.
+   * - F5
+     - Bounds at the requirements' limits gave margin away, and nothing
+       bounded the out_clk phase, of whose 0.5 ns allowance the pad takes
+       0.45 ns.
+     - high
+     - Bounds against release 1.1 (specification 20.6); the out_clk divider,
+       buffer and pad net keep release 1.1's sites and sizes.
+     - Release 1.2's slack and port figures, the clock check and the core
+       reset runs on routed delays at both corners.
+   * - G1
+     - The power goal asked more of the placement repair than the cell and
+       area goals, since the constant net and the ties draw no power.
+     - high
+     - The power goal is half of the placement repair's share alone, and
+       the text says which recoveries meet all three goals.
+     - The power split by group of release 1.2 beside release 1.1's in the
+       run record.
+   * - G2
+     - The added cells left 86,000 um2 of the growth from synthesis
+       untraced, so the goals judged sizing and scan as well.
+     - high
+     - Specification 20.1 gives the removed cells, the kept cells' growth
+       from scan flops and sizes, and the added cells, summing to sign-off's
+       885,919 um2.
+     - The cell origin report of both releases in the run record.
+   * - G3
+     - The IR bound at 1.25 times the virus power is the project's check,
+       not sign-off's figure, and the receive bus and ring rows gave no
+       figure.
+     - high
+     - Specification 20.6 gives both IR figures and the receive bus and ring
+       slacks of release 1.1.
+     - Release 1.2's own IR check and sign-off's ir and slack checks.
+   * - G4
+     - Buffers taken from register-to-macro paths come back as hold buffers.
+     - medium
+     - Release 1.2's hold buffers are reported against release 1.1's 830.
+     - The cell origin report of release 1.2 in the run record.
+   * - G5
+     - A rerouted out_clk pad net or a resized divider can take the last
+       50 ps of the phase allowance.
+     - medium
+     - The divider and buffer are named and keep their sites and cells; the
+       buffer and its pad net are held from repairs.
+     - The core reset runs on routed delays at both corners and the
+       windows report's core_clk to out_clk delay.
+   * - G6
+     - The rows of the analysis overlapped: the constant reset net's buffers
+       and the placement repair were counted in both groups.
+     - medium
+     - The groups are measured against one reference trial of the patched
+       RTL, the constant net apart from the placement repair.
+     - Run R09's trial figures at global routing.
+   * - G7
+     - The power split and the IR measurement of the plan were missing.
+     - medium
+     - Specification 20.2 gives both; release 1.2 keeps the two-column via
+       stacks for the routing tracks that full stacks take.
+     - Release 1.2's IR maps against release 1.1's.
+   * - G8
+     - Arithmetic slips: tie areas at 7.26 um2, the sum of drivers, the
+       stages of 1,038 cells and the net saving of the constant net.
+     - low
+     - Every table of specification 20 recomputed from the cell origin
+       report.
+     - The cell origin report of release 1.1 (run R09).
+

@@ -897,3 +897,187 @@ nets_rerouted      4,500   about 1,450 nets that the ECO routes again or anew,
                            also moves neighbouring wires in each region it
                            reopens (an estimate)
 =================  ======  ==================================================
+
+20 Release 1.2
+==============
+
+Release 1.2 is a new layout of release 1.1's function: release 1.0's RTL
+with the ECO's patch, synthesized anew and laid out on release 1.0's die,
+pads, pinout, macro placement and supply grid. The RTL and the testbench do
+not change. The release recovers the cells, area and power of release 1.1's
+layout that no design rule requires. The figures of this section come from
+run R09, the analysis of release 1.1's database of run R08 and of trial
+layouts of the patched RTL, judged at global routing.
+
+20.1 Cells of release 1.1
+-------------------------
+
+Sign-off counts 47,519 placed standard cells and 885,919 um2 of cell area in
+release 1.1, without macros, pads, pad fillers and fill cells. The
+synthesized netlist holds 37,266 standard cells (660,554 um2). The layout
+takes 2,933 of them out (28,029 um2), changes 29,746 kept cells into scan
+flops or other sizes (113,979 um2 more) and adds 13,186 (139,415 um2). The
+table sorts the added cells by the rule that calls for them.
+
+=============================  ======  =========  ===========================================
+Added cells                     Count  Area um2   Rule
+=============================  ======  =========  ===========================================
+Clock tree                      1,537     37,799  fanout 8 and the clock slew limit
+Reset and scan trees            1,691     12,485  fanout 8 on 7,808 and 4,706 pins
+Hold buffers                      830      9,618  hold, with the margins of section 20.3
+Repair cells                    7,842     64,422  below
+Ties                              381      2,765  one tie cell for each constant pin
+ECO cells                         797     10,248  release 1.1's patch and its trees
+Diodes and lock-up latches         28        294  antenna rule, scan across clock trees
+Synthesized cells, renamed         80      1,784  none (netlist cells under new names)
+Total                          13,186    139,415
+=============================  ======  =========  ===========================================
+
+The reset and scan trees are built at fanout 8, and the setup repair after
+the clock tree takes out about 700 of their buffers, so that part of their
+fanout buffers stands among the repair cells. The next table gives the
+repair cells by the step that inserted them.
+
+==================  =========  =========  ======  =======  =====  =====
+Step                ``rebuf``  ``slew``   fanout  max cap  remap  Total
+==================  =========  =========  ======  =======  =====  =====
+Placement               4,731        653     203        6      0  5,593
+Clock tree              1,006        227     183        2    412  1,830
+Global routing              0         18     297        1      0    316
+Routed repairs              0          2       6        0      0      8
+ECO stage                   0         85       1        9      0     95
+Total                   5,737        985     690       18    412  7,842
+==================  =========  =========  ======  =======  =====  =====
+
+The 7,496 buffers and inverters among them sit in 1,604 buffer trees. The
+fanout limit needs 2,205 of them, ``(N - 8) / 7`` on a net of N loads once
+the trees' other buffers are counted. The other 5,291 answer slew,
+capacitance or setup, or nothing. 2,489 sit on nets of 8 loads or fewer, 664
+on nets of 9 to 16, 1,808 on nets of 17 to 64 and 2,535 on nets of more.
+Registers drive 4,028 of them, logic gates 2,351, tie cells 617, pads 499
+and one an ECO cell. 5,643 sit on nets whose pins span over 600 um.
+
+20.2 Power and IR drop of release 1.1
+-------------------------------------
+
+Sign-off's power of the virus detection phase, 150.35 mW, splits as the
+table gives. The macros' row holds the 87.12 mW that the configuration
+adds for the history banks' unread cycles.
+
+==========================  =========  ==========
+Group                       Power mW   Share
+==========================  =========  ==========
+Macros                         95.014     63.2%
+Registers                      27.665     18.4%
+Clock network                  14.637      9.7%
+Logic                           6.269      4.2%
+Pads                            4.140      2.8%
+Repair cells                    2.538      1.7%
+Hold buffers, ECO cells         0.086      0.1%
+Reset and scan trees, ties      0.000      0.0%
+==========================  =========  ==========
+
+The IR drop at 1.25 times the virus power rose by about 15% from run R04 to
+R05, when the rail via stacks under the TopMetal1 straps went from full
+arrays to two columns of cuts. With full arrays on release 1.1's layout the
+worst drop falls from 12.39 to 10.46 mV on VDD and from 10.35 to 8.57 mV on
+VSS, all of the rise in the worst drop, and the mean drop falls by about 5%.
+Full arrays take 12 vertical tracks of Metal2 and Metal4 at every row under
+every strap, so release 1.2 keeps two columns, and its drop is held to
+release 1.1's (section 20.5).
+
+20.3 Design rules and margins
+-----------------------------
+
+The rules of release 1.1 stay as they are.
+
+- The fanout limit is 8, the kit's Liberty ``default_max_fanout`` at every
+  corner, which sign-off applies to every net, clocks included. The
+  constraints repeat it.
+- Slew and capacitance are held to the kit's Liberty limits. Design repair
+  on global routes and on the routed design keeps 15% of each limit in
+  hand, since sign-off reads the slow corner with 1.12 times the
+  capacitance that the layout extracts.
+- Hold repair aims at 0.1 ns in the layout, which the macros' data, mask
+  and address pins need, and at 0.05 ns on sign-off's reading of the
+  parasitics in the last layout stage.
+
+20.4 Cells that no rule requires
+--------------------------------
+
+The groups are measured against a trial that lays the patched RTL out with
+release 1.0's settings (47,232 cells and 883,600 um2 at global routing), so
+that they do not overlap.
+
+- Constant reset net. One tie-high cell drives the reset pins of 2,923 flops
+  without a reset through 575 buffers (3,861 um2). The net is constant, so
+  it has no slew or setup to meet, and 383 more tie cells (2,780 um2) meet
+  the fanout limit: 192 cells and 1,081 um2.
+- Repair on a rough placement. The timing-driven placement repairs slew and
+  capacitance while the cells are still spread (overflow 0.3 and 0.18) and
+  keeps those buffers, 4,731 of which remain in release 1.1 (35,609 um2,
+  1.98 mW). A trial that leaves placement without that repair, takes out
+  the synthesis buffers first and repairs once the cells stand where they
+  stay meets every limit at global routing with +0.69 ns of core setup
+  slack, and holds 1,331 cells and 12,766 um2 fewer than the reference.
+  Less the constant net, that is 1,139 cells and 11,685 um2, and 0.48 mW at
+  release 1.1's 0.42 uW for each of these buffers.
+- Ties. The layout gives each of 382 constant macro and gate pins a tie cell
+  of its own. The fanout limit lets one tie cell serve up to 8 pins along a
+  macro edge, about 56 in all: 326 cells and 2,367 um2.
+
+Together 1,657 cells, 15,133 um2 and 0.48 mW answer no rule. The clock tree,
+the reset and scan trees, the hold buffers and the margins of section 20.3
+are required and not counted.
+
+20.5 Targets
+------------
+
+The targets recover half of section 20.4's cells, area and power. They are
+goals on sign-off's own figures in release 1.2's sign-off configuration.
+Only the placement repair carries power, so the power goal is half of its
+share. A layout that recovers half of each group meets all three goals, and
+one that recovers the placement repair alone must take 829 of its 1,139
+cells to meet the cell goal, which meets the other two as well.
+
+==============  =========  ===========  ====================================
+Figure          1.1        Goal         Derivation
+==============  =========  ===========  ====================================
+placed_cells    47,519     46,690       47,519 less half of 1,657
+cell_area_um2   885,919    878,352      885,919 less half of 15,133
+power_mw        150.35     150.11       150.35 less half of 0.48
+==============  =========  ===========  ====================================
+
+The run record gives release 1.2's repair cells by the step that inserted
+them, and its hold buffers against release 1.1's 830.
+
+20.6 Margins kept
+-----------------
+
+Release 1.2 keeps these margins against release 1.1. Slack is sign-off's,
+one corner at a time; the output windows and the IR at 1.25 times the
+virus power are the project's own checks.
+
+====================================  =======================  ====================
+Figure                                Release 1.1              Release 1.2 bound
+====================================  =======================  ====================
+Setup, func and bist, slow corner     +0.563 ns                +0.50 ns or more
+Hold, every mode and corner           +0.064 ns, ``rx_valid``  +0.05 ns or more
+Output bus setup and hold             +1.259 ns, +7.833 ns     0.1 ns less at most
+Status pins setup and hold            +0.587 ns, +0.186 ns     0.1 ns less at most
+Receive bus hold, slow corner         +0.064 ns                0.1 ns less at most
+Ring output hold, slow corner         +5.156 ns                0.1 ns less at most
+Core clock insertion, slow corner     2.436 to 2.775 ns        2.9 ns at most
+Core clock skew, slow corner          0.339 ns                 0.40 ns at most
+IR at 1.25 times virus power          VDD 1.032%, VSS 0.863%   no higher
+IR at virus power (sign-off)          VDD 0.826%               no higher
+====================================  =======================  ====================
+
+The ``out_clk`` divider (``u_core/u_framer/out_clk_div``), its buffer
+(``u_core/u_out_clk_buf/u_cell``, sg13g2_buf_4) and the buffer's pad net keep
+release 1.1's sites and sizes (section 19.1), and the core reset runs on
+routed delays at both corners must pass with the bench's 0.5 ns phase
+allowance. The layout rules of the plan stay: no read bus over a macro,
+history read capture within 50 um of ``A_DOUT``, the lane accumulate loop
+under 4 ns, signals on Metal1 to Metal5, every supply stripe whole and
+eight balanced scan chains.
