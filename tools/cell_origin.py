@@ -450,6 +450,7 @@ def fanout_minimum(sinks):
 # Repair messages: what each states and the pattern of its numbers. Any other
 # repair message stops the run, so that no finding goes unread.
 REPAIR_MESSAGES = {
+    "RSZ-0026": ("buffers removed by hand", r"Removed (\d+) buffers\.$"),
     "RSZ-0032": ("hold buffers inserted", r"Inserted (\d+) hold buffers\.$"),
     "RSZ-0034": ("slew violations", r"Found (\d+) slew violations\.$"),
     "RSZ-0035": ("fanout violations", r"Found (\d+) fanout violations\.$"),
@@ -470,6 +471,7 @@ REPAIR_MESSAGES = {
     "RSZ-9430": ("drivers still over the slew limit",
                  r"The slew limit, less the margin, is still not met at (\d+) driver"),
     "RSZ-9903": ("logic cones rebuilt", r"Rebuilt (\d+) cones of logic"),
+    "RSZ-9905": ("logic kept in its form by setup repair", r"With -skip_pin_swap the logic keeps its form too()"),
     "RSZ-9910": ("tie cells removed", r"Removed (\d+) tie cells"),
     "RSZ-9912": ("tie cells added, moved; buffers behind them removed",
                  r"Tie cells held too many pins or too much wire: "
