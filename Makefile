@@ -18,12 +18,18 @@ ifneq ($(BUILD_READY),ok)
 $(error build/ could not be made)
 endif
 
+# make RELEASE=1.2 builds release 1.2 by the same rules into build/r12
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.2)
+include release_1_2/release.mk
+endif
+
 include tools/tools.mk
 include tools/checks.mk
 -include flow/config.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC := $(sort $(wildcard constraints/*.sdc))
+SDC := $(addprefix constraints/bdp_chip_,$(addsuffix .sdc,bist capture common func mission shift test))
 
 .PHONY: all synth synth-lanes floorplan place equiv equiv-synth equiv-place \
         early bench coverage flow-check flow-check-bad flow-check-routed flow-check-routed-bad \
@@ -105,6 +111,11 @@ FLOW_COMMON := flow/common.tcl flow/config.mk
 $(foreach n,$(shell seq $(words $(FLOW_STAGES))), \
   $(eval FLOW_FILE_$(word $(n),$(FLOW_STAGES)) := $(FLOW_OUT)/$(n)_$(word $(n),$(FLOW_STAGES))))
 
+# A stage's script is flow/<stage>.tcl, or the release's own copy where
+# STAGE_SCRIPTS names a folder that holds one
+STAGE_SCRIPTS ?=
+stage_script = $(or $(if $(STAGE_SCRIPTS),$(wildcard $(STAGE_SCRIPTS)/$(1).tcl)),flow/$(1).tcl)
+
 # Each stage reads the database of the one before it
 flow_pairs = $(if $(word 2,$(1)),$(eval FLOW_PREVIOUS_$(word 2,$(1)) := $(FLOW_FILE_$(word 1,$(1))).odb)$(call flow_pairs,$(wordlist 2,99,$(1))))
 FLOW_PREVIOUS_setup := $(NETLIST)
@@ -118,7 +129,7 @@ FLOW_EXTRA_eco := $(ECO_INPUTS)/antenna.rpt $(ECO_INPUTS)/keepouts.txt $(ECO_HOL
 
 define flow_stage_rules
 $(FLOW_FILE_$(1)).stamp: $(FLOW_PREVIOUS_$(1)) $(FLOW_EXTRA_$(1)) FORCE
-	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(SDC) $(FLOW_PREVIOUS_$(1)) $(FLOW_EXTRA_$(1)) $(TOOL_FILES),stage=$(1) threads=$(THREADS))
+	$$(call stamp,$(call stage_script,$(1)) $(FLOW_COMMON) $(SDC) $(FLOW_PREVIOUS_$(1)) $(FLOW_EXTRA_$(1)) $(TOOL_FILES),stage=$(1) threads=$(THREADS))
 
 $(FLOW_FILE_$(1)).odb: $(FLOW_FILE_$(1)).stamp
 	$$(call pnr_stage,$(1))
@@ -333,6 +344,18 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.stamp
 eco-synth: $(ECO_NETLIST)
 
 # ------------------------------------------------------------------------------
+# Release 1.2
+# ------------------------------------------------------------------------------
+
+# Release 1.2 is release 1.1's function laid out anew, by the rules of this
+# file with release_1_2/release.mk read first: make r12-place places it, and
+# make r12-signoff-release signs it off with its checks.
+ifneq ($(RELEASE),1.2)
+r12-%: eco-src
+	$(MAKE) --no-print-directory RELEASE=1.2 $*
+endif
+
+# ------------------------------------------------------------------------------
 # Release 1.1 ECO: layout, GDS and views
 # ------------------------------------------------------------------------------
 
@@ -429,18 +452,24 @@ eco-views: $(ECO_LAST).odb
 
 # Partial runs write into folders of their own, so that none empties the
 # whole run's folder
+PARTS_OUT := build
 early: $(PLACED_DB)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(PARTS_OUT)/signoff_early
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(PARTS_OUT)/signoff_bench
+
+# Release 1.0's lock and design alone, for CI, where release 1.2's bench
+# judges the sources that releases 1.1 and 1.2 share
+release-design:
+	$(SIGNOFF) run $(CONFIG) --only lock,design --out $(PARTS_OUT)/signoff_design
 
 eco-bench: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff_eco_bench
 
 # Line and branch coverage of the RTL over all bench runs (at least 90%)
 coverage:
-	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff_coverage
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(PARTS_OUT)/signoff_coverage
 
 # The floorplan and scan targets, held against the placed design
 FLOW_CHECK ?= flow/check_targets.tcl
@@ -498,6 +527,7 @@ SIGNOFF_CHECKS := flow-check flow-check-bad flow-check-routed flow-check-routed-
                   check-bist-sdf-bridge-bad-slow check-bist-sdf-bridge-bad-fast check-bist-sdf-timing-bad \
                   check-clock check-clock-bad check-ir check-ir-bad check-macro-wires check-macro-wires-bad \
                   check-macro-stripe-bad cell-kinds report-paths report-windows maps
+SIGNOFF_RELEASE_CHECKS := release-digest $(SIGNOFF_CHECKS)
 
 # $(call signoff_steps,OUT,CONFIG,FLOW_OUT,SETTINGS,STEPS)
 define signoff_steps
@@ -519,7 +549,7 @@ endef
 .PHONY: signoff-release signoff-eco
 
 signoff-release: $(FINAL_DB) gds
-	$(call signoff_steps,$(SIGNOFF_OUT),$(CONFIG),$(FLOW_OUT),$(SIGNOFF_CHECK_SETTINGS),$(SIGNOFF_CHECKS) views)
+	$(call signoff_steps,$(SIGNOFF_OUT),$(CONFIG),$(FLOW_OUT),$(SIGNOFF_CHECK_SETTINGS),$(SIGNOFF_RELEASE_CHECKS) views)
 
 # The ECO's sign-off and the same checks on its database, RTL and bench, each
 # into build/eco/checks, with the summary in build/eco/signoff_checks
@@ -542,7 +572,7 @@ ECO_CHECK_SETTINGS := FLOW_LAST=$(ECO_LAST) PLACED_DB=$(ECO_LAST).odb PLACED_DEF
 ECO_SIGNOFF_CHECKS := $(filter-out flow-check flow-check-bad,$(SIGNOFF_CHECKS)) \
                       $(addprefix check-sram-fault-rtl-,$(SRAM_FAULT_KINDS)) $(SRAM_FAULT_SDF) \
                       check-reset-clock-sdf-slow check-reset-clock-sdf-fast \
-                      report-ir-change eco-removed eco-equiv
+                      report-ir-change eco-removed eco-equiv eco-digest
 
 signoff-eco: eco-gds
 	$(call signoff_steps,$(ECO_SIGNOFF_OUT),$(ECO_CONFIG),$(ECO_FLOW),$(ECO_CHECK_SETTINGS),$(ECO_SIGNOFF_CHECKS) views)
@@ -554,15 +584,37 @@ signoff-eco: eco-gds
 eco-step-%:
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $*
 
+# Release 1.0 and 1.1 rebuild exactly: their routed DEFs must have the
+# digests of run R08
+RELEASE_DEF_MD5 := d650f4349b70aa33ae4b526a9d5caf17
+ECO_DEF_MD5     := 3e85679000bafd6e6b8de8bf1710e82c
+
+# $(call same_digest,FILE,MD5)
+define same_digest
+	@digest=$$(md5sum < $(1) | cut -c1-32); \
+	 if [ "$$digest" = "$(2)" ]; then echo "$(1): MD5 $$digest as in run R08"; \
+	 else echo "$(1): MD5 $$digest, run R08 had $(2)"; exit 1; fi
+endef
+
+.PHONY: release-digest eco-digest
+release-digest: $(FINAL_DB)
+	$(call same_digest,$(FLOW_OUT)/final.def,$(RELEASE_DEF_MD5))
+
+eco-digest: $(ECO_LAST).odb
+	$(call same_digest,$(ECO_FINAL_DEF),$(ECO_DEF_MD5))
+
 # Release 1.0's layout first, then its sign-off beside the ECO's, which
-# builds on that layout; each runs to its end even when the other fails
+# builds on that layout, and release 1.2's layout and sign-off beside both;
+# each runs to its end even when another fails
 signoff:
 	$(MAKE) --no-print-directory $(FINAL_DB)
 	@failed=0; \
+	$(MAKE) --no-print-directory r12-signoff-release > build/signoff_r12.log 2>&1 & r12=$$!; \
 	$(MAKE) --no-print-directory signoff-release > build/signoff_release.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory signoff-eco > build/signoff_eco.log 2>&1 || failed=1; \
 	wait $$release || failed=1; \
-	cat $(SIGNOFF_OUT)/summary.txt; cat $(ECO_SIGNOFF_OUT)/summary.txt; \
+	wait $$r12 || failed=1; \
+	cat $(SIGNOFF_OUT)/summary.txt $(ECO_SIGNOFF_OUT)/summary.txt build/r12/signoff_checks/summary.txt; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------
@@ -623,6 +675,30 @@ CELL_KINDS_DEF     ?= $(FLOW_OUT)/final.def
 cell-kinds: $(FLOW_LAST).odb
 	@mkdir -p $(dir $(CELL_KINDS_OUT))
 	python3 scripts/cell_kinds.py --netlist $(CELL_KINDS_NETLIST) --def $(CELL_KINDS_DEF) | tee $(CELL_KINDS_OUT)
+
+# Each added cell by the stage that inserted it and the rule that it mends,
+# the repair buffers' nets by fanout, length and driver, and the lines of
+# the stage logs that count the repairs
+CELL_ORIGIN_OUT    ?= $(CHECKS_OUT)/cell_origin.txt
+CELL_ORIGIN_STAGES  = $(FLOW_FILE_setup).def $(foreach stage,$(filter-out setup floorplan pads macros pdn,$(FLOW_STAGES)),$(FLOW_FILE_$(stage)).def)
+CELL_ORIGIN_LOGS    = $(addprefix $(FLOW_OUT)/,$(addsuffix .log,place cts groute route final eco))
+.PHONY: report-cells
+report-cells: $(FLOW_LAST).odb
+	@mkdir -p $(dir $(CELL_ORIGIN_OUT))
+	python3 tools/cell_origin.py --netlist $(NETLIST) --stages $(CELL_ORIGIN_STAGES) --logs $(CELL_ORIGIN_LOGS) \
+	    --lef $(SC_LEF) $(IO_LEFS) $(MACRO_LEFS) > $(CELL_ORIGIN_OUT)
+	@sed -n '/^b\./,/^kind, all stages/p' $(CELL_ORIGIN_OUT) | tail -25
+
+# Sign-off's power of the detection phase by group; the history macros'
+# unread cycles are added as the configuration adds them
+POWER_DIR  ?= build/signoff/$(TOP)
+POWER_OUT  ?= $(CHECKS_OUT)/power_groups.txt
+.PHONY: report-power
+report-power:
+	@mkdir -p $(dir $(POWER_OUT))
+	python3 scripts/power_groups.py --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/report.json \
+	    --def $(FLOW_OUT)/final.def --netlist $(NETLIST) \
+	    --macro-mw RM_IHPSG13_1P_512x64_c2_bm_bist=7.26 | tee $(POWER_OUT)
 
 # ------------------------------------------------------------------------------
 # Signal wires over the macros
@@ -721,14 +797,15 @@ report-ir-change:
 # ------------------------------------------------------------------------------
 
 CI_OUT   := build/ci
-CI_STEPS := check-tools bench coverage check-activity check-activity-bad synth place equiv-place early \
-            flow-check flow-check-bad
 
-# The ECO's lock, design, bench and mutants, and its synthesis, in a second
-# lane beside the release's steps, so that the two benches together keep the
-# run near 20 minutes. The ECO's synthesis follows its bench, some minutes
-# ahead of the release's.
-CI_ECO_STEPS := eco-src eco-bench eco-synth
+# Release 1.1 and 1.2 share their patched sources, which one lane judges
+# under release 1.2's configuration: lock, design, bench, mutants, coverage
+# and the activity checks. Beside it release 1.0 keeps its lock, design and
+# synthesis, and release 1.2 is synthesized, placed, proved equal and
+# checked before routing.
+CI_STEPS     := check-tools release-design synth r12-synth r12-place r12-equiv-place r12-early \
+                r12-flow-check r12-flow-check-bad
+CI_BENCH_STEPS := r12-bench r12-coverage r12-check-activity r12-check-activity-bad
 
 # $(call ci_lane,STEPS,SUMMARY): every step runs even after one fails, so
 # that a run shows all its faults; the summary lists each step with its
@@ -738,17 +815,19 @@ define ci_lane
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then result=pass; \
 	    else result=FAIL; failed=1; tail -30 $(CI_OUT)/$$step.log; fi; \
-	    printf '%-16s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(2); \
+	    printf '%-22s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(2); \
 	done; exit $$failed
 endef
 
-# The ECO lane's lines follow the release's in the summary
+# The patched sources are made once, ahead of both lanes; the bench lane's
+# lines follow the other's in the summary
 ci:
-	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/summary.txt $(CI_OUT)/summary_eco.txt; failed=0; \
-	( $(call ci_lane,$(CI_ECO_STEPS),$(CI_OUT)/summary_eco.txt) ) & eco=$$!; \
+	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/summary.txt $(CI_OUT)/summary_bench.txt; failed=0; \
+	$(MAKE) --no-print-directory eco-src > $(CI_OUT)/eco-src.log 2>&1 || { cat $(CI_OUT)/eco-src.log; exit 1; }; \
+	( $(call ci_lane,$(CI_BENCH_STEPS),$(CI_OUT)/summary_bench.txt) ) & bench=$$!; \
 	( $(call ci_lane,$(CI_STEPS),$(CI_OUT)/summary.txt) ) || failed=1; \
-	wait $$eco || failed=1; \
-	cat $(CI_OUT)/summary_eco.txt >> $(CI_OUT)/summary.txt; \
+	wait $$bench || failed=1; \
+	cat $(CI_OUT)/summary_bench.txt >> $(CI_OUT)/summary.txt; \
 	exit $$failed
 
 check-tools:

@@ -1,0 +1,50 @@
+# ==============================================================================
+# config.mk : release 1.2 layout settings over release 1.0's
+# ==============================================================================
+
+# Each setting here replaces the one of flow/config.mk; the rest stay as
+# release 1.0 has them.
+
+# ==============================================================================
+# Setup
+# ==============================================================================
+
+override export SDC_func    = release_1_2/constraints/bdp_chip_func.sdc
+override export SDC_bist    = release_1_2/constraints/bdp_chip_bist.sdc
+override export SDC_shift   = release_1_2/constraints/bdp_chip_shift.sdc
+override export SDC_capture = release_1_2/constraints/bdp_chip_capture.sdc
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+# Timing-driven placement keeps none of the buffers and sizes that it tries
+# on a rough placement; the repair after placement buffers each net once the
+# cells stand where they stay
+export PLACE_KEEP_RESIZE = 0
+
+# ==============================================================================
+# Global routing
+# ==============================================================================
+
+# Rounds of overflow removal in the first global route; at the default of 50
+# a trial still lost tracks from round to round when it stopped
+export GRT_CONGESTION_ITERATIONS = 100
+
+# ==============================================================================
+# Output clock
+# ==============================================================================
+
+# The out_clk divider and its buffer, with release 1.1's cells, sites and
+# orientations (run R08), since the pad's rise and fall difference leaves
+# the output path 50 ps of the bench's 0.5 ns phase allowance
+export OUT_CLK_KEEP = {u_core/u_framer/out_clk_div$$_SDFF_PP0_} sg13g2_sdfrbpq_1 2469.60 570.78 FS \
+                      {u_core/u_out_clk_buf/u_cell} sg13g2_buf_4 2486.88 642.60 FN
+
+# ==============================================================================
+# Last changes on the routed design
+# ==============================================================================
+
+# Setup slack aimed for on sign-off's reading, the release's bound of
+# +0.50 ns; this stage read release 1.0 52 ps below sign-off (run R08)
+export ECO_SIGNOFF_SETUP_MARGIN = 0.50
