@@ -1001,6 +1001,9 @@ The rules of release 1.1 stay as they are.
 - Hold repair aims at 0.1 ns in the layout, which the macros' data, mask
   and address pins need, and at 0.05 ns on sign-off's reading of the
   parasitics in the last layout stage.
+- In release 1.2 the last layout stage repairs setup to +0.50 ns on
+  sign-off's reading of the parasitics, the release's bound of section
+  20.6, and sizes cells down where their paths have slack above it.
 
 20.4 Cells that no rule requires
 --------------------------------
