@@ -48,3 +48,11 @@ export OUT_CLK_KEEP = {u_core/u_framer/out_clk_div$$_SDFF_PP0_} sg13g2_sdfrbpq_1
 # Setup slack aimed for on sign-off's reading, the release's bound of
 # +0.50 ns; this stage read release 1.0 52 ps below sign-off (run R08)
 export ECO_SIGNOFF_SETUP_MARGIN = 0.50
+# Clock leaf buffers are sized down to CLOCK_LEAF_CELL where the slew at
+# their sinks at the slow corner stays within CLOCK_LEAF_SLEW, in ns; 0 leaves
+# them as the tree builds them. Release 1.2 keeps 0: at 0.30 the routed
+# repair needed 98 more hold buffers and the layout missed the cell goal
+# (run R10, third attempt).
+export CLOCK_LEAF_FROM = sg13g2_buf_8
+export CLOCK_LEAF_CELL = sg13g2_buf_4
+export CLOCK_LEAF_SLEW ?= 0
