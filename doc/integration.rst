@@ -29,7 +29,10 @@ folder also holds ``bdp_chip.sha256`` with the checksum of every view. The
 logs and the models' copy of the constraints stay in its ``work`` folder.
 None of the views is kept under version control. The views of release 1.1,
 the functional ECO on release 1.0's layout, are built the same way by
-``make eco-views`` into ``build/eco/flow/views``.
+``make eco-views`` into ``build/eco/flow/views``, and those of release 1.2,
+the new layout of release 1.1's function, by ``make r12-views`` into
+``build/r12/flow/views``. Release 1.2 is recorded but not released (its
+power goal is missed), so a receiving team takes release 1.1's views.
 
 ==========================  ========================================================
 File                        Content
@@ -295,6 +298,10 @@ Core clock skew, slow and fast               0.327 and 0.171 ns (run R06)
 ``core_clk`` pin to ``out_clk`` pin, fast    2.724 ns (run R06)             
 ===========================================  ===================================
 
+Release 1.2 (run R10) reads 2.554 to 2.964 ns and 1.124 to 1.316 ns of
+insertion, 0.410 and 0.192 ns of skew, and 6.656 and 2.794 ns from the
+``core_clk`` pin to the ``out_clk`` pin at the slow and fast corners.
+
 5.2 Resets
 ----------
 
@@ -366,6 +373,10 @@ Window at the pins                     Value
 Setup to ``out_clk`` rise, slow        7.908 ns (7.0 asked; run R06)      
 Hold after ``out_clk`` rise, fast      8.034 ns (0 asked; run R06)       
 =====================================  ===================================
+
+In release 1.2 (run R10) the windows are 7.982 ns before and 8.018 ns after
+the rising edge, so a receiver built for release 1.1 (8.259 ns before, run
+R08) has 0.28 ns less setup at its pins.
 
 6.3 Register ring
 -----------------

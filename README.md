@@ -7,9 +7,14 @@ two tables) and about 48,000 placed standard cells at two detector lanes,
 inside a 96-pad ring. The layout is routed and streamed to a GDS with seal
 ring and fill. Release 1.1 is a functional ECO on the routed database of
 release 1.0, which closes three review findings on the output clock at a
-core reset and on the memory BIST. `make signoff` rebuilds both releases
-from a clean checkout, and both pass the whole sign-off (`SIGNOFF PASS`,
-run R08, commit 5e06a55). Nothing stands on the pending list.
+core reset and on the memory BIST, and is the signed-off release. Release
+1.2 lays release 1.1's function out anew to recover area and power; it meets
+its cell and area goals but misses its power goal, so it is recorded but not
+released, and that goal is the one row of the pending list. `make signoff`
+rebuilds all three from a clean checkout (run R10, commit 5cec8ec):
+releases 1.0 and 1.1 come out byte for byte and pass the whole sign-off
+(`SIGNOFF PASS`), and release 1.2 passes every check but that goal
+(`SIGNOFF OPEN`).
 
 ![Routed layout with its clock tree](doc/images/bdp_chip_1_1_map.png)
 
@@ -26,17 +31,20 @@ draws it.
 
 ## Status
 
-Run R08 (run record R08) is `make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone of commit 5e06a55 with an empty build folder, 8 threads. It rebuilt
-release 1.0's layout byte for byte, signed it off (`SIGNOFF PASS bdp_chip:
-29 passed`), built the release 1.1 ECO on it and signed that off beside it
-(`SIGNOFF PASS bdp_chip-eco: 30 passed; not applicable: rebuilt, levels,
-faults, record`). Every own check passed on both releases in the same run (35 steps on release 1.0, 48 on release 1.1). The release run on the ECO's
-configuration then passed on the same build (`SIGNOFF PASS bdp_chip-eco: 31 passed; not applicable: rebuilt, levels, faults`, with the record compared (21 of 21)).
+Run R10 (run record R10) is `make signoff SIGNOFF_FLAGS=--record` on a fresh
+clone of commit 5cec8ec with an empty build folder, 8 threads. It rebuilt
+release 1.0's layout and the release 1.1 ECO with the DEF digests of run R08
+(`d650f434...` and `3e856790...`) and signed both off (`SIGNOFF PASS
+bdp_chip: 29 passed`, `SIGNOFF PASS bdp_chip-eco: 30 passed`), and laid
+out and signed off release 1.2 beside them (`SIGNOFF OPEN bdp_chip-r12: 28
+passed; open: goals`). Every own check passed on all three in the same run (35 steps on release 1.0, 48 on release 1.1 and 49 on release 1.2), in 106 minutes. The release run on release 1.2's
+configuration then failed as it must on the open goal (`SIGNOFF FAIL bdp_chip-r12: 29 passed; failed: goals`, with the record compared), so release 1.1 stays the signed-off release.
 
-Run R06 (commit 50b9088) is release 1.0, and R07 repeated it with the
-memory BIST on routed delays. The figures of release 1.0 below are those of
-R07, which R08 reproduced.
+Run R08 (commit 5e06a55) is release 1.1's sign-off and release run, R06
+(commit 50b9088) release 1.0's, and R07 repeated R06 with the memory BIST on
+routed delays. The figures of releases 1.0 and 1.1 below are those of R08,
+which R10 reproduced. Run R09 is the analysis of release 1.1 from which
+release 1.2's targets come.
 
 ## RTL freeze
 
@@ -91,36 +99,49 @@ parasitics.
 ## Sign-off
 
 `make signoff` rebuilds release 1.0's layout from a clean checkout to the
-GDS, then runs two halves side by side. One runs the whole sign-off command
-on release 1.0 (`signoff run signoff/bdp_chip.toml`) in all four modes
-(func, bist, shift, capture) at the slow, typical and fast corners, then the
-project's own checks, each also on a planted fault that it must catch, and
-builds the hand-off views. The other applies the ECO's patches to a copy of
-the sources, synthesizes them, runs the ECO stage on release 1.0's routed
-database, streams its GDS and runs the ECO's own configuration
-(`signoff/bdp_chip_eco.toml`: the same locked limits, a frozen table against
-release 1.0's DEF and the ECO's goals) and the same own checks on it, with
-the fault and reset runs that release 1.1 adds. The design is one flat
-level, so flat timing across a hierarchy does not apply.
+GDS, checks that its routed DEF has run R08's digest, then runs three parts
+side by side. One runs the whole sign-off command on release 1.0
+(`signoff run signoff/bdp_chip.toml`) in all four modes (func, bist, shift,
+capture) at the slow, typical and fast corners, then the project's own
+checks, each also on a planted fault that it must catch, and builds the
+hand-off views. The second applies the ECO's patches to a copy of the
+sources, synthesizes them, runs the ECO stage on release 1.0's routed
+database, checks the ECO's DEF digest, streams its GDS and runs the ECO's
+own configuration (`signoff/bdp_chip_eco.toml`: the same locked limits, a
+frozen table against release 1.0's DEF and the ECO's goals) and the same
+own checks on it, with the fault and reset runs that release 1.1 adds. The
+third synthesizes the patched sources with release 1.2's script, lays them
+out with release 1.2's constraints, settings and stage scripts
+(`make RELEASE=1.2`, into `build/r12`), and runs release 1.2's
+configuration (`signoff/bdp_chip_r12.toml`: the locked limits and the
+goals of specification 20.5) and every own check on it. The design is one
+flat level, so flat timing across a hierarchy does not apply.
 
 The layout's stages run from `setup` to `final` (routed repair and fill) and
 end in `eco`, which reads the routed design as sign-off reads it and makes
 the last changes (run record R06, section 1). The ECO stage
 (`flow/eco_functional.tcl`) follows it for release 1.1 (run record R08).
 
-The pending list is empty. Excerpts of the logs of R08:
+The pending list holds one row, release 1.2's power goal
+(`signoff/pending`). Excerpts of the logs of R10:
 
 ```text
 SIGNOFF PASS bdp_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-PASS  frozen       6 of 6 items passed, 351 s
-PASS  equiv        6 of 6 items passed, 192 s
-PASS  rtl          6 of 6 items passed, 430 s
-PASS  slack        78 of 78 items passed, 315 s
-PASS  drc          3 of 3 items passed
+PASS  frozen       6 of 6 items passed, 313 s
+PASS  rtl          6 of 6 items passed, 797 s
+PASS  slack        78 of 78 items passed, 302 s
 PASS  goals        7 of 7 items passed, 0 s
-figures: ... power_mw=150.35 period_ns=8.695 setup_slack_ns=0.5628 hold_slack_ns=0.063566 ...
 SIGNOFF PASS bdp_chip-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+PASS  slack        78 of 78 items passed, 257 s
+PASS  clocks       32 of 32 items passed, 341 s
+PASS  ir           2 of 2 items passed, 831 s
+PASS  drc          3 of 3 items passed, 1868 s
+OPEN  goals        5 of 6 items passed, 0 s
+        fail power_mw: 151.06 (at most 150.11) [open: ...]
+figures: ... cell_area_um2=8.7306e+05 wire_length_um=4.2695e+06 power_mw=151.06 period_ns=8.695 setup_slack_ns=0.55071 hold_slack_ns=0.059653 ...
+SIGNOFF OPEN bdp_chip-r12 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
 The project's own checks ran in the same `make signoff`, and all passed
@@ -174,6 +195,91 @@ mean drop rises by 0.02 mV on each rail (`report-ir-change`).
 | VDD, release 1.1 | VSS, release 1.1 |
 |---|---|
 | ![](doc/images/ir_1_1_VDD.png) | ![](doc/images/ir_1_1_VSS.png) |
+
+Release 1.2 (R10) on the same scale raises the worst drop to 12.74 mV
+(1.062%) on VDD and 10.44 mV (0.870%) on VSS, over release 1.1's bounds; 221
+VDD instances lie over 1%, none over 1.5% (`report-ir-change`: +0.35 mV on VDD and +0.09 mV on VSS at the worst pin, +0.05 and +0.04 mV on the mean).
+Run R09 found the rise since R04 in the two-column rail via stacks, which
+release 1.2 keeps for the routing tracks that full stacks take.
+
+| VDD, release 1.2 | VSS, release 1.2 |
+|---|---|
+| ![](doc/images/ir_1_2_VDD.png) | ![](doc/images/ir_1_2_VSS.png) |
+
+## Release 1.2
+
+| | |
+|---|---|
+| Version | 1.2 (recorded, not released) |
+| Commit | 5cec8ec (release 1.1's function: release 1.0's RTL with `eco/rtl.patch`, laid out anew by `release_1_2/`) |
+| Run | R10: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, 2026-12-25, then `signoff run signoff/bdp_chip_r12.toml -D flow=r12/flow --release` on that build |
+| Verdict | `SIGNOFF OPEN bdp_chip-r12: 28 passed; open: goals` in `make signoff`; the release run `SIGNOFF FAIL bdp_chip-r12: 29 passed; failed: goals` |
+
+Release 1.2 is a new layout of release 1.1's function on release 1.0's die,
+pads, pinout, macro placement and supply grid, to recover the cells, area
+and power of release 1.1's layout that no rule requires (specification 20,
+run records R09 and R10). The analysis traced release 1.1's 13,186 added
+cells to their rules and found 1,657 cells, 15,133 um2 and 0.48 mW that
+answer none; the goals recover half.
+
+What changed, and why (`release_1_2/config.mk`, `tools/README.rst`,
+section 7):
+
+- The timing-driven placement no longer repairs slew and capacitance on a
+  rough placement and keeps those buffers (5,925 in release 1.1). The
+  synthesis buffers that it used to take out are taken out ahead of it, and
+  the repair after placement buffers each net where its cells stand; the
+  constant reset net's 575 buffers became 383 tie cells.
+- Global routing takes 100 rounds of overflow removal instead of 50.
+- After the clock tree, hold repair mends only the ends that miss the
+  margin, as the last stage of release 1.1 did.
+- The last stage repairs setup to +0.50 ns on sign-off's reading of the
+  parasitics, the release's bound, and then sizes 1,535 cells down where
+  slack is left above it.
+- The out_clk divider and its buffer keep release 1.1's sites and cells,
+  and the buffer's pad net is held from repairs.
+
+The table gives release 1.2's targets (specification 20.5 and 20.6) beside
+release 1.1's figures. Slack is sign-off's, one corner at a time.
+
+| Target | Bound | Release 1.1 (R08) | Release 1.2 (R10) | State |
+|---|---|---|---|---|
+| Placed cells | 46,690 | 47,519 | 46,653 | met |
+| Cell area | 878,352 um2 | 885,919 um2 | 873,060 um2 | met |
+| Power, virus detection phase | 150.11 mW | 150.35 mW | 151.06 mW | missed (listed) |
+| Setup, func and bist, slow | +0.50 ns | +0.563 ns | +0.551 ns | met |
+| Hold, every mode and corner | +0.05 ns | +0.064 ns | +0.060 ns (fast) | met |
+| Output bus setup and hold | 1.159 and 7.733 ns | +1.259, +7.833 ns | +0.982, +8.018 ns | setup missed (listed) |
+| Status pins setup and hold | 0.487 and 0.086 ns | +0.587, +0.186 ns | +0.617, +0.189 ns | met |
+| Receive bus hold, slow | -0.036 ns | +0.064 ns | +0.071 ns | met |
+| Ring output hold, slow | 5.056 ns | +5.156 ns | +5.205 ns | met |
+| Core clock insertion, slow | 2.9 ns | 2.436 to 2.775 ns | 2.554 to 2.964 ns | missed (listed) |
+| Core clock skew, slow | 0.40 ns | 0.339 ns | 0.410 ns | missed (listed) |
+| IR at 1.25 x virus power | VDD 1.032%, VSS 0.863% | 1.032%, 0.863% | 1.062%, 0.870% | missed (listed) |
+| IR at virus power, sign-off | VDD 0.826% | 0.826% | 0.849% | missed (listed) |
+
+Three attempts missed the power goal (run R10, section 1). The second is
+release 1.2. The third sizes the clock leaf buffers down and reaches
+147.42 mW and 863,823 um2, but the routed repair then needs 98 more hold
+buffers, which misses the cell goal by 61, and hold at the slow corner
+falls to +0.042 ns. The power goal stands in `signoff/pending`, so release
+1.2's sign-off reads OPEN and its release run fails, and release 1.1 stays
+the signed-off release.
+
+Still listed for release 1.2, beside the power goal: five of release 1.1's
+margins, all through the new clock tree. Its latest sink arrives 0.19 ns
+later, which takes insertion to 2.964 ns and skew to 0.410 ns; the out_clk
+divider's leaf clocks it earlier, so the forwarded clock reaches its pin
+0.45 ns sooner and the output bus's setup falls to +0.982 ns; and the drop
+rises to 1.062% and 0.870% at 1.25 times the virus power (0.849% at
+sign-off). The out_clk phase holds: the core reset runs with routed delays
+pass at both corners, shortest phase 8.319 and 8.307 ns (8.245 and 8.269 in
+release 1.1).
+
+![Release 1.2's routed layout](doc/images/bdp_chip_1_2_map.png)
+
+Release 1.2's routed layout (run R10), drawn as release 1.1's above;
+`doc/images/bdp_chip_1_2_clock.png` shows its clock tree alone.
 
 ## Release 1.1
 
@@ -239,9 +345,11 @@ corner power, simultaneous switching, ESD).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: lock, design, bench, mutants, coverage, the activity checks, synthesis, the layout through placement, equivalence, the early sign-off and the target check; beside them the release 1.1 ECO's lock, design, bench and mutants and its synthesis |
+| `make ci` | the test command of CI: release 1.0's lock, design and synthesis; the patched sources' lock, design, bench, mutants, coverage and activity checks under release 1.2's configuration, which stand for release 1.1 too; release 1.2's synthesis, layout through placement, equivalence, early sign-off and target check |
 | `make eco gds` | the layout to the last stage's routed database and the GDS |
-| `make signoff` | all of the above from a clean checkout, the whole sign-off, the own checks and the views, then the same for the release 1.1 ECO (`make signoff-release`, `make signoff-eco`) |
+| `make signoff` | from a clean checkout: release 1.0's layout, then side by side release 1.0's whole sign-off, own checks and views, the release 1.1 ECO's, and release 1.2's layout and sign-off (`make signoff-release`, `make signoff-eco`, `make r12-signoff-release`); the routed DEFs of 1.0 and 1.1 must have run R08's digests |
+| `make r12-TARGET` | any target of this table for release 1.2 (`make RELEASE=1.2 TARGET`): `r12-place`, `r12-eco`, `r12-gds`, `r12-views`, `r12-bench`, `r12-check-clock` and so on, into `build/r12` |
+| `make report-cells`, `make report-power` | the added cells by inserting stage, kind and rule (`tools/cell_origin.py`), and sign-off's power by group (`scripts/power_groups.py`) |
 | `make eco-src`, `make eco-synth` | the release 1.1 ECO's patches (`eco/*.patch`) applied to a copy of `rtl/`, `tb/` and `tests/` in `build/eco/src`, and its synthesis in `build/eco/synth` |
 | `make eco-layout`, `make eco-gds`, `make eco-views` | the ECO stage on the release's routed database into `build/eco/flow`, its GDS and its hand-off views |
 | `make eco-bench`, `make eco-equiv`, `make eco-removed` | the ECO's lock, design, bench and mutants; its routed netlist proved against its synthesis; its list of removed release cells against the patch |
@@ -302,8 +410,22 @@ change documents, images and run records only.
   holds fill cells in the keep-outs; the routed target check does.
 - The ten bench runs take about 32 s on an idle machine and up to 43 s under
   load, against the 40 s that the sign-off's bench asks for.
-- Global routing leaves one congested gcell at a bank corner, which the
-  detailed router routes clean; the flow accepts up to five.
+- Global routing leaves one congested gcell at a bank corner in releases 1.0
+  and 1.1, and four in release 1.2, which the detailed router routes clean;
+  the flow accepts up to five. Two release 1.2 trials stopped at six and
+  eleven, where single nets meet a bank's edge or crowd the column beside a
+  turned bank.
+- Release 1.2 (not released): the power goal is missed by 0.95 mW, since the
+  clock tree of the new placement draws 0.52 mW more than release 1.1's and
+  the registers 0.22 mW more. The drop at the virus power reads 0.849%
+  against release 1.1's 0.826%, over the bound of specification 20.6. It
+  holds 1,120 hold buffers against 830. Its third attempt, which sized the
+  clock leaf buffers down, was judged by a partial sign-off (power, clocks,
+  slack, electrical, ir) on a development build only.
+- Release 1.2: the kit's rules ask for no tie cell per pin, but the router's
+  tie command gives every constant gate and macro pin its own and merged
+  none when asked to share them, so the 326 tie cells that the analysis
+  counted stay.
 - The BIST runs with routed delays pass the bench output windows measured
   on this layout with about 1 ns of margin (5 to 12 ns slow, 1.2 to 6 ns
   fast); only the 12 ns ends come from the constraints. At the fast corner
