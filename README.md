@@ -361,21 +361,22 @@ corner power, simultaneous switching, ESD).
 ## Checks in CI
 
 `make ci` (the test command, run by `.ci/run`) passed on a clean clone of
-commit 5e06a55 with an empty home folder in about 17 minutes (1,002 s of
-release steps, 8.0 minutes of them in the bench and mutant step, which runs
-the activity bench too). The ECO's lane (its lock, design, bench and
-mutants, 512 s, and its synthesis) ran beside them. The commits after it
-change documents, images and run records only.
+commit 7202f00 with an empty home folder in 12 minutes on an idle machine.
+It makes the patched sources once, then runs two lanes side by side. The
+bench lane judges the sources that releases 1.1 and 1.2 share under release
+1.2's configuration: lock, design, bench and mutants (411 s), coverage and
+the activity checks (the lane took 730 s). The other keeps release 1.0's lock, design and
+synthesis, and synthesizes, places, proves, signs off early and
+target-checks release 1.2 (150 s).
 
 | Check | Result |
 |---|---|
-| Bench, nine runs | 14 of 14 items passed |
-| ECO bench, ten runs with `reset_clock` | 15 of 15 items passed |
-| ECO mutants | pass: 96.7% (29 of 30) and 85% (17 of 20); the same survivors as release 1.0 |
-| Mutants (R06) | pass: 96.7% (29 of 30) and 85% (17 of 20) with the activity bench; 90.0% by the design's own bench alone, which binds at a release |
-| Coverage (R06) | 99.9% of lines (1,407 of 1,409), 99.5% of branches (609 of 612) |
-| Equivalence of the placed netlist with the RTL | equivalent, with scan_en and test_mode held at 0 |
-| Early sign-off on the placed DEF | passes in all four modes |
+| Bench, ten runs with `reset_clock` | 15 of 15 items passed |
+| Mutants | pass; the same four survivors as release 1.1 (90.0% and 80.0% by the design's own bench alone, which binds at a release) |
+| Coverage | 99.9% of lines, 99.5% of branches |
+| Equivalence of release 1.2's placed netlist with its synthesis | equivalent, with scan_en and test_mode held at 0 |
+| Early sign-off on release 1.2's placed DEF | lock, constrained, sdc and exceptions pass in all four modes |
+| Release 1.2's floorplan and scan targets | 6 of 6 met; the planted faults are found |
 
 ## Known weaknesses
 
@@ -463,11 +464,12 @@ change documents, images and run records only.
 | `tests/` | unit benches, own checks and their planted faults |
 | `constraints/` | one constraint file per mode |
 | `flow/` | layout scripts by stage and their settings |
-| `scripts/` | GDS merge and fill, IR map, macro-wire report, maps, pictures |
+| `release_1_2/` | release 1.2's constraints, settings, make include and its own copies of four stage scripts |
+| `scripts/` | GDS merge and fill, IR map, power by group, via stacks, macro-wire report, maps, pictures |
 | `tools/` | synthesis script, tool commands and hooks, own-check recipes, and their README |
-| `signoff/` | sign-off configuration and locked limits (the pending list, when there is one) |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, locked limits and the pending list |
 | `runs/` | run table and run records |
 
 The project needs the sign-off command `signoff`, the tools listed in the
-README of `tools/` (bdp_chip build tools, section 7), KLayout, and the IHP
+README of `tools/` (bdp_chip build tools, section 8), KLayout, and the IHP
 SG13G2 PDK in `$PDK_ROOT`.
