@@ -9,8 +9,9 @@ ring and fill. Release 1.1 is a functional ECO on the routed database of
 release 1.0, which closes three review findings on the output clock at a
 core reset and on the memory BIST, and is the signed-off release. Release
 1.2 lays release 1.1's function out anew to recover area and power; it meets
-its cell and area goals but misses its power goal, so it is recorded but not
-released, and that goal is the one row of the pending list. `make signoff`
+its cell and area goals but misses its power goal and five of release 1.1's
+margins through its new clock tree, so it is recorded but not released, and
+the power goal is the one row of the pending list. `make signoff`
 rebuilds all three from a clean checkout (run R10, commit 5cec8ec):
 releases 1.0 and 1.1 come out byte for byte and pass the whole sign-off
 (`SIGNOFF PASS`), and release 1.2 passes every check but that goal
