@@ -1078,9 +1078,54 @@ IR at virus power (sign-off)          VDD 0.826%               no higher
 
 The ``out_clk`` divider (``u_core/u_framer/out_clk_div``), its buffer
 (``u_core/u_out_clk_buf/u_cell``, sg13g2_buf_4) and the buffer's pad net keep
-release 1.1's sites and sizes (section 19.1), and the core reset runs on
+release 1.1's sites and sizes (section 19.1), with a delay cell between the
+divider and the buffer (section 20.7), and the core reset runs on
 routed delays at both corners must pass with the bench's 0.5 ns phase
 allowance. The layout rules of the plan stay: no read bus over a macro,
 history read capture within 50 um of ``A_DOUT``, the lane accumulate loop
 under 4 ns, signals on Metal1 to Metal5, every supply stripe whole and
 eight balanced scan chains.
+
+20.7 Clock tree and forwarded clock
+-----------------------------------
+
+Run R10's layout of release 1.2 missed the power goal and four margins of
+section 20.6, and one cause lay under all of them: the clock tree. Its
+latest sinks, lane registers behind two clock gates, came 0.19 ns later
+than release 1.1's, because the tree builder put the second gate and some
+branches below it one or two buffer levels deeper than their sinks need.
+Its 1,206 leaf buffers, all sg13g2_buf_8, drew 9.5 mW of the clock
+network's 15.2 mW. And release 1.2's ``out_clk`` divider drives its buffer
+with a sharp edge, where release 1.1's divider output net, loaded by nine
+pins and unbuffered, had a slew of 0.89 ns: the forwarded clock reached its
+pin 0.45 ns sooner after the core clock, and the output bus lost that much
+setup margin.
+
+Release 1.2 therefore changes the core clock's tree as built, before any
+repair, timed on the placement's parasitics, so that the hold repair after
+the tree times the tree as it stays. The receive and ring trees behind
+their test muxes, whose registers capture ports, stay as built.
+
+- **Latest branches.** A cell on the way to the latest sink is moved up one
+  level, onto the input net of the buffer that drives it, where that net
+  has room under the fanout limit of 8; failing that, a buffer on the way
+  is sized up from sg13g2_buf_8 to sg13g2_buf_16. A change stays only if,
+  timed again, the latest sink comes earlier and no sink comes earlier than
+  the earliest sink of the tree as built, so the skew only narrows. Buffers
+  left without loads are taken out. The changes go on until the latest
+  sink is 0.14 ns earlier than as built, on the placement's parasitics,
+  which read the latest sinks 0.2 to 0.3 ns later than sign-off does and
+  rank them a little differently.
+- **Buffer sizes.** A buffer of the tree that drives no macro is sized down
+  from sg13g2_buf_8 to sg13g2_buf_4 where the slew at the pins that it
+  drives stays within 0.20 ns at the slow corner, the aim of the tree
+  builder's own leaves being 0.15 ns and the slow library's limit 2.5 ns,
+  and no sink below it comes later than the latest sink after the first
+  change. The leaf buffers go first and the buffers inside the tree second.
+  On the placement's parasitics a leaf sized down comes 18 ps later on
+  average and 51 ps at most.
+- **Forwarded clock.** A delay cell, sg13g2_dlygate4sd3_1, stands between
+  the divider's output and the ``out_clk`` buffer. The divider, the buffer
+  and the buffer's pad net keep release 1.1's sites and sizes. The cell's
+  rise and fall delays differ by about 30 ps at the slow corner, within the
+  50 ps that section 19.1 leaves the output path besides the pad.

@@ -56,3 +56,36 @@ export ECO_SIGNOFF_SETUP_MARGIN = 0.50
 export CLOCK_LEAF_FROM = sg13g2_buf_8
 export CLOCK_LEAF_CELL = sg13g2_buf_4
 export CLOCK_LEAF_SLEW ?= 0
+
+# ==============================================================================
+# Clock tree tuning after the tree is built (specification 20.7)
+# ==============================================================================
+
+# Clock gates of the netlist, which the tuning keeps in their place in the tree
+export CLOCK_GATE_CELL = sg13g2_*lgcp_*
+# The latest sinks are brought earlier until the latest is CLOCK_TAIL_CUT
+# earlier than as built, in ns, on the placement's parasitics, or until no
+# change is left; CLOCK_TAIL_MOVES bounds the rounds. The cut of 0.14 ns
+# takes the latest sink past the group that signed off latest in the trials
+# (pod 1's bank sample registers), with about 70 changes.
+export CLOCK_TAIL_CUT = 0.14
+export CLOCK_TAIL_MOVES = 3000
+# Tree buffers sized down where the slew at the pins that they drive stays
+# within CTS_LEAF_SLEW, in ns at the slow corner (0 leaves them as built), and
+# the sinks below them stay CTS_LEAF_WINDOW or more earlier than the latest
+# sink, in ns
+export CTS_LEAF_SLEW ?= 0.20
+export CTS_LEAF_WINDOW ?= 0
+# Delay cell ahead of the out_clk buffer; empty for none
+export OUT_CLK_DELAY_CELL ?= sg13g2_dlygate4sd3_1
+
+# ==============================================================================
+# Receive bus hold in the last stage
+# ==============================================================================
+
+# Ends of paths from these ports that the last stage reads under the margin,
+# in ns, at the slow corner get the cell ahead of them; sign-off read such an
+# end 0.11 ns lower than that stage (tools/README.rst, section 7)
+export ECO_INPUT_HOLD_PORTS  = rx_valid rx_data[*]
+export ECO_INPUT_HOLD_MARGIN = 0.20
+export ECO_INPUT_HOLD_CELL   = sg13g2_dlygate4sd1_1

@@ -364,6 +364,378 @@ foreach inst [$block getInsts] {
 }
 puts "$intact trunk buffers and $in_sites clock tree cells in the trunk sites"
 
+# ------------------------------------------------------------------------------
+# Clock tree tuning
+# ------------------------------------------------------------------------------
+
+# Three changes to the tree as built, timed on the placement's parasitics
+# before any repair, so that the hold repair below times the tree as it
+# stays (specification 20.7 gives the reasons, 20.6 the bounds).
+
+proc tree_buffer {inst} {
+  return [expr {[string match clkbuf_* [$inst getName]] && [$inst getSourceType] eq "TIMING"
+                && [regexp {_buf_[0-9]+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}]
+}
+
+proc clock_gate {inst} {
+  return [string match $::env(CLOCK_GATE_CELL) [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The clock input of a tree buffer or gate
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Sink pins below a tree cell, through buffers and gates
+proc sinks_below {inst} {
+  set sinks {}
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [load_pins $net] {
+    set load [$iterm getInst]
+    if {[tree_buffer $load] || [clock_gate $load]} {
+      lappend sinks {*}[sinks_below $load]
+    } elseif {[dict exists $::tune_sinks [plain_name $load]/[[$iterm getMTerm] getName]]} {
+      lappend sinks [plain_name $load]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+proc late_arrival {pin} {
+  if {[dict exists $::tune_sinks $pin]} {
+    return [get_property [dict get $::tune_sinks $pin] arrival_max_rise]
+  }
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc tune_arrivals {} {
+  set arrivals {}
+  foreach {name pin} $::tune_sinks {
+    dict set arrivals $name [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# The slew at the slow corner at the pins that a driver drives
+proc sink_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set vertex [lindex [sta::Pin_vertices $pin] 0]
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list [sta::find_scene [lindex $::env(SETUP_MODES) 0]_slow]] max 0 6]
+      if {![string is double -strict $slew]} {
+        stage_error "unread slew '$slew' at [get_full_name $pin]"
+        continue
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+set_mode [lindex $::env(MODES) 0]
+set ::tune_sinks {}
+set ::tune_iterms {}
+# Only sinks of the core clock's own tree are tuned: the receive and ring
+# trees behind their test muxes, whose registers capture ports, stay as
+# built. A sink is the core clock's where the way up from it through tree
+# buffers and clock gates ends at a trunk buffer.
+proc core_tree {cell} {
+  if {[dict exists $::core_tree_cells $cell]} {
+    return [dict get $::core_tree_cells $cell]
+  }
+  set core 0
+  if {[string match clock_trunk_* [$cell getName]]} {
+    set core 1
+  } elseif {[tree_buffer $cell] || [clock_gate $cell]} {
+    set input [clock_input $cell]
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && [net_driver [$input getNet]] ne "NULL"} {
+      set core [core_tree [net_driver [$input getNet]]]
+    }
+  }
+  dict set ::core_tree_cells $cell $core
+  return $core
+}
+set ::core_tree_cells {}
+set other 0
+foreach pin [clock_sinks core_clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL" || ![core_tree $driver]} {
+    incr other
+    continue
+  }
+  dict set ::tune_sinks [get_full_name $pin] $pin
+  dict set ::tune_iterms [get_full_name $pin] $iterm
+}
+puts "clock tuning: $other sinks of the receive and ring trees left out"
+estimate_parasitics -placement
+set arrivals [tune_arrivals]
+set values [lsort -real [dict values $arrivals]]
+set first_min [lindex $values 0]
+set first_max [lindex $values end]
+puts [format "clock tuning: %d core_clk sinks, %.3f to %.3f ns as built" [llength $values] $first_min $first_max]
+
+# 1. The latest branches. The tree builder gives some branches behind the
+# lane clock gates more levels than their sinks need, so that the last
+# sinks come 0.19 ns later than release 1.1's (run R10). A cell on the way
+# to the latest sink is moved up one level, onto the input net of the
+# buffer that drives it, where that net has room under the fanout limit.
+# The move stays only if, timed again, the latest sink comes earlier and no
+# sink comes earlier than the earliest sink as built; else it is taken back
+# and the next cell down the way is tried. The latest sink is taken again
+# after each move that stays, until it is CLOCK_TAIL_CUT earlier than as
+# built or no move is left. Buffers left without loads are taken out.
+set target [expr {$first_max - $::env(CLOCK_TAIL_CUT)}]
+set moves 0
+set sized 0
+set tried 0
+set stuck {}
+set emptied {}
+# Changes that were tried and taken back since the last one that stayed
+set failed {}
+for {set round 0} {$round < $::env(CLOCK_TAIL_MOVES)} {incr round} {
+  set latest ""
+  foreach {pin arrival} $arrivals {
+    if {$pin in $stuck} {
+      continue
+    }
+    if {$latest eq "" || $arrival > $latest_arrival} {
+      set latest $pin
+      set latest_arrival $arrival
+    }
+  }
+  if {$latest eq "" || $latest_arrival <= $target} {
+    break
+  }
+  set current_max [tcl::mathfunc::max {*}[dict values $arrivals]]
+  # The way from the sink up to the first cell that is neither a tree
+  # buffer nor a clock gate
+  set way {}
+  set cell [net_driver [[dict get $::tune_iterms $latest] getNet]]
+  while {$cell ne "NULL" && ([tree_buffer $cell] || [clock_gate $cell])} {
+    lappend way $cell
+    set input [clock_input $cell]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set cell [net_driver [$input getNet]]
+  }
+  # Highest cell first: a move there takes the most late sinks along. A
+  # buffer on the way that is sized up from CLOCK_LEAF_FROM to
+  # CTS_ROOT_BUF is tried last, leaf first.
+  set actions {}
+  foreach cell [lreverse $way] {
+    lappend actions [list move $cell]
+  }
+  foreach cell $way {
+    if {[tree_buffer $cell] && [[$cell getMaster] getName] eq $::env(CLOCK_LEAF_FROM)} {
+      lappend actions [list size $cell]
+    }
+  }
+  set moved 0
+  foreach action $actions {
+    lassign $action kind cell
+    set key [list $kind [$cell getName]]
+    if {$key in $failed} {
+      continue
+    }
+    if {$kind eq "move"} {
+      set input [clock_input $cell]
+      set lower [$input getNet]
+      set parent [net_driver $lower]
+      if {$parent eq "NULL" || ![tree_buffer $parent]} {
+        continue
+      }
+      set upper [[clock_input $parent] getNet]
+      if {[$upper isDoNotTouch] || [llength [load_pins $upper]] >= $::env(CTS_CLUSTER_SIZE)} {
+        continue
+      }
+      $input disconnect
+      $input connect $upper
+    } else {
+      replace_cell [plain_name $cell] $::env(CTS_ROOT_BUF)
+    }
+    incr tried
+    estimate_parasitics -placement
+    set trial [tune_arrivals]
+    set values [lsort -real [dict values $trial]]
+    if {[dict get $trial $latest] < $latest_arrival - 0.005 &&
+        [lindex $values end] <= $current_max && [lindex $values 0] >= $first_min} {
+      if {$kind eq "move"} {
+        puts [format "clock tuning: %s moved above %s; %s from %.3f to %.3f ns" [plain_name $cell] \
+          [plain_name $parent] $latest $latest_arrival [dict get $trial $latest]]
+        if {[llength [load_pins $lower]] == 0} {
+          lappend emptied $parent
+        }
+        incr moves
+      } else {
+        puts [format "clock tuning: %s sized up to %s; %s from %.3f to %.3f ns" [plain_name $cell] \
+          $::env(CTS_ROOT_BUF) $latest $latest_arrival [dict get $trial $latest]]
+        incr sized
+      }
+      set arrivals $trial
+      set moved 1
+      set failed {}
+      break
+    }
+    lappend failed $key
+    if {$kind eq "move"} {
+      $input disconnect
+      $input connect $lower
+    } else {
+      replace_cell [plain_name $cell] $::env(CLOCK_LEAF_FROM)
+    }
+    estimate_parasitics -placement
+  }
+  if {!$moved} {
+    lappend stuck $latest
+  }
+}
+foreach parent $emptied {
+  set net [output_net $parent]
+  odb::dbInst_destroy $parent
+  odb::dbNet_destroy $net
+}
+estimate_parasitics -placement
+set arrivals [tune_arrivals]
+set values [lsort -real [dict values $arrivals]]
+puts [format "clock tuning: %d moves and %d buffers sized up of %d tried, %d buffers taken out, %d sinks left as they were; %.3f to %.3f ns" \
+  $moves $sized $tried [llength $emptied] [llength $stuck] [lindex $values 0] [lindex $values end]]
+set tail_max [lindex $values end]
+
+# 2. Buffer sizes. A buffer of the core clock's tree that drives no macro
+# is sized down from CLOCK_LEAF_FROM to CLOCK_LEAF_CELL where the slew at
+# the pins that it drives stays within CTS_LEAF_SLEW at the slow corner and
+# the sinks below it stay CTS_LEAF_WINDOW or more earlier than the latest
+# sink after step 1. The leaf buffers, which drive sinks only, go first and
+# the buffers inside the tree second; in each pass all are sized down
+# together and those that miss either bound are sized back, in up to three
+# rounds. The leaf buffers alone drew 9.5 mW of the clock network's 15.2 mW
+# in run R10.
+proc size_down_pass {names limit} {
+  foreach name $names {
+    replace_cell $name $::env(CLOCK_LEAF_CELL)
+  }
+  set down $names
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set back {}
+    foreach name $down {
+      set late 0.0
+      foreach pin [sinks_below [[ord::get_db_block] findInst $name]] {
+        set late [expr {max($late, [late_arrival $pin])}]
+      }
+      if {[sink_slew [get_pins $name/X]] > $::env(CTS_LEAF_SLEW) || $late > $limit} {
+        lappend back $name
+      }
+    }
+    if {[llength $back] == 0} {
+      break
+    }
+    foreach name $back {
+      replace_cell $name $::env(CLOCK_LEAF_FROM)
+    }
+    set down [lmap name $down {expr {$name in $back ? [continue] : $name}}]
+  }
+  return $down
+}
+
+set divider [unbrace [lindex [env_list OUT_CLK_KEEP] 0]]
+if {$::env(CTS_LEAF_SLEW) > 0} {
+  set leaves {}
+  set inner {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![tree_buffer $inst] || [[$inst getMaster] getName] ne $::env(CLOCK_LEAF_FROM) || ![core_tree $inst]} {
+      continue
+    }
+    set kind leaf
+    foreach iterm [load_pins [output_net $inst]] {
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock] || [plain_name $load] eq $divider} {
+        set kind ""
+        break
+      }
+      if {[tree_buffer $load] || [clock_gate $load]} {
+        set kind inner
+      }
+    }
+    if {$kind eq "leaf"} {
+      lappend leaves [plain_name $inst]
+    } elseif {$kind eq "inner"} {
+      lappend inner [plain_name $inst]
+    }
+  }
+  set limit [expr {$tail_max - $::env(CTS_LEAF_WINDOW)}]
+  set leaves_down [size_down_pass $leaves $limit]
+  set inner_down [size_down_pass $inner $limit]
+  estimate_parasitics -placement
+  set arrivals [tune_arrivals]
+  set values [lsort -real [dict values $arrivals]]
+  puts [format "clock tuning: %d of %d leaf buffers and %d of %d inner buffers sized down to %s; %.3f to %.3f ns" \
+    [llength $leaves_down] [llength $leaves] [llength $inner_down] [llength $inner] $::env(CLOCK_LEAF_CELL) \
+    [lindex $values 0] [lindex $values end]]
+}
+
+# 3. The forwarded clock. Release 1.2's divider drives its buffer with a
+# sharp edge, 0.38 ns sooner than release 1.1's, whose output net was slow,
+# and the output bus lost that much setup margin (run R10). A delay cell
+# between the divider and its buffer gives it back; the divider, the buffer
+# and the buffer's pad net stay as they are.
+if {$::env(OUT_CLK_DELAY_CELL) ne ""} {
+  set buffer [$block findInst [unbrace [lindex [env_list OUT_CLK_KEEP] 5]]]
+  set input [$buffer findITerm A]
+  $buffer setDoNotTouch 0
+  set master [[ord::get_db] findMaster $::env(OUT_CLK_DELAY_CELL)]
+  set delay [odb::dbInst_create $block $master out_clk_delay]
+  set net [odb::dbNet_create $block out_clk_delay_net]
+  set source [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$delay findITerm A] connect $source
+  [$delay findITerm X] connect $net
+  lassign [$buffer getLocation] x y
+  $delay setLocation [expr {$x - [$master getWidth]}] $y
+  $delay setOrient [$buffer getOrient]
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  estimate_parasitics -placement
+  puts [format "clock tuning: %s ahead of the out_clk buffer, %.3f ns at the slow corner" \
+    $::env(OUT_CLK_DELAY_CELL) [expr {[late_arrival [plain_name $buffer]/A] - [late_arrival out_clk_delay/A]}]]
+}
+
 # Double spacing on the trunk's own nets
 if {$::env(CLOCK_TRUNK_SPACING) > 1} {
   create_ndr -name clock_trunk -spacing *$::env(CLOCK_TRUNK_SPACING)

@@ -77,13 +77,53 @@ if {[catch {check_placement -verbose -report_file_name [result_path 9_groute_che
 }
 
 # The router writes the congested gcells only when some are left
-set overflow 0
-if {[file exists $congestion]} {
+proc congested_gcells {congestion} {
+  if {![file exists $congestion]} {
+    return {0 {}}
+  }
   set stream [open $congestion]
-  set overflow [regexp -all -line {^\s*violation type} [read $stream]]
+  set text [read $stream]
   close $stream
+  set nets {}
+  foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach name [regexp -all -inline {net:\S+} $names] {
+      set name [string range $name 4 end]
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  return [list [regexp -all -line {^\s*violation type} $text] $nets]
 }
+lassign [congested_gcells $congestion] overflow nets
 puts "global route: $overflow congested gcells"
+
+# The congested gcells lie where single nets reach a bank's edge (run R10).
+# The nets through them are routed once more, with every other route
+# standing, which finds most of them a way round.
+if {$overflow > 0} {
+  global_route -start_incremental
+  set touched 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      stage_error "congested net $name not found"
+      continue
+    }
+    set pins [load_pins $net]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set pin [lindex $pins 0]
+    $pin disconnect
+    $pin connect $net
+    incr touched
+  }
+  file delete $congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+  lassign [congested_gcells $congestion] overflow nets
+  puts "global route: $touched nets through congested gcells routed again, $overflow congested gcells left"
+}
 if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
   stage_error "global route left $overflow congested gcells (see $congestion)"
 }
