@@ -464,6 +464,7 @@ REPAIR_MESSAGES = {
     "RSZ-0051": ("cells resized: up, up match, down, VT",
                  r"Resized (\d+) instances: (\d+) up, (\d+) up match, (\d+) down, (\d+) VT"),
     "RSZ-0059": ("buffers removed", r"Removed (\d+) buffers\.$"),
+    "RSZ-0062": ("repair short of its margin", r"Unable to repair all (setup) violations\.$"),
     "RSZ-0094": ("setup violations, endpoints", r"Found (\d+) endpoints with setup violations\.$"),
     "RSZ-0098": ("setup violations, endpoints", r"No setup violations found()"),
     "RSZ-0099": ("endpoints repaired of violating", r"Repairing (\d+) out of (\d+)"),
@@ -477,6 +478,8 @@ REPAIR_MESSAGES = {
                  r"Tie cells held too many pins or too much wire: "
                  r"added (\d+), moved (\d+), removed (\d+) buffers"),
     "RSZ-9914": ("nets close to their limits", r"^(\d+) nets meet their limits too narrowly"),
+    "RSZ-9933": ("free area, um2 and % of the cells, when setup repair stopped",
+                 r"Room was not short \((\d+) um\^2 free, ([\d.]+) % of the cells\)"),
     "RSZ-9951": ("pins over limits on mode-dependent clocks", r"Limits are missed at (\d+) pin\(s\)"),
     "RSZ-9969": ("all cells sized together before routing",
                  r"Before detailed routing all cells are sized together()"),
