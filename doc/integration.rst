@@ -31,8 +31,9 @@ None of the views is kept under version control. The views of release 1.1,
 the functional ECO on release 1.0's layout, are built the same way by
 ``make eco-views`` into ``build/eco/flow/views``, and those of release 1.2,
 the new layout of release 1.1's function, by ``make r12-views`` into
-``build/r12/flow/views``. Release 1.2 is recorded but not released (its
-power goal is missed), so a receiving team takes release 1.1's views.
+``build/r12/flow/views``. Release 1.2 is signed off and released (run
+R11), so a receiving team takes release 1.2's views; its pins, pads and
+die are release 1.1's.
 
 ==========================  ========================================================
 File                        Content
@@ -298,9 +299,11 @@ Core clock skew, slow and fast               0.327 and 0.171 ns (run R06)
 ``core_clk`` pin to ``out_clk`` pin, fast    2.724 ns (run R06)             
 ===========================================  ===================================
 
-Release 1.2 (run R10) reads 2.554 to 2.964 ns and 1.124 to 1.316 ns of
-insertion, 0.410 and 0.192 ns of skew, and 6.656 and 2.794 ns from the
-``core_clk`` pin to the ``out_clk`` pin at the slow and fast corners.
+Release 1.2 (run R11) reads 2.526 to 2.864 ns and 1.113 to 1.262 ns of
+insertion, 0.337 and 0.149 ns of skew, and 7.177 and 3.021 ns from the
+``core_clk`` pin to the ``out_clk`` pin at the slow and fast corners. A delay
+cell between the ``out_clk`` divider and its buffer takes part of that
+(specification 20.7); run R10, without it, read 6.656 and 2.794 ns.
 
 5.2 Resets
 ----------
@@ -374,9 +377,9 @@ Setup to ``out_clk`` rise, slow        7.908 ns (7.0 asked; run R06)
 Hold after ``out_clk`` rise, fast      8.034 ns (0 asked; run R06)       
 =====================================  ===================================
 
-In release 1.2 (run R10) the windows are 7.982 ns before and 8.018 ns after
-the rising edge, so a receiver built for release 1.1 (8.259 ns before, run
-R08) has 0.28 ns less setup at its pins.
+In release 1.2 (run R11) the windows are 8.443 ns before and 7.776 ns after
+the rising edge, against release 1.1's 8.259 and 7.833 ns (run R08), so a
+receiver built for release 1.1 keeps its setup and has 57 ps less hold.
 
 6.3 Register ring
 -----------------

@@ -23,6 +23,7 @@ R07    GDS, sign-off   2d283cd   0.55 [4]_   0.00        0.07       1 [5]_     0
 R08    GDS, sign-off   5e06a55   0.56 [4]_   0.00        0.06       1 [5]_     0      885,920 um2      release 1.1 ECO, both pass
 R09    analysis        71a5955   n/a         n/a         n/a        2 to 7     n/a    n/a              release 1.1 by cause
 R10    GDS, sign-off   5cec8ec   0.55 [6]_   0.00        0.06       4 [5]_     0      873,060 um2      release 1.2, power missed
+R11    GDS, sign-off   9e9283f   0.52 [6]_   0.00        0.06       5 [5]_     0      862,598 um2      release 1.2, all pass
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
@@ -39,6 +40,7 @@ R10    GDS, sign-off   5cec8ec   0.55 [6]_   0.00        0.06       4 [5]_     0
    corners in R06 and R07 (+0.065 ns, slow). R08's row is release 1.1's
    ECO (+0.064 ns hold, slow); release 1.0 in R08 equals R07.
 .. [5] Congested gcells where nets meet a bank's edge or corner (one up to
-   R08, four in R10), which the detailed router routed clean (0 markers).
+   R08, four in R10, five in R11 after the second routing of their nets),
+   which the detailed router routed clean (0 markers).
 .. [6] Release 1.2's sign-off slack; releases 1.0 and 1.1 rebuilt in the same
    run with R08's DEF digests and figures.

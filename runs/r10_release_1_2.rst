@@ -175,6 +175,11 @@ forwarded clock reaches its pin 0.45 ns sooner after the core clock pin,
 which takes the output bus's setup down by 0.28 ns. The tree draws 0.52 mW
 more, and its buffers stand where the drop is worst.
 
+Correction (run R11): the divider's clock pin is clocked as in release 1.1
+(2.612 against 2.600 ns at the slow corner). The 0.45 ns lie after the
+divider: release 1.1's divider output net had a slew of 0.89 ns and
+release 1.2's 0.33 ns.
+
 5 Own checks
 ============
 

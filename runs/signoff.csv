@@ -41,18 +41,18 @@ bdp_chip-r12,bench_detect_cycles,6206
 bdp_chip-r12,bench_lanes,2
 bdp_chip-r12,bench_virus_end_ns,825207
 bdp_chip-r12,bench_virus_start_ns,771240
-bdp_chip-r12,cell_area_um2,873060
+bdp_chip-r12,cell_area_um2,862598
 bdp_chip-r12,core_area_um2,5.11366e+06
 bdp_chip-r12,detect_cycles_at_4_lanes,3103
 bdp_chip-r12,die_area_um2,8.89232e+06
 bdp_chip-r12,excepted_endpoints,2972
 bdp_chip-r12,exceptions,32
-bdp_chip-r12,hold_slack_ns,0.059653
+bdp_chip-r12,hold_slack_ns,0.060297
 bdp_chip-r12,max_delays_ns,86.085
 bdp_chip-r12,multicycles,1
 bdp_chip-r12,period_ns,8.695
-bdp_chip-r12,power_mw,151.059
-bdp_chip-r12,setup_slack_ns,0.550714
+bdp_chip-r12,power_mw,147.885
+bdp_chip-r12,setup_slack_ns,0.521036
 bdp_chip-r12,synth_cells,37342
 bdp_chip-r12,timed_endpoints,91580
-bdp_chip-r12,wire_length_um,4.26945e+06
+bdp_chip-r12,wire_length_um,4.28541e+06

@@ -7,45 +7,49 @@ two tables) and about 48,000 placed standard cells at two detector lanes,
 inside a 96-pad ring. The layout is routed and streamed to a GDS with seal
 ring and fill. Release 1.1 is a functional ECO on the routed database of
 release 1.0, which closes three review findings on the output clock at a
-core reset and on the memory BIST, and is the signed-off release. Release
-1.2 lays release 1.1's function out anew to recover area and power; it meets
-its cell and area goals but misses its power goal and five of release 1.1's
-margins through its new clock tree, so it is recorded but not released, and
-the power goal is the one row of the pending list. `make signoff`
-rebuilds all three from a clean checkout (run R10, commit 5cec8ec):
-releases 1.0 and 1.1 come out byte for byte and pass the whole sign-off
-(`SIGNOFF PASS`), and release 1.2 passes every check but that goal
-(`SIGNOFF OPEN`).
+core reset and on the memory BIST. Release 1.2 lays release 1.1's function
+out anew to recover area and power: it meets its cell, area and power goals
+and holds every margin of release 1.1, and is the current release. `make
+signoff` rebuilds all three from a clean checkout (run R11, commit
+9e9283f): releases 1.0 and 1.1 come out byte for byte and all three pass
+the whole sign-off (`SIGNOFF PASS`).
 
-![Routed layout with its clock tree](doc/images/bdp_chip_1_1_map.png)
+![Routed layout with its clock tree](doc/images/bdp_chip_1_2_map.png)
 
-The map shows the routed layout of release 1.1 (run R08): the four pods of three history
+The map shows the routed layout of release 1.2 (run R11): the four pods of three history
 banks (grey) around the central spine, the window table in the north band
 and the detection buffer in the south band, the cells (faint), the signal
 wiring (blue), the clock nets (orange) and the clock buffers (red). The
 clock trunk runs from the core clock pad at the north-east corner along the
 north band and down the spine. The map is drawn by `scripts/layout_map.py`
-(`make maps`); `doc/images/bdp_chip_1_1_clock.png` shows the clock tree
-alone, `doc/images/bdp_chip_map.png` and `bdp_chip_clock.png` release 1.0
-(R06), and `doc/images/bdp_chip_routed.png` release 1.0 as the layout tool
+(`make maps`); `doc/images/bdp_chip_1_2_clock.png` shows the clock tree
+alone, `doc/images/bdp_chip_1_1_map.png` and `bdp_chip_1_1_clock.png`
+release 1.1 (R08), `doc/images/bdp_chip_map.png` and `bdp_chip_clock.png`
+release 1.0 (R06), and `doc/images/bdp_chip_routed.png` release 1.0 as the layout tool
 draws it.
 
 ## Status
 
-Run R10 (run record R10) is `make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone of commit 5cec8ec with an empty build folder, 8 threads. It rebuilt
+Run R11 (run record R11) is `make signoff SIGNOFF_FLAGS=--record` on a fresh
+clone of commit 9e9283f with an empty build folder, 8 threads. It rebuilt
 release 1.0's layout and the release 1.1 ECO with the DEF digests of run R08
 (`d650f434...` and `3e856790...`) and signed both off (`SIGNOFF PASS
 bdp_chip: 29 passed`, `SIGNOFF PASS bdp_chip-eco: 30 passed`), and laid
-out and signed off release 1.2 beside them (`SIGNOFF OPEN bdp_chip-r12: 28
-passed; open: goals`). Every own check passed on all three in the same run (35 steps on release 1.0, 48 on release 1.1 and 49 on release 1.2), in 106 minutes. The release run on release 1.2's
-configuration then failed as it must on the open goal (`SIGNOFF FAIL bdp_chip-r12: 29 passed; failed: goals`, with the record compared), so release 1.1 stays the signed-off release.
+out and signed off release 1.2 beside them (`SIGNOFF PASS bdp_chip-r12: 29
+passed`), with its routed DEF equal to the last development trial's
+(`c9528f96...`). Every own check passed on releases 1.0 and 1.1 (35 and 48 steps), and 48 of
+49 on release 1.2: its cell count (`make report-cells`) stopped on two
+messages of the last stage that it did not read, so `make signoff` ended
+with exit status 2 on that step; commit 982e47a reads them, and the count
+then ran on the run's build. The run took 137 minutes. The release run on release 1.2's
+configuration then passed with the record compared (`SIGNOFF PASS bdp_chip-r12: 30 passed`, 21 of 21 figures of the record).
 
-Run R08 (commit 5e06a55) is release 1.1's sign-off and release run, R06
-(commit 50b9088) release 1.0's, and R07 repeated R06 with the memory BIST on
-routed delays. The figures of releases 1.0 and 1.1 below are those of R08,
-which R10 reproduced. Run R09 is the analysis of release 1.1 from which
-release 1.2's targets come.
+Run R10 (commit 5cec8ec) laid release 1.2 out before its clock tuning and
+missed the power goal and five margins; R08 (commit 5e06a55) is release
+1.1's sign-off and release run, R06 (commit 50b9088) release 1.0's, and R07
+repeated R06 with the memory BIST on routed delays. The figures of releases
+1.0 and 1.1 below are those of R08, which R10 and R11 reproduced. Run R09
+is the analysis of release 1.1 from which release 1.2's targets come.
 
 ## RTL freeze
 
@@ -123,30 +127,31 @@ end in `eco`, which reads the routed design as sign-off reads it and makes
 the last changes (run record R06, section 1). The ECO stage
 (`flow/eco_functional.tcl`) follows it for release 1.1 (run record R08).
 
-The pending list holds one row, release 1.2's power goal
-(`signoff/pending`). Excerpts of the logs of R10:
+The pending list is empty (`signoff/pending` is gone). Excerpts of the
+logs of R11:
 
 ```text
+PASS  slack        78 of 78 items passed, 263 s
+PASS  drc          3 of 3 items passed, 2271 s
+PASS  goals        3 of 3 items passed, 0 s
 SIGNOFF PASS bdp_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-PASS  frozen       6 of 6 items passed, 313 s
-PASS  rtl          6 of 6 items passed, 797 s
-PASS  slack        78 of 78 items passed, 302 s
+PASS  frozen       6 of 6 items passed, 416 s
+PASS  lvs          25 of 25 items passed, 2312 s
 PASS  goals        7 of 7 items passed, 0 s
 SIGNOFF PASS bdp_chip-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-PASS  slack        78 of 78 items passed, 257 s
-PASS  clocks       32 of 32 items passed, 341 s
-PASS  ir           2 of 2 items passed, 831 s
-PASS  drc          3 of 3 items passed, 1868 s
-OPEN  goals        5 of 6 items passed, 0 s
-        fail power_mw: 151.06 (at most 150.11) [open: ...]
-figures: ... cell_area_um2=8.7306e+05 wire_length_um=4.2695e+06 power_mw=151.06 period_ns=8.695 setup_slack_ns=0.55071 hold_slack_ns=0.059653 ...
-SIGNOFF OPEN bdp_chip-r12 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+PASS  slack        78 of 78 items passed, 340 s
+PASS  clocks       32 of 32 items passed, 412 s
+PASS  ir           2 of 2 items passed, 842 s
+PASS  goals        6 of 6 items passed, 0 s
+figures: ... cell_area_um2=8.626e+05 wire_length_um=4.2854e+06 power_mw=147.88 period_ns=8.695 setup_slack_ns=0.52104 hold_slack_ns=0.060297 ...
+SIGNOFF PASS bdp_chip-r12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-The project's own checks ran in the same `make signoff`, and all passed
-(35 steps on release 1.0 and 48 on release 1.1).
+The project's own checks ran in the same `make signoff` and all passed on
+releases 1.0 and 1.1 (35 and 48 steps, the figures below equal R08's);
+release 1.2's are in run record R11, section 5.
 
 | Own check | Target | Release 1.0 | Release 1.1 |
 |---|---|---|---|
@@ -197,10 +202,13 @@ mean drop rises by 0.02 mV on each rail (`report-ir-change`).
 |---|---|
 | ![](doc/images/ir_1_1_VDD.png) | ![](doc/images/ir_1_1_VSS.png) |
 
-Release 1.2 (R10) on the same scale raises the worst drop to 12.74 mV
-(1.062%) on VDD and 10.44 mV (0.870%) on VSS, over release 1.1's bounds; 221
-VDD instances lie over 1%, none over 1.5% (`report-ir-change`: +0.35 mV on VDD and +0.09 mV on VSS at the worst pin, +0.05 and +0.04 mV on the mean).
-Run R09 found the rise since R04 in the two-column rail via stacks, which
+Release 1.2 (R11) on the same scale lowers the worst drop to 12.19 mV
+(1.016%) on VDD and 10.01 mV (0.834%) on VSS, under release 1.1's bounds;
+114 VDD instances lie over 1%, none over 1.5% (`report-ir-change`: -0.20 mV
+on VDD and -0.34 mV on VSS at the worst pin, -0.18 and -0.16 mV on the
+mean). The worst VDD pin lies in the channel between the east banks' middle
+rows. R10's layout, before the clock tuning, read 12.74 and 10.44 mV. Run
+R09 found the rise since R04 in the two-column rail via stacks, which
 release 1.2 keeps for the routing tracks that full stacks take.
 
 | VDD, release 1.2 | VSS, release 1.2 |
@@ -211,75 +219,84 @@ release 1.2 keeps for the routing tracks that full stacks take.
 
 | | |
 |---|---|
-| Version | 1.2 (recorded, not released) |
-| Commit | 5cec8ec (release 1.1's function: release 1.0's RTL with `eco/rtl.patch`, laid out anew by `release_1_2/`) |
-| Run | R10: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, 2026-12-25, then `signoff run signoff/bdp_chip_r12.toml -D flow=r12/flow --release` on that build |
-| Verdict | `SIGNOFF OPEN bdp_chip-r12: 28 passed; open: goals` in `make signoff`; the release run `SIGNOFF FAIL bdp_chip-r12: 29 passed; failed: goals` |
+| Version | 1.2 |
+| Commit | 9e9283f (release 1.1's function: release 1.0's RTL with `eco/rtl.patch`, laid out anew by `release_1_2/`) |
+| Run | R11: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, 2026-12-25, then `signoff run signoff/bdp_chip_r12.toml -D flow=r12/flow --release` on that build |
+| Verdict | `SIGNOFF PASS bdp_chip-r12: 29 passed` in `make signoff`; the release run `SIGNOFF PASS bdp_chip-r12: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared (21 of 21) |
 
 Release 1.2 is a new layout of release 1.1's function on release 1.0's die,
 pads, pinout, macro placement and supply grid, to recover the cells, area
 and power of release 1.1's layout that no rule requires (specification 20,
-run records R09 and R10). The analysis traced release 1.1's 13,186 added
-cells to their rules and found 1,657 cells, 15,133 um2 and 0.48 mW that
-answer none; the goals recover half.
+run records R09, R10 and R11). The analysis traced release 1.1's 13,186
+added cells to their rules and found 1,657 cells, 15,133 um2 and 0.48 mW
+that answer none; the goals recover half.
 
 What changed, and why (`release_1_2/config.mk`, `tools/README.rst`,
-section 7):
+section 7, and specification 20.7):
 
 - The timing-driven placement no longer repairs slew and capacitance on a
   rough placement and keeps those buffers (5,925 in release 1.1). The
   synthesis buffers that it used to take out are taken out ahead of it, and
   the repair after placement buffers each net where its cells stand; the
   constant reset net's 575 buffers became 383 tie cells.
-- Global routing takes 100 rounds of overflow removal instead of 50.
+- The core clock's tree is tuned as built, before any repair. Cells on the
+  way to the latest sinks move up a level or size up where that brings the
+  latest sink earlier and no sink before the earliest (47 moves, 21 buffers
+  sized up, 18 taken out). Tree buffers that drive no macro size down to
+  sg13g2_buf_4 where the slew stays within 0.20 ns and no sink comes later
+  than the latest (1,009 of 1,073 leaves, 22 of 238 inner buffers). The
+  receive and ring trees, whose registers capture ports, stay as built.
+- A delay cell, sg13g2_dlygate4sd3_1, stands between the `out_clk` divider
+  and its buffer. Release 1.1's divider output net was slow (0.89 ns of
+  slew), release 1.2's is not, and without the cell the forwarded clock came
+  0.45 ns sooner and took the output bus's setup margin with it (R10).
+- Global routing takes 100 rounds of overflow removal instead of 50, and
+  routes the nets through congested gcells once more with every other route
+  standing (10 congested gcells became 5).
 - After the clock tree, hold repair mends only the ends that miss the
   margin, as the last stage of release 1.1 did.
 - The last stage repairs setup to +0.50 ns on sign-off's reading of the
-  parasitics, the release's bound, and then sizes 1,535 cells down where
-  slack is left above it.
+  parasitics, the release's bound, then sizes cells down where slack is
+  left above it, mends hold, and puts a delay cell ahead of each receive bus
+  end that it reads under 0.20 ns of hold at the slow corner (three), since
+  sign-off reads that hold 0.11 ns lower.
 - The out_clk divider and its buffer keep release 1.1's sites and cells,
   and the buffer's pad net is held from repairs.
 
 The table gives release 1.2's targets (specification 20.5 and 20.6) beside
 release 1.1's figures. Slack is sign-off's, one corner at a time.
 
-| Target | Bound | Release 1.1 (R08) | Release 1.2 (R10) | State |
+| Target | Bound | Release 1.1 (R08) | Release 1.2 (R11) | State |
 |---|---|---|---|---|
-| Placed cells | 46,690 | 47,519 | 46,653 | met |
-| Cell area | 878,352 um2 | 885,919 um2 | 873,060 um2 | met |
-| Power, virus detection phase | 150.11 mW | 150.35 mW | 151.06 mW | missed (listed) |
-| Setup, func and bist, slow | +0.50 ns | +0.563 ns | +0.551 ns | met |
+| Placed cells | 46,690 | 47,519 | 46,509 | met |
+| Cell area | 878,352 um2 | 885,919 um2 | 862,598 um2 | met |
+| Power, virus detection phase | 150.11 mW | 150.35 mW | 147.88 mW | met |
+| Setup, func and bist, slow | +0.50 ns | +0.563 ns | +0.521 ns | met |
 | Hold, every mode and corner | +0.05 ns | +0.064 ns | +0.060 ns (fast) | met |
-| Output bus setup and hold | 1.159 and 7.733 ns | +1.259, +7.833 ns | +0.982, +8.018 ns | setup missed (listed) |
-| Status pins setup and hold | 0.487 and 0.086 ns | +0.587, +0.186 ns | +0.617, +0.189 ns | met |
-| Receive bus hold, slow | -0.036 ns | +0.064 ns | +0.071 ns | met |
-| Ring output hold, slow | 5.056 ns | +5.156 ns | +5.205 ns | met |
-| Core clock insertion, slow | 2.9 ns | 2.436 to 2.775 ns | 2.554 to 2.964 ns | missed (listed) |
-| Core clock skew, slow | 0.40 ns | 0.339 ns | 0.410 ns | missed (listed) |
-| IR at 1.25 x virus power | VDD 1.032%, VSS 0.863% | 1.032%, 0.863% | 1.062%, 0.870% | missed (listed) |
-| IR at virus power, sign-off | VDD 0.826% | 0.826% | 0.849% | missed (listed) |
+| Output bus setup and hold | 1.159 and 7.733 ns | +1.259, +7.833 ns | +1.443, +7.776 ns | met |
+| Status pins setup and hold | 0.487 and 0.086 ns | +0.587, +0.186 ns | +0.757, +0.172 ns | met |
+| Receive bus hold, slow | -0.036 ns | +0.064 ns | +0.145 ns | met |
+| Ring output hold, slow | 5.056 ns | +5.156 ns | +5.21 ns | met |
+| Core clock insertion, slow | 2.9 ns | 2.436 to 2.775 ns | 2.526 to 2.864 ns | met |
+| Core clock skew, slow | 0.40 ns | 0.339 ns | 0.337 ns | met |
+| IR at 1.25 x virus power | VDD 1.032%, VSS 0.863% | 1.032%, 0.863% | 1.016%, 0.834% | met |
+| IR at virus power, sign-off | VDD 0.826% | 0.826% | 0.813% | met |
 
-Three attempts missed the power goal (run R10, section 1). The second is
-release 1.2. The third sizes the clock leaf buffers down and reaches
-147.42 mW and 863,823 um2, but the routed repair then needs 98 more hold
-buffers, which misses the cell goal by 61, and hold at the slow corner
-falls to +0.042 ns. The power goal stands in `signoff/pending`, so release
-1.2's sign-off reads OPEN and its release run fails, and release 1.1 stays
-the signed-off release.
+Run R10 laid release 1.2 out without the clock tuning, the delay cells and
+the second routing of congested nets: 151.06 mW, insertion to 2.964 ns,
+skew 0.410 ns, output bus setup +0.982 ns and 1.062% of drop at 1.25 times
+the virus power, all missed. Run R11 records the trials between (section 1
+of its record).
 
-Still listed for release 1.2, beside the power goal: five of release 1.1's
-margins, all through the new clock tree. Its latest sink arrives 0.19 ns
-later, which takes insertion to 2.964 ns and skew to 0.410 ns; the out_clk
-divider's leaf clocks it earlier, so the forwarded clock reaches its pin
-0.45 ns sooner and the output bus's setup falls to +0.982 ns; and the drop
-rises to 1.062% and 0.870% at 1.25 times the virus power (0.849% at
-sign-off). The out_clk phase holds: the core reset runs with routed delays
-pass at both corners, shortest phase 8.319 and 8.307 ns (8.245 and 8.269 in
-release 1.1).
+Release 1.2 is the current release, and releases 1.0 and 1.1 stay signed
+off. Nothing of specification 20 stays listed. The run's cell count
+(`make report-cells`) stopped on two messages of the last stage's setup
+repair that it did not read; commit 982e47a reads them, and the count then
+ran on the run's build (run record R11, sections 2 and 7).
 
 ![Release 1.2's routed layout](doc/images/bdp_chip_1_2_map.png)
 
-Release 1.2's routed layout (run R10), drawn as release 1.1's above;
+Release 1.2's routed layout (run R11), as at the top;
 `doc/images/bdp_chip_1_2_clock.png` shows its clock tree alone.
 
 ## Release 1.1
@@ -362,13 +379,15 @@ corner power, simultaneous switching, ESD).
 ## Checks in CI
 
 `make ci` (the test command, run by `.ci/run`) passed on a clean clone of
-commit 7202f00 with an empty home folder in 12 minutes on an idle machine.
-It makes the patched sources once, then runs two lanes side by side. The
-bench lane judges the sources that releases 1.1 and 1.2 share under release
-1.2's configuration: lock, design, bench and mutants (411 s), coverage and
-the activity checks (the lane took 730 s). The other keeps release 1.0's lock, design and
-synthesis, and synthesizes, places, proves, signs off early and
-target-checks release 1.2 (150 s).
+commit 9e9283f with an empty home folder in 17 minutes, while run R11's
+layout used 8 of the machine's 15 cores; on an idle machine commit 7202f00
+took 12. It makes the patched sources once, then runs two lanes side by
+side. The bench lane judges the sources that releases 1.1 and 1.2 share
+under release 1.2's configuration: lock, design, bench and mutants (574 s
+under that load), coverage and the activity checks. The other keeps release
+1.0's lock, design and synthesis, and synthesizes, places, proves, signs off
+early and target-checks release 1.2 (236 s). The commits after 9e9283f
+change the cell count's message list and the documents only.
 
 | Check | Result |
 |---|---|
@@ -413,17 +432,25 @@ target-checks release 1.2 (150 s).
 - The ten bench runs take about 32 s on an idle machine and up to 43 s under
   load, against the 40 s that the sign-off's bench asks for.
 - Global routing leaves one congested gcell at a bank corner in releases 1.0
-  and 1.1, and four in release 1.2, which the detailed router routes clean;
-  the flow accepts up to five. Two release 1.2 trials stopped at six and
-  eleven, where single nets meet a bank's edge or crowd the column beside a
-  turned bank.
-- Release 1.2 (not released): the power goal is missed by 0.95 mW, since the
-  clock tree of the new placement draws 0.52 mW more than release 1.1's and
-  the registers 0.22 mW more. The drop at the virus power reads 0.849%
-  against release 1.1's 0.826%, over the bound of specification 20.6. It
-  holds 1,120 hold buffers against 830. Its third attempt, which sized the
-  clock leaf buffers down, was judged by a partial sign-off (power, clocks,
-  slack, electrical, ir) on a development build only.
+  and 1.1, and five in release 1.2 after its second routing of the nets
+  through them, which the detailed router routes clean; the flow accepts up
+  to five, so release 1.2 meets that limit with nothing to spare. The
+  gcells lie where single nets reach a bank's edge or crowd the column
+  beside a turned bank; trials left 2 to 13 before the second routing.
+- Release 1.2: its setup slack at the slow corner is +0.521 ns against the
+  bound of +0.50 ns, and its output bus hold +7.776 ns against 7.733 ns; the
+  last stage repairs setup to the bound on its own reading, which sign-off
+  read 24 ps higher (+0.521 against +0.497 ns).
+- Release 1.2: the clock tuning times the tree on the placement's
+  parasitics, which read the latest sinks 0.2 to 0.3 ns later than sign-off
+  and rank them a little differently: its latest on that reading was a
+  lane register, and sign-off's latest is pod 1's bank sample registers.
+  Its tail step ran 742 trials in about 8 minutes and left 672 sinks that no
+  single change brought earlier without taking another sink before the
+  earliest. The layout holds 966 hold buffers against release 1.1's 830.
+- Release 1.2: the last stage reads the receive bus's hold at the slow
+  corner 0.11 ns above sign-off, and the delay cells ahead of three of its
+  ends rest on that measured offset, not on a model of it.
 - Release 1.2: the kit's rules ask for no tie cell per pin, but the router's
   tie command gives every constant gate and macro pin its own and merged
   none when asked to share them, so the 326 tie cells that the analysis
