@@ -379,15 +379,15 @@ corner power, simultaneous switching, ESD).
 ## Checks in CI
 
 `make ci` (the test command, run by `.ci/run`) passed on a clean clone of
-commit 9e9283f with an empty home folder in 17 minutes, while run R11's
-layout used 8 of the machine's 15 cores; on an idle machine commit 7202f00
-took 12. It makes the patched sources once, then runs two lanes side by
+commit 6570ceb with an empty home folder in 14 minutes on an idle machine,
+and on commit 9e9283f in 17 minutes while run R11's layout used 8 of the
+machine's 15 cores. It makes the patched sources once, then runs two lanes side by
 side. The bench lane judges the sources that releases 1.1 and 1.2 share
-under release 1.2's configuration: lock, design, bench and mutants (574 s
-under that load), coverage and the activity checks. The other keeps release
+under release 1.2's configuration: lock, design, bench and mutants (467 s
+on the idle run), coverage and the activity checks. The other keeps release
 1.0's lock, design and synthesis, and synthesizes, places, proves, signs off
-early and target-checks release 1.2 (236 s). The commits after 9e9283f
-change the cell count's message list and the documents only.
+early and target-checks release 1.2 (184 s). The commits after 6570ceb
+change the documents only.
 
 | Check | Result |
 |---|---|
@@ -495,7 +495,7 @@ change the cell count's message list and the documents only.
 | `release_1_2/` | release 1.2's constraints, settings, make include and its own copies of four stage scripts |
 | `scripts/` | GDS merge and fill, IR map, power by group, via stacks, macro-wire report, maps, pictures |
 | `tools/` | synthesis script, tool commands and hooks, own-check recipes, and their README |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, locked limits and the pending list |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2 and the locked limits (the pending list, `signoff/pending`, is empty and removed) |
 | `runs/` | run table and run records |
 
 The project needs the sign-off command `signoff`, the tools listed in the
