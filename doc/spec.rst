@@ -1129,3 +1129,237 @@ their test muxes, whose registers capture ports, stay as built.
   and the buffer's pad net keep release 1.1's sites and sizes. The cell's
   rise and fall delays differ by about 30 ps at the slow corner, within the
   50 ps that section 19.1 leaves the output path besides the pad.
+
+21 Release 1.3
+==============
+
+Release 1.3 is the 125 MHz grade. It is release 1.1's function, release
+1.0's RTL with the ECO's patch, laid out anew from release 1.2's flow on
+release 1.0's die, pads, pinout, macro placement and supply grid. The same
+routed layout is signed off at 125 MHz against the locked limits
+``bdp_chip_125`` and at 115 MHz against ``bdp_chip``, so one mask set
+serves both grades. The RTL and the testbench do not change. The figures of
+this section come from run R12: release 1.2's routed database of run R11,
+timed at 8.0 ns on sign-off's parasitics, and a trial layout at 8.0 ns taken
+to global routing.
+
+21.1 Grades
+-----------
+
+The grades differ in the core clock and the forwarded clock alone. The table
+gives the periods of each mode's clocks.
+
+==============  ==========  ==========  ====================================
+Clock           125 MHz     115 MHz     Modes
+==============  ==========  ==========  ====================================
+``core_clk``    8.0 ns      8.695 ns    func, bist
+``out_clk``     16.0 ns     17.39 ns    func, bist (core clock divided by 2)
+``rx_clk``      10.0 ns     10.0 ns     func, bist
+``ring_clk``    50.0 ns     50.0 ns     func, bist
+``core_clk``    40.0 ns     40.0 ns     shift, capture
+==============  ==========  ==========  ====================================
+
+Setup uncertainty stays 0.25 ns, hold uncertainty 50 ps and on-chip
+variation 5%. Each grade has its own constraints for func and bist, which
+differ in the core period and the status pins' output delays.
+
+21.2 Budgets at 8.0 ns
+----------------------
+
+The budgets of section 16 tighten as the table gives. The others stay: the
+receive bus, the ring, the lane accumulate loop under 4 ns, the SRAM input
+hold and the core clock insertion.
+
+=================  ==========================  ==========================
+Path               115 MHz                     125 MHz
+=================  ==========================  ==========================
+History read       8.695 - 0.25 - 6.99         8.0 - 0.25 - 6.99
+                   = 1.46 ns                   = 0.76 ns
+Table read         8.695 - 0.25 - 5.70         8.0 - 0.25 - 5.70
+                   = 2.75 ns                   = 2.05 ns
+Output bus         8.695 - 7.0 = 1.7 ns        8.0 - 7.0 = 1.0 ns
+Status settle      8.695 + 3.305 = 12.0 ns     8.0 + 3.3 = 11.3 ns
+Status hold        3.305 ns                    3.3 ns
+=================  ==========================  ==========================
+
+A read budget covers the capture flop's setup time, the wire and logic from
+the macro's output pin to the flop, and the skew between the macro's clock
+pin and the flop's, late on the macro's side and early on the flop's, with
+5% on the part of the two clock paths that they do not share. The wrapper's
+clock gate lies on the macro's side alone. The budget holds for the
+functional capture (``bank_sample`` and ``mouth_sample`` of each pod, within
+50 um of ``A_DOUT``) and for the BIST collar's capture register, which every
+``A_DOUT`` bit also reaches through the collar's enable multiplexer. BIST
+runs at speed, so the collar has no timing exception.
+
+The status pins (``status``, ``obs``, ``bist_done``, ``bist_fail``) settle
+within one period and 3.3 ns of the core clock edge at which they change
+and hold their old value for 3.3 ns, so both output delays are -3.3 ns at
+125 MHz. That is the widest window in which the chip bench can sample them.
+With routed delays the bench samples a change window LOW to HIGH, in ns
+after the launching edge, at (HIGH + P + LOW) / 2, which must come after
+HIGH and before P + LOW. The windows of the runs with routed delays are
+therefore set by grade.
+
+========  ==============  ============  ===============================
+Corner    Grade           Window (ns)   Sample after the edge (ns)
+========  ==============  ============  ===============================
+Slow      115 MHz         5.0 to 12.0   12.85
+Slow      125 MHz         4.0 to 11.3   11.65
+Fast      both            1.2 to 6.0    7.95 (115 MHz), 7.6 (125 MHz)
+========  ==============  ============  ===============================
+
+The slow window at 125 MHz leaves 0.35 ns to either side of its sample.
+The runs with routed delays of release 1.0 saw the pins change 6.3 to
+10.2 ns after the edge at the slow corner and 2.5 to 4.3 ns at the fast
+corner.
+
+21.3 Release 1.2 at 8.0 ns
+--------------------------
+
+Release 1.2's routed layout (run R11), timed at 8.0 ns with sign-off's
+parasitics at the slow corner, misses setup by 0.174 ns at three endpoints,
+all in the lanes' solver (``tag_offset`` to ``s_mag`` and ``s_phase``, 22
+to 27 cells deep). The table gives the endpoints under +0.30 ns by path
+group. Func and bist read the same.
+
+============================  =========  ==========  ======  =========
+Path group                    Endpoints  Worst (ns)  Depth   Under 0
+============================  =========  ==========  ======  =========
+History read, BIST collar           197      +0.136      16          0
+History read, lanes                   2      +0.292      14          0
+Table read                            0          --      --          0
+Output bus                            0          --      --          0
+Status pins                           2      +0.058      20          0
+Divider                               0          --      --          0
+Lanes                                17      -0.174      27          3
+Tracker                               0          --      --          0
+BIST                                  0          --      --          0
+Other (register ring, gate)           2      +0.035      25          0
+============================  =========  ==========  ======  =========
+
+By slack, 2 endpoints lie between -0.2 and -0.1 ns, 1 between -0.1 and 0,
+5 between 0 and +0.1, 32 between +0.1 and +0.2 and 180 between +0.2 and
++0.3 ns.
+
+Every history bank meets its read budget in that layout. The macros'
+clock-to-output reads 6.79 to 6.82 ns at their load, under the 6.99 ns of
+the budget. The table gives each bank's worst read into the BIST collar,
+which binds in every bank. Used is skew, wire and setup together.
+
+======  ==============  ==========  =========  ==========  ==========
+Bank    Skew (ns)       Wire (ns)   Setup      Used (ns)   Slack (ns)
+======  ==============  ==========  =========  ==========  ==========
+0       0.224           0.205       0.323      0.752       +0.187
+1       0.168           0.300       0.320      0.788       +0.154
+2       0.202           0.288       0.320      0.810       +0.136
+3       0.037           0.210       0.325      0.572       +0.378
+4       0.029           0.292       0.321      0.642       +0.301
+5       -0.012          0.193       0.323      0.504       +0.441
+6       0.104           0.208       0.321      0.633       +0.306
+7       0.112           0.210       0.327      0.649       +0.294
+8       0.124           0.209       0.325      0.658       +0.282
+9       0.057           0.228       0.331      0.616       +0.324
+10      0.083           0.205       0.326      0.614       +0.327
+11      0.068           0.283       0.321      0.672       +0.289
+======  ==============  ==========  =========  ==========  ==========
+
+The functional capture uses 0.43 to 0.65 ns of its budget with no wire
+(slack +0.292 to +0.512 ns). The two table macros' reads into the collar
+have +1.49 and +1.54 ns. The collar's read capture therefore needs no RTL
+change, and none is planned.
+
+21.4 Flow timing against sign-off
+---------------------------------
+
+Release 1.2's flow read timing differently from sign-off in three places.
+Each is traced to its cause on run R11's database, and release 1.3's flow
+removes it.
+
+- **Via resistance.** The platform's RC settings give every via a tenth of
+  the technology LEF's resistance (2 ohms for 20), and the database keeps
+  that value, so the layout stages extracted the routed design with it.
+  Sign-off sets the LEF's values again before it extracts. On run R11's
+  database the flow's extraction read the receive bus's slow hold 0.08 ns
+  and core setup 0.07 ns higher than sign-off's, which the last stage's
+  three delay cells and its setup figure rested on. With sign-off's SPEF
+  read into the flow's timer, the receive bus read +0.147 ns (sign-off
+  +0.145) and setup +0.514 ns (+0.521).
+- **Last stage.** Release 1.3's last stage times the routed design on
+  OpenROAD's extraction of its DEF, with the kit's rules and the LEF's via
+  resistances, which equals sign-off's SPEF net for net, scaled by 1.12 and
+  0.88 for the slow and fast corners. It repairs setup to +0.08 ns on that
+  reading, the margin of section 21.6 and 30 ps for the wires that it routes
+  after the repair. The receive bus's delay cells of release 1.2 are
+  dropped.
+- **Clock estimates.** The clock tuning of section 20.7 timed the tree on
+  the placement's estimates, which went by the platform's wire values alone
+  and read the core clock's sinks 0.285 ns later than sign-off on average,
+  spread by 0.096 ns, so the latest sinks were ranked wrongly. Release 1.3's
+  stages give the estimates the extraction rules and the LEF's via
+  resistances. On run R11's placement they then read each sink within
+  1 ps of the nominal extraction on average, spread by 0.036 ns, and
+  0.090 ns earlier than sign-off's slow corner, which takes 1.12 times the
+  capacitance.
+
+21.5 Cost and goals
+-------------------
+
+The trial synthesizes the patched RTL at 8.0 ns and lays it out with
+release 1.2's flow to global routing. Synthesis gives 37,325 cells
+(661,046 um2) against 37,266 (660,401 um2) at 8.695 ns. At global routing
+the trial holds 46,168 cells against 46,292 of release 1.2's flow. It has
+105 more hold buffers, 41 fewer clock tree, reset tree and repair cells,
+and 247 more of synthesis's buffers taken out. Its cell area is 423 um2
+lower, of which the sizing of the cells that both layouts hold adds
+363 um2. No pipeline flop is added. The trial's setup reads -0.225 ns at global routing, on one path
+from the core reset synchronizer through its buffer tree to a clock gate's
+enable, where release 1.2 read +0.811 ns at 8.695 ns.
+
+The cost of the grade lies in the repair after routing. The last stage must
+reach +0.08 ns at 8.0 ns, which is +0.775 ns at 8.695 ns, 0.254 ns beyond
+release 1.2's +0.521 ns. Release 1.2's trials bought 0.138 ns of setup
+with 899 cells and 12,610 um2 (run R10, attempts 1 and 2), so the grade
+costs about 1,650 cells and 23,200 um2, and 0.69 mW at 0.42 uW for each
+added buffer. The goals add 2% to these estimates on release 1.2's figures
+(run R11). They are sign-off's figures at 115 MHz, and each lies within 5%
+of release 1.1's.
+
+==============  ========  =========  =========  ====================  ==========
+Figure          1.1       1.2 (R11)  Estimate   Goal                  1.1 + 5%
+==============  ========  =========  =========  ====================  ==========
+placed_cells    47,519    46,509     48,035     49,000                49,895
+cell_area_um2   885,919   862,598    885,375    903,100               930,215
+power_mw        150.35    147.88     148.57     151.50                157.87
+==============  ========  =========  =========  ====================  ==========
+
+The same cell and area goals stand in the 125 MHz configuration. Power at
+125 MHz is recorded without a goal; scaled by frequency it is near 160 mW,
+with the history macros' unread cycles at 68.9 pJ x 125 MHz x 11/12 =
+7.89 mW each at 2 lanes.
+
+21.6 Margins
+------------
+
+Slack is sign-off's, one corner at a time. The output windows and the IR at
+1.25 times the virus power are the project's own checks.
+
+====================================  ============================  ===========================
+Figure                                125 MHz                       115 MHz
+====================================  ============================  ===========================
+Setup, func and bist, slow corner     +0.05 ns or more              +0.745 ns, from 125 MHz
+Hold, every mode and corner           +0.05 ns or more              +0.05 ns or more
+Port budgets                          every one met                 every one met
+Core clock insertion, slow corner     2.9 ns at most                2.9 ns at most
+Core clock skew, slow corner          0.40 ns at most               0.40 ns at most
+IR at 1.25 times virus power          2% per rail                   VDD 1.032%, VSS 0.863%
+``out_clk`` phase, reset runs         within 0.5 ns                 within 0.5 ns
+====================================  ============================  ===========================
+
+The layout rules of section 20.6 stay: no read bus over a macro, history
+read capture within 50 um of ``A_DOUT``, the lane accumulate loop under
+4 ns, signals on Metal1 to Metal5, every supply stripe whole and eight
+balanced scan chains. The ``out_clk`` divider, its delay cell and its buffer
+keep release 1.2's cells and release 1.1's sites. Detailed routing ends
+with no router marker, and global routing within the flow's limit of five
+congested gcells.

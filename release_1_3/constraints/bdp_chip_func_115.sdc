@@ -1,0 +1,6 @@
+# ============================================================================
+# bdp_chip_func_115.sdc : functional mode at the 115 MHz grade
+# ============================================================================
+
+source [file join [file dirname [info script]] bdp_chip_grade_115.sdc]
+source [file join [file dirname [info script]] bdp_chip_func.sdc]
