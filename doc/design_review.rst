@@ -22,6 +22,9 @@ ECO (specification 19), given only the requirements, the specification and
 the ECO's plan. D3, D4 and D5 are closed in release 1.1. Findings F1 to F5
 come from a review of the plan for release 1.2, and G1 to G8 from a review
 of release 1.2's targets and margins (specification 20), given only the
+requirements, the specification and the plan. Findings H1 to H4 come from a
+review of the plan for release 1.3, the 125 MHz grade, and K1 to K8 from a
+review of its budgets and targets (specification 21), given only the
 requirements, the specification and the plan.
 
 .. list-table::
@@ -432,4 +435,108 @@ requirements, the specification and the plan.
      - Every table of specification 20 recomputed from the cell origin
        report.
      - The cell origin report of release 1.1 (run R09).
-
+   * - H1
+     - Status pins budgeted to settle in 12 ns and hold 3.3 ns at 8.0 ns
+       could not be sampled by the chip bench: with the slow window 5.0 to
+       12.0 ns the runs with routed delays sample at 12.5 ns, past their
+       limit, and fail.
+     - high
+     - The status pins settle within 11.3 ns and hold 3.3 ns at 125 MHz
+       (both output delays -3.3 ns), and the windows of the delay runs are
+       set by grade (specification 21.2).
+     - Sign-off's port slack on the status pins at 125 MHz and the runs with
+       routed delays at both corners and both grades.
+   * - H2
+     - The BIST collar's read capture was left out of the SRAM budget, and
+       at 8.0 ns it was estimated about 0.10 ns short.
+     - medium
+     - The collar's capture gets the functional capture's budget; an RTL
+       change stays possible if the layout cannot close it.
+     - Run R12's read of every ``A_DOUT`` end on release 1.2's database at
+       8.0 ns (specification 21.3) and sign-off's bist-mode slack at
+       125 MHz, with release 1.3's budget report.
+   * - H3
+     - A cost cap at release 1.1's figures contradicted the setup margin.
+     - medium
+     - The setup margin is +0.05 ns at 125 MHz, and the goals are derived
+       from a trial at 8.0 ns, within 5% of release 1.1's figures
+       (specification 21.5).
+     - The goals of release 1.3's sign-off configurations.
+   * - H4
+     - Moving every earlier sign-off out of make signoff dropped the release
+       1.1 ECO, and own checks at 125 MHz alone left the 115 MHz grade
+       without its delay runs.
+     - medium
+     - The ECO stays signed off in make signoff, and the checks that depend
+       on the period run at both grades.
+     - The list of sign-offs and own-check steps of the release run.
+   * - K1
+     - The collar's reads of banks 1 and 2 use 0.788 and 0.810 ns against
+       the 0.76 ns read budget, and meet setup only because the macros'
+       clock-to-output at their load is 0.17 to 0.20 ns under 6.99 ns.
+     - high
+     - Specification 21.2 states that the budget takes the clock-to-output
+       at the largest load and that sign-off's setup slack binds; 21.3
+       gives the overrun.
+     - Release 1.3's budget report (skew, wire, setup, used and slack of
+       each bank's functional and collar read) and sign-off's bist slack at
+       125 MHz.
+   * - K2
+     - Hold was repaired to exactly the +0.05 ns margin with routing after
+       the repair, while setup got 30 ps for it, and the receive bus lost
+       its delay cells.
+     - high
+     - The last stage repairs hold to +0.06 ns on sign-off's parasitics
+       (specification 21.4).
+     - Sign-off's hold in every mode and corner on release 1.3.
+   * - K3
+     - The via resistance explains 0.08 of the plan's 0.11 ns receive hold
+       offset, the setup offset goes the other way, and the new extraction
+       was not shown to equal sign-off's at the fast corner.
+     - medium
+     - OpenROAD's extraction of run R11's DEF equals sign-off's SPEF net for
+       net, and sign-off scales it by 0.88 at the fast corner as the flow
+       does. The rest of the 0.11 ns, read on the stage's database before
+       its changes, is not traced.
+     - The last stage's timing against sign-off's on release 1.3, in its
+       run record.
+   * - K4
+     - The clock estimates read 0.09 ns earlier than sign-off's slow corner
+       after the change, close to the insertion headroom.
+     - medium
+     - None to the estimates: the offset is sign-off's 1.12 capacitance
+       factor and the tuning works on differences; within 1 ps of the
+       nominal extraction on average.
+     - Sign-off's insertion and skew and the project's clock check on
+       release 1.3.
+   * - K5
+     - The status window 3.3 to 11.3 ns leaves the bench's sample no
+       margin, and sign-off does not bound the earliest change at the slow
+       corner that the bench's 4.0 ns needs.
+     - medium
+     - Specification 21.2 states which check bounds each end of each
+       window; the runs with routed delays fail on any change outside it.
+     - The BIST, planted-fault and reset runs with routed delays at both
+       corners and grades.
+   * - K6
+     - A layout at a power goal of 151.50 mW would read about 1.04% of drop
+       on VDD at 115 MHz, over the 1.032% bound, if drop follows power.
+     - medium
+     - The power goal is 150.20 mW, where release 1.2's drop scaled with
+       power reaches the bound (specification 21.5).
+     - The IR check at 115 MHz with the rail bounds, and sign-off's power.
+   * - K7
+     - The cost was scaled from release 1.2's trials, not from the trial's
+       limiting path, and the goal arithmetic did not match its text.
+     - medium
+     - Specification 21.5 names the rule (estimate times 1.02) and says
+       that the trial's path is not costed apart.
+     - Release 1.3's cells, area and power against the goals, by stage,
+       in its run record.
+   * - K8
+     - The output bus budget left out the 0.25 ns uncertainty, and the
+       115 MHz grade lost release 1.2's port bounds.
+     - low
+     - The budget is 0.75 ns at 125 MHz and 1.445 ns at 115 MHz, and the
+       115 MHz column keeps the bounds of section 20.6.
+     - Sign-off's port slack at both grades and the windows report.

@@ -1177,7 +1177,8 @@ History read       8.695 - 0.25 - 6.99         8.0 - 0.25 - 6.99
                    = 1.46 ns                   = 0.76 ns
 Table read         8.695 - 0.25 - 5.70         8.0 - 0.25 - 5.70
                    = 2.75 ns                   = 2.05 ns
-Output bus         8.695 - 7.0 = 1.7 ns        8.0 - 7.0 = 1.0 ns
+Output bus skew    8.695 - 7.0 - 0.25          8.0 - 7.0 - 0.25
+                   = 1.445 ns                  = 0.75 ns
 Status settle      8.695 + 3.305 = 12.0 ns     8.0 + 3.3 = 11.3 ns
 Status hold        3.305 ns                    3.3 ns
 =================  ==========================  ==========================
@@ -1189,8 +1190,12 @@ pin and the flop's, late on the macro's side and early on the flop's, with
 clock gate lies on the macro's side alone. The budget holds for the
 functional capture (``bank_sample`` and ``mouth_sample`` of each pod, within
 50 um of ``A_DOUT``) and for the BIST collar's capture register, which every
-``A_DOUT`` bit also reaches through the collar's enable multiplexer. BIST
-runs at speed, so the collar has no timing exception.
+``A_DOUT`` bit also reaches through the collar's enable multiplexer. The
+collar's registers stand in the south band, so the 50 um rule applies to the
+functional capture alone. BIST runs at speed, so the collar has no timing
+exception. The 6.99 ns is the macro's clock-to-output at its largest load.
+At the load of the layout it is lower, and sign-off's setup slack of the
+read, at least the margin of section 21.6, is the figure that binds.
 
 The status pins (``status``, ``obs``, ``bist_done``, ``bist_fail``) settle
 within one period and 3.3 ns of the core clock edge at which they change
@@ -1210,9 +1215,12 @@ Fast      both            1.2 to 6.0    7.95 (115 MHz), 7.6 (125 MHz)
 ========  ==============  ============  ===============================
 
 The slow window at 125 MHz leaves 0.35 ns to either side of its sample.
-The runs with routed delays of release 1.0 saw the pins change 6.3 to
-10.2 ns after the edge at the slow corner and 2.5 to 4.3 ns at the fast
-corner.
+Sign-off's port checks bound the latest change at the slow corner and the
+earliest at the fast corner (3.3 ns and the hold margin). The earliest
+change at the slow corner is bounded by the runs with routed delays alone,
+in which every change of these pins must fall inside the window after one
+of the last three edges. In run R11 sign-off read release 1.2's status pins
+at +0.757 ns of setup and +0.172 ns of hold against 12.0 and 3.305 ns.
 
 21.3 Release 1.2 at 8.0 ns
 --------------------------
@@ -1242,10 +1250,12 @@ By slack, 2 endpoints lie between -0.2 and -0.1 ns, 1 between -0.1 and 0,
 5 between 0 and +0.1, 32 between +0.1 and +0.2 and 180 between +0.2 and
 +0.3 ns.
 
-Every history bank meets its read budget in that layout. The macros'
-clock-to-output reads 6.79 to 6.82 ns at their load, under the 6.99 ns of
-the budget. The table gives each bank's worst read into the BIST collar,
-which binds in every bank. Used is skew, wire and setup together.
+Every history read meets setup in that layout, but the collar's reads of
+banks 1 and 2 use 28 and 50 ps more than the 0.76 ns budget. They meet
+because the macros' clock-to-output reads 6.79 to 6.82 ns at their load,
+0.17 to 0.20 ns under the budget's 6.99 ns. The table gives each bank's
+worst read into the BIST collar, which binds in every bank. Used is skew,
+wire and setup together.
 
 ======  ==============  ==========  =========  ==========  ==========
 Bank    Skew (ns)       Wire (ns)   Setup      Used (ns)   Slack (ns)
@@ -1266,8 +1276,10 @@ Bank    Skew (ns)       Wire (ns)   Setup      Used (ns)   Slack (ns)
 
 The functional capture uses 0.43 to 0.65 ns of its budget with no wire
 (slack +0.292 to +0.512 ns). The two table macros' reads into the collar
-have +1.49 and +1.54 ns. The collar's read capture therefore needs no RTL
-change, and none is planned.
+have +1.49 and +1.54 ns. The collar's worst read, bank 2 at +0.136 ns,
+lies 0.086 ns above the margin, so the collar's read capture needs no RTL
+change, and none is planned. Release 1.3's own check reports these
+figures for its layout at the slow corner.
 
 21.4 Flow timing against sign-off
 ---------------------------------
@@ -1288,10 +1300,11 @@ removes it.
 - **Last stage.** Release 1.3's last stage times the routed design on
   OpenROAD's extraction of its DEF, with the kit's rules and the LEF's via
   resistances, which equals sign-off's SPEF net for net, scaled by 1.12 and
-  0.88 for the slow and fast corners. It repairs setup to +0.08 ns on that
-  reading, the margin of section 21.6 and 30 ps for the wires that it routes
-  after the repair. The receive bus's delay cells of release 1.2 are
-  dropped.
+  0.88 for the slow and fast corners. It repairs setup to +0.08 ns and hold to
+  +0.06 ns on that reading, the margins of section 21.6 and 30 and 10 ps
+  for the wires that it routes after the repairs. Sign-off's own SPEF,
+  read by the flow's timer, gave the receive bus's hold 2 ps above
+  sign-off. The receive bus's delay cells of release 1.2 are dropped.
 - **Clock estimates.** The clock tuning of section 20.7 timed the tree on
   the placement's estimates, which went by the platform's wire values alone
   and read the core clock's sinks 0.285 ns later than sign-off on average,
@@ -1306,8 +1319,9 @@ removes it.
 -------------------
 
 The trial synthesizes the patched RTL at 8.0 ns and lays it out with
-release 1.2's flow to global routing. Synthesis gives 37,325 cells
-(661,046 um2) against 37,266 (660,401 um2) at 8.695 ns. At global routing
+release 1.2's flow to global routing. Synthesis gives 37,325 standard cells
+(661,046 um2) against 37,266 (660,401 um2) for release 1.2's synthesis at
+8.695 ns. At global routing
 the trial holds 46,168 cells against 46,292 of release 1.2's flow. It has
 105 more hold buffers, 41 fewer clock tree, reset tree and repair cells,
 and 247 more of synthesis's buffers taken out. Its cell area is 423 um2
@@ -1321,16 +1335,21 @@ reach +0.08 ns at 8.0 ns, which is +0.775 ns at 8.695 ns, 0.254 ns beyond
 release 1.2's +0.521 ns. Release 1.2's trials bought 0.138 ns of setup
 with 899 cells and 12,610 um2 (run R10, attempts 1 and 2), so the grade
 costs about 1,650 cells and 23,200 um2, and 0.69 mW at 0.42 uW for each
-added buffer. The goals add 2% to these estimates on release 1.2's figures
-(run R11). They are sign-off's figures at 115 MHz, and each lies within 5%
-of release 1.1's.
+added buffer. The trial's own limiting path, the reset tree into a clock
+gate's enable, reads at global routing on estimates that read about 0.6 ns
+worse there than once extracted, and is not costed apart. The cell and area
+goals are the estimates on release 1.2's figures (run R11) times 1.02. The
+power goal is the power at which release 1.2's drop, scaled with power,
+reaches the IR bound of section 21.6 on VDD, 147.88 x 1.032 / 1.016 =
+150.20 mW, since drop follows current. The goals are sign-off's figures at
+115 MHz, and each lies within the cap of 5% over release 1.1's.
 
 ==============  ========  =========  =========  ====================  ==========
 Figure          1.1       1.2 (R11)  Estimate   Goal                  1.1 + 5%
 ==============  ========  =========  =========  ====================  ==========
 placed_cells    47,519    46,509     48,035     49,000                49,895
 cell_area_um2   885,919   862,598    885,375    903,100               930,215
-power_mw        150.35    147.88     148.57     151.50                157.87
+power_mw        150.35    147.88     148.57     150.20                157.87
 ==============  ========  =========  =========  ====================  ==========
 
 The same cell and area goals stand in the 125 MHz configuration. Power at
@@ -1342,7 +1361,9 @@ with the history macros' unread cycles at 68.9 pJ x 125 MHz x 11/12 =
 ------------
 
 Slack is sign-off's, one corner at a time. The output windows and the IR at
-1.25 times the virus power are the project's own checks.
+1.25 times the virus power are the project's own checks. At 115 MHz the
+layout also keeps release 1.2's port bounds of section 20.6, since release
+1.3 replaces it at that grade.
 
 ====================================  ============================  ===========================
 Figure                                125 MHz                       115 MHz
@@ -1350,6 +1371,10 @@ Figure                                125 MHz                       115 MHz
 Setup, func and bist, slow corner     +0.05 ns or more              +0.745 ns, from 125 MHz
 Hold, every mode and corner           +0.05 ns or more              +0.05 ns or more
 Port budgets                          every one met                 every one met
+Output bus setup and hold             --                            1.159 ns, 7.733 ns or more
+Status pins setup and hold            --                            0.487 ns, 0.086 ns or more
+Receive bus hold, slow corner         --                            -0.036 ns or more
+Ring output hold, slow corner         --                            5.056 ns or more
 Core clock insertion, slow corner     2.9 ns at most                2.9 ns at most
 Core clock skew, slow corner          0.40 ns at most               0.40 ns at most
 IR at 1.25 times virus power          2% per rail                   VDD 1.032%, VSS 0.863%
