@@ -658,16 +658,17 @@ sram-fault-sdf-run:
 # registers' asynchronous reset, up to 15.8 ns after the edge at the slow
 # corner and 6.4 ns at the fast one, so falling bits in a reset get a later
 # window. Each reset holds the core's flops for 16 core cycles from the edge
-# at which it reaches them, of which the timing checks take 15 (130 ns) as
-# in reset.
+# at which it reaches them, of which the timing checks take 15 (130 ns at
+# 115 MHz) as in reset.
 RESET_CLOCK_RUN         := +test=reset_clock
 RESET_CLOCK_OUT          = $(CHECKS_OUT)/reset_clock
 RESET_CLOCK_WINDOWS_slow := +reset_window_ns=12.0:17.0
 RESET_CLOCK_WINDOWS_fast := +reset_window_ns=5.0:7.5
+RESET_CLOCK_RESET_NS     ?= 130
 
 .PHONY: check-reset-clock-sdf-slow check-reset-clock-sdf-fast
 check-reset-clock-sdf-slow check-reset-clock-sdf-fast: check-reset-clock-sdf-%:
 	$(MAKE) --no-print-directory BIST_RUN=$(RESET_CLOCK_RUN) BIST_NETLIST_OUT=$(RESET_CLOCK_OUT) \
 	    'BIST_SDF_WINDOWS_$*=$(BIST_SDF_WINDOWS_$*) $(RESET_CLOCK_WINDOWS_$*)' \
-	    "BIST_SDF_TIMING_OPTIONS=--reset-from 'core reset reaches the framer at ([0-9.]+) ns' --reset-ns 130" \
+	    "BIST_SDF_TIMING_OPTIONS=--reset-from 'core reset reaches the framer at ([0-9.]+) ns' --reset-ns $(RESET_CLOCK_RESET_NS)" \
 	    check-bist-sdf-$*
