@@ -23,6 +23,9 @@ RELEASE ?= 1.0
 ifeq ($(RELEASE),1.2)
 include release_1_2/release.mk
 endif
+ifeq ($(RELEASE),1.3)
+include release_1_3/release.mk
+endif
 
 include tools/tools.mk
 include tools/checks.mk
@@ -153,6 +156,14 @@ $(ECO_INPUTS)/keepouts.txt: $(FLOW_FILE_final).odb scripts/macro_wires.py
 	$(MACRO_WIRES_CHECK) --def $(FLOW_FILE_final).def --report $(ECO_INPUTS)/macro_wires.rpt \
 	    --keepout $@.new --keepout-margin $(ECO_KEEPOUT_MARGIN) > $(ECO_INPUTS)/macro_wires.out 2>&1 \
 	    && status=0 || status=$$?; tail -1 $(ECO_INPUTS)/macro_wires.out; [ $$status -le 1 ]
+	@mv $@.new $@
+
+# Release 1.3's last stage reads OpenROAD's extraction of the routed DEF,
+# which equals sign-off's
+$(ECO_INPUTS)/final.spef: $(FLOW_FILE_final).odb release_1_3/flow/extract.tcl
+	@mkdir -p $(@D)
+	EXTRACT_DEF=$(FLOW_FILE_final).def EXTRACT_SPEF=$@.new $(VIEWER) -log $@.log release_1_3/flow/extract.tcl \
+	    > $@.out 2>&1 || { tail -20 $@.out; exit 1; }
 	@mv $@.new $@
 
 PLACED_DB  := $(FLOW_FILE_place).odb
@@ -350,9 +361,21 @@ eco-synth: $(ECO_NETLIST)
 # Release 1.2 is release 1.1's function laid out anew, by the rules of this
 # file with release_1_2/release.mk read first: make r12-place places it, and
 # make r12-signoff-release signs it off with its checks.
-ifneq ($(RELEASE),1.2)
+ifeq ($(RELEASE),1.0)
 r12-%: eco-src
 	$(MAKE) --no-print-directory RELEASE=1.2 $*
+endif
+
+# ------------------------------------------------------------------------------
+# Release 1.3
+# ------------------------------------------------------------------------------
+
+# Release 1.3 is release 1.1's function laid out anew at 125 MHz from
+# release 1.2's flow, with release_1_3/release.mk read first: make
+# r13-place places it.
+ifeq ($(RELEASE),1.0)
+r13-%: eco-src
+	$(MAKE) --no-print-directory RELEASE=1.3 $*
 endif
 
 # ------------------------------------------------------------------------------
@@ -568,6 +591,7 @@ ECO_CHECK_SETTINGS := FLOW_LAST=$(ECO_LAST) PLACED_DB=$(ECO_LAST).odb PLACED_DEF
                       WINDOWS_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics REPORT_DIR=$(ECO_FLOW) \
                       CELL_KINDS_OUT=$(ECO_CHECKS)/cell_kinds.txt CELL_KINDS_NETLIST=$(ECO_NETLIST) \
                       CELL_KINDS_DEF=$(ECO_FINAL_DEF) MAPS_DEF=$(ECO_FINAL_DEF) MAPS_OUT=$(ECO_CHECKS)/maps \
+                      IR_RELEASE=runs/r11_ir_release_1_0.rpt \
                       $(ECO_GDS_SETTINGS) VIEWS_OUT=$(ECO_FLOW)/views
 ECO_SIGNOFF_CHECKS := $(filter-out flow-check flow-check-bad,$(SIGNOFF_CHECKS)) \
                       $(addprefix check-sram-fault-rtl-,$(SRAM_FAULT_KINDS)) $(SRAM_FAULT_SDF) \
@@ -584,37 +608,77 @@ signoff-eco: eco-gds
 eco-step-%:
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $*
 
-# Release 1.0 and 1.1 rebuild exactly: their routed DEFs must have the
-# digests of run R08
+# Releases 1.0, 1.1 and 1.2 rebuild exactly: their routed DEFs must have the
+# digests of run R11
 RELEASE_DEF_MD5 := d650f4349b70aa33ae4b526a9d5caf17
 ECO_DEF_MD5     := 3e85679000bafd6e6b8de8bf1710e82c
+R12_DEF_MD5     := c9528f96301be832d798412360606714
+LAYOUT_DEF_MD5   = $(if $(filter 1.2,$(RELEASE)),$(R12_DEF_MD5),$(RELEASE_DEF_MD5))
 
 # $(call same_digest,FILE,MD5)
 define same_digest
 	@digest=$$(md5sum < $(1) | cut -c1-32); \
-	 if [ "$$digest" = "$(2)" ]; then echo "$(1): MD5 $$digest as in run R08"; \
-	 else echo "$(1): MD5 $$digest, run R08 had $(2)"; exit 1; fi
+	 if [ "$$digest" = "$(2)" ]; then echo "$(1): MD5 $$digest as in run R11"; \
+	 else echo "$(1): MD5 $$digest, run R11 had $(2)"; exit 1; fi
 endef
 
-.PHONY: release-digest eco-digest
+.PHONY: release-digest eco-digest release-rebuild
 release-digest: $(FINAL_DB)
-	$(call same_digest,$(FLOW_OUT)/final.def,$(RELEASE_DEF_MD5))
+	$(call same_digest,$(FLOW_OUT)/final.def,$(LAYOUT_DEF_MD5))
 
 eco-digest: $(ECO_LAST).odb
 	$(call same_digest,$(ECO_FINAL_DEF),$(ECO_DEF_MD5))
 
-# Release 1.0's layout first, then its sign-off beside the ECO's, which
-# builds on that layout, and release 1.2's layout and sign-off beside both;
-# each runs to its end even when another fails
+# A rebuilt release: its routed DEF to the digest, and its GDS
+release-rebuild: release-digest gds
+	@ls -l $(GDS) | awk '{ print $$NF ": " $$5 " bytes" }'
+
+# $(call run_steps,OUT,STEPS): every step runs even after one fails, and the
+# summary lists each with its result and time
+define run_steps
+	@mkdir -p $(1); rm -f $(1)/summary.txt; failed=0; \
+	for step in $(2); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; then result=pass; \
+	    else result=FAIL; failed=1; tail -20 $(1)/$$step.log; fi; \
+	    printf '%-22s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(1)/summary.txt; \
+	done; \
+	exit $$failed
+endef
+
+# Releases 1.0 and 1.2 rebuilt to their digests and GDS, one after the other
+REBUILD_OUT := build/rebuild
+.PHONY: rebuild-earlier
+rebuild-earlier:
+	$(call run_steps,$(REBUILD_OUT),release-rebuild r12-release-rebuild)
+
+# Release 1.0's layout first. Then the ECO's sign-off, which builds on it,
+# release 1.3's layout and its sign-off at both grades, and the rebuilds of
+# releases 1.0 and 1.2, side by side; each runs to its end even when another
+# fails
 signoff:
 	$(MAKE) --no-print-directory $(FINAL_DB)
 	@failed=0; \
+	$(MAKE) --no-print-directory r13-signoff-grades > build/signoff_r13.log 2>&1 & r13=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > build/signoff_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory rebuild-earlier > build/rebuild_earlier.log 2>&1 || failed=1; \
+	wait $$eco || failed=1; \
+	wait $$r13 || failed=1; \
+	for summary in $(REBUILD_OUT)/summary.txt $(ECO_SIGNOFF_OUT)/summary.txt \
+	               build/r13/signoff_checks/summary.txt build/r13/grade_115/signoff_checks/summary.txt; do \
+	    echo "== $$summary"; cat $$summary || failed=1; \
+	done; \
+	exit $$failed
+
+# The whole sign-off of releases 1.0 and 1.2 with their checks, side by side
+.PHONY: signoff-earlier
+signoff-earlier:
+	$(MAKE) --no-print-directory $(FINAL_DB)
+	@failed=0; \
 	$(MAKE) --no-print-directory r12-signoff-release > build/signoff_r12.log 2>&1 & r12=$$!; \
-	$(MAKE) --no-print-directory signoff-release > build/signoff_release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-eco > build/signoff_eco.log 2>&1 || failed=1; \
-	wait $$release || failed=1; \
+	$(MAKE) --no-print-directory signoff-release > build/signoff_release.log 2>&1 || failed=1; \
 	wait $$r12 || failed=1; \
-	cat $(SIGNOFF_OUT)/summary.txt $(ECO_SIGNOFF_OUT)/summary.txt build/r12/signoff_checks/summary.txt; \
+	cat $(SIGNOFF_OUT)/summary.txt build/r12/signoff_checks/summary.txt; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------
@@ -653,14 +717,16 @@ report-paths: $(REPORT_DIR)/$(REPORT_STAGE).odb
 	cat $(REPORT_DIR)/paths_report/summary.txt
 
 # Setup and hold windows at the output pins and the out_clk delay, on the
-# SPEF files of the whole sign-off, into $(REPORT_DIR)/windows_report.txt
+# SPEF files of the whole sign-off, into $(WINDOWS_OUT)/windows_report.txt
 WINDOWS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+WINDOWS_OUT      ?= $(REPORT_DIR)
 .PHONY: report-windows
 report-windows: $(REPORT_DIR)/$(REPORT_STAGE).odb
+	@mkdir -p $(WINDOWS_OUT)
 	WINDOWS_SPEF_slow=$(WINDOWS_SPEF_DIR)/slow_1p08V_125C.spef WINDOWS_SPEF_fast=$(WINDOWS_SPEF_DIR)/fast_1p32V_m40C.spef \
-	$(REPORT_RUN) -log $(REPORT_DIR)/report_windows.log flow/report_windows.tcl > $(REPORT_DIR)/report_windows.out 2>&1 \
-	    || { tail -20 $(REPORT_DIR)/report_windows.out; exit 1; }
-	cat $(REPORT_DIR)/windows_report.txt
+	WINDOWS_OUT=$(WINDOWS_OUT) $(REPORT_RUN) -log $(WINDOWS_OUT)/report_windows.log flow/report_windows.tcl \
+	    > $(WINDOWS_OUT)/report_windows.out 2>&1 || { tail -20 $(WINDOWS_OUT)/report_windows.out; exit 1; }
+	cat $(WINDOWS_OUT)/windows_report.txt
 
 # ------------------------------------------------------------------------------
 # Cells that the layout adds
@@ -693,12 +759,13 @@ report-cells: $(FLOW_LAST).odb
 # unread cycles are added as the configuration adds them
 POWER_DIR  ?= build/signoff/$(TOP)
 POWER_OUT  ?= $(CHECKS_OUT)/power_groups.txt
+POWER_MACRO_MW ?= 7.26
 .PHONY: report-power
 report-power:
 	@mkdir -p $(dir $(POWER_OUT))
 	python3 scripts/power_groups.py --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/report.json \
 	    --def $(FLOW_OUT)/final.def --netlist $(NETLIST) \
-	    --macro-mw RM_IHPSG13_1P_512x64_c2_bm_bist=7.26 | tee $(POWER_OUT)
+	    --macro-mw RM_IHPSG13_1P_512x64_c2_bm_bist=$(POWER_MACRO_MW) | tee $(POWER_OUT)
 
 # ------------------------------------------------------------------------------
 # Signal wires over the macros
@@ -758,7 +825,8 @@ check-macro-stripe-bad:
 IR_DIR    ?= build/signoff/$(TOP)/ir
 IR_OUT    ?= build/checks/ir
 IR_SUPPLY := 1.20
-IR_CHECK   = python3 scripts/ir_map.py --supply $(IR_SUPPLY) --scale 1.25 --limit 2.0 --die $(DIE_SIZE)
+IR_RAIL_LIMITS ?=
+IR_CHECK   = python3 scripts/ir_map.py --supply $(IR_SUPPLY) --scale 1.25 --limit 2.0 --die $(DIE_SIZE) $(IR_RAIL_LIMITS)
 
 .PHONY: check-ir check-ir-bad
 check-ir:
@@ -798,14 +866,14 @@ report-ir-change:
 
 CI_OUT   := build/ci
 
-# Release 1.1 and 1.2 share their patched sources, which one lane judges
-# under release 1.2's configuration: lock, design, bench, mutants, coverage
-# and the activity checks. Beside it release 1.0 keeps its lock, design and
-# synthesis, and release 1.2 is synthesized, placed, proved equal and
-# checked before routing.
-CI_STEPS     := check-tools release-design synth r12-synth r12-place r12-equiv-place r12-early \
-                r12-flow-check r12-flow-check-bad
-CI_BENCH_STEPS := r12-bench r12-coverage r12-check-activity r12-check-activity-bad
+# Releases 1.1, 1.2 and 1.3 share their patched sources, which one lane
+# judges under release 1.3's 125 MHz configuration: lock, design, bench,
+# mutants, coverage and the activity checks. Beside it release 1.0 keeps its
+# lock, design and synthesis, and release 1.3 is synthesized, placed at
+# 8.0 ns, proved equal and checked before routing.
+CI_STEPS     := check-tools release-design synth r13-synth r13-place r13-equiv-place r13-early \
+                r13-flow-check r13-flow-check-bad
+CI_BENCH_STEPS := r13-bench r13-coverage r13-check-activity r13-check-activity-bad
 
 # $(call ci_lane,STEPS,SUMMARY): every step runs even after one fails, so
 # that a run shows all its faults; the summary lists each step with its

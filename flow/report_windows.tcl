@@ -25,6 +25,10 @@ foreach corner {slow fast} {
   read_spef -corner func_$corner $file
 }
 
+# The reports go beside the database, or into WINDOWS_OUT
+set out [expr {[info exists ::env(WINDOWS_OUT)] ? $::env(WINDOWS_OUT) : $::env(RESULTS_DIR)}]
+file mkdir $out
+
 set groups [list \
   "frame outputs"  [get_ports {out_data[*] out_valid out_last}] \
   "status outputs" [get_ports {status[*] obs[*] bist_done bist_fail}]]
@@ -52,7 +56,7 @@ foreach {name ports} $groups {
 # delay from the core_clk pin to the out_clk pin
 lappend lines ""
 foreach corner {slow fast} {
-  set file [result_path windows_out_clk_$corner.rpt]
+  set file [file join $out windows_out_clk_$corner.rpt]
   report_checks -to [get_ports {out_data[0]}] -path_delay max -scenes func_$corner \
     -format full_clock_expanded -digits 3 > $file
   set stream [open $file]
@@ -65,7 +69,7 @@ foreach corner {slow fast} {
   lappend lines [format "core_clk pin to out_clk pin, %s: %.3f ns" $corner $latency]
 }
 
-set out [open [result_path windows_report.txt] w]
-puts $out [join $lines \n]
-close $out
+set stream [open [file join $out windows_report.txt] w]
+puts $stream [join $lines \n]
+close $stream
 puts [join $lines \n]

@@ -103,16 +103,30 @@ def main():
     parser.add_argument("--die", type=float, required=True)
     parser.add_argument("--nets", default="VDD:power,VSS:ground")
     parser.add_argument("--fill", default="FILL_")
+    parser.add_argument("--rail-limit", action="append", default=[], metavar="NET:PCT")
     options = parser.parse_args()
 
-    limit_volts = options.supply * options.limit / 100.0
+    # A rail may have a limit of its own, in % of the supply
+    rail_limits = {}
+    for entry in options.rail_limit:
+        net, _, value = entry.partition(":")
+        try:
+            rail_limits[net] = float(value)
+        except ValueError:
+            cannot_run("rail limit %s is not NET:PCT" % entry)
     os.makedirs(options.out, exist_ok=True)
     lines = []
     misses = 0
+    unknown = set(rail_limits) - {entry.split(":")[0] for entry in options.nets.split(",")}
+    if unknown:
+        cannot_run("rail limit for %s, which --nets does not name" % ", ".join(sorted(unknown)))
     for entry in options.nets.split(","):
         net, kind = entry.split(":")
         if kind not in ("power", "ground"):
             cannot_run("net %s is neither power nor ground" % net)
+        limit_pct = rail_limits.get(net, options.limit)
+        limit_text = "%.3f%%" % limit_pct if net in rail_limits else "%.1f%%" % limit_pct
+        limit_volts = options.supply * limit_pct / 100.0
         pins = read_pins("%s/%s.voltage.csv" % (options.ir, net))
 
         if kind == "power":
@@ -154,11 +168,12 @@ def main():
                                 pin[0], pin[1], pin[2], pin[3], 1000 * limit_volts))
             lines.append("MISS %s: %d pins over the limit" % (net, len(over)))
         else:
-            lines.append("ok   %s: no pin over %.2f mV (%.1f%% of %.2f V); map %s"
-                         % (net, 1000 * limit_volts, options.limit, options.supply, image))
+            lines.append("ok   %s: no pin over %.2f mV (%s of %.2f V); map %s"
+                         % (net, 1000 * limit_volts, limit_text, options.supply, image))
 
-    lines.append("ir: drop scaled by %.2f, limit %.1f%% of %.2f V, %d rails missed"
-                 % (options.scale, options.limit, options.supply, misses))
+    own = "".join(", %s %.3f%%" % (net, value) for net, value in sorted(rail_limits.items()))
+    lines.append("ir: drop scaled by %.2f, limit %.1f%% of %.2f V%s, %d rails missed"
+                 % (options.scale, options.limit, options.supply, own, misses))
     with open("%s/ir.rpt" % options.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))
