@@ -31,6 +31,16 @@ passed the whole sign-off (`SIGNOFF PASS bdp_chip-r12: 29 passed` for release
 record compared (`SIGNOFF PASS bdp_chip-r12: 30 passed; not applicable:
 frozen, rebuilt, levels, faults`, 21 of 21 figures of the record).
 
+## Release 1.3
+
+Release 1.3, the 125 MHz grade of release 1.1's function (specification
+section 21), is being laid out and is not yet signed off. Its first layout
+(run R12, attempt A, commit 9230ab6, development build) passes sign-off's
+slack, electrical, power and IR checks at both grades: setup +0.108 ns and
+hold +0.056 ns at 125 MHz, 45,583 placed cells, 856,863 um2 and 147.21 mW
+at 115 MHz. The [run record R12](runs/r12_release_1_3_analysis.rst) gives
+the analysis at 8.0 ns and the trials.
+
 ## Targets
 
 The table gives release 1.2's targets (Durgan-BDP Bottom-Detection
@@ -57,7 +67,7 @@ every bound. Slack is sign-off's, one corner at a time.
 
 The sign-off is the machine's `signoff` command, a tool that the project
 needs beside the tools listed in the README of `tools/`,
-[bdp_chip build tools](tools/README.rst) (section 8 gives their versions and
+[bdp_chip build tools](tools/README.rst) (section 9 gives their versions and
 section 2 the tool that runs each step), KLayout and the IHP SG13G2 PDK in
 `$PDK_ROOT`.
 
@@ -65,8 +75,10 @@ The main targets of the Makefile are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (run by `.ci/run`): release 1.0's lock, design and synthesis, the bench, mutant, coverage and activity checks of the patched sources that releases 1.1 and 1.2 share, and release 1.2's synthesis, placement, equivalence, early sign-off and target check |
-| `make signoff` | from a clean checkout, release 1.0's layout, then side by side the whole sign-off, own checks and views of release 1.0, of the release 1.1 ECO and of release 1.2 (`make signoff-release`, `make signoff-eco`, `make r12-signoff-release`) |
+| `make ci` | the test command of CI (run by `.ci/run`): release 1.0's lock, design and synthesis, the bench, mutant, coverage and activity checks of the patched sources that releases 1.1 to 1.3 share under release 1.3's 125 MHz configuration, and release 1.3's synthesis, placement at 8.0 ns, equivalence, early sign-off and target check |
+| `make signoff` | from a clean checkout, release 1.0's layout, then side by side the rebuild of releases 1.0 and 1.2 to their DEF digests and GDS, the whole sign-off, own checks and views of the release 1.1 ECO, and release 1.3's layout with its sign-off at both grades (`make r13-signoff-grades`) |
+| `make signoff-earlier` | the whole sign-off, own checks and views of releases 1.0 and 1.2 (`make signoff-release`, `make r12-signoff-release`) |
+| `make r13-TARGET` | a target for release 1.3 (`make RELEASE=1.3 TARGET`) into `build/r13`; `GRADE=115` selects the 115 MHz configuration and check folders, such as `make RELEASE=1.3 GRADE=115 check-ir` |
 | `make r12-TARGET` | a target for release 1.2 (`make RELEASE=1.2 TARGET`) into `build/r12`, such as `r12-place`, `r12-eco`, `r12-gds`, `r12-views`, `r12-bench` or `r12-check-clock` |
 | `make eco-src`, `make eco-synth`, `make eco-layout` | the release 1.1 ECO's patches (`eco/*.patch`) applied to a copy of `rtl/`, `tb/` and `tests/` in `build/eco/src`, its synthesis in `build/eco/synth`, and the ECO stage into `build/eco/flow` |
 | `make eco-gds`, `make eco-views`, `make eco-bench` | the ECO's GDS, hand-off views, and lock, design, bench and mutants |
@@ -79,10 +91,10 @@ The main targets of the Makefile are listed below.
 | `make maps`, `make cell-kinds` | layout maps, and the cells that the layout adds |
 | `make report-paths`, `make report-windows` | budgeted paths, and output windows on sign-off's SPEF |
 
-On release 1.0 the whole sign-off runs in all four modes (func, bist, shift,
-capture) at the slow, typical and fast corners, then the project's own
-checks, each also on a planted fault that it must catch. The routed DEFs of
-releases 1.0 and 1.1 must have run R08's digests.
+The whole sign-off runs in all four modes (func, bist, shift, capture) at
+the slow, typical and fast corners, then the project's own checks, each also
+on a planted fault that it must catch. The routed DEFs of releases 1.0, 1.1
+and 1.2 must have run R11's digests.
 
 `make ci` passed on a clean clone of commit 6570ceb in 14 minutes on an idle
 machine and on commit 9e9283f in 17 minutes. In CI the bench passed 15 of
@@ -159,6 +171,7 @@ These items stay open:
 | `rtl/` | RTL, one module per file (release 1.0, frozen) |
 | `eco/` | release 1.1: patches of the RTL, bench and unit tests, and the ECO's design file |
 | `release_1_2/` | release 1.2's constraints, settings, make include and its own copies of four stage scripts |
+| `release_1_3/` | release 1.3's constraints of both grades, settings, design file, make include and stage scripts |
 | `tb/`, `tests/` | chip testbench, checkers and reference model, unit benches, own checks and their planted faults |
 | `constraints/`, `flow/` | one constraint file per mode, layout scripts by stage and their settings |
 | `scripts/` | GDS merge and fill, IR map, power by group, via stacks, macro-wire report, maps |
