@@ -12,28 +12,45 @@ Durgan-BDP Integration Notes
 Durgan-BDP (``bdp_chip``) is a full chip in IHP SG13G2 on a die of
 2,982 x 2,982 um, with a ring of 96 pads, 24 on each side, and a seal ring
 at the die edge. The core runs from one supply and the pads from a second
-one. Four clocks enter or leave the chip: the core clock at 115 MHz, the
-receive clock at 100 MHz, the register ring clock at 20 MHz and the
-forwarded output clock at half the core clock. Function, modes and registers
-are given in Durgan-BDP Bottom-Detection Processor and in Durgan-BDP Ports
-and Ring Registers. These notes give what a team needs to place the chip on
-a package and a board and to time it there.
+one. Four clocks enter or leave the chip: the core clock at 125 MHz or
+115 MHz by grade, the receive clock at 100 MHz, the register ring clock at
+20 MHz and the forwarded output clock at half the core clock. Releases 1.0
+to 1.2 run at 115 MHz. Release 1.3 adds the 125 MHz grade, and one routed
+layout serves both grades (Durgan-BDP Bottom-Detection Processor,
+section 21). Function, modes and registers are given in Durgan-BDP
+Bottom-Detection Processor and in Durgan-BDP Ports and Ring Registers. These
+notes give what a team needs to place the chip on a package and a board and
+to time it there.
 
 2 Hand-off views
 ================
 
 ``make views`` builds the views below from the closed layout into the
-folder ``views`` beside the final database, and ``make signoff`` builds them
-as one of its steps. A missing or empty view fails the target, and the
-folder also holds ``bdp_chip.sha256`` with the checksum of every view. The
-logs and the models' copy of the constraints stay in its ``work`` folder.
-None of the views is kept under version control. The views of release 1.1,
-the functional ECO on release 1.0's layout, are built the same way by
-``make eco-views`` into ``build/eco/flow/views``, and those of release 1.2,
-the new layout of release 1.1's function, by ``make r12-views`` into
-``build/r12/flow/views``. Release 1.2 is signed off and released (run
-R11), so a receiving team takes release 1.2's views; its pins, pads and
-die are release 1.1's.
+folder ``views`` beside the final database. A missing or empty view fails
+the target, and the folder also holds ``bdp_chip.sha256`` with the checksum
+of every view. The logs and the models' copy of the constraints stay in its
+``work`` folder. None of the views is kept under version control. The views
+of release 1.1, the functional ECO on release 1.0's layout, are built the
+same way by ``make eco-views`` into ``build/eco/flow/views``, and those of
+release 1.2, the new layout of release 1.1's function, by ``make r12-views``
+into ``build/r12/flow/views``.
+
+Release 1.3 has one set of views for each grade. ``make r13-views`` builds
+the set of the 125 MHz grade into ``build/r13/flow/views``, and
+``make RELEASE=1.3 GRADE=115 views`` the set of the 115 MHz grade into
+``build/r13/grade_115/views``. The constraints (``bdp_chip_<mode>.sdc``) and
+the timing models (``bdp_chip_<corner>.lib``) of each set follow the
+constraints of its grade. The GDS, the LEF, the netlists, the parasitics and
+the delays of both sets come from the same routed layout. In both sets each
+corner's timing model is written in a session of its own, so that the fast
+corner's model does not take the slow corner's delays (section 2.3).
+
+``make signoff`` builds the views of release 1.1 and both sets of release
+1.3 as steps of their sign-off, and ``make signoff-earlier`` those of
+releases 1.0 and 1.2. Release 1.2 is signed off and released (run R11), so
+a receiving team takes release 1.2's views, whose pins, pads and die are
+release 1.1's. Release 1.2 remains the released one until the sign-off of
+release 1.3 passes at both grades.
 
 ==========================  ========================================================
 File                        Content
@@ -273,18 +290,20 @@ supply pad.
 5.1 Clocks
 ----------
 
-The clocks are listed below. ``rx_clk`` and ``ring_clk`` are asynchronous
-to ``core_clk``. Every clock must run while its reset is asserted.
+The clocks are listed below with their periods at each grade (Durgan-BDP
+Bottom-Detection Processor, section 21.1). ``rx_clk`` and ``ring_clk`` are
+asynchronous to ``core_clk``. Every clock must run while its reset is
+asserted.
 
-============  ==========  ==============================  ==================================
-Clock         Direction   Period                          Use
-============  ==========  ==============================  ==================================
-``core_clk``  in          8.695 ns (115 MHz), 40 ns in    core, and every domain in shift
-                          shift and capture               and capture
-``rx_clk``    in          10.0 ns (100 MHz)               receive FIFO write side
-``ring_clk``  in          50.0 ns (20 MHz)                register ring
-``out_clk``   out         17.39 ns (``core_clk`` / 2)     output bus
-============  ==========  ==============================  ==================================
+============  ==========  ==================  ==================  ==================================
+Clock         Direction   125 MHz grade       115 MHz grade       Use
+============  ==========  ==================  ==================  ==================================
+``core_clk``  in          8.0 ns              8.695 ns            core, in func and bist
+``core_clk``  in          40 ns               40 ns               every domain, in shift and capture
+``rx_clk``    in          10.0 ns (100 MHz)   10.0 ns (100 MHz)   receive FIFO write side
+``ring_clk``  in          50.0 ns (20 MHz)    50.0 ns (20 MHz)    register ring
+``out_clk``   out         16.0 ns             17.39 ns            output bus (``core_clk`` / 2)
+============  ==========  ==================  ==================  ==================================
 
 The core clock's delay from its pad to the registers and its skew are
 figures of the closing run.
@@ -363,12 +382,25 @@ stated in section 1.4 (Board) of Durgan-BDP Ports and Ring Registers.
 ``out_data[15:0]``, ``out_valid`` and ``out_last`` are taken by the
 receiver at the rising edge of ``out_clk``. The data change at the core
 clock edge at which ``out_clk`` falls, so each word is nominally stable for
-one core period (8.695 ns) on each side of the rising edge at which it is
-taken, less the skew between the data and clock pads. The chip is timed to
-present each word at its pins 7.0 ns before that rising edge of ``out_clk``
-at its pin, which leaves 1.7 ns of the core period to the pads' skew. The
-windows at the pins below are read by ``make report-windows`` on the
-sign-off's SPEF files of run R06; its slacks equal the sign-off's.
+one core period on each side of the rising edge at which it is taken, less
+the skew between the data and clock pads. At both grades the chip is timed
+to present each word at its pins 7.0 ns before that rising edge of
+``out_clk`` at its pin. The core period less 7.0 ns and the setup
+uncertainty of 0.25 ns is left to the pads' skew, as the table below gives
+(Durgan-BDP Bottom-Detection Processor, section 21.2).
+
+==========================================  ==========  ==========
+Figure                                      125 MHz     115 MHz
+==========================================  ==========  ==========
+Core period                                 8.0 ns      8.695 ns
+Output delay to the rising edge of          7.0 ns      7.0 ns
+``out_clk``
+Skew left to the data and clock pads        0.75 ns     1.445 ns
+==========================================  ==========  ==========
+
+The windows at the pins below, at 115 MHz, are read by
+``make report-windows`` on the sign-off's SPEF files of run R06, and its
+slacks equal the sign-off's.
 
 =====================================  ===================================
 Window at the pins                     Value
@@ -394,9 +426,17 @@ Ring Registers, section 2.
 ---------------
 
 ``status[4:0]``, ``obs[4:0]``, ``bist_done`` and ``bist_fail`` are levels
-for the host's own synchronizers. Each settles within 12 ns of the rising
-edge of ``core_clk`` at its pin at which it changes, and keeps its old value
-for at least 3.3 ns after that edge.
+for the host's own synchronizers. Each changes at a rising edge of
+``core_clk``. The table below gives by grade the time after that edge at the
+``core_clk`` pin within which it settles and the time for which it keeps its
+old value (Durgan-BDP Bottom-Detection Processor, section 21.2).
+
+=========================================  ========  ========
+Figure                                     125 MHz   115 MHz
+=========================================  ========  ========
+Settled after the edge, maximum            11.3 ns   12 ns
+Old value kept after the edge, minimum     3.3 ns    3.3 ns
+=========================================  ========  ========
 
 6.5 Asynchronous and static pins
 --------------------------------
@@ -469,10 +509,10 @@ run as follows:
 
 In release 1.1 a run is 18,432 operation cycles, three passes of March C-
 and two elements of half-masked writes on the history banks, and
-``bist_done`` rises 18,444 core cycles (160.4 us) after ``bist_en``, give or
-take one cycle. Release 1.0 ran 10,240 operation cycles and raised
-``bist_done`` after 10,252. Both leave the macros at the checkerboard
-background.
+``bist_done`` rises 18,444 core cycles (160.4 us at 115 MHz) after
+``bist_en``, give or take one cycle. Release 1.0 ran 10,240 operation
+cycles and raised ``bist_done`` after 10,252. Both leave the macros at the
+checkerboard background.
 
 8 Power and IR drop
 ===================

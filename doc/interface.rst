@@ -12,34 +12,38 @@ Durgan-BDP Ports and Ring Registers
 The chip ``bdp_chip`` has the 76 signal ports below, each behind a pad of
 the PDK's I/O library, and 20 supply pads. Inputs use ``sg13g2_IOPadIn``
 and outputs ``sg13g2_IOPadOut16mA``, except ``ring_sdo``, which drives 10 pF
-through ``sg13g2_IOPadOut30mA``.
+through ``sg13g2_IOPadOut30mA``. Release 1.3 has two grades, 125 MHz and
+115 MHz, on one layout. They differ in the core clock, the forwarded clock
+and the timing of the status pins (Durgan-BDP Bottom-Detection Processor,
+section 21.1). Earlier releases run at 115 MHz.
 
-=================  =====  ======  ==============================================================
-Port               Dir    Clock   Function
-=================  =====  ======  ==============================================================
-``core_clk``       in     --      core clock, 115 MHz; 25 MHz test clock in shift and capture
-``rx_clk``         in     --      receive clock, 100 MHz
-``rx_valid``       in     rx      beat valid
-``rx_data[31:0]``  in     rx      beat (doc/spec section 5); [7:0] are scan_in[7:0] in shift
-``out_clk``        out    --      forwarded clock, core_clk / 2
-``out_valid``      out    out     frame word valid
-``out_last``       out    out     last word of a frame
-``out_data[15:0]`` out    out     frame word; [7:0] are scan_out[7:0] in shift mode
-``ring_clk``       in     --      ring clock, 20 MHz
-``ring_cs_n``      in     ring    frame select, active low
-``ring_sdi``       in     ring    serial data in, most significant bit first
-``ring_sdo``       out    ring    serial data out
-``rst_core_n``     in     async   core reset, active low
-``rst_rx_n``       in     async   receive reset, active low
-``rst_ring_n``     in     async   ring reset, active low
-``test_mode``      in     static  test mode (shift and capture)
-``scan_en``        in     static  scan enable
-``bist_en``        in     async   memory BIST enable
-``bist_done``      out    core    BIST finished
-``bist_fail``      out    core    BIST found a fault
-``status[4:0]``    out    core    ping busy, detections ready, overrun, framing error, FIFO overflow
-``obs[4:0]``       out    core    observation group selected by ``CONTROL``
-=================  =====  ======  ==============================================================
+==================  =====  ======  ==============================================================
+Port                Dir    Clock   Function
+==================  =====  ======  ==============================================================
+``core_clk``        in     --      core clock, 125 or 115 MHz by grade; 25 MHz test clock in
+                                   shift and capture
+``rx_clk``          in     --      receive clock, 100 MHz
+``rx_valid``        in     rx      beat valid
+``rx_data[31:0]``   in     rx      beat (doc/spec section 5); [7:0] are scan_in[7:0] in shift
+``out_clk``         out    --      forwarded clock, core_clk / 2
+``out_valid``       out    out     frame word valid
+``out_last``        out    out     last word of a frame
+``out_data[15:0]``  out    out     frame word; [7:0] are scan_out[7:0] in shift mode
+``ring_clk``        in     --      ring clock, 20 MHz
+``ring_cs_n``       in     ring    frame select, active low
+``ring_sdi``        in     ring    serial data in, most significant bit first
+``ring_sdo``        out    ring    serial data out
+``rst_core_n``      in     async   core reset, active low
+``rst_rx_n``        in     async   receive reset, active low
+``rst_ring_n``      in     async   ring reset, active low
+``test_mode``       in     static  test mode (shift and capture)
+``scan_en``         in     static  scan enable
+``bist_en``         in     async   memory BIST enable
+``bist_done``       out    core    BIST finished
+``bist_fail``       out    core    BIST found a fault
+``status[4:0]``     out    core    ping busy, detections ready, overrun, framing error, FIFO overflow
+``obs[4:0]``        out    core    observation group selected by ``CONTROL``
+==================  =====  ======  ==============================================================
 
 1.1 Receive bus
 ---------------
@@ -60,33 +64,48 @@ rising edge of ``out_clk``. The chip has no flow control on the output.
 
 ``out_clk`` is the core clock divided by 2. The framer loads its output
 registers only at core clock edges at which ``out_clk`` falls, so a word
-leaves one core period (8.695 ns) ahead of the rising edge at which it is
-taken and stays on the pins for one core period after that edge. Outside a
-core reset the outputs never change at a rising edge of ``out_clk``. A core
-reset clears them at the core edge at which it reaches the framer, whatever
-the phase of ``out_clk``.
+leaves one core period (8.0 ns at 125 MHz, 8.695 ns at 115 MHz) ahead of
+the rising edge at which it is taken and stays on the pins for one core
+period after that edge. Outside a core reset the outputs never change at a
+rising edge of ``out_clk``. A core reset clears them at the core edge at
+which it reaches the framer, whatever the phase of ``out_clk``.
 
-The outputs are timed at every corner to the figures below, against the
-rising edge of ``out_clk`` at its pin. The setup time leaves 1.7 ns of the
-core period for the skew between the clock and data pads.
+The outputs are timed at every corner and at both grades to the figures
+below, against the rising edge of ``out_clk`` at its pin. The core period
+less the setup time and the setup uncertainty of 0.25 ns is left for the
+skew between the clock and data pads (Durgan-BDP Bottom-Detection
+Processor, section 21.2).
 
-=====================================  ========  ==========================================
-Parameter                              Value     Timed against
-=====================================  ========  ==========================================
-Setup before the rising edge, minimum  7.0 ns    the next rising edge after the launch
-Hold after the rising edge, minimum    0 ns      the rising edge one core period before
-                                                 the launch
-=====================================  ========  ==========================================
+=====================================  ========  ========  ==========================================
+Parameter                              125 MHz   115 MHz   Timed against
+=====================================  ========  ========  ==========================================
+Setup before the rising edge, minimum  7.0 ns    7.0 ns    the next rising edge after the launch
+Hold after the rising edge, minimum    0 ns      0 ns      the rising edge one core period before
+                                                           the launch
+Skew left between data and clock       0.75 ns   1.445 ns  the core period less 7.0 ns and 0.25 ns
+pads, maximum
+=====================================  ========  ========  ==========================================
 
 1.3 Status pins
 ---------------
 
 ``status``, ``obs``, ``bist_done`` and ``bist_fail`` are levels that the
-host reads through synchronizers of its own. Each settles within 12 ns of
-the rising edge of ``core_clk`` at its pin at which it changes, into 5 pF,
-and keeps its old value for at least 3.3 ns after that edge. Bits that
-change at one edge may settle in different core cycles, so the host must
-read a group of bits twice or take each bit alone.
+host reads through synchronizers of its own. Each changes at a rising edge
+of ``core_clk`` and drives 5 pF. The table below gives by grade the time
+after that edge at the ``core_clk`` pin within which it settles and the time
+for which it keeps its old value. The constraints time both with one output
+delay, applied as maximum and minimum.
+
+=========================================  ========  =========
+Parameter                                  125 MHz   115 MHz
+=========================================  ========  =========
+Settled after the edge, maximum            11.3 ns   12 ns
+Old value kept after the edge, minimum     3.3 ns    3.3 ns
+Output delay, maximum and minimum          -3.3 ns   -3.305 ns
+=========================================  ========  =========
+
+Bits that change at one edge may settle in different core cycles, so the
+host must read a group of bits twice or take each bit alone.
 
 1.4 Board
 ---------
