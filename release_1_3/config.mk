@@ -53,6 +53,9 @@ export OUT_CLK_KEEP = {u_core/u_framer/out_clk_div$$_SDFF_PP0_} sg13g2_sdfrbpq_1
 # margin of +0.05 ns and 30 ps for the wires that the stage routes after
 # its repair
 export ECO_SIGNOFF_SETUP_MARGIN = 0.08
+# Hold slack aimed for on the same reading: the release's +0.05 ns and 10 ps
+# for the wires routed after the repair
+override export ECO_SIGNOFF_HOLD_MARGIN = 0.06
 # Clock leaf buffers are sized down to CLOCK_LEAF_CELL where the slew at
 # their sinks at the slow corner stays within CLOCK_LEAF_SLEW, in ns; 0 leaves
 # them as the tree builds them. Release 1.2 keeps 0: at 0.30 the routed
