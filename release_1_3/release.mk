@@ -73,7 +73,9 @@ GRADE_PERIOD      := 8.695
 GRADE_RESET_NS    := 130
 override export SDC_func := release_1_3/constraints/bdp_chip_func_115.sdc
 override export SDC_bist := release_1_3/constraints/bdp_chip_bist_115.sdc
-override VIEWS_OUT       := $(GRADE_OUT)/views
+# The BIST runs with delays write views of their own, so the views' folder
+# must stay open to the command line
+VIEWS_OUT                := $(GRADE_OUT)/views
 else
 $(error GRADE is 125 or 115, not $(GRADE))
 endif
