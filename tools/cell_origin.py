@@ -480,6 +480,8 @@ REPAIR_MESSAGES = {
     "RSZ-9914": ("nets close to their limits", r"^(\d+) nets meet their limits too narrowly"),
     "RSZ-9933": ("free area, um2 and % of the cells, when setup repair stopped",
                  r"Room was not short \((\d+) um\^2 free, ([\d.]+) % of the cells\)"),
+    "RSZ-9950": ("a mode met before misses again and is repaired",
+                 r"A mode that was met misses now, and is repaired\.()$"),
     "RSZ-9951": ("pins over limits on mode-dependent clocks", r"Limits are missed at (\d+) pin\(s\)"),
     "RSZ-9969": ("all cells sized together before routing",
                  r"Before detailed routing all cells are sized together()"),
