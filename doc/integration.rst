@@ -47,10 +47,9 @@ corner's model does not take the slow corner's delays (section 2.3).
 
 ``make signoff`` builds the views of release 1.1 and both sets of release
 1.3 as steps of their sign-off, and ``make signoff-earlier`` those of
-releases 1.0 and 1.2. Release 1.2 is signed off and released (run R11), so
-a receiving team takes release 1.2's views, whose pins, pads and die are
-release 1.1's. Release 1.2 remains the released one until the sign-off of
-release 1.3 passes at both grades.
+releases 1.0 and 1.2. Release 1.3 is signed off at both grades and
+released (run R13), so a receiving team takes release 1.3's views of the
+grade that it buys. Its pins, pads and die are release 1.1's.
 
 ==========================  ========================================================
 File                        Content
@@ -323,6 +322,9 @@ insertion, 0.337 and 0.149 ns of skew, and 7.177 and 3.021 ns from the
 ``core_clk`` pin to the ``out_clk`` pin at the slow and fast corners. A delay
 cell between the ``out_clk`` divider and its buffer takes part of that
 (specification 20.7); run R10, without it, read 6.656 and 2.794 ns.
+Release 1.3 (run R13) reads 2.369 to 2.740 ns and 0.968 to 1.230 ns of
+insertion, 0.372 and 0.262 ns of skew, and 7.083 and 2.942 ns from the
+``core_clk`` pin to the ``out_clk`` pin, at both grades.
 
 5.2 Resets
 ----------
@@ -412,6 +414,9 @@ Hold after ``out_clk`` rise, fast      8.034 ns (0 asked; run R06)
 In release 1.2 (run R11) the windows are 8.443 ns before and 7.776 ns after
 the rising edge, against release 1.1's 8.259 and 7.833 ns (run R08), so a
 receiver built for release 1.1 keeps its setup and has 57 ps less hold.
+Release 1.3 (run R13) gives 7.469 ns before and 7.039 ns after the rising
+edge at 125 MHz, and 8.164 and 7.734 ns at 115 MHz. At 115 MHz a receiver
+built for release 1.2 has 0.279 ns less setup and 42 ps less hold.
 
 6.3 Register ring
 -----------------

@@ -7,21 +7,23 @@ Durgan-BDP Release Notes
 
 Durgan-BDP (``bdp_chip``) is a full chip in IHP SG13G2 that returns one
 bottom detection for each of 256 beams per ping of a multibeam echosounder.
-It runs at 115 MHz and holds 14 SRAM macros and about 48,000 placed standard
-cells inside a 96-pad ring. The chip has had the three releases below, each
-signed off by the run named. Release 1.2 is the current release, and
-releases 1.0 and 1.1 stay signed off.
+Release 1.3 runs at 125 MHz, and its layout is also signed off at 115 MHz,
+the speed of the earlier releases. The chip holds 14 SRAM macros and about
+46,000 placed standard cells inside a 96-pad ring. It has had the four
+releases below, each signed off by the run named. Release 1.3 is the
+current release, and releases 1.0 to 1.2 stay signed off.
 
-=======  =======  =====  ==================================================================
+=======  =======  =====  ==============================================================================
 Release  Commit   Run    Content
-=======  =======  =====  ==================================================================
+=======  =======  =====  ==============================================================================
+1.3      2e2093f  R13    release 1.1's function laid out anew at 125 MHz, signed off at 125 and 115 MHz
 1.2      9e9283f  R11    release 1.1's function laid out anew to recover cells, area and power
 1.1      5e06a55  R08    functional ECO on the routed database of release 1.0
 1.0      50b9088  R06    first release, RTL frozen at a18422f
-=======  =======  =====  ==================================================================
+=======  =======  =====  ==============================================================================
 
 ``make signoff`` rebuilds all three releases from a clean checkout, as
-section 6 describes. Run R11 (run record R11) is ``make signoff
+section 7 describes. Run R11 (run record R11) is ``make signoff
 SIGNOFF_FLAGS=--record`` on a fresh clone of commit 9e9283f with an empty
 build folder and 8 threads. It
 rebuilt release 1.0's layout and the release 1.1 ECO with the DEF digests of
@@ -49,10 +51,103 @@ The other runs behind these notes are the following:
 - R07 repeated R06 with the memory BIST on routed delays.
 - R06 (commit 50b9088) is release 1.0's sign-off and release run.
 
-2 Release 1.2
+2 Release 1.3
 =============
 
 2.1 Release data
+----------------
+
+The release is identified as follows.
+
+=======  ================================================================================
+Item     Value
+=======  ================================================================================
+Version  1.3
+Commit   2e2093f, check scripts at 18a105d (release 1.1's function, which is release 1.0's RTL with ``eco/rtl.patch``, laid out anew by ``release_1_3/``)
+Run      R13: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an empty build folder, 2026-12-25, then ``signoff run --release`` on both of release 1.3's configurations on that build
+Verdict  ``SIGNOFF PASS bdp_chip_125-r13: 29 passed`` and ``SIGNOFF PASS bdp_chip-r13: 29 passed`` in ``make signoff``, which passed every step, and in the release runs ``SIGNOFF PASS bdp_chip_125-r13: 30 passed`` and ``SIGNOFF PASS bdp_chip-r13: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record compared (21 of 21 each)
+=======  ================================================================================
+
+2.2 Changes
+-----------
+
+Release 1.3 is the 125 MHz grade of release 1.1's function, laid out anew
+from release 1.2's flow on release 1.0's die, pads, pinout, macro placement
+and supply grid. The same routed layout is signed off at 125 MHz and at
+115 MHz (specification 21, run records R12 and R13). The RTL, the bench and
+the pinout do not change.
+
+- The constraints of func and bist have one file per grade, which sets the
+  core period and the status pins' output delays (-3.3 ns at 125 MHz), and
+  are otherwise arranged by clock and interface.
+- The layout stages give the via resistances of the technology LEF again,
+  which the platform's RC file lowers tenfold, and take the extraction rules
+  for their estimates. The clock tuning's estimates then read each core
+  clock sink within 1 ps of the nominal extraction on average, where
+  release 1.2's read them 0.285 ns late.
+- The last stage times the routed design on OpenROAD's extraction of its
+  DEF, which equals sign-off's SPEF, repairs setup to +0.08 ns and hold to
+  +0.06 ns on it, and keeps the forwarded data's drivers out of the power
+  recovery. Release 1.2's three receive bus delay cells, which made up for
+  the old extraction, are gone.
+- The scan stage holds back a synchronizer pair that would overfill a
+  chain, so the chains stay balanced with release 1.3's netlist.
+- Synthesis runs at 8.0 ns. No RTL change and no pipeline flop was needed.
+
+2.3 Targets
+-----------
+
+The table gives release 1.3's targets (specification 21.5 and 21.6) at both
+grades with the figures of run R13. Slack is sign-off's, one corner at a
+time.
+
+=================================  ======================  ====================  ======================  ====================
+Target                             125 MHz bound           125 MHz (R13)         115 MHz bound           115 MHz (R13)
+=================================  ======================  ====================  ======================  ====================
+Placed cells                       49,000                  45,586                49,000                  45,586
+Cell area                          903,100 um2             857,106 um2           903,100 um2             857,106 um2
+Power, virus detection phase       recorded                159.61 mW             150.20 mW               147.21 mW
+Setup, func and bist, slow         +0.05 ns                +0.108 ns             +0.745 ns               +0.808 ns
+Hold, every mode and corner        +0.05 ns                +0.062 ns             +0.05 ns                +0.062 ns
+Output bus setup and hold          0 and 0 ns              +0.469, +7.039 ns     1.159 and 7.733 ns      +1.164, +7.734 ns
+Status pins setup and hold         0 and 0 ns              +0.107, +0.181 ns     0.487 and 0.086 ns      +0.807, +0.176 ns
+Receive bus hold, slow             +0.05 ns                +0.073 ns             -0.036 ns               +0.073 ns
+Ring output hold, slow             0 ns                    +5.189 ns             5.056 ns                +5.189 ns
+Core clock insertion, slow         2.9 ns                  2.369 to 2.740 ns     2.9 ns                  2.369 to 2.740 ns
+Core clock skew, slow, func        0.40 ns                 0.372 ns              0.40 ns                 0.372 ns
+IR at 1.25 x virus power           2% per rail             1.078%, 0.856%        VDD 1.032%, VSS 0.863%  0.994%, 0.789%
+IR at virus power, sign-off        1.6%                    0.863%                1.6%                    0.795%
+Detection at 4 lanes               4,100 cycles            3,103 cycles          4,100 cycles            3,103 cycles
+=================================  ======================  ====================  ======================  ====================
+
+Every bound is met. Against release 1.2 (run R11) the layout holds 923
+fewer cells, 5,492 um2 less area and 0.67 mW less power at 115 MHz. At
+125 MHz release 1.2's own layout reads -0.174 ns of setup (run R12).
+
+2.4 State
+---------
+
+Release 1.3 is the current release. Nothing of specification 21 stays
+listed, and the pending list is empty. Its own checks at both grades are
+given in run record R13, section 4, and its known weaknesses in section
+10.1.
+
+2.5 Layout
+----------
+
+The map shows the routed layout of release 1.3 (run R13), drawn as in
+section 3.6, and the second picture its clock tree alone.
+
+.. image:: images/bdp_chip_1_3_map.png
+   :alt: Routed layout of release 1.3 with its clock tree
+
+.. image:: images/bdp_chip_1_3_clock.png
+   :alt: Clock tree of release 1.3
+
+3 Release 1.2
+=============
+
+3.1 Release data
 ----------------
 
 The release is identified as follows.
@@ -66,7 +161,7 @@ Run      R11: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an
 Verdict  ``SIGNOFF PASS bdp_chip-r12: 29 passed`` in ``make signoff``, and in the release run ``SIGNOFF PASS bdp_chip-r12: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record compared (21 of 21)
 =======  ================================================================================
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Release 1.2 is a new layout of release 1.1's function on release 1.0's die,
@@ -109,7 +204,7 @@ bdp_chip build tools, section 7, and in specification 20.7.
 - The ``out_clk`` divider and its buffer keep release 1.1's sites and cells,
   and the buffer's pad net is held from repairs.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The table gives release 1.2's targets (specification 20.5 and 20.6) beside
@@ -139,7 +234,7 @@ the second routing of congested nets. It read 151.06 mW, insertion to
 1.25 times the virus power, all missed. Run R11 records the trials between
 (section 1 of its record).
 
-2.4 State
+3.4 State
 ---------
 
 Release 1.2 is the current release. Nothing of specification 20 stays
@@ -148,9 +243,9 @@ run's cell count (``make report-cells``) stopped on two messages of the last
 stage's setup repair that it did not read. Commit 982e47a reads them, and
 the count then ran on the run's build (run record R11, sections 2 and 7).
 Release 1.2's own checks are given in run record R11, section 5. Its known
-weaknesses are listed in section 9.
+weaknesses are listed in section 10.
 
-2.5 Checks in CI
+3.5 Checks in CI
 ----------------
 
 ``make ci`` (the test command, run by ``.ci/run``) passed on a clean clone
@@ -175,7 +270,7 @@ Early sign-off on release 1.2's placed DEF                      lock, constraine
 Release 1.2's floorplan and scan targets                        6 of 6 met, and the planted faults are found
 ==============================================================  ==========================================================================================
 
-2.6 Layout
+3.6 Layout
 ----------
 
 The map shows the routed layout of release 1.2 (run R11). The four pods of
@@ -209,10 +304,10 @@ Picture                                     Content
 .. _bdp_chip_clock.png: images/bdp_chip_clock.png
 .. _bdp_chip_routed.png: images/bdp_chip_routed.png
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release data
+4.1 Release data
 ----------------
 
 The release is identified as follows.
@@ -226,7 +321,7 @@ Run      R08: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an
 Verdict  ``SIGNOFF PASS bdp_chip-eco: 31 passed; not applicable: rebuilt, levels, faults``, with the record compared (21 of 21)
 =======  ================================================================================
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Release 1.1 is a functional ECO on release 1.0's routed database
@@ -250,16 +345,16 @@ two registers and the dead cones), moved none, and rerouted 3,808 nets.
 Pins, outline and every other release cell are unchanged, which the
 sign-off's frozen check holds against release 1.0's DEF.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 Review finding E2 stays listed for release 1.1 (the functional mask nets,
-which neither BIST nor scan tests), with the known weaknesses of section 9.
+which neither BIST nor scan tests), with the known weaknesses of section 10.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release data
+5.1 Release data
 ----------------
 
 The release is identified as follows.
@@ -276,7 +371,7 @@ Verdict  ``SIGNOFF PASS bdp_chip: 30 passed; not applicable: frozen, rebuilt, le
 The release run passed again on the build of R07 (commit 2d283cd, the same
 layout) on 2026-12-24, with the same verdict and the record compared.
 
-4.2 RTL freeze
+5.2 RTL freeze
 --------------
 
 The RTL is frozen at commit a18422f. From then on coverage runs in CI, and
@@ -300,7 +395,7 @@ netlist. A second March C- pass with a checkerboard background (commits
 b6a3f40 and b42b5ff, specification 12) finds it, and a BIST run grows from
 5,120 to 10,240 operation cycles.
 
-4.3 Signed-off checks
+5.3 Signed-off checks
 ---------------------
 
 Release 1.0 was signed off on the sign-off command's checks of function
@@ -314,19 +409,19 @@ I/O cell. The extra activity bench does not count at a release, so the
 mutant check passed with seven survivors, among them the three that only
 that bench kills.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The following stay listed for release 1.0:
 
-- The known weaknesses of section 9, among them review findings D3, D4 and
+- The known weaknesses of section 10, among them review findings D3, D4 and
   D5 on the frozen RTL (closed in release 1.1), the limits of the BIST runs
   with delays, the four mutants that no test kills and one congested gcell
   accepted in global routing.
 - The checks that were not done, as Durgan-BDP Integration Notes, section 8
   lists them (dynamic drop, corner power, simultaneous switching, ESD).
 
-5 Targets of releases 1.0 and 1.1
+6 Targets of releases 1.0 and 1.1
 =================================
 
 The table gives each target of the specification against its figure in run
@@ -435,7 +530,7 @@ parasitics.
      - 961 added, 1,124 removed, 0 moved, 3,808 nets rerouted
      - met
 
-6 Sign-off
+7 Sign-off
 ==========
 
 ``make signoff`` rebuilds release 1.0's layout from a clean checkout to the
@@ -489,7 +584,7 @@ below are taken from the logs of R11.
    figures: ... cell_area_um2=8.626e+05 wire_length_um=4.2854e+06 power_mw=147.88 period_ns=8.695 setup_slack_ns=0.52104 hold_slack_ns=0.060297 ...
    SIGNOFF PASS bdp_chip-r12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-7 Own checks
+8 Own checks
 ============
 
 The project's own checks ran in the same ``make signoff`` and all passed on
@@ -571,10 +666,10 @@ Release 1.2's own checks are given in run record R11, section 5.
      - --
      - equivalent (scan_en and test_mode held at 0)
 
-8 IR drop
+9 IR drop
 =========
 
-8.1 Release 1.0 against the first routed layout
+9.1 Release 1.0 against the first routed layout
 -----------------------------------------------
 
 The maps of this section are drawn by ``scripts/ir_map.py`` at 1.25 times
@@ -616,7 +711,7 @@ over 1, 1.5 or 2%.
 .. |ir_before_VSS| image:: images/ir_before_VSS.png
 .. |ir_after_VSS| image:: images/ir_after_VSS.png
 
-8.2 Release 1.1
+9.2 Release 1.1
 ---------------
 
 Release 1.1 (R08) on the same scale moves the worst drop by 0.07 mV on VDD
@@ -635,7 +730,7 @@ the mean drop rises by 0.02 mV on each rail (``report-ir-change``).
 .. |ir_1_1_VDD| image:: images/ir_1_1_VDD.png
 .. |ir_1_1_VSS| image:: images/ir_1_1_VSS.png
 
-8.3 Release 1.2
+9.3 Release 1.2
 ---------------
 
 Release 1.2 (R11) on the same scale lowers the worst drop to 12.19 mV
@@ -659,14 +754,80 @@ take.
 .. |ir_1_2_VDD| image:: images/ir_1_2_VDD.png
 .. |ir_1_2_VSS| image:: images/ir_1_2_VSS.png
 
-9 Known weaknesses
-==================
+9.4 Release 1.3
+---------------
+
+Release 1.3 (R13) on the same scale reads 11.93 mV (0.994%) on VDD and
+9.47 mV (0.789%) on VSS at 115 MHz, under release 1.2's bounds and -0.26
+and -0.54 mV against release 1.2 (``report-ir-change``), with no VDD
+instance over 1%. At 125 MHz it reads 12.94 mV (1.078%) and 10.27 mV
+(0.856%), with 403 VDD instances over 1% and none over 1.5%, within the
+grade's 2%. The worst VDD pin is a clock tree buffer
+(``clkbuf_0__01050_``) beside the central spine. The rail via
+stacks stay at two columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD, 125 MHz
+     - VSS, 125 MHz
+   * - |ir_1_3_VDD|
+     - |ir_1_3_VSS|
+   * - VDD, 115 MHz
+     - VSS, 115 MHz
+   * - |ir_1_3_115_VDD|
+     - |ir_1_3_115_VSS|
+
+.. |ir_1_3_VDD| image:: images/ir_1_3_VDD.png
+.. |ir_1_3_VSS| image:: images/ir_1_3_VSS.png
+.. |ir_1_3_115_VDD| image:: images/ir_1_3_115_VDD.png
+.. |ir_1_3_115_VSS| image:: images/ir_1_3_115_VSS.png
+
+10 Known weaknesses
+===================
 
 The weaknesses below are known. Those that name a release are given
 first, newest release first.
 
-9.1 Release 1.2
----------------
+10.1 Release 1.3
+----------------
+
+These weaknesses of release 1.3 stay listed.
+
+- The output bus at 115 MHz meets release 1.2's bounds by 5 ps of setup
+  (+1.164 against 1.159 ns, ``out_data[15]``) and 1 ps of hold (+7.734
+  against 7.733 ns, ``out_last``). The window between them is 0.32 ns
+  narrower than release 1.2's, as the paths from the framer to the pads
+  spread further.
+- Hold is +0.062 ns against +0.05 ns. The receive bus reads +0.073 ns at
+  the slow corner.
+- The core clock's skew is 0.372 ns in func and bist and 0.404 ns in shift
+  and capture, where the receive and ring domains join the test clock. The
+  0.40 ns bound is read for func and bist, as in release 1.2; the mission's
+  limit is 0.6 ns.
+- Bank 9's read into the BIST collar uses 0.769 ns of the 0.76 ns budget
+  and meets setup at +0.172 ns, since the macro's clock-to-output at its load
+  is under the budget's 6.99 ns.
+- The clock tuning of release 1.2 brought the latest sink only 0.024 ns
+  earlier on estimates that match the extraction: 1,074 sinks had no single
+  move that helped. Moves of two levels were not tried.
+- The routed repair of the ``final`` stage still reads the router's own
+  extraction, which on release 1.2's layout read core setup about 0.10 ns
+  below sign-off with the LEF's via values. Only the last stage reads
+  sign-off's extraction.
+- Of release 1.2's 0.11 ns offset on the receive bus hold, 0.08 ns is traced
+  to the via resistance. The rest, read on the last stage's database before
+  its changes, is not.
+- In the first clean run of ``make signoff`` (commit 18c2d27) fifteen steps
+  of the 115 MHz grade stopped on a make setting, the cell count on a
+  message that it did not read, and the 125 MHz views when the machine ran
+  out of memory. The first two were mended (2e2093f, 18a105d), and the
+  fifteen steps passed on that run's build. Run R13 then ran ``make
+  signoff`` again from a fresh clone of 2e2093f, into which 18a105d (the
+  cell count's new message alone) was pulled before its checks began.
+
+10.2 Release 1.2
+----------------
 
 - The setup slack at the slow corner is +0.521 ns against the bound of
   +0.50 ns, and the output bus hold +7.776 ns against 7.733 ns. The last
@@ -686,8 +847,8 @@ first, newest release first.
   gives every constant gate and macro pin its own and merged none when asked
   to share them, so the 326 tie cells that the analysis counted stay.
 
-9.2 Releases 1.0 and 1.1
-------------------------
+10.3 Releases 1.0 and 1.1
+-------------------------
 
 - Release 1.0 only, closed in release 1.1: the BIST's mask pins are tied
   high, so a mask bit stuck at 1 goes unseen by BIST (review D4). A core
@@ -705,8 +866,8 @@ first, newest release first.
 - The placed-design target check does not run on the ECO, whose routed DEF
   holds fill cells in the keep-outs. The routed target check does.
 
-9.3 Design, layout and timing
------------------------------
+10.4 Design, layout and timing
+------------------------------
 
 - At the ``out_clk`` pin a phase is short of a core period by the output
   path's rise and fall difference (0.45 ns slow, 0.43 ns fast in the reset
@@ -733,8 +894,8 @@ first, newest release first.
 - After a core reset alone the receive FIFO's flush can take up to 80
   receive clock cycles, which the specification states.
 
-9.4 Test benches
-----------------
+10.5 Test benches
+-----------------
 
 - The chip bench runs on fault-free macro models, so a mutant that dropped
   the inversion of the masked half would survive it. None was drawn in R08.

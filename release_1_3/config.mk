@@ -14,7 +14,7 @@ override export SDC_bist    = release_1_3/constraints/bdp_chip_bist_125.sdc
 override export SDC_shift   = release_1_3/constraints/bdp_chip_shift.sdc
 override export SDC_capture = release_1_3/constraints/bdp_chip_capture.sdc
 
-# Wire and via values of every stage, with laypnr's estimates taken from the
+# Wire and via values of every stage, with the router's estimates taken from the
 # extraction rules (tools/rc_1_3.tcl)
 override export RC_FILE = tools/rc_1_3.tcl
 

@@ -24,6 +24,8 @@ R08    GDS, sign-off   5e06a55   0.56 [4]_   0.00        0.06       1 [5]_     0
 R09    analysis        71a5955   n/a         n/a         n/a        2 to 7     n/a    n/a              release 1.1 by cause
 R10    GDS, sign-off   5cec8ec   0.55 [6]_   0.00        0.06       4 [5]_     0      873,060 um2      release 1.2, power missed
 R11    GDS, sign-off   9e9283f   0.52 [6]_   0.00        0.06       5 [5]_     0      862,598 um2      release 1.2, all pass
+R12    partial         9230ab6   0.11 [7]_   0.00        0.06       1 [5]_     n/a    856,863 um2      release 1.3, 8.0 ns trials
+R13    GDS, sign-off   2e2093f   0.11 [7]_   0.00        0.06       1 [5]_     0      857,106 um2      release 1.3, both grades
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
@@ -40,7 +42,11 @@ R11    GDS, sign-off   9e9283f   0.52 [6]_   0.00        0.06       5 [5]_     0
    corners in R06 and R07 (+0.065 ns, slow). R08's row is release 1.1's
    ECO (+0.064 ns hold, slow); release 1.0 in R08 equals R07.
 .. [5] Congested gcells where nets meet a bank's edge or corner (one up to
-   R08, four in R10, five in R11 after the second routing of their nets),
+   R08, four in R10, five in R11 after the second routing of their nets, one
+   in R12 and R13),
    which the detailed router routed clean (0 markers).
 .. [6] Release 1.2's sign-off slack; releases 1.0 and 1.1 rebuilt in the same
    run with R08's DEF digests and figures.
+.. [7] Release 1.3's sign-off slack at 125 MHz (+0.81 ns at 115 MHz); R12's
+   row is attempt A by partial sign-off. In R13 releases 1.0 and 1.2 were
+   rebuilt to R11's DEF digests and the release 1.1 ECO signed off again.

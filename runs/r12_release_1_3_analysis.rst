@@ -114,9 +114,10 @@ trials.
 =====================
 
 Attempt A is the corrected flow as committed in 9230ab6, with the last
-stage's hold repair at +0.05 ns. Attempt B raises that to +0.06 ns
-(specification 21.4, finding K2). Both were judged by partial sign-offs
+stage's hold repair at +0.05 ns. It was judged by partial sign-offs
 (placement, parasitics, electrical, slack, power, ir) at both grades.
+Attempt B, which raised the hold repair to +0.06 ns (specification 21.4,
+finding K2), is in run record R13.
 
 =======================  ========  =======  ==========  ========  ========  ==========  ==========
 Attempt                  Power mW  Cells    Area um2    Setup ns  Hold ns   IR 1.25x    IR 1.25x

@@ -56,3 +56,41 @@ bdp_chip-r12,setup_slack_ns,0.521036
 bdp_chip-r12,synth_cells,37342
 bdp_chip-r12,timed_endpoints,91580
 bdp_chip-r12,wire_length_um,4.28541e+06
+bdp_chip-r13,bench_detect_cycles,6206
+bdp_chip-r13,bench_lanes,2
+bdp_chip-r13,bench_virus_end_ns,825207
+bdp_chip-r13,bench_virus_start_ns,771240
+bdp_chip-r13,cell_area_um2,857106
+bdp_chip-r13,core_area_um2,5.11366e+06
+bdp_chip-r13,detect_cycles_at_4_lanes,3103
+bdp_chip-r13,die_area_um2,8.89232e+06
+bdp_chip-r13,excepted_endpoints,2972
+bdp_chip-r13,exceptions,32
+bdp_chip-r13,hold_slack_ns,0.062065
+bdp_chip-r13,max_delays_ns,86.085
+bdp_chip-r13,multicycles,1
+bdp_chip-r13,period_ns,8.695
+bdp_chip-r13,power_mw,147.214
+bdp_chip-r13,setup_slack_ns,0.807588
+bdp_chip-r13,synth_cells,37401
+bdp_chip-r13,timed_endpoints,91580
+bdp_chip-r13,wire_length_um,4.24846e+06
+bdp_chip_125-r13,bench_detect_cycles,6206
+bdp_chip_125-r13,bench_lanes,2
+bdp_chip_125-r13,bench_virus_end_ns,820880
+bdp_chip_125-r13,bench_virus_start_ns,771232
+bdp_chip_125-r13,cell_area_um2,857106
+bdp_chip_125-r13,core_area_um2,5.11366e+06
+bdp_chip_125-r13,detect_cycles_at_4_lanes,3103
+bdp_chip_125-r13,die_area_um2,8.89232e+06
+bdp_chip_125-r13,excepted_endpoints,2972
+bdp_chip_125-r13,exceptions,32
+bdp_chip_125-r13,hold_slack_ns,0.062065
+bdp_chip_125-r13,max_delays_ns,84
+bdp_chip_125-r13,multicycles,1
+bdp_chip_125-r13,period_ns,8
+bdp_chip_125-r13,power_mw,159.608
+bdp_chip_125-r13,setup_slack_ns,0.107589
+bdp_chip_125-r13,synth_cells,37401
+bdp_chip_125-r13,timed_endpoints,91580
+bdp_chip_125-r13,wire_length_um,4.24846e+06

@@ -2,66 +2,65 @@
 
 Durgan-BDP is a full chip in IHP SG13G2 that takes the beamformed samples of a
 multibeam echosounder and returns one bottom detection for each of 256 beams
-per ping. It runs at 115 MHz, holds 14 SRAM macros (twelve history banks and
-two tables) and about 48,000 placed standard cells at two detector lanes,
-inside a 96-pad ring. The layout is routed and streamed to a GDS with seal
-ring and fill.
+per ping. Release 1.3 runs at 125 MHz, and the same layout is signed off at
+115 MHz as a second grade. The chip holds 14 SRAM macros (twelve history
+banks and two tables) and about 46,000 placed standard cells at two detector
+lanes, inside a 96-pad ring. The layout is routed and streamed to a GDS with
+seal ring and fill.
 
-![Routed layout of release 1.2 with its clock tree](doc/images/bdp_chip_1_2_map.png)
+![Routed layout of release 1.3 with its clock tree](doc/images/bdp_chip_1_3_map.png)
 
-The map shows the routed layout of release 1.2 (run R11). The four pods of
+The map shows the routed layout of release 1.3 (run R13). The four pods of
 three history banks (grey) stand around the central spine, the signal wiring
 is blue, and the clock tree is orange with red buffers.
 
 ## Current release
 
-Release 1.2 is the current release. It lays release 1.1's function out anew
-on the same die, pads and macro placement to recover cells, area and power,
-meets its cell, area and power goals and holds every margin of release 1.1.
-Release 1.1, a functional ECO on release 1.0's routed database, and release
-1.0 stay signed off. Each release's changes, the sign-off logs, the own
-checks, the IR maps and the known weaknesses are given in the
-[Durgan-BDP Release Notes](doc/release_notes.rst).
+Release 1.3 is the current release. It lays release 1.1's function out anew
+at 125 MHz on the same die, pads and macro placement, and the same layout is
+signed off at 125 MHz against the limits `bdp_chip_125` and at 115 MHz
+against `bdp_chip`, so one mask set serves both grades. Releases 1.2, 1.1
+(a functional ECO on release 1.0's routed database) and 1.0 stay signed off.
 
-The figures come from run R11 (run record R11), which is `make signoff
-SIGNOFF_FLAGS=--record` on a fresh clone of commit 9e9283f with an empty build
-folder. It rebuilt releases 1.0 and 1.1 byte for byte, and all three releases
-passed the whole sign-off (`SIGNOFF PASS bdp_chip-r12: 29 passed` for release
-1.2). The release run on release 1.2's configuration then passed with the
-record compared (`SIGNOFF PASS bdp_chip-r12: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`, 21 of 21 figures of the record).
+The figures come from run R13 ([run record R13](runs/r13_release_1_3.rst)),
+which is `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit
+2e2093f with an empty build folder, its check scripts at commit 18a105d.
+It rebuilt releases 1.0 and 1.2 to run R11's DEF digests and GDS, signed
+off the release 1.1 ECO (`SIGNOFF PASS bdp_chip-eco: 30 passed`), and laid
+release 1.3 out and signed it off at both grades
+(`SIGNOFF PASS bdp_chip_125-r13: 29 passed`, `SIGNOFF PASS bdp_chip-r13: 29
+passed`). Every step of the run passed, and `make signoff` ended with
+exit status 0. The release runs on both of release 1.3's configurations
+then passed with the record compared (`SIGNOFF PASS bdp_chip_125-r13: 30
+passed` and `SIGNOFF PASS bdp_chip-r13: 30 passed`, 21 of 21 figures each).
 
-## Release 1.3
-
-Release 1.3, the 125 MHz grade of release 1.1's function (specification
-section 21), is being laid out and is not yet signed off. Its first layout
-(run R12, attempt A, commit 9230ab6, development build) passes sign-off's
-slack, electrical, power and IR checks at both grades: setup +0.108 ns and
-hold +0.056 ns at 125 MHz, 45,583 placed cells, 856,863 um2 and 147.21 mW
-at 115 MHz. The [run record R12](runs/r12_release_1_3_analysis.rst) gives
-the analysis at 8.0 ns and the trials.
+Each release's changes, the sign-off logs, the own checks, the IR maps and
+the known weaknesses are given in the
+[Durgan-BDP Release Notes](doc/release_notes.rst). The run records are in
+`runs/`, with the [run table](runs/index.rst).
 
 ## Targets
 
-The table gives release 1.2's targets (Durgan-BDP Bottom-Detection
-Processor, sections 20.5 and 20.6) with the figures of run R11, which meet
-every bound. Slack is sign-off's, one corner at a time.
+The table gives release 1.3's targets at both grades (Durgan-BDP
+Bottom-Detection Processor, sections 21.5 and 21.6) with the figures of run
+R13. Slack is sign-off's, one corner at a time. The output windows, the
+clock insertion and the IR at 1.25 times the virus power are the project's
+own checks.
 
-| Target | Bound | 115 MHz (release 1.2, R11) |
-|---|---|---|
-| Placed cells | 46,690 | 46,509 |
-| Cell area | 878,352 um2 | 862,598 um2 |
-| Power, virus detection phase | 150.11 mW | 147.88 mW |
-| Setup, func and bist, slow | +0.50 ns | +0.521 ns |
-| Hold, every mode and corner | +0.05 ns | +0.060 ns (fast) |
-| Output bus setup and hold | 1.159 and 7.733 ns | +1.443, +7.776 ns |
-| Status pins setup and hold | 0.487 and 0.086 ns | +0.757, +0.172 ns |
-| Receive bus hold, slow | -0.036 ns | +0.145 ns |
-| Ring output hold, slow | 5.056 ns | +5.21 ns |
-| Core clock insertion, slow | 2.9 ns | 2.526 to 2.864 ns |
-| Core clock skew, slow | 0.40 ns | 0.337 ns |
-| IR at 1.25 x virus power | VDD 1.032%, VSS 0.863% | 1.016%, 0.834% |
-| IR at virus power, sign-off | VDD 0.826% | 0.813% |
+| Target | 125 MHz bound | 125 MHz | 115 MHz bound | 115 MHz |
+|---|---|---|---|---|
+| Placed cells | 49,000 | 45,586 | 49,000 | 45,586 |
+| Cell area | 903,100 um2 | 857,106 um2 | 903,100 um2 | 857,106 um2 |
+| Power, virus detection phase | recorded | 159.61 mW | 150.20 mW | 147.21 mW |
+| Setup, func and bist, slow | +0.05 ns | +0.108 ns | +0.745 ns | +0.808 ns |
+| Hold, every mode and corner | +0.05 ns | +0.062 ns | +0.05 ns | +0.062 ns |
+| Output bus setup and hold | 0 and 0 ns | +0.469, +7.039 ns | 1.159 and 7.733 ns | +1.164, +7.734 ns |
+| Status pins setup and hold | 0 and 0 ns | +0.107, +0.181 ns | 0.487 and 0.086 ns | +0.807, +0.176 ns |
+| Receive bus hold, slow | +0.05 ns | +0.073 ns | -0.036 ns | +0.073 ns |
+| Ring output hold, slow | 0 ns | +5.189 ns | 5.056 ns | +5.189 ns |
+| Core clock insertion, slow | 2.9 ns | 2.369 to 2.740 ns | 2.9 ns | 2.369 to 2.740 ns |
+| Core clock skew, slow, func | 0.40 ns | 0.372 ns | 0.40 ns | 0.372 ns |
+| IR at 1.25 x virus power | 2% per rail | 1.078%, 0.856% | VDD 1.032%, VSS 0.863% | 0.994%, 0.789% |
 
 ## Building and sign-off
 
@@ -79,16 +78,11 @@ The main targets of the Makefile are listed below.
 | `make signoff` | from a clean checkout, release 1.0's layout, then side by side the rebuild of releases 1.0 and 1.2 to their DEF digests and GDS, the whole sign-off, own checks and views of the release 1.1 ECO, and release 1.3's layout with its sign-off at both grades (`make r13-signoff-grades`) |
 | `make signoff-earlier` | the whole sign-off, own checks and views of releases 1.0 and 1.2 (`make signoff-release`, `make r12-signoff-release`) |
 | `make r13-TARGET` | a target for release 1.3 (`make RELEASE=1.3 TARGET`) into `build/r13`; `GRADE=115` selects the 115 MHz configuration and check folders, such as `make RELEASE=1.3 GRADE=115 check-ir` |
-| `make r12-TARGET` | a target for release 1.2 (`make RELEASE=1.2 TARGET`) into `build/r12`, such as `r12-place`, `r12-eco`, `r12-gds`, `r12-views`, `r12-bench` or `r12-check-clock` |
-| `make eco-src`, `make eco-synth`, `make eco-layout` | the release 1.1 ECO's patches (`eco/*.patch`) applied to a copy of `rtl/`, `tb/` and `tests/` in `build/eco/src`, its synthesis in `build/eco/synth`, and the ECO stage into `build/eco/flow` |
-| `make eco-gds`, `make eco-views`, `make eco-bench` | the ECO's GDS, hand-off views, and lock, design, bench and mutants |
-| `make eco-equiv`, `make eco-removed` | the ECO's routed netlist proved against its synthesis, and its removed release cells against the patch |
-| `make eco-step-STEP` | one step of the ECO's sign-off list alone, such as `make eco-step-check-clock` |
+| `make r12-TARGET` | a target for release 1.2 (`make RELEASE=1.2 TARGET`) into `build/r12` |
+| `make eco-src`, `make eco-layout`, `make eco-gds` | the release 1.1 ECO's patches (`eco/*.patch`) applied to a copy of `rtl/`, `tb/` and `tests/` in `build/eco/src`, its ECO stage into `build/eco/flow`, and its GDS |
 | `make eco gds` | release 1.0's layout to the last stage's routed database and the GDS |
 | `make views` | the hand-off views of the closed layout into `build/flow/views`, SDF per corner among them |
-| `make virus` | the power-virus bench alone, which prints its `FIGURE` lines |
-| `make report-cells`, `make report-power` | the added cells by inserting stage, kind and rule (`tools/cell_origin.py`), and sign-off's power by group (`scripts/power_groups.py`) |
-| `make maps`, `make cell-kinds` | layout maps, and the cells that the layout adds |
+| `make report-cells`, `make report-power` | the added cells by stage, kind and rule, and sign-off's power by group |
 | `make report-paths`, `make report-windows` | budgeted paths, and output windows on sign-off's SPEF |
 
 The whole sign-off runs in all four modes (func, bist, shift, capture) at
@@ -96,66 +90,63 @@ the slow, typical and fast corners, then the project's own checks, each also
 on a planted fault that it must catch. The routed DEFs of releases 1.0, 1.1
 and 1.2 must have run R11's digests.
 
-`make ci` passed on a clean clone of commit 6570ceb in 14 minutes on an idle
-machine and on commit 9e9283f in 17 minutes. In CI the bench passed 15 of
-15 items, coverage reached 99.9% of lines and 99.5% of branches, and release
-1.2's placed netlist is equivalent to its synthesis with scan_en and
-test_mode held at 0. The later commits change the documents only.
+`make ci` passed on a clean clone of commit 18a105d with an empty home
+folder in 21 minutes, while run R13's own checks ran beside it, and on
+commit 9230ab6 in 32 minutes beside two layouts. In CI the bench passed 15
+of 15 items at 125 MHz, coverage reached 99.9% of lines and 99.5% of
+branches, and release 1.3's placed netlist is equivalent to its synthesis
+with scan_en and test_mode held at 0. The later commits change the
+documents, pictures and recorded figures only.
 
 ## Open items
 
-Nothing of specification 20 stays listed, and the pending list is empty.
+Nothing of specification 21 stays listed, and the pending list is empty.
 These items stay open:
 
-- In run R11 the cell count of release 1.2 (`make report-cells`) stopped on
-  two messages of the last stage that it did not read, so `make signoff`
-  ended with exit status 2 on that step. Commit 982e47a reads them, and the
-  count then ran on the run's build.
-- Release 1.2's setup slack is +0.521 ns against the bound of +0.50 ns, and
-  its output bus hold +7.776 ns against 7.733 ns. The last stage repairs setup
-  to the bound on its own reading, which sign-off read 24 ps higher (+0.521
-  against +0.497 ns).
-- Release 1.2's clock tuning times the tree on the placement's parasitics,
-  which read the latest sinks 0.2 to 0.3 ns later than sign-off. It left 672
-  sinks that no single change brought earlier, and the layout holds 966 hold
-  buffers against release 1.1's 830.
-- The delay cells ahead of three receive bus ends rest on a measured 0.11 ns
-  offset between the last stage and sign-off, not on a model of it.
-- The 326 tie cells of release 1.2 stay, since the router's tie command
-  merged none.
-- Global routing leaves five congested gcells in release 1.2, the most that
-  the flow accepts, and one in releases 1.0 and 1.1. The detailed router
-  routes them clean.
+- The output bus at 115 MHz meets release 1.2's bounds by 5 ps of setup
+  (+1.164 against 1.159 ns) and 1 ps of hold (+7.734 against 7.733 ns).
+  Hold everywhere is +0.062 ns against +0.05 ns.
+- The core clock's skew is 0.372 ns in func and bist. In shift and capture,
+  where the receive and ring domains join the test clock, it is 0.404 ns,
+  over 0.40 ns if that bound is read for the test modes as well (the
+  mission's limit is 0.6 ns).
+- Bank 9's read into the BIST collar uses 0.769 ns of its 0.76 ns budget
+  and meets setup at +0.172 ns, since the macro's clock-to-output at its
+  load is under the budget's 6.99 ns (specification 21.2).
+- With estimates that match the extraction, the clock tuning brought the
+  latest sink only 0.024 ns earlier (1,074 sinks had no single move).
+- Of the 0.11 ns offset of release 1.2's receive bus hold, 0.08 ns is traced
+  to the via resistance; the rest, read before the last stage's changes, is
+  not.
+- In the first clean run (commit 18c2d27) fifteen steps of the 115 MHz grade
+  stopped on a make setting and the cell count on a message that it did not
+  read; both were mended (2e2093f, 18a105d) and the steps passed on that
+  run's build before run R13.
 - The functional mask nets are tested by neither BIST nor scan (review E2).
-  Review findings D3, D4 and D5 on the frozen RTL of release 1.0 are closed
-  in release 1.1.
-- Four mutants survive with the activity bench. At a release the activity
-  bench does not count, so release 1.0 passed with seven survivors.
-- The chip bench runs on fault-free macro models, so a mutant of the masked
-  half's inversion would survive it. The BIST unit bench and the planted
-  mask faults catch such a change.
-- An `out_clk` phase is short of a core period by 0.45 ns slow and 0.43 ns
-  fast, and the bench's phase assertion allows 0.5 ns.
+  Four mutants survive with the activity bench; at a release the design's
+  own bench counts.
+- The chip bench runs on fault-free macro models; the BIST unit bench and
+  the planted mask faults catch a mutant of the masked half's inversion.
+- An `out_clk` phase is short of a core period by up to 0.374 ns at
+  125 MHz and 0.373 ns at 115 MHz, within the bench's 0.5 ns allowance.
 - At a core reset the status, observation and BIST pins clear up to 15.8 ns
-  after the edge, beyond their 12 ns. This is release 1.0's behaviour and is
-  not timed.
-- The BIST runs with routed delays pass the bench's output windows with
-  about 1 ns of margin. At the fast corner the status pins change 39 ps
-  before the bench samples them, and the bench reads `bist_fail` about 0.2 ns
-  before it reaches its pin with the slow delays.
-- In the BIST runs with delays the SRAMs are timed by the simulator's macro
-  shells, and the wire delays lack sign-off's 1.12 and 0.88 scaling.
-- The routed repair of `final` reads the nominal extraction. The 67 ps gap
-  to sign-off on `status[1]` was not traced further.
-- The router's own antenna check under-counts nets into the macros' address
-  pins, so the layout depends on the OpenROAD count.
+  after the edge, beyond their settle time. This is release 1.0's behaviour
+  and is not timed.
+- In the runs with routed delays the SRAMs are timed by the simulator's
+  macro shells, and the wire delays lack sign-off's 1.12 and 0.88 scaling.
+- The routed repair of `final` reads the router's own extraction, which
+  read core setup about 0.10 ns below sign-off on release 1.2's layout;
+  only the last stage reads sign-off's.
+- The router's own antenna check under-counts nets into the macros'
+  address pins, so the layout depends on the OpenROAD count.
+- The runs with delays sample the status pins 0.35 ns inside the slow
+  window's ends at 125 MHz. The "in reset" timing class was traced in a
+  waveform for the first reset only.
 - The ECO's 2,259 inputs judged unchanged by random simulation are proved by
-  the equivalence check. Its wire length, 275 mm above release 1.0's, was
-  not broken down by net. The placed-design target check does not run on
-  the ECO, whose routed DEF holds fill cells in the keep-outs.
-- The "in reset" timing class was traced in a waveform for the first reset
-  only.
-- The ten bench runs take up to 43 s under load against the 40 s asked for.
+  the equivalence check; its wire length was not broken down by net, and the
+  placed-design target check does not run on the ECO.
+- The ten bench runs took 67 s in all in CI on a loaded machine against the
+  40 s asked for, and CI took 21 to 32 minutes there.
 - The receive FIFO's flush after a core reset can take up to 80 receive
   clock cycles, as specified.
 - DRC left out the kit's extra rules, as it does for a design of over
