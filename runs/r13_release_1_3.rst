@@ -7,8 +7,11 @@ R13 Release 1.3: Signed Off at 125 and 115 MHz
 ==================================================
 
 This run is ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads on a fresh
-clone of commit 2e2093f with an empty build folder, followed by ``signoff
-run --release`` on both of release 1.3's configurations on its build. It
+clone of commit 2e2093f with an empty build folder, on 2026-12-25, taking
+131 minutes, followed by ``signoff run --release`` on both of release 1.3's
+configurations on its build. Commit 18a105d, which adds one message to the
+cell count (``tools/cell_origin.py``) and changes no layout input, was
+pulled into the clone while its layouts ran, before any check read it. It
 rebuilt releases 1.0 and 1.2 to run R11's DEF digests and GDS, signed off
 the release 1.1 ECO, and laid out release 1.3 and signed it off at 125 and
 115 MHz with its own checks at both grades. Release 1.3's routed DEF

@@ -24,7 +24,8 @@ against `bdp_chip`, so one mask set serves both grades. Releases 1.2, 1.1
 
 The figures come from run R13 ([run record R13](runs/r13_release_1_3.rst)),
 which is `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit
-2e2093f with an empty build folder, its check scripts at commit 18a105d.
+2e2093f with an empty build folder on 2026-12-25, its check scripts at
+commit 18a105d.
 It rebuilt releases 1.0 and 1.2 to run R11's DEF digests and GDS, signed
 off the release 1.1 ECO (`SIGNOFF PASS bdp_chip-eco: 30 passed`), and laid
 release 1.3 out and signed it off at both grades
