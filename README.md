@@ -91,8 +91,9 @@ the slow, typical and fast corners, then the project's own checks, each also
 on a planted fault that it must catch. The routed DEFs of releases 1.0, 1.1
 and 1.2 must have run R11's digests.
 
-`make ci` passed on a clean clone of commit 18a105d with an empty home
-folder in 21 minutes, while run R13's own checks ran beside it, and on
+`make ci` passed on a clean clone of commit f1e19ee with an empty home
+folder in 21 minutes on an idle machine (the bench and mutants take 15 of
+them), on commit 18a105d in 21 minutes beside run R13's own checks, and on
 commit 9230ab6 in 32 minutes beside two layouts. In CI the bench passed 15
 of 15 items at 125 MHz, coverage reached 99.9% of lines and 99.5% of
 branches, and release 1.3's placed netlist is equivalent to its synthesis
