@@ -3,12 +3,16 @@
 # layout_map.py : PNG of a routed DEF with its clock tree drawn over it
 # ============================================================================
 """Usage: layout_map.py --def DEF --out PNG [--um-per-pixel U] [--signals]
+                     [--mark PATTERN] [--highlight NETS_FILE]
 
 Draws the die from a routed DEF: macros grey, standard cells as a faint
 density, signal wiring (with --signals) in blue, clock nets in orange and
-the clock tree's buffers in red. Exits 2 when the DEF can't be read."""
+the clock tree's buffers in red. Cells whose names match --mark are green
+squares, and the nets listed in --highlight are drawn in yellow over the
+rest. Exits 2 when the DEF can't be read."""
 
 import argparse
+import fnmatch
 import re
 import struct
 import sys
@@ -54,7 +58,16 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--um-per-pixel", type=float, default=4.0)
     parser.add_argument("--signals", action="store_true")
+    parser.add_argument("--mark", default=None)
+    parser.add_argument("--highlight", default=None)
     options = parser.parse_args()
+
+    highlight = set()
+    if options.highlight:
+        try:
+            highlight = {line.split()[0] for line in open(options.highlight) if line.strip()}
+        except OSError as error:
+            cannot_run("%s: %s" % (options.highlight, error.strerror))
 
     sizes = {}
     for lef in options.lef:
@@ -93,6 +106,7 @@ def main():
     placement = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRMLY)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                            re.M | re.S)
     buffers = []
+    marks = []
     for match in placement.finditer(components):
         name, master, x, y, orient = match.groups()
         x, y = int(x), int(y)
@@ -112,6 +126,8 @@ def main():
                 density[row][column] += 1
             if CLOCK_BUFFER.match(name.replace("\\", "")):
                 buffers.append((x + size_x * dbu / 2, y + size_y * dbu / 2))
+            if options.mark and fnmatch.fnmatchcase(name.replace("\\", ""), options.mark):
+                marks.append((x + size_x * dbu / 2, y + size_y * dbu / 2))
     peak = max(max(row) for row in density) or 1
     for row in range(height):
         for column in range(width):
@@ -123,11 +139,16 @@ def main():
     nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
     point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
     clock_segments = []
+    highlight_segments = []
+    highlight_found = set()
     clock_nets = 0
     for body in re.split(r"\n\s*-\s+", nets)[1:]:
         name = body.split(None, 1)[0].replace("\\", "")
         is_clock = "+ USE CLOCK" in body or name.startswith("clknet_")
-        if not is_clock and not options.signals:
+        is_highlight = name in highlight
+        if is_highlight:
+            highlight_found.add(name)
+        if not is_clock and not options.signals and not is_highlight:
             continue
         clock_nets += is_clock
         for statement in re.split(r"\+ ROUTED|\bNEW\b", body)[1:]:
@@ -136,7 +157,9 @@ def main():
                 x = last[0] if match.group(1) == "*" else int(match.group(1))
                 y = last[1] if match.group(2) == "*" else int(match.group(2))
                 if last is not None and (x, y) != last:
-                    if is_clock:
+                    if is_highlight:
+                        highlight_segments.append((last, (x, y)))
+                    elif is_clock:
                         clock_segments.append((last, (x, y)))
                     else:
                         fill(last[0], last[1], x, y, (30, 55, 120))
@@ -146,10 +169,19 @@ def main():
     half = 2.0 * options.um_per_pixel * dbu
     for x, y in buffers:
         fill(x - half, y - half, x + half, y + half, (230, 30, 30))
+    for x, y in marks:
+        fill(x - 2 * half, y - 2 * half, x + 2 * half, y + 2 * half, (40, 200, 60))
+    width_px = options.um_per_pixel * dbu
+    for (x0, y0), (x1, y1) in highlight_segments:
+        fill(min(x0, x1) - width_px, min(y0, y1) - width_px, max(x0, x1) + width_px, max(y0, y1) + width_px,
+             (255, 240, 0))
+    missing = highlight - highlight_found
+    if missing:
+        cannot_run("%d highlighted nets not in %s, such as %s" % (len(missing), options.def_file, sorted(missing)[0]))
 
     write_png(options.out, width, height, [[value for pixel in row for value in pixel] for row in image])
-    print("layout_map: %d clock nets, %d clock buffers, %d x %d pixels, %s"
-          % (clock_nets, len(buffers), width, height, options.out))
+    print("layout_map: %d clock nets, %d clock buffers, %d marked cells, %d highlighted nets, %d x %d pixels, %s"
+          % (clock_nets, len(buffers), len(marks), len(highlight_found), width, height, options.out))
     if clock_nets == 0:
         cannot_run("no clock net in %s" % options.def_file)
 
