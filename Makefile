@@ -30,6 +30,7 @@ endif
 include tools/tools.mk
 include tools/checks.mk
 -include flow/config.mk
+include release_1_4/held.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(addprefix constraints/bdp_chip_,$(addsuffix .sdc,bist capture common func mission shift test))
