@@ -47,8 +47,10 @@ held-trial:
 # Planted faults
 # ------------------------------------------------------------------------------
 
-# An open on the first routed net must fail the connectivity check, and a
-# moved segment of an untouched net must fail the splice's check
+# An open on the first routed net must fail the connectivity check, a moved
+# segment of an untouched net must fail the splice's check, and a route with
+# nothing pruned, which leaves the old reset wiring on the moved pins, must
+# end with router violations and no DEF
 held-trial-bad:
 	python3 tests/cases/held_faults.py open --def $(HELD_DEF_OUT) --out $(HELD_OUT)/planted_open.def \
 	    --net $$(head -1 $(HELD_OUT)/route_nets.txt) | tail -1
@@ -66,6 +68,17 @@ held-trial-bad:
 	    if [ $$status = 1 ] && grep -q 'ERROR untouched net' $(HELD_OUT)/splice_held.txt; then \
 	        echo "splice check on the planted change: failed as it must"; \
 	    else echo "splice check on the planted change: not caught (exit $$status)"; exit 1; fi
+	: > $(HELD_OUT)/prune_none.txt
+	rm -f $(HELD_OUT)/unpruned.def
+	HELD_DEF_IN=$(HELD_DEF_IN) HELD_DEF_OUT=$(HELD_OUT)/unpruned.def HELD_THREADS=$(HELD_THREADS) \
+	    HELD_ROUTE_NETS=$(HELD_OUT)/route_nets.txt HELD_PRUNE_NETS=$(HELD_OUT)/prune_none.txt \
+	    $(PNR) -log $(HELD_OUT)/unpruned.log $(HELD_FLOW)/route_held.tcl > $(HELD_OUT)/unpruned.out 2>&1 \
+	    && status=0 || status=$$?; \
+	    grep -E 'HELD-ERROR|router violations' $(HELD_OUT)/unpruned.out; \
+	    if [ $$status = 1 ] && grep -q 'HELD-ERROR the router left' $(HELD_OUT)/unpruned.out \
+	        && [ ! -e $(HELD_OUT)/unpruned.def ]; then \
+	        echo "route without pruning: failed as it must"; \
+	    else echo "route without pruning: not caught (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Rule check
