@@ -26,6 +26,9 @@ endif
 ifeq ($(RELEASE),1.3)
 include release_1_3/release.mk
 endif
+ifeq ($(RELEASE),1.4)
+include release_1_4/release.mk
+endif
 
 include tools/tools.mk
 include tools/checks.mk
@@ -380,6 +383,20 @@ r13-%: eco-src
 endif
 
 # ------------------------------------------------------------------------------
+# Release 1.4
+# ------------------------------------------------------------------------------
+
+# Release 1.4 is release 1.3's routed layout with spare-cell groups, built by
+# the rules of this file with release_1_4/release.mk read first: make
+# r14-signoff-grades builds release 1.3's layout, adds the groups and signs
+# release 1.4 off at both grades.
+ifeq ($(RELEASE),1.0)
+r14-%: eco-src
+	$(MAKE) --no-print-directory RELEASE=1.3 build/r13/flow/12_eco.odb
+	$(MAKE) --no-print-directory RELEASE=1.4 $*
+endif
+
+# ------------------------------------------------------------------------------
 # Release 1.1 ECO: layout, GDS and views
 # ------------------------------------------------------------------------------
 
@@ -609,26 +626,28 @@ signoff-eco: eco-gds
 eco-step-%:
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $*
 
-# Releases 1.0, 1.1 and 1.2 rebuild exactly: their routed DEFs must have the
-# digests of run R11
+# Releases 1.0 to 1.3 rebuild exactly: their routed DEFs must have the
+# digests of runs R11 (releases 1.0 to 1.2) and R13 (release 1.3)
 RELEASE_DEF_MD5 := d650f4349b70aa33ae4b526a9d5caf17
 ECO_DEF_MD5     := 3e85679000bafd6e6b8de8bf1710e82c
 R12_DEF_MD5     := c9528f96301be832d798412360606714
-LAYOUT_DEF_MD5   = $(if $(filter 1.2,$(RELEASE)),$(R12_DEF_MD5),$(RELEASE_DEF_MD5))
+R13_DEF_MD5     := 126f7a7eb6929759a4d92bb4283733a3
+LAYOUT_DEF_MD5   = $(or $(R$(subst .,,$(RELEASE))_DEF_MD5),$(RELEASE_DEF_MD5))
+LAYOUT_DEF_RUN   = $(if $(filter 1.3,$(RELEASE)),R13,R11)
 
-# $(call same_digest,FILE,MD5)
+# $(call same_digest,FILE,MD5,RUN)
 define same_digest
 	@digest=$$(md5sum < $(1) | cut -c1-32); \
-	 if [ "$$digest" = "$(2)" ]; then echo "$(1): MD5 $$digest as in run R11"; \
-	 else echo "$(1): MD5 $$digest, run R11 had $(2)"; exit 1; fi
+	 if [ "$$digest" = "$(2)" ]; then echo "$(1): MD5 $$digest as in run $(3)"; \
+	 else echo "$(1): MD5 $$digest, run $(3) had $(2)"; exit 1; fi
 endef
 
 .PHONY: release-digest eco-digest release-rebuild
 release-digest: $(FINAL_DB)
-	$(call same_digest,$(FLOW_OUT)/final.def,$(LAYOUT_DEF_MD5))
+	$(call same_digest,$(FLOW_OUT)/final.def,$(LAYOUT_DEF_MD5),$(LAYOUT_DEF_RUN))
 
 eco-digest: $(ECO_LAST).odb
-	$(call same_digest,$(ECO_FINAL_DEF),$(ECO_DEF_MD5))
+	$(call same_digest,$(ECO_FINAL_DEF),$(ECO_DEF_MD5),R11)
 
 # A rebuilt release: its routed DEF to the digest, and its GDS
 release-rebuild: release-digest gds
