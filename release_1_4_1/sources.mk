@@ -2,14 +2,14 @@
 # sources.mk : release 1.4.1 sources and synthesis
 # ==============================================================================
 
-# Release 1.4.1 is the release 1.1 ECO with a patch of its own to the RTL.
-# The patches are applied in order to a copy of rtl/, tb/ and tests/ in
-# build/eco141/src, made again whenever a source or a patch changes in
-# content.
+# Release 1.4.1 is the release 1.1 ECO with a patch of its own to the RTL and
+# one to the bench. The five patches are applied in order to a copy of rtl/,
+# tb/ and tests/ in build/eco141/src, made again whenever a source or a patch
+# changes in content.
 
 ECO141_OUT     := build/eco141
 ECO141_SRC     := $(ECO141_OUT)/src
-ECO141_PATCHES := eco/rtl.patch eco/tb.patch eco/tests.patch eco/rtl_1_4_1.patch
+ECO141_PATCHES := eco/rtl.patch eco/tb.patch eco/tests.patch eco/rtl_1_4_1.patch eco/tb_1_4_1.patch
 
 # ------------------------------------------------------------------------------
 # Patched sources
