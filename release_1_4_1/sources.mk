@@ -1,5 +1,5 @@
 # ==============================================================================
-# sources.mk : release 1.4.1 sources and synthesis
+# sources.mk : release 1.4.1 sources, synthesis and bench checks
 # ==============================================================================
 
 # Release 1.4.1 is the release 1.1 ECO with a patch of its own to the RTL and
@@ -63,3 +63,24 @@ $(ECO141_NETLIST): $(ECO141_SYNTH)/inputs.stamp
 	$(call synthesize,$(ECO141_SYNTH),$(ECO141_SYNTH)/sources.f,,)
 
 eco141-synth: $(ECO141_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Bench, coverage and the checks on the RTL
+# ------------------------------------------------------------------------------
+
+# The bench lane of release 1.3's CI on release 1.4.1's sources at 125 MHz.
+# make eco141-check-NAME runs check-NAME of the own checks on them.
+ECO141_CONFIG := signoff/bdp_chip_125_r141.toml
+ECO141_DESIGN := release_1_4_1/design_125.json
+ECO141_CHECK_SETTINGS := CHECK_ROOT=$(ECO141_SRC)/ DESIGN_JSON=$(ECO141_DESIGN) CHECKS_OUT=$(ECO141_OUT)/checks \
+                         'OUTPUT_PHASE_RUN=+test=ping +seed=1 +period_ns=8.0'
+
+.PHONY: eco141-bench eco141-coverage
+eco141-bench: eco141-src
+	$(SIGNOFF) run $(ECO141_CONFIG) --only lock,design,bench,mutants --out build/so141_bench
+
+eco141-coverage: eco141-src
+	$(SIGNOFF) run $(ECO141_CONFIG) --only coverage --out build/so141_coverage
+
+eco141-check-%: eco141-src
+	$(MAKE) --no-print-directory $(ECO141_CHECK_SETTINGS) check-$*
