@@ -20,7 +20,7 @@ LAYOUT_CONFIG_115 := signoff/bdp_chip_r14.toml
 LAYOUT_DESIGN_115 := eco/design.json
 LAYOUT_CHECK_ROOT := build/eco/src/
 
-LAYOUT_OWN_CHECKS_125 := spares-except
+LAYOUT_OWN_CHECKS_125 :=
 LAYOUT_OWN_CHECKS_115 :=
 
 include release_1_4/checks.mk

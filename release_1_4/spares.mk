@@ -52,31 +52,3 @@ $(R14_LAST).odb: $(R14_LAST).stamp
 	cp $(R14_FLOW)/final.def $(R14_LAST).def
 	mv $(R14_LAST).odb.new $@
 	$(call picture,$(R14_LAST).def,$(R14_LAST).png)
-
-# ------------------------------------------------------------------------------
-# Frozen check's exceptions
-# ------------------------------------------------------------------------------
-
-# The spare groups and the release 1.3 fill cells that they replace, as the
-# frozen check of release 1.4's configurations lists them. The committed list
-# must equal the one written from the stage.
-R14_EXCEPT := signoff/bdp_chip_r14.except.toml
-
-$(R14_WORK)/except.toml: $(R14_LAST).odb
-	@awk -v rule=$$(printf '%078d' 0 | tr 0 -) 'BEGIN { print "# " rule; \
-	      print "# $(notdir $(R14_EXCEPT)) : spare groups and the fill that they replace"; print "# " rule; \
-	      print ""; print "# Written from the spare stage by make r14-spares-except"; print ""; \
-	      print "[frozen]"; print "except = ["; print "  # spare groups and the fill cells around them"; \
-	      print "  \"spare_*\","; print "  \"FILL_SPARE_*\","; print "  # release 1.3 fill cells under the groups" } \
-	      NF { print "  \"" $$1 "\","; count++ } \
-	      END { print "]"; if (count == 0) exit 1 }' $(R14_WORK)/removed_fill.txt > $@.new
-	@mv $@.new $@
-
-.PHONY: spares-except
-spares-except: $(R14_WORK)/except.toml
-	@if diff -q $(R14_EXCEPT) $< > /dev/null; then \
-	     echo "$(R14_EXCEPT): the $$(grep -c '^  "FILL_[0-9]' $<) fill cells that the groups replace"; \
-	 else \
-	     diff $(R14_EXCEPT) $< | head -20; \
-	     echo "$(R14_EXCEPT) differs from the stage's list $<"; exit 1; \
-	 fi

@@ -2,7 +2,7 @@
 # bdp_chip_r14.toml : release 1.4 at the 115 MHz grade
 # ------------------------------------------------------------------------------
 
-include = ["signoff/bdp_chip.limits.toml", "signoff/bdp_chip_r14.except.toml"]
+include = "signoff/bdp_chip.limits.toml"
 name    = "bdp_chip-r14"
 design  = "eco/design.json"
 
@@ -22,7 +22,7 @@ gds   = "build/$flow/bdp_chip.gds"
 [frozen]
 start  = "build/r13/flow/final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "spare groups go into release 1.3's fill space; the fill cells that they cover are taken out and the gaps filled again, and no other cell moves"
+reason = "spare groups go into release 1.3's fill space, where the fill cells under them are taken out and the rest of each span filled again; the check counts neither as a change, so none is listed"
 
 # ------------------------------------------------------------------------------
 # Corners, with the pad views beside the cells

@@ -111,7 +111,7 @@ set pin_ranges [dict create]
 foreach cell [lsort -unique $group_cells] {
   set ranges {}
   foreach mterm [[$db findMaster $cell] getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set low -1
@@ -506,7 +506,7 @@ foreach placement $placements centre $centres {
     } elseif {$cell ne "sg13g2_tiehi"} {
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
           lappend inputs $iterm
         }
       }
