@@ -157,7 +157,7 @@ def splice(source, scratch, touched):
     return b"\n".join([source["before"]] + entries + [source["after"]])
 
 
-def check(source, scratch, result, touched, routed, cuts, report):
+def check(source, scratch, result, touched, routed, extended, cuts, report):
     errors = []
     for name in touched:
         for label, design in (("input", source), ("scratch", scratch), ("output", result)):
@@ -193,6 +193,9 @@ def check(source, scratch, result, touched, routed, cuts, report):
             errors.append(f"untouched net {name} differs from the input")
     report.append(f"untouched net entries identical to the input: {same} of {len(source['names']) - len(touched)}")
 
+    added_by_layer = Counter()
+    added_length = Counter()
+    held_same = 0
     for name in touched:
         output = result["entries"][result["names"][name]]
         if output != scratch["entries"][scratch["names"][name]]:
@@ -200,17 +203,62 @@ def check(source, scratch, result, touched, routed, cuts, report):
         before = source["entries"][source["names"][name]]
         if connections(output) != connections(before):
             errors.append(f"{name} has other pins than in the input")
-        if name in routed and not wiring_items(output, cuts):
-            errors.append(f"{name} is to be routed and has no wiring")
-        held_before = held_items(wiring_items(before, cuts))
-        held_after = held_items(wiring_items(output, cuts))
+        if (name in routed or name in extended) and not wiring_items(output, cuts):
+            errors.append(f"{name} is to be routed or extended and has no wiring")
+        items_before = Counter(wiring_items(before, cuts))
+        items_after = Counter(wiring_items(output, cuts))
+        held_before = held_items(items_before.elements())
+        held_after = held_items(items_after.elements())
         if held_before != held_after:
             errors.append(f"{name} changed on held layers: "
                           f"{sum((held_before - held_after).values())} shapes gone, "
                           f"{sum((held_after - held_before).values())} added")
-        report.append(f"touched {name}: {len(wiring_items(before, cuts))} shapes in, "
-                      f"{len(wiring_items(output, cuts))} out, {sum(held_after.values())} on held layers, "
+        else:
+            held_same += 1
+        kept = sum((items_before & items_after).values())
+        added = items_after - items_before
+        for item, count in added.items():
+            added_by_layer[item[1]] += count
+            if item[0] == "segment":
+                (x1, y1), (x2, y2) = item[2], item[3]
+                added_length[item[1]] += count * (abs(x2 - x1) + abs(y2 - y1))
+        report.append(f"touched {name}: {sum(items_before.values())} shapes in, {sum(items_after.values())} out, "
+                      f"{kept} kept, {sum(added.values())} new, {sum(held_after.values())} on held layers, "
                       f"{'unchanged' if held_before == held_after else 'CHANGED'} there")
+    report.append(f"touched nets unchanged from Via4 up: {held_same} of {len(touched)}")
+    units = int(re.search(rb"^UNITS DISTANCE MICRONS (\d+)", source["before"], re.M).group(1))
+    report.append("new wiring of the touched nets by layer: "
+                  + (", ".join(f"{layer} {count} shapes" + (f" {added_length[layer] / units:.1f} um" if added_length[layer] else "")
+                               for layer, count in sorted(added_by_layer.items())) or "none"))
+    return errors
+
+
+def check_reference(reference, result, touched, routed, report):
+    """The output against the DEF of the release it changes."""
+    errors = []
+    def outside(text):
+        return [line for line in text.split(b"\n") if not line.startswith((b"#", b"NETS "))]
+    if outside(reference["before"]) == outside(result["before"]) and reference["after"] == result["after"]:
+        report.append("reference: sections other than NETS identical, but for the net count")
+    else:
+        errors.append("reference: a section other than NETS differs")
+    touched_set = set(touched)
+    same = 0
+    for name, index in reference["names"].items():
+        if name not in result["names"]:
+            errors.append(f"reference: net {name} is missing from the output")
+        elif name not in touched_set:
+            if result["entries"][result["names"][name]] == reference["entries"][index]:
+                same += 1
+            else:
+                errors.append(f"reference: untouched net {name} differs")
+    new = [name for name in result["names"] if name not in reference["names"]]
+    for name in new:
+        if name not in routed:
+            errors.append(f"reference: net {name} is new and not routed")
+    report.append(f"reference: untouched net entries identical: {same} of "
+                  f"{len([name for name in reference['names'] if name not in touched_set])}, "
+                  f"{len(new)} new nets")
     return errors
 
 
@@ -221,13 +269,19 @@ def main():
     parser.add_argument("--output", required=True, help="DEF to write, or to check with --check-only")
     parser.add_argument("--route-nets", required=True, help="file of routed net names")
     parser.add_argument("--prune-nets", required=True, help="file of pruned net names")
+    parser.add_argument("--extend-nets", help="file of extended net names")
+    parser.add_argument("--reference", help="DEF of the release before the change, for untouched nets")
     parser.add_argument("--tech-lef", required=True, help="technology LEF, for the vias' cut layers")
     parser.add_argument("--check-only", action="store_true", help="check an existing output, write nothing")
     arguments = parser.parse_args()
 
     try:
         routed = read_names(arguments.route_nets)
-        touched = routed + [name for name in read_names(arguments.prune_nets) if name not in routed]
+        extended = read_names(arguments.extend_nets) if arguments.extend_nets else []
+        touched = []
+        for name in routed + read_names(arguments.prune_nets) + extended:
+            if name not in touched:
+                touched.append(name)
         source = read_def(arguments.input)
         scratch = read_def(arguments.scratch)
         missing = [name for name in touched if name not in source["names"] or name not in scratch["names"]]
@@ -239,7 +293,9 @@ def main():
                 stream.write(splice(source, scratch, touched))
         result = read_def(arguments.output)
         report = []
-        errors = check(source, scratch, result, touched, set(routed), cuts, report)
+        errors = check(source, scratch, result, touched, set(routed), set(extended), cuts, report)
+        if arguments.reference:
+            errors += check_reference(read_def(arguments.reference), result, touched, set(routed), report)
     except (SpliceError, OSError, ValueError) as error:
         print(f"splice: FAIL {error}")
         return 1

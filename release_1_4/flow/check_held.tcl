@@ -27,8 +27,12 @@ proc microns {box} {
 # ------------------------------------------------------------------------------
 
 set routed [read_net_list $::env(HELD_ROUTE_NETS)]
+set extended {}
+if {[info exists ::env(HELD_EXTEND_NETS)]} {
+  set extended [read_net_list $::env(HELD_EXTEND_NETS)]
+}
 set touched $routed
-foreach name [read_net_list $::env(HELD_PRUNE_NETS)] {
+foreach name [concat [read_net_list $::env(HELD_PRUNE_NETS)] $extended] {
   if {[lsearch -exact $touched $name] < 0} {
     lappend touched $name
   }
@@ -115,6 +119,12 @@ foreach name $touched {
     } else {
       check_error "$name: floating wire on [join $layers {, }] at [microns $box] um"
     }
+  }
+
+  # No wiring may lie on a pin of another net
+  foreach pin [foreign_pins $net $items] {
+    lassign $pin pin_name layer x y
+    check_error "$name: wiring shorts pin $pin_name on $layer at [microns [list $x $y]] um"
   }
 
   if {[lsearch -exact $routed $name] >= 0} {

@@ -9,6 +9,9 @@ read_def $::env(DRC_DEF)
 set_thread_count $::env(HELD_THREADS)
 
 set touched [concat [read_net_list $::env(HELD_ROUTE_NETS)] [read_net_list $::env(HELD_PRUNE_NETS)]]
+if {[info exists ::env(HELD_EXTEND_NETS)]} {
+  set touched [concat $touched [read_net_list $::env(HELD_EXTEND_NETS)]]
+}
 file delete $::env(DRC_REPORT)
 drt::check_drc -output_file $::env(DRC_REPORT)
 if {![file exists $::env(DRC_REPORT)]} {

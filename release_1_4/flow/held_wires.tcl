@@ -39,6 +39,15 @@ proc layer_level {layer} {
   return [$layer getRoutingLevel]
 }
 
+proc layer_with_id {id} {
+  foreach layer [[[ord::get_db_block] getTech] getLayers] {
+    if {[$layer getId] == $id} {
+      return $layer
+    }
+  }
+  return NULL
+}
+
 proc via_held {via} {
   return [expr {[layer_level [$via getBottomLayer]] >= $::held_via_level}]
 }
@@ -366,4 +375,126 @@ proc edge_groups {edges} {
     incr position
   }
   return [list $groups $parents]
+}
+
+# ------------------------------------------------------------------------------
+# Pins of other nets
+# ------------------------------------------------------------------------------
+
+# Cells by square of 10 um, built once
+proc cell_buckets {} {
+  if {[info exists ::cell_bucket_size]} {
+    return
+  }
+  set ::cell_bucket_size [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set ::cell_buckets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $::cell_bucket_size}]} {$bx <= [$box xMax] / $::cell_bucket_size} {incr bx} {
+      for {set by [expr {[$box yMin] / $::cell_bucket_size}]} {$by <= [$box yMax] / $::cell_bucket_size} {incr by} {
+        dict lappend ::cell_buckets "$bx $by" $inst
+      }
+    }
+  }
+}
+
+# Signal pins that the wiring of a net overlaps, as {PIN LAYER X Y KIND}.
+# KIND is "short" for a pin of another net, or of none, on the same layer,
+# and "cover" for a pin of one of the nets in OTHERS one layer below, where
+# the wiring takes the room of the via that would reach it.
+proc foreign_pins {net items {others {}}} {
+  cell_buckets
+  set levels [dict create]
+  foreach layer [[[ord::get_db_block] getTech] getLayers] {
+    dict set levels [$layer getId] [$layer getRoutingLevel]
+  }
+  set found {}
+  foreach edge [wire_graph $items] {
+    foreach box [edge_boxes $items $edge] {
+      lassign $box layer_id node x1 y1 x2 y2
+      set level [dict get $levels $layer_id]
+      set seen {}
+      for {set bx [expr {$x1 / $::cell_bucket_size}]} {$bx <= $x2 / $::cell_bucket_size} {incr bx} {
+        for {set by [expr {$y1 / $::cell_bucket_size}]} {$by <= $y2 / $::cell_bucket_size} {incr by} {
+          if {![dict exists $::cell_buckets "$bx $by"]} {
+            continue
+          }
+          foreach inst [dict get $::cell_buckets "$bx $by"] {
+            if {$inst in $seen} {
+              continue
+            }
+            lappend seen $inst
+            foreach iterm [$inst getITerms] {
+              set pin_net [$iterm getNet]
+              if {$pin_net eq $net || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+              }
+              foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                if {![overlaps [list $x1 $y1 $x2 $y2] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]} {
+                  continue
+                }
+                if {[$layer getId] == $layer_id} {
+                  set kind short
+                } elseif {[$layer getRoutingLevel] + 1 == $level && $pin_net in $others} {
+                  set kind cover
+                } else {
+                  continue
+                }
+                lappend found [list [string map {\\ {}} [$iterm getName]] [$layer getName] \
+                                 [lindex $node 1] [lindex $node 2] $kind]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Held items of a wire as sorted text keys, for comparison
+proc held_keys {items} {
+  set keys {}
+  foreach item $items {
+    if {![item_held $item]} {
+      continue
+    }
+    switch -- [lindex $item 0] {
+      via {
+        lappend keys "via [[lindex $item 1] getName] [lrange $item 4 5]"
+      }
+      segment {
+        lassign [lrange $item 4 9] x1 y1 e1 x2 y2 e2
+        set ends [lsort [list [list $x1 $y1 $e1] [list $x2 $y2 $e2]]]
+        lappend keys "segment [[lindex $item 1] getName] $ends"
+      }
+      patch {
+        lappend keys "patch [[lindex $item 1] getName] [lrange $item 4 9]"
+      }
+    }
+  }
+  return [lsort $keys]
+}
+
+# Pins reached by each group of a wire that reaches any, as sorted lists
+proc reached_groups {net items} {
+  set edges [wire_graph $items]
+  set terminals [pin_nodes $items $edges [pin_shapes $net]]
+  lassign [edge_groups $edges] groups parents
+  set reached {}
+  dict for {root members} $groups {
+    set names {}
+    foreach position $members {
+      foreach node [lrange [lindex $edges $position] 2 3] {
+        if {[dict exists $terminals $node]} {
+          lappend names {*}[dict get $terminals $node]
+        }
+      }
+    }
+    if {[llength $names] > 0} {
+      lappend reached [lsort -unique $names]
+    }
+  }
+  return $reached
 }
