@@ -3,13 +3,14 @@
 # layout_map.py : PNG of a routed DEF with its clock tree drawn over it
 # ============================================================================
 """Usage: layout_map.py --def DEF --out PNG [--um-per-pixel U] [--signals]
-                     [--mark PATTERN] [--highlight NETS_FILE]
+                     [--mark PATTERN ...] [--highlight NETS_FILE]
 
 Draws the die from a routed DEF: macros grey, standard cells as a faint
 density, signal wiring (with --signals) in blue, clock nets in orange and
-the clock tree's buffers in red. Cells whose names match --mark are green
-squares, and the nets listed in --highlight are drawn in yellow over the
-rest. Exits 2 when the DEF can't be read."""
+the clock tree's buffers in red. Cells whose names match a --mark pattern
+(the option may be given more than once) are green squares, and the nets
+listed in --highlight are drawn in yellow over the rest. Exits 2 when the
+DEF can't be read."""
 
 import argparse
 import fnmatch
@@ -58,7 +59,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--um-per-pixel", type=float, default=4.0)
     parser.add_argument("--signals", action="store_true")
-    parser.add_argument("--mark", default=None)
+    parser.add_argument("--mark", action="append", default=[])
     parser.add_argument("--highlight", default=None)
     options = parser.parse_args()
 
@@ -107,6 +108,7 @@ def main():
                            re.M | re.S)
     buffers = []
     marks = []
+    marked_patterns = set()
     for match in placement.finditer(components):
         name, master, x, y, orient = match.groups()
         x, y = int(x), int(y)
@@ -126,8 +128,10 @@ def main():
                 density[row][column] += 1
             if CLOCK_BUFFER.match(name.replace("\\", "")):
                 buffers.append((x + size_x * dbu / 2, y + size_y * dbu / 2))
-            if options.mark and fnmatch.fnmatchcase(name.replace("\\", ""), options.mark):
+            matched = [pattern for pattern in options.mark if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+            if matched:
                 marks.append((x + size_x * dbu / 2, y + size_y * dbu / 2))
+                marked_patterns.update(matched)
     peak = max(max(row) for row in density) or 1
     for row in range(height):
         for column in range(width):
@@ -178,6 +182,9 @@ def main():
     missing = highlight - highlight_found
     if missing:
         cannot_run("%d highlighted nets not in %s, such as %s" % (len(missing), options.def_file, sorted(missing)[0]))
+    unmatched = set(options.mark) - marked_patterns
+    if unmatched:
+        cannot_run("%d mark patterns match no cell in %s, such as %s" % (len(unmatched), options.def_file, sorted(unmatched)[0]))
 
     write_png(options.out, width, height, [[value for pixel in row for value in pixel] for row in image])
     print("layout_map: %d clock nets, %d clock buffers, %d marked cells, %d highlighted nets, %d x %d pixels, %s"
