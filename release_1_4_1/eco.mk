@@ -117,3 +117,20 @@ eco-metal-bad: $(R141_LAST).odb
 	    if [ $$status = 1 ] && grep -q 'wiring shorts pin' $(R141_BAD)/check_short.out; then \
 	        echo "connectivity check on the unpruned tie nets: failed as it must"; \
 	    else echo "connectivity check on the unpruned tie nets: not caught (exit $$status)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Rule check
+# ------------------------------------------------------------------------------
+
+# The detailed router's own checker on release 1.4's DEF and on the ECO's;
+# the ECO's must add no marker and have none on a touched net
+.PHONY: eco-metal-drc
+eco-metal-drc: $(R141_LAST).odb
+	DRC_DEF=$(R141_BASE_DEF) DRC_REPORT=$(R141_WORK)/drc_base.rpt DRC_COUNT_ONLY=1 HELD_THREADS=$(THREADS) \
+	    $(R141_LISTS) $(VIEWER) -log $(R141_WORK)/drc_base.log release_1_4/flow/drc_held.tcl \
+	    > $(R141_WORK)/drc_base.out 2>&1 || { tail -5 $(R141_WORK)/drc_base.out; exit 1; }
+	@grep -E '^drc: [0-9]' $(R141_WORK)/drc_base.out
+	DRC_DEF=$(R141_FLOW)/final.def DRC_REPORT=$(R141_WORK)/drc.rpt DRC_BASE_REPORT=$(R141_WORK)/drc_base.rpt \
+	    HELD_THREADS=$(THREADS) $(R141_LISTS) $(VIEWER) -log $(R141_WORK)/drc.log release_1_4/flow/drc_held.tcl \
+	    > $(R141_WORK)/drc.out 2>&1 && status=0 || status=$$?; \
+	    grep -E '^drc:' $(R141_WORK)/drc.out; exit $$status
