@@ -30,8 +30,13 @@ override DESIGN_JSON := $(LAYOUT_DESIGN_125)
 GRADE_OUT            := $(LAYOUT_OUT)
 GRADE_PERIOD         := 8.0
 GRADE_RESET_NS       := 120
-override BIST_SDF_WINDOWS_slow := +output_window_ns=4.0:11.3 +ring_window_ns=0.0:12.0
+GRADE_SETTLE_NS      := 11.3
 override POWER_MACRO_MW        := 7.89
+# The reset runs hand the slow windows on with their own window added, which
+# must reach the run
+ifneq ($(origin BIST_SDF_WINDOWS_slow),command line)
+override BIST_SDF_WINDOWS_slow := +output_window_ns=4.0:11.3 +ring_window_ns=0.0:12.0
+endif
 else ifeq ($(GRADE),115)
 LAYOUT_NAME          := $(LAYOUT_NAME_115)
 override CONFIG      := $(LAYOUT_CONFIG_115)
@@ -39,6 +44,7 @@ override DESIGN_JSON := $(LAYOUT_DESIGN_115)
 GRADE_OUT            := $(LAYOUT_OUT)/grade_115
 GRADE_PERIOD         := 8.695
 GRADE_RESET_NS       := 130
+GRADE_SETTLE_NS      := 12.0
 override export SDC_func := release_1_3/constraints/bdp_chip_func_115.sdc
 override export SDC_bist := release_1_3/constraints/bdp_chip_bist_115.sdc
 override IR_RAIL_LIMITS  := --rail-limit VDD:1.032 --rail-limit VSS:0.863
@@ -82,8 +88,11 @@ override POWER_DIR        := $(LAYOUT_SIGNOFF_DIR)
 override PARTS_OUT        := $(GRADE_OUT)
 override GDS_DEF          := $(LAYOUT_OUT)/flow/final.def
 override GDS_OUT          := $(LAYOUT_OUT)/flow
-override VIEWS_DB         := $(LAYOUT_LAST).odb
-override VIEWS_OUT        := $(GRADE_OUT)/views
+
+# The runs with routed delays write views of their own, so the views' folder
+# stays open to the command line
+VIEWS_DB  := $(LAYOUT_LAST).odb
+VIEWS_OUT := $(GRADE_OUT)/views
 
 # The GDS follows the layout's database
 $(LAYOUT_OUT)/flow/gds/inputs.stamp: $(LAYOUT_LAST).odb
@@ -129,6 +138,44 @@ report-budgets:
 	    release_1_3/flow/report_budgets.tcl > $(BUDGETS_OUT)/bist.out 2>&1 || { tail -20 $(BUDGETS_OUT)/bist.out; exit 1; }
 	cat $(BUDGETS_OUT)/groups_func.txt $(BUDGETS_OUT)/groups_bist.txt
 	python3 scripts/read_budget.py $(BUDGETS_OUT)/read_paths_bist | tee $(BUDGETS_OUT)/read_budget.txt
+
+# ------------------------------------------------------------------------------
+# Reset paths to the status pins
+# ------------------------------------------------------------------------------
+
+# Paths from the core reset synchronizer through a flop's clear to the
+# status, observation and BIST pins, on a sign-off database and its slow
+# SPEF, against the end of the pins' settle window. check-reset-pins passes
+# only without such a path; check-reset-pins-bad must fail on the layout in
+# RESET_PINS_BAD_DIR, a sign-off folder of a layout whose registers still
+# clear through their reset pins.
+RESET_PINS_OUT = $(CHECKS_OUT)/reset_pins
+RESET_PINS_RUN = RESET_PINS_SDC=$(SDC_func) RESET_PINS_LIBS='$(SLOW_LIB_FILES)' RESET_PINS_DELAY=max \
+                 RESET_PINS_WINDOW=$(GRADE_SETTLE_NS)
+
+# $(call reset_pins,SIGNOFF_FOLDER,NAME): the exit code goes beside the report
+define reset_pins
+	$(call check_inputs,$(1)/layout/final.odb $(1)/parasitics/slow_1p08V_125C.spef)
+	@mkdir -p $(RESET_PINS_OUT)
+	$(RESET_PINS_RUN) RESET_PINS_DB=$(1)/layout/final.odb RESET_PINS_SPEF=$(1)/parasitics/slow_1p08V_125C.spef \
+	    RESET_PINS_REPORT=$(RESET_PINS_OUT)/$(2).rpt $(VIEWER) -log $(RESET_PINS_OUT)/$(2).log \
+	    release_1_4/flow/reset_pins.tcl > $(RESET_PINS_OUT)/$(2).out 2>&1 && status=0 || status=$$?; \
+	    echo $$status > $(RESET_PINS_OUT)/$(2).status
+	@grep -E '^(pin|status|obs|bist|reset_pins)' $(RESET_PINS_OUT)/$(2).out
+endef
+
+.PHONY: check-reset-pins check-reset-pins-bad
+check-reset-pins:
+	$(call reset_pins,$(LAYOUT_SIGNOFF_DIR),layout)
+	@[ "$$(cat $(RESET_PINS_OUT)/layout.status)" = 0 ]
+
+check-reset-pins-bad:
+	$(call reset_pins,$(RESET_PINS_BAD_DIR),bad)
+	@if [ "$$(cat $(RESET_PINS_OUT)/bad.status)" = 1 ] && grep -q '^reset_pins: FAIL' $(RESET_PINS_OUT)/bad.out; then \
+	     echo "reset paths on $(RESET_PINS_BAD_DIR): failed as they must"; \
+	 else \
+	     echo "reset paths on $(RESET_PINS_BAD_DIR): not caught (exit $$(cat $(RESET_PINS_OUT)/bad.status))"; exit 1; \
+	 fi
 
 # ------------------------------------------------------------------------------
 # Sign-off at both grades
