@@ -29,11 +29,15 @@ endif
 ifeq ($(RELEASE),1.4)
 include release_1_4/release.mk
 endif
+ifeq ($(RELEASE),1.4.1)
+include release_1_4_1/release.mk
+endif
 
 include tools/tools.mk
 include tools/checks.mk
 -include flow/config.mk
 include release_1_4/held.mk
+include release_1_4_1/gds_check.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(addprefix constraints/bdp_chip_,$(addsuffix .sdc,bist capture common func mission shift test))
@@ -396,6 +400,21 @@ ifeq ($(RELEASE),1.0)
 r14-%: eco-src
 	$(MAKE) --no-print-directory RELEASE=1.3 build/r13/flow/12_eco.odb
 	$(MAKE) --no-print-directory RELEASE=1.4 $*
+endif
+
+# ------------------------------------------------------------------------------
+# Release 1.4.1
+# ------------------------------------------------------------------------------
+
+# Release 1.4.1 is the metal-only ECO on release 1.4, built with
+# release_1_4_1/release.mk read first: make r141-signoff-grades builds
+# release 1.3's layout and release 1.4's, makes the ECO and signs it off at
+# both grades, with the GDS compared with release 1.4's.
+ifeq ($(RELEASE),1.0)
+r141-%: eco-src eco141-src
+	$(MAKE) --no-print-directory RELEASE=1.3 build/r13/flow/12_eco.odb
+	$(MAKE) --no-print-directory RELEASE=1.4 build/r14/flow/13_spares.odb gds
+	$(MAKE) --no-print-directory RELEASE=1.4.1 $*
 endif
 
 # ------------------------------------------------------------------------------

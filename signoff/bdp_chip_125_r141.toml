@@ -16,6 +16,17 @@ def   = "build/$flow/final.def"
 gds   = "build/$flow/bdp_chip.gds"
 
 # ------------------------------------------------------------------------------
+# Frozen release 1.4 layout
+# ------------------------------------------------------------------------------
+
+# A metal-only change: every cell and fill cell of release 1.4 in its place,
+# and nothing changed from Via4 up
+[frozen]
+start  = "build/r14/flow/final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# ------------------------------------------------------------------------------
 # Corners, with the pad views beside the cells
 # ------------------------------------------------------------------------------
 
@@ -268,3 +279,25 @@ max    = 49000
 [[goal]]
 figure = "cell_area_um2"
 max    = 903100
+
+# No cell added, removed, moved or resized, and only the nets that the
+# change touches routed again (specification 22.4)
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40
