@@ -687,31 +687,41 @@ define run_steps
 	exit $$failed
 endef
 
-# Releases 1.0 and 1.2 rebuilt to their digests and GDS, one after the other
+# Releases 1.0, 1.1 and 1.2 rebuilt to their digests and GDS, one after the
+# other
 REBUILD_OUT := build/rebuild
-.PHONY: rebuild-earlier
+.PHONY: rebuild-earlier eco-rebuild
 rebuild-earlier:
-	$(call run_steps,$(REBUILD_OUT),release-rebuild r12-release-rebuild)
+	$(call run_steps,$(REBUILD_OUT),release-rebuild eco-rebuild r12-release-rebuild)
 
-# Release 1.0's layout first. Then the ECO's sign-off, which builds on it,
-# release 1.3's layout and its sign-off at both grades, and the rebuilds of
-# releases 1.0 and 1.2, side by side; each runs to its end even when another
+eco-rebuild: eco-digest eco-gds
+
+# Release 1.3 rebuilt to its digest and GDS, then releases 1.4 and 1.4.1,
+# each laid out on the one before and signed off at both grades with its
+# checks, 1.4.1's GDS compared with 1.4's and its hand-off views built
+CURRENT_OUT := build/current
+.PHONY: signoff-current
+signoff-current:
+	$(call run_steps,$(CURRENT_OUT),r13-release-rebuild r14-signoff-grades r141-signoff-grades)
+
+# Release 1.0's layout first, then the rebuilds of releases 1.0 to 1.2 beside
+# those of releases 1.3 to 1.4.1; each runs to its end even when another
 # fails
 signoff:
 	$(MAKE) --no-print-directory $(FINAL_DB)
 	@failed=0; \
-	$(MAKE) --no-print-directory r13-signoff-grades > build/signoff_r13.log 2>&1 & r13=$$!; \
-	$(MAKE) --no-print-directory signoff-eco > build/signoff_eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory rebuild-earlier > build/rebuild_earlier.log 2>&1 || failed=1; \
-	wait $$eco || failed=1; \
-	wait $$r13 || failed=1; \
-	for summary in $(REBUILD_OUT)/summary.txt $(ECO_SIGNOFF_OUT)/summary.txt \
-	               build/r13/signoff_checks/summary.txt build/r13/grade_115/signoff_checks/summary.txt; do \
+	$(MAKE) --no-print-directory rebuild-earlier > build/rebuild_earlier.log 2>&1 & earlier=$$!; \
+	$(MAKE) --no-print-directory signoff-current > build/signoff_current.log 2>&1 || failed=1; \
+	wait $$earlier || failed=1; \
+	for summary in $(REBUILD_OUT)/summary.txt $(CURRENT_OUT)/summary.txt \
+	               build/r14/signoff_checks/summary.txt build/r14/grade_115/signoff_checks/summary.txt \
+	               build/r141/signoff_checks/summary.txt build/r141/grade_115/signoff_checks/summary.txt; do \
 	    echo "== $$summary"; cat $$summary || failed=1; \
 	done; \
 	exit $$failed
 
-# The whole sign-off of releases 1.0 and 1.2 with their checks, side by side
+# The whole sign-off of releases 1.0 and 1.2 with their checks, side by side,
+# then that of the ECO (release 1.1) beside release 1.3's at both grades
 .PHONY: signoff-earlier
 signoff-earlier:
 	$(MAKE) --no-print-directory $(FINAL_DB)
@@ -719,7 +729,13 @@ signoff-earlier:
 	$(MAKE) --no-print-directory r12-signoff-release > build/signoff_r12.log 2>&1 & r12=$$!; \
 	$(MAKE) --no-print-directory signoff-release > build/signoff_release.log 2>&1 || failed=1; \
 	wait $$r12 || failed=1; \
-	cat $(SIGNOFF_OUT)/summary.txt build/r12/signoff_checks/summary.txt; \
+	$(MAKE) --no-print-directory r13-signoff-grades > build/signoff_r13.log 2>&1 & r13=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > build/signoff_eco.log 2>&1 || failed=1; \
+	wait $$r13 || failed=1; \
+	for summary in $(SIGNOFF_OUT)/summary.txt build/r12/signoff_checks/summary.txt $(ECO_SIGNOFF_OUT)/summary.txt \
+	               build/r13/signoff_checks/summary.txt build/r13/grade_115/signoff_checks/summary.txt; do \
+	    echo "== $$summary"; cat $$summary || failed=1; \
+	done; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------
@@ -907,14 +923,15 @@ report-ir-change:
 
 CI_OUT   := build/ci
 
-# Releases 1.1, 1.2 and 1.3 share their patched sources, which one lane
-# judges under release 1.3's 125 MHz configuration: lock, design, bench,
-# mutants, coverage and the activity checks. Beside it release 1.0 keeps its
-# lock, design and synthesis, and release 1.3 is synthesized, placed at
-# 8.0 ns, proved equal and checked before routing.
-CI_STEPS     := check-tools release-design synth r13-synth r13-place r13-equiv-place r13-early \
-                r13-flow-check r13-flow-check-bad
-CI_BENCH_STEPS := r13-bench r13-coverage r13-check-activity r13-check-activity-bad
+# Release 1.4.1's patched sources are judged under its 125 MHz
+# configuration in one lane: lock, design, bench, mutants, coverage and the
+# activity checks. Beside it release 1.0 keeps its lock, design and
+# synthesis, the GDS comparison of release 1.4.1 meets its planted faults on
+# a small layout, and release 1.3 is synthesized, placed at 8.0 ns, proved
+# equal and checked before routing.
+CI_STEPS     := check-tools release-design synth check-gds-layers-bad-small r13-synth r13-place r13-equiv-place \
+                r13-early r13-flow-check r13-flow-check-bad
+CI_BENCH_STEPS := eco141-bench eco141-coverage eco141-check-activity eco141-check-activity-bad
 
 # $(call ci_lane,STEPS,SUMMARY): every step runs even after one fails, so
 # that a run shows all its faults; the summary lists each step with its
@@ -932,7 +949,7 @@ endef
 # lines follow the other's in the summary
 ci:
 	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/summary.txt $(CI_OUT)/summary_bench.txt; failed=0; \
-	$(MAKE) --no-print-directory eco-src > $(CI_OUT)/eco-src.log 2>&1 || { cat $(CI_OUT)/eco-src.log; exit 1; }; \
+	$(MAKE) --no-print-directory eco-src eco141-src > $(CI_OUT)/eco-src.log 2>&1 || { cat $(CI_OUT)/eco-src.log; exit 1; }; \
 	( $(call ci_lane,$(CI_BENCH_STEPS),$(CI_OUT)/summary_bench.txt) ) & bench=$$!; \
 	( $(call ci_lane,$(CI_STEPS),$(CI_OUT)/summary.txt) ) || failed=1; \
 	wait $$bench || failed=1; \

@@ -187,6 +187,11 @@ check-reset-pins-bad:
 signoff-layout: $(LAYOUT_LAST).odb gds
 	$(call signoff_steps,$(SIGNOFF_OUT),$(CONFIG),$(FLOW_OUT),,$(LAYOUT_CHECKS) views)
 
+# The checks of one grade alone, on a layout signed off before
+.PHONY: checks-layout
+checks-layout: $(LAYOUT_LAST).odb gds
+	$(call run_steps,$(GRADE_OUT)/checks_only,$(LAYOUT_CHECKS) views)
+
 # The layout and its GDS once, then each grade side by side
 .PHONY: signoff-grades
 signoff-grades: $(LAYOUT_LAST).odb gds
