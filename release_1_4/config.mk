@@ -27,6 +27,9 @@ export SPARE_PIN_ACCESS = 0.90
 # Loads on each tie-low cell, one below the kit's fanout limit of 8
 export SPARE_TIE_FANOUT = 7
 
+# The group's cell whose input the tie-high cell drives
+export SPARE_HIGH_LOAD = sg13g2_buf_1
+
 # ==============================================================================
 # Routing of the new nets
 # ==============================================================================

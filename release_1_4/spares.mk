@@ -12,7 +12,7 @@ include release_1_4/config.mk
 
 R14_SCRIPTS  := release_1_4/flow/spares.tcl release_1_4/flow/held_wires.tcl release_1_4/flow/route_held.tcl \
                 release_1_4/flow/check_held.tcl release_1_4/flow/finish.tcl scripts/def_splice.py
-R14_SETTINGS  = pitch=$(SPARE_PITCH) span=$(SPARE_GROUP_SPAN) group=$(SPARE_GROUP) fanout=$(SPARE_TIE_FANOUT) margin=$(SPARE_WIRE_MARGIN) access=$(SPARE_PIN_ACCESS) \
+R14_SETTINGS  = pitch=$(SPARE_PITCH) span=$(SPARE_GROUP_SPAN) group=$(SPARE_GROUP) fanout=$(SPARE_TIE_FANOUT) margin=$(SPARE_WIRE_MARGIN) access=$(SPARE_PIN_ACCESS) high=$(SPARE_HIGH_LOAD) \
                 layers=$(HELD_LAYERS) threads=$(THREADS)
 
 # The base is taken as release 1.3's rules leave it: build it with
@@ -52,3 +52,6 @@ $(R14_LAST).odb: $(R14_LAST).stamp
 	cp $(R14_FLOW)/final.def $(R14_LAST).def
 	mv $(R14_LAST).odb.new $@
 	$(call picture,$(R14_LAST).def,$(R14_LAST).png)
+
+.PHONY: spares
+spares: $(R14_LAST).odb

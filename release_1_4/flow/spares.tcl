@@ -415,9 +415,9 @@ foreach placement $placements {
   }
   set moved [expr {max($moved, hypot($cx - $px, $cy - $py))}]
 }
-set reach [format "reach: groups span %.1f um at most (cell to centre, Manhattan); a centre lies %.1f um at most from its square's centre" \
-  [expr {$spread / double($dbu)}] [expr {$moved / double($dbu)}]]
-puts $reach
+set reach [list [format "reach: groups span %.1f um at most (cell to centre, Manhattan); a centre lies %.1f um at most from its square's centre" \
+  [expr {$spread / double($dbu)}] [expr {$moved / double($dbu)}]]]
+puts [lindex $reach 0]
 
 set registers 0
 set worst 0
@@ -487,6 +487,8 @@ foreach placement $placements centre $centres {
   set counts [dict create]
   set inputs {}
   set lows {}
+  set high ""
+  set high_inputs {}
   foreach item [lsort -integer -index 1 $taken] {
     lassign $item cell x y orient
     set short [short_name $cell]
@@ -503,15 +505,29 @@ foreach placement $placements centre $centres {
     dict lappend covered $y [list $x [expr {$x + [dict get $widths $cell]}]]
     if {$cell eq "sg13g2_tielo"} {
       lappend lows $inst
-    } elseif {$cell ne "sg13g2_tiehi"} {
+    } elseif {$cell eq "sg13g2_tiehi"} {
+      set high $inst
+    } else {
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
-          lappend inputs $iterm
+          if {$cell eq $::env(SPARE_HIGH_LOAD)} {
+            lappend high_inputs $iterm
+          } else {
+            lappend inputs $iterm
+          }
         }
       }
     }
   }
+
+  # The tie-high cell drives the buffer's input, so that it is never a cell
+  # without connections, which netlist tools may drop or count as absent
+  set net [odb::dbNet_create $block "${name}_high"]
+  foreach iterm [concat [$high getITerms] $high_inputs] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { $iterm connect $net }
+  }
+  lappend route_nets [$net getName]
 
   # Inputs in order of place, shared out over the tie-low cells
   set per_tie [expr {int(ceil([llength $inputs] / double([llength $lows])))}]
