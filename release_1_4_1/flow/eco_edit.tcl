@@ -363,9 +363,16 @@ foreach name [dict keys $lost] {
     lappend prune_nets $name
   }
 }
+# A net that only gained pins is a spare tie-high net of a group, which runs
+# inside its group; it is routed anew, and the splice holds it to Metal1 to
+# Metal4 like every touched net
 foreach name [dict keys $gained] {
   if {$name ni $created && $name ni $extend_nets} {
-    edit_error "$name gained pins and lost none"
+    if {![string match spare_*_high $name]} {
+      edit_error "$name gained pins and lost none"
+    } else {
+      lappend route_nets $name
+    }
   }
 }
 
