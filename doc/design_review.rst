@@ -25,7 +25,9 @@ of release 1.2's targets and margins (specification 20), given only the
 requirements, the specification and the plan. Findings H1 to H4 come from a
 review of the plan for release 1.3, the 125 MHz grade, and K1 to K8 from a
 review of its budgets and targets (specification 21), given only the
-requirements, the specification and the plan.
+requirements, the specification and the plan. Findings J1 to J4 come from a
+review of the plan for releases 1.4 and 1.4.1, the spare cells and the
+first metal-only ECO (specification 22).
 
 .. list-table::
    :header-rows: 1
@@ -540,3 +542,47 @@ requirements, the specification and the plan.
      - The budget is 0.75 ns at 125 MHz and 1.445 ns at 115 MHz, and the
        115 MHz column keeps the bounds of section 20.6.
      - Sign-off's port slack at both grades and the windows report.
+   * - J1
+     - The planned bench test could not fail on release 1.4's RTL: in
+       zero-delay RTL the asynchronous clear lands on the same edge as the
+       reset, and the 15.8 ns change exists only with routed delays.
+     - high
+     - The must-fail case is release 1.4's reset run with routed delays
+       without the reset window. Releases 1.3 and 1.4 keep the window and
+       release 1.4.1 drops it. A cycle-exact bench test checks that the
+       twelve pins clear at the frame outputs' edge. The run without the
+       window fails on release 1.4 at the fast corner only, since the bench
+       takes a change in the window of any of the last three edges, so the
+       reset paths to the pins are also timed on the routed layout
+       (specification 22.5).
+     - The reset runs with routed delays of releases 1.4 (without the
+       window, must fail) and 1.4.1 (must pass) at both corners and
+       grades, the reset path check on both layouts, and ``reset_edge`` on
+       both RTLs.
+   * - J2
+     - If release 1.4 missed a bound after three attempts, make signoff
+       would sign off only unreleased layouts.
+     - medium
+     - On a miss, release 1.3's two-grade sign-off and own checks return to
+       make signoff (specification 22.6).
+     - The step list of the closing make signoff run.
+   * - J3
+     - An ECO on the routed database moves fill, neighbours and the clock
+       trunk on Metal4 and Metal5, and metal fill is added to the GDS after
+       the database, so the frozen check does not see the held masks.
+     - medium
+     - Every untouched net is held as special wiring, the touched nets are
+       routed on Metal1 to Metal4 and spliced into release 1.4's DEF, fill
+       is never removed, and the GDS of both releases is compared layer by
+       layer (specification 22.4).
+     - Sign-off's frozen check of release 1.4.1 with Via4 to TopMetal2
+       held, and the GDS comparison with its planted faults.
+   * - J4
+     - In a new layout, spare flops kept from repair would stop the clock
+       tree builder, and the scan stage would stop on a flop without a tree.
+     - medium
+     - Release 1.4 is not laid out anew: the groups go into release 1.3's
+       routed fill space after every stage, so no tree or scan stage sees
+       them (specification 22.2).
+     - Release 1.4's spare stage log and sign-off's structure and
+       constrained checks.

@@ -45,11 +45,14 @@ the delays of both sets come from the same routed layout. In both sets each
 corner's timing model is written in a session of its own, so that the fast
 corner's model does not take the slow corner's delays (section 2.3).
 
-``make signoff`` builds the views of release 1.1 and both sets of release
-1.3 as steps of their sign-off, and ``make signoff-earlier`` those of
-releases 1.0 and 1.2. Release 1.3 is signed off at both grades and
-released (run R13), so a receiving team takes release 1.3's views of the
-grade that it buys. Its pins, pads and die are release 1.1's.
+Releases 1.4 and 1.4.1 have their sets in the same way, in
+``build/r14/views`` and ``build/r14/grade_115/views``, and in
+``build/r141/views`` and ``build/r141/grade_115/views``. ``make signoff``
+builds both sets of both releases as steps of their sign-off, and ``make
+signoff-earlier`` those of releases 1.0 to 1.3. Release 1.3 is the released
+layout (run R13), so a receiving team takes release 1.3's views of the grade
+that it buys until release 1.4.1 is released. Its pins, pads and die are
+release 1.1's, and releases 1.4 and 1.4.1 keep them.
 
 ==========================  ========================================================
 File                        Content
@@ -546,3 +549,59 @@ The following were not checked:
 - Simultaneous switching of the output pads, with the inductance of package
   and bond wires.
 - ESD and latch-up beyond what the PDK's pad cells provide.
+
+9 Spare cells and metal-only changes
+====================================
+
+From release 1.4 on, the base layers hold 109 groups of spare cells, one in
+each square of about 206 um over the core that holds rows (Durgan-BDP
+Bottom-Detection Processor, section 22.1). Each group has the cells listed
+below, every input tied through its own tie cells and every output open. The cells carry dont_touch, stay out of the scan chains, and hold
+their flop in reset with its clock tied low.
+
+==========================  =====  ===================================
+Cell                        Count  Use in an ECO
+==========================  =====  ===================================
+``sg13g2_sdfrbpq_1``        1      register, with reset and scan
+``sg13g2_mux2_1``           1      multiplexer, AND-OR functions
+``sg13g2_xor2_1``           1      parity, comparison
+``sg13g2_and2_1``           1      gating, synchronous clear
+``sg13g2_or2_1``            1      gating
+``sg13g2_nand2_1``          2      logic, with the inverters
+``sg13g2_nor2_1``           2      logic, with the inverters
+``sg13g2_buf_1``            1      delay, repeater (input tied high)
+``sg13g2_inv_1``            2      polarity
+``sg13g2_tielo``            4      tie the other inputs, 6 loads each
+``sg13g2_tiehi``            1      ties the buffer, 7 loads free
+==========================  =====  ===================================
+
+A group is named after its square, column and row from the south-west
+corner: ``spare_CC_RR``, with cells ``spare_CC_RR_KIND_N`` (for example
+``spare_05_06_and2_0``) and tie-low nets ``spare_CC_RR_low_K``. The spare
+stage writes a table of the groups with each square's centre and the
+group's centre (``build/r14/flow/spares/spares.rpt``), and the DEF places
+every cell. The 12 squares over the turned history banks of the west and
+east pods hold no group. Ten registers, in lane 1's divider at the gap
+between the east pods, lie 150 to 185 um from a group.
+
+A metal-only change on release 1.4 may use any spare cell. Its inputs are
+taken off their tie-low net, its output is wired in, and nothing but
+Metal1 to Metal4 and Via1 to Via3 changes. Release 1.4.1 is such a change.
+Of the masks, it changes the seven below and no other, which the
+comparison of its GDS with release 1.4's shows layer by layer, fill
+included.
+
+=================  ==============  ====================================
+Mask               GDS layer       Change from release 1.4
+=================  ==============  ====================================
+Metal1             8/0             wiring
+Via1               19/0            cuts
+Metal2             10/0, 10/22     wiring and fill
+Via2               29/0            cuts
+Metal3             30/0, 30/22     wiring and fill
+Via3               49/0            cuts
+Metal4             50/0, 50/22     wiring and fill
+=================  ==============  ====================================
+
+Release 1.4.1 uses 11 of the tie-high cells and 4 of the AND gates, listed
+in its move table (``build/r141/flow/moves.txt``).

@@ -107,6 +107,16 @@ Output delay, maximum and minimum          -3.3 ns   -3.305 ns
 Bits that change at one edge may settle in different core cycles, so the
 host must read a group of bits twice or take each bit alone.
 
+A core reset clears the pins at a core edge as well. The synchronized reset
+falls at the second rising edge of ``core_clk`` after ``rst_core_n`` falls
+(E0), and the pins clear at the edge after it (E1), the edge at which the
+frame outputs clear, within the settle and hold times of the table. This
+holds from release 1.4.1 on. In releases 1.0 to 1.4 the registers clear
+through their asynchronous reset, and the pins fall on an untimed path
+13.6 to 16.8 ns after E0 at the slow corner and 4.8 to 5.9 ns after it at
+the fast corner (release 1.4, 125 MHz, sign-off's parasitics), so a host
+must ignore the pins for 17 ns after E0 there.
+
 1.4 Board
 ---------
 

@@ -1388,3 +1388,221 @@ balanced scan chains. The ``out_clk`` divider, its delay cell and its buffer
 keep release 1.2's cells and release 1.1's sites. Detailed routing ends
 with no router marker, and global routing within the flow's limit of five
 congested gcells.
+
+22 Releases 1.4 and 1.4.1
+=========================
+
+Release 1.4 is release 1.3 with groups of spare cells in its base layers
+and no change of function. Release 1.4.1 is the first metal-only ECO on
+release 1.4. It uses only cells already in release 1.4, changes only
+Metal1 to Metal4 and Via1 to Via3, and makes the status, observation and
+BIST pins change at a core reset only on timed paths. Both are signed off at
+125 MHz against the locked limits ``bdp_chip_125`` and at 115 MHz against
+``bdp_chip``, with release 1.3's goals and margins (sections 21.5 and
+21.6). The figures of this section come from the trial layouts of run R14.
+
+22.1 Spare groups
+-----------------
+
+A group holds the kinds of cell that the ECO of release 1.1 used. Its 507
+cells were 36 flip-flops with reset, 60 inverters, 75 NAND and 64 NOR
+gates of two to four inputs, 29 AND and OR gates, 179 AND-OR and OR-AND
+gates, 13 XOR and XNOR gates and 51 tie cells. A complex gate is rebuilt
+from a multiplexer or from a NAND or NOR gate with an inverter, so the
+group carries two of each of those. The flop is the kit's scan flop with
+reset, so that it can join a chain, and one flop among 12 gates and flops
+matches the ECO's 36 of 456. The table gives one group.
+
+====================  =====  ==========  ====================================
+Cell                  Count  Area (um2)  Inputs
+====================  =====  ==========  ====================================
+``sg13g2_sdfrbpq_1``      1       63.50  D, SCD, SCE, CLK, RESET_B tied low
+``sg13g2_mux2_1``         1       18.14  A0, A1, S tied low
+``sg13g2_xor2_1``         1       14.52  tied low
+``sg13g2_and2_1``         1        9.07  tied low
+``sg13g2_or2_1``          1        9.07  tied low
+``sg13g2_nand2_1``        2       14.52  tied low
+``sg13g2_nor2_1``         2       14.52  tied low
+``sg13g2_buf_1``          1        7.26  tied high
+``sg13g2_inv_1``          2       10.89  tied low
+``sg13g2_tielo``          4       29.03  drive the other 24 inputs, 6 each
+``sg13g2_tiehi``          1        7.26  drives the buffer, 7 loads free
+Group                    17      197.78
+====================  =====  ==========  ====================================
+
+Outputs are left open. The kit's fanout limit of 8 binds the tie cells, so
+each tie-low cell takes at most 7 inputs and keeps a load free. The
+tie-high cell drives the buffer's input, so that it is never a cell without
+connections, which netlist tools may drop or count as absent, and keeps 7
+loads for the tie-offs of an ECO. The
+spares carry dont_touch, stay out of the scan chains and are never
+repaired or removed.
+
+The core (2,262 x 2,260 um) is cut into 11 x 11 squares of 205.7 x
+205.5 um, and each square's group goes to the free space nearest its
+centre, so a register lies within half a square's diagonal, 145.5 um, of
+its own square's group where that group stands at the centre. The squares
+are placed by this rule alone. The 12 squares over the turned banks of the
+west and east pods hold no rows and take no group. A cell may take only
+fill space that keeps 0.48 um clear of routed Metal1 and of the vias on
+it, and each of its pins needs a gap of 0.9 um in the routed Metal2 above
+it, where the router can drop a via. In a crowded square the group may
+spread to 40 um from its flop, then move into the squares around, and last
+spread to 80 um.
+
+==========================================  ====================
+Figure (run R14)                            Value
+==========================================  ====================
+Groups                                      109 of 121 squares
+Cells                                       1,853
+Area                                        21,557 um2, 2.5%
+Fill cells taken out and placed again       2,107 and 1,768
+Tie nets routed                             545
+Group's spread, cell to centre              98.7 um at most
+Registers beyond 150 um of a group          10 of 7,848
+Farthest register from a group              184.5 um
+==========================================  ====================
+
+The 10 registers beyond 150 um sit in lane 1's divider at the gap between
+the east pods, where routed Metal2 over the fill leaves no place for a
+compact group. The area share lies within the 1% to 3% of the plan.
+
+22.2 Release 1.4's layout
+-------------------------
+
+The groups go into release 1.3's routed database as a full-layer change.
+Fill is taken out only under a group and placed again in the rest of each
+removed fill cell's span. The tie nets are routed on Metal1 to Metal4 in a
+session where every other net is special wiring of its own shapes, and
+their wiring is spliced into release 1.3's DEF, so every release 1.3 wire
+stays as it was and release 1.3's timing holds. The frozen check against
+release 1.3's DEF keeps the placement, pins, pin order and outline, with the
+groups and the replaced fill cells listed as exceptions. The goals are
+release 1.3's, with the spares counted: 49,000 placed cells, 903,100 um2
+and 150.20 mW at 115 MHz. The margins are those of section 21.6 at both
+grades.
+
+22.3 The fix
+------------
+
+The twelve registers that drive ``status[4:0]``, ``obs[4:0]``,
+``bist_done`` and ``bist_fail`` cleared through their asynchronous reset
+from the synchronized core reset, which falls at a core edge E0. The path
+through the reset tree and the clear arc to the pad is not timed. In
+release 1.4.1 the registers clear through their data input at E1, the edge
+after E0, the same edge at which the frame outputs clear since release 1.1.
+Each change of the pins at a reset is then launched by a core edge on a
+timed path. The table gives each register's sources (after the ECO patch of
+release 1.1) and what the change needs.
+
+=============  ==========================================  =================  =============
+Register       Next state from                              Clear of sources   Change
+=============  ==========================================  =================  =============
+``status[0]``  ping busy (sequencer phases)                 at E1              reset tied, AND
+``status[1]``  detection ready                              at E0              reset tied
+``status[2]``  overrun flag                                 at E0              reset tied
+``status[3]``  ping error or stray flag                     at E0              reset tied
+``status[4]``  FIFO overflow flag                           at E0              reset tied
+``obs[4]``     detection phase (select 0)                   at E1              reset tied, AND
+``obs[3]``     0 (select 0, two lanes)                      constant           reset tied
+``obs[2]``     0 (select 0, two lanes)                      constant           reset tied
+``obs[1]``     lane 1 busy (select 0)                       at E1              reset tied, AND
+``obs[0]``     lane 0 busy (select 0)                       at E1              reset tied, AND
+``bist_done``  BIST done                                    at E0              reset tied
+``bist_fail``  BIST fail                                    at E0              reset tied
+=============  ==========================================  =================  =============
+
+The observation select clears at E0, so every ``obs`` bit takes its select-0
+source at E1. Sources that clear at E0 (asynchronously) give the reset value
+at E1 and while the reset is held, so tying the register's reset pin high is
+the whole change. Sources with a synchronous clear still hold their old value
+at E1, and those four registers take a two-input AND of their old data input
+and the core reset from a spare group. At four lanes ``obs[3:2]`` would carry
+lane busy bits as well, and the RTL clears ``obs`` up to the lane count.
+
+After the fix the pins change at a reset only at E1, through the registers'
+clock-to-output. They settle within 11.3 ns of E1 at 125 MHz and 12.0 ns at
+115 MHz, and hold their old value for 3.3 ns and 3.305 ns after it, as at any
+other edge (section 21.2). Sign-off times these paths with the status pins'
+port budgets. The core reset now also reaches the four AND gates as data, on
+a core-clock path that sign-off times.
+
+22.4 Metal-only rules
+---------------------
+
+Release 1.4.1 starts from release 1.4's routed DEF. No cell is added,
+removed, moved or resized, and fill is never removed or placed again. Each
+of the twelve registers keeps its cell and site, and its reset pin moves to
+the output of the nearest spare tie-high cell with a load to spare. The
+four gated registers take the nearest unused spare AND, whose inputs leave
+their tie-low nets for the register's old data net and its old reset net,
+a buffered copy of the core reset synchronizer's output.
+
+The touched nets are routed on Metal1 to Metal4 in a session where every
+other net is special wiring of its own shapes, and their wiring is spliced
+into release 1.4's DEF. A net that only lost pins keeps its wiring with the
+dead branches cut, never on Via4 and up. A net that lost one pin and gained
+another keeps its wiring too, and the new pin is reached by a branch routed
+to a piece of its Metal2 to Metal4 wiring, since several of these nets run
+on Metal5. Shapes on Via4 and up of every touched net must come out
+unchanged, which the routing session and the splice both check.
+
+The masks that may change are Metal1 to Metal4 and Via1 to Via3. The base
+layers and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are held.
+Sign-off's frozen check against release 1.4 keeps the base layers, pins,
+pin order and outline and holds the six upper layers. Metal fill is added to
+the GDS after the database, so an own check compares the GDS of releases
+1.4 and 1.4.1 layer by layer, fill and labels included, and fails on any
+difference outside the seven masks.
+
+The count of rerouted nets is bounded by what the change touches. Each
+register's old reset net and its tie-high net make at most 12 and 12 nets.
+Each gated register adds its old data net, the AND's output net and the
+one or two tie-low nets of the AND's inputs, at most 4 nets for each of 4
+registers. The bound is therefore 40 nets, with cells added, removed, moved
+and resized at 0.
+
+22.5 Tests
+----------
+
+The fault shows only with routed delays, and the tests judge each release
+by what it is meant to do at a reset.
+
+- **Reset paths on the routed layout.** With the flops' clear arcs timed on
+  sign-off's slow SPEF, every path from the core reset synchronizer's last
+  stage to the twelve pins is reported with its arrival after the core edge
+  that launches it. Release 1.4 has such a path to each of the twelve pins,
+  arriving 13.6 to 16.8 ns after the edge against a settle window that ends
+  at 11.3 ns (125 MHz), and the check must fail on it. Release 1.4.1 must
+  have none, at both grades.
+- **Reset runs with routed delays.** The bench's reset run on the final
+  netlist with each corner's SDF. Releases 1.3 and 1.4 keep the window of
+  5.0 to 7.5 ns (fast) and 12.0 to 17.0 ns (slow) after an edge for a falling
+  pin during a reset. Release 1.4.1 runs without it at both corners and
+  grades and must pass. Release 1.4's run without the window must fail. The
+  bench takes a change as launched by any of the last three core edges, so
+  at 125 MHz and the slow corner a clear that arrives 13.6 to 16.8 ns after
+  its edge lands inside the next edge's window of 4.0 to 11.3 ns and passes.
+  The run fails at the fast corner, where the clears arrive between two
+  edges' windows.
+- **Cycle-exact bench test.** The run ``+test=reset_edge`` asserts five core
+  resets in mid-traffic, with the twelve pins set in different ways, and
+  requires the pins and the frame outputs to be 0 from the same core edge.
+  Release 1.4's RTL fails it by one edge, and release 1.4.1's passes.
+- **Equivalence.** Sign-off proves release 1.4.1's routed netlist equal to
+  the synthesis of its RTL, register by register, in functional mode.
+- **GDS comparison.** Planted changes on Metal5, TopMetal1 fill, Activ, a
+  layer outside the kit's list, a Via4 cut, labels in the top cell and in a
+  library cell and Metal1 inside a library cell must each fail the
+  comparison, and a change on Metal2 must pass.
+
+22.6 Goals and margins
+----------------------
+
+Both releases keep the goals of section 21.5 with the spares counted and the
+margins of section 21.6 at each grade. Release 1.4.1's frozen check adds
+cells added, removed, moved and resized at 0 and at most 40 rerouted nets.
+Routing ends with no router marker. If a bound or the held layers are
+missed after three well-founded attempts, the miss is listed with its best
+figure and cause, release 1.3 stays current, and its two-grade sign-off and
+own checks return to make signoff.
