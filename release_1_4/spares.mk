@@ -11,7 +11,7 @@ R14_WORK := $(R14_FLOW)/spares
 include release_1_4/config.mk
 
 R14_SCRIPTS  := release_1_4/flow/spares.tcl release_1_4/flow/held_wires.tcl release_1_4/flow/route_held.tcl \
-                release_1_4/flow/check_held.tcl release_1_4/flow/finish.tcl scripts/def_splice.py
+                release_1_4/flow/check_held.tcl release_1_4/flow/finish.tcl release_1_3/flow/extract.tcl scripts/def_splice.py
 R14_SETTINGS  = pitch=$(SPARE_PITCH) span=$(SPARE_GROUP_SPAN) group=$(SPARE_GROUP) fanout=$(SPARE_TIE_FANOUT) margin=$(SPARE_WIRE_MARGIN) access=$(SPARE_PIN_ACCESS) high=$(SPARE_HIGH_LOAD) \
                 layers=$(HELD_LAYERS) threads=$(THREADS)
 
@@ -48,6 +48,8 @@ $(R14_LAST).odb: $(R14_LAST).stamp
 	FINISH_DEF=$(R14_FLOW)/final.def FINISH_KEEP="spare_*" FINISH_DB=$(R14_LAST).odb.new FINISH_NETLIST=$(R14_FLOW)/final.v \
 	    $(PNR) -log $(R14_FLOW)/finish.log release_1_4/flow/finish.tcl > $(R14_FLOW)/finish.out 2>&1 \
 	    || { grep -E 'ERROR|^Error' $(R14_FLOW)/finish.out | tail -20; exit 1; }
+	EXTRACT_DEF=$(R14_FLOW)/final.def EXTRACT_SPEF=$(R14_FLOW)/final.spef $(VIEWER) -log $(R14_FLOW)/extract.log \
+	    release_1_3/flow/extract.tcl > $(R14_FLOW)/extract.out 2>&1 || { tail -20 $(R14_FLOW)/extract.out; exit 1; }
 	cp $(R13_OUT)/flow/scan_chains.rpt $(R14_FLOW)/scan_chains.rpt
 	cp $(R14_FLOW)/final.def $(R14_LAST).def
 	mv $(R14_LAST).odb.new $@

@@ -10,7 +10,7 @@ R141_BASE     := build/r14/flow/13_spares
 R141_BASE_DEF := build/r14/flow/final.def
 
 R141_SCRIPTS  := release_1_4_1/flow/eco_edit.tcl release_1_4/flow/held_wires.tcl release_1_4/flow/route_held.tcl \
-                 release_1_4/flow/check_held.tcl release_1_4/flow/finish.tcl scripts/def_splice.py scripts/layout_map.py
+                 release_1_4/flow/check_held.tcl release_1_4/flow/finish.tcl release_1_3/flow/extract.tcl scripts/def_splice.py scripts/layout_map.py
 R141_SETTINGS  = reset=$(R141_RESET_SOURCE) threads=$(THREADS)
 
 # Output of the core reset synchronizer, which the gated registers' old
@@ -62,6 +62,8 @@ $(R141_LAST).odb: $(R141_LAST).stamp
 	FINISH_DEF=$(R141_FLOW)/final.def FINISH_KEEP="spare_*" FINISH_DB=$(R141_LAST).odb.new FINISH_NETLIST=$(R141_FLOW)/final.v \
 	    $(PNR) -log $(R141_FLOW)/finish.log release_1_4/flow/finish.tcl > $(R141_FLOW)/finish.out 2>&1 \
 	    || { grep -E 'ERROR|^Error' $(R141_FLOW)/finish.out | tail -20; exit 1; }
+	EXTRACT_DEF=$(R141_FLOW)/final.def EXTRACT_SPEF=$(R141_FLOW)/final.spef $(VIEWER) -log $(R141_FLOW)/extract.log \
+	    release_1_3/flow/extract.tcl > $(R141_FLOW)/extract.out 2>&1 || { tail -20 $(R141_FLOW)/extract.out; exit 1; }
 	cp $(dir $(R141_BASE))scan_chains.rpt $(R141_FLOW)/scan_chains.rpt
 	cat $(R141_WORK)/route_nets.txt $(R141_WORK)/prune_nets.txt $(R141_WORK)/extend_nets.txt > $(R141_WORK)/touched_nets.txt
 	python3 scripts/layout_map.py --def $(R141_FLOW)/final.def --lef $(SC_LEF) $(IO_LEFS) $(MACRO_LEFS) \

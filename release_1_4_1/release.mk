@@ -23,7 +23,7 @@ LAYOUT_DESIGN_125 := release_1_4_1/design_125.json
 LAYOUT_NAME_115   := bdp_chip-r141
 LAYOUT_CONFIG_115 := signoff/bdp_chip_r141.toml
 LAYOUT_DESIGN_115 := release_1_4_1/design.json
-LAYOUT_CHECK_ROOT := $(ECO141_SRC)/
+LAYOUT_CHECK_ROOT := build/eco141/src/
 
 # The twelve pins change at a core reset only at the core edge after it, so
 # the reset runs with routed delays keep no window of their own for a reset

@@ -247,6 +247,17 @@ proc prune_items {net items cut_name {keep {}}} {
     if {[llength $others] > 1} {
       continue
     }
+    # A branch is cut back to its held shapes and no further, so that a
+    # held via or Metal5 hop inside a dead branch stays joined to the net
+    set held_here 0
+    foreach position [dict get $at_node $node] {
+      if {[item_held [lindex $items [lindex $edges $position 1]]]} {
+        set held_here 1
+      }
+    }
+    if {$held_here} {
+      continue
+    }
     foreach position [dict get $at_node $node] {
       lset alive $position 0
     }
