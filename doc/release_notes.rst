@@ -11,7 +11,8 @@ Release 1.3 runs at 125 MHz, and its layout is also signed off at 115 MHz,
 the speed of the earlier releases. The chip holds 14 SRAM macros and about
 46,000 placed standard cells inside a 96-pad ring. It has had the four
 releases below, each signed off by the run named. Release 1.3 is the
-current release, and releases 1.0 to 1.2 stay signed off.
+current release, and releases 1.0 to 1.2 stay signed off. Releases 1.4 and
+1.4.1 (section 2) are signed off in development runs and not yet released.
 
 =======  =======  =====  ==============================================================================
 Release  Commit   Run    Content
@@ -23,7 +24,7 @@ Release  Commit   Run    Content
 =======  =======  =====  ==============================================================================
 
 ``make signoff`` rebuilds all three releases from a clean checkout, as
-section 7 describes. Run R11 (run record R11) is ``make signoff
+section 8 describes. Run R11 (run record R11) is ``make signoff
 SIGNOFF_FLAGS=--record`` on a fresh clone of commit 9e9283f with an empty
 build folder and 8 threads. It
 rebuilt release 1.0's layout and the release 1.1 ECO with the DEF digests of
@@ -51,10 +52,105 @@ The other runs behind these notes are the following:
 - R07 repeated R06 with the memory BIST on routed delays.
 - R06 (commit 50b9088) is release 1.0's sign-off and release run.
 
-2 Release 1.3
-=============
+2 Releases 1.4 and 1.4.1
+========================
+
+Release 1.4 is release 1.3 with spare-cell groups in its base layers, and
+release 1.4.1 the first metal-only ECO on it (specification 22). Both are
+signed off at 125 and 115 MHz in the development runs of run R14, and wait
+for their release run, ``make signoff`` once from a fresh clone of one
+commit followed by ``signoff run --release`` on their four configurations.
+Until then release 1.3 stays the current release.
 
 2.1 Release data
+----------------
+
+The releases are identified as follows.
+
+=========  ==============================================================================
+Item       Value
+=========  ==============================================================================
+Versions   1.4 and 1.4.1
+Commit     6b5c1d4 (release 1.4.1's runs), 4f6b9be (release 1.4's sign-off, on the same DEF); release 1.4.1's RTL is release 1.1's with ``eco/rtl_1_4_1.patch``
+Run        R14: development runs in one working tree at 8 threads, not from a fresh clone
+Verdicts   ``SIGNOFF PASS bdp_chip_125-r14: 30 passed``, ``SIGNOFF PASS bdp_chip-r14: 30 passed``, ``SIGNOFF PASS bdp_chip_125-r141: 30 passed`` and ``SIGNOFF PASS bdp_chip-r141: 30 passed``
+=========  ==============================================================================
+
+2.2 Changes
+-----------
+
+- **Release 1.4.** 109 groups of 17 spare cells (a scan flop with reset, a
+  multiplexer, an XOR, AND, OR, two NAND, two NOR, a buffer and two
+  inverters, with four tie-low and one tie-high cell) stand in release 1.3's
+  fill space, one in each 206 um square of the core that holds rows. They
+  went into release 1.3's routed database: fill was taken out only under a
+  group, the tie nets were routed with every release 1.3 wire held, and no
+  release 1.3 cell moved. The spares take 1,853 cells and 21,557 um2 (2.5%).
+- **Release 1.4.1.** The twelve registers of ``status``, ``obs``,
+  ``bist_done`` and ``bist_fail`` clear at the core edge after the
+  synchronized reset falls, through their data input, where they cleared
+  through their reset pin before. Their reset pins are tied to spare
+  tie-high cells, and ``status[0]``, ``obs[4]``, ``obs[1]`` and ``obs[0]``
+  take a spare AND of their old data and the core reset. 32 nets changed,
+  on Metal1 to Metal4 only. No cell was added, removed, moved or resized.
+- A new bench run, ``+test=reset_edge``, checks that the twelve pins clear
+  at the frame outputs' edge, in release 1.4.1's own test patch.
+
+2.3 Targets
+-----------
+
+The table gives both releases at both grades (specification 22.6) with the
+figures of run R14. Slack is sign-off's, one corner at a time.
+
+==============================  ===================  ==================  ==================  ==================
+Target                          Bound (125 / 115)    1.4 at 125 MHz      1.4.1 at 125 MHz    1.4.1 at 115 MHz
+==============================  ===================  ==================  ==================  ==================
+Placed cells                    49,000               47,439              47,439              47,439
+Cell area                       903,100 um2          878,663 um2         878,663 um2         878,663 um2
+Power, virus detection phase    -- / 150.20 mW       159.61 mW           159.61 mW           147.22 mW
+Setup, func and bist, slow      +0.05 / +0.745 ns    +0.106 ns           +0.104 ns           +0.804 ns
+Hold, every mode and corner     +0.05 ns             +0.063 ns           +0.062 ns           +0.062 ns
+Cells added, removed, moved     0 (1.4.1)            --                  0, 0, 0             0, 0, 0
+Rerouted nets                   40 (1.4.1)           --                  32                  32
+==============================  ===================  ==================  ==================  ==================
+
+Release 1.4 at 115 MHz reads +0.806 ns of setup, +0.063 ns of hold and
+147.22 mW. Every bound is met.
+
+2.4 State
+---------
+
+Releases 1.4 and 1.4.1 are not released. Their release run and the known
+weaknesses of section 11.1 that they carry over from release 1.3 remain,
+and run record R14 lists what was not run.
+
+2.5 Layout
+----------
+
+The first picture shows release 1.4 with its spare groups (green squares
+mark each group's flop), and the second release 1.4.1's touched nets in
+yellow with the spare cells that it uses.
+
+.. image:: images/bdp_chip_1_4_spares.png
+   :alt: Release 1.4 with its spare groups
+
+.. image:: images/bdp_chip_1_4_1_eco.png
+   :alt: Nets that release 1.4.1 changes
+
+The IR maps give release 1.4's static drop at 1.25 times the virus power at
+125 MHz on each rail (1.079% on VDD and 0.856% on VSS, run R14). Release
+1.4.1 changes no supply wiring and reads the same.
+
+.. image:: images/ir_1_4_VDD.png
+   :alt: Static drop on VDD of release 1.4 at 125 MHz
+
+.. image:: images/ir_1_4_VSS.png
+   :alt: Static drop on VSS of release 1.4 at 125 MHz
+
+3 Release 1.3
+=============
+
+3.1 Release data
 ----------------
 
 The release is identified as follows.
@@ -68,7 +164,7 @@ Run      R13: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an
 Verdict  ``SIGNOFF PASS bdp_chip_125-r13: 29 passed`` and ``SIGNOFF PASS bdp_chip-r13: 29 passed`` in ``make signoff``, which passed every step, and in the release runs ``SIGNOFF PASS bdp_chip_125-r13: 30 passed`` and ``SIGNOFF PASS bdp_chip-r13: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record compared (21 of 21 each)
 =======  ================================================================================
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Release 1.3 is the 125 MHz grade of release 1.1's function, laid out anew
@@ -94,7 +190,7 @@ the pinout do not change.
   chain, so the chains stay balanced with release 1.3's netlist.
 - Synthesis runs at 8.0 ns. No RTL change and no pipeline flop was needed.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The table gives release 1.3's targets (specification 21.5 and 21.6) at both
@@ -124,19 +220,19 @@ Every bound is met. Against release 1.2 (run R11) the layout holds 923
 fewer cells, 5,492 um2 less area and 0.67 mW less power at 115 MHz. At
 125 MHz release 1.2's own layout reads -0.174 ns of setup (run R12).
 
-2.4 State
+3.4 State
 ---------
 
 Release 1.3 is the current release. Nothing of specification 21 stays
 listed, and the pending list is empty. Its own checks at both grades are
 given in run record R13, section 4, and its known weaknesses in section
-10.1.
+11.1.
 
-2.5 Layout
+3.5 Layout
 ----------
 
 The map shows the routed layout of release 1.3 (run R13), drawn as in
-section 3.6, and the second picture its clock tree alone.
+section 4.6, and the second picture its clock tree alone.
 
 .. image:: images/bdp_chip_1_3_map.png
    :alt: Routed layout of release 1.3 with its clock tree
@@ -144,10 +240,10 @@ section 3.6, and the second picture its clock tree alone.
 .. image:: images/bdp_chip_1_3_clock.png
    :alt: Clock tree of release 1.3
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release data
+4.1 Release data
 ----------------
 
 The release is identified as follows.
@@ -161,7 +257,7 @@ Run      R11: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an
 Verdict  ``SIGNOFF PASS bdp_chip-r12: 29 passed`` in ``make signoff``, and in the release run ``SIGNOFF PASS bdp_chip-r12: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record compared (21 of 21)
 =======  ================================================================================
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Release 1.2 is a new layout of release 1.1's function on release 1.0's die,
@@ -204,7 +300,7 @@ bdp_chip build tools, section 7, and in specification 20.7.
 - The ``out_clk`` divider and its buffer keep release 1.1's sites and cells,
   and the buffer's pad net is held from repairs.
 
-3.3 Targets
+4.3 Targets
 -----------
 
 The table gives release 1.2's targets (specification 20.5 and 20.6) beside
@@ -234,7 +330,7 @@ the second routing of congested nets. It read 151.06 mW, insertion to
 1.25 times the virus power, all missed. Run R11 records the trials between
 (section 1 of its record).
 
-3.4 State
+4.4 State
 ---------
 
 Release 1.2 is the current release. Nothing of specification 20 stays
@@ -243,9 +339,9 @@ run's cell count (``make report-cells``) stopped on two messages of the last
 stage's setup repair that it did not read. Commit 982e47a reads them, and
 the count then ran on the run's build (run record R11, sections 2 and 7).
 Release 1.2's own checks are given in run record R11, section 5. Its known
-weaknesses are listed in section 10.
+weaknesses are listed in section 11.
 
-3.5 Checks in CI
+4.5 Checks in CI
 ----------------
 
 ``make ci`` (the test command, run by ``.ci/run``) passed on a clean clone
@@ -270,7 +366,7 @@ Early sign-off on release 1.2's placed DEF                      lock, constraine
 Release 1.2's floorplan and scan targets                        6 of 6 met, and the planted faults are found
 ==============================================================  ==========================================================================================
 
-3.6 Layout
+4.6 Layout
 ----------
 
 The map shows the routed layout of release 1.2 (run R11). The four pods of
@@ -304,10 +400,10 @@ Picture                                     Content
 .. _bdp_chip_clock.png: images/bdp_chip_clock.png
 .. _bdp_chip_routed.png: images/bdp_chip_routed.png
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release data
+5.1 Release data
 ----------------
 
 The release is identified as follows.
@@ -321,7 +417,7 @@ Run      R08: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an
 Verdict  ``SIGNOFF PASS bdp_chip-eco: 31 passed; not applicable: rebuilt, levels, faults``, with the record compared (21 of 21)
 =======  ================================================================================
 
-4.2 Changes
+5.2 Changes
 -----------
 
 Release 1.1 is a functional ECO on release 1.0's routed database
@@ -345,16 +441,16 @@ two registers and the dead cones), moved none, and rerouted 3,808 nets.
 Pins, outline and every other release cell are unchanged, which the
 sign-off's frozen check holds against release 1.0's DEF.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 Review finding E2 stays listed for release 1.1 (the functional mask nets,
-which neither BIST nor scan tests), with the known weaknesses of section 10.
+which neither BIST nor scan tests), with the known weaknesses of section 11.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release data
+6.1 Release data
 ----------------
 
 The release is identified as follows.
@@ -371,7 +467,7 @@ Verdict  ``SIGNOFF PASS bdp_chip: 30 passed; not applicable: frozen, rebuilt, le
 The release run passed again on the build of R07 (commit 2d283cd, the same
 layout) on 2026-12-24, with the same verdict and the record compared.
 
-5.2 RTL freeze
+6.2 RTL freeze
 --------------
 
 The RTL is frozen at commit a18422f. From then on coverage runs in CI, and
@@ -395,7 +491,7 @@ netlist. A second March C- pass with a checkerboard background (commits
 b6a3f40 and b42b5ff, specification 12) finds it, and a BIST run grows from
 5,120 to 10,240 operation cycles.
 
-5.3 Signed-off checks
+6.3 Signed-off checks
 ---------------------
 
 Release 1.0 was signed off on the sign-off command's checks of function
@@ -409,19 +505,19 @@ I/O cell. The extra activity bench does not count at a release, so the
 mutant check passed with seven survivors, among them the three that only
 that bench kills.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The following stay listed for release 1.0:
 
-- The known weaknesses of section 10, among them review findings D3, D4 and
+- The known weaknesses of section 11, among them review findings D3, D4 and
   D5 on the frozen RTL (closed in release 1.1), the limits of the BIST runs
   with delays, the four mutants that no test kills and one congested gcell
   accepted in global routing.
 - The checks that were not done, as Durgan-BDP Integration Notes, section 8
   lists them (dynamic drop, corner power, simultaneous switching, ESD).
 
-6 Targets of releases 1.0 and 1.1
+7 Targets of releases 1.0 and 1.1
 =================================
 
 The table gives each target of the specification against its figure in run
@@ -530,7 +626,7 @@ parasitics.
      - 961 added, 1,124 removed, 0 moved, 3,808 nets rerouted
      - met
 
-7 Sign-off
+8 Sign-off
 ==========
 
 ``make signoff`` rebuilds release 1.0's layout from a clean checkout to the
@@ -584,7 +680,7 @@ below are taken from the logs of R11.
    figures: ... cell_area_um2=8.626e+05 wire_length_um=4.2854e+06 power_mw=147.88 period_ns=8.695 setup_slack_ns=0.52104 hold_slack_ns=0.060297 ...
    SIGNOFF PASS bdp_chip-r12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-8 Own checks
+9 Own checks
 ============
 
 The project's own checks ran in the same ``make signoff`` and all passed on
@@ -666,11 +762,11 @@ Release 1.2's own checks are given in run record R11, section 5.
      - --
      - equivalent (scan_en and test_mode held at 0)
 
-9 IR drop
-=========
+10 IR drop
+==========
 
-9.1 Release 1.0 against the first routed layout
------------------------------------------------
+10.1 Release 1.0 against the first routed layout
+------------------------------------------------
 
 The maps of this section are drawn by ``scripts/ir_map.py`` at 1.25 times
 the sign-off power, on one colour scale from no drop (blue) to 2% (red).
@@ -711,8 +807,8 @@ over 1, 1.5 or 2%.
 .. |ir_before_VSS| image:: images/ir_before_VSS.png
 .. |ir_after_VSS| image:: images/ir_after_VSS.png
 
-9.2 Release 1.1
----------------
+10.2 Release 1.1
+----------------
 
 Release 1.1 (R08) on the same scale moves the worst drop by 0.07 mV on VDD
 (12.39 mV, 1.032%, the same instance) and by 0.10 mV on VSS (10.35 mV,
@@ -730,8 +826,8 @@ the mean drop rises by 0.02 mV on each rail (``report-ir-change``).
 .. |ir_1_1_VDD| image:: images/ir_1_1_VDD.png
 .. |ir_1_1_VSS| image:: images/ir_1_1_VSS.png
 
-9.3 Release 1.2
----------------
+10.3 Release 1.2
+----------------
 
 Release 1.2 (R11) on the same scale lowers the worst drop to 12.19 mV
 (1.016%) on VDD and 10.01 mV (0.834%) on VSS, under release 1.1's bounds.
@@ -754,8 +850,8 @@ take.
 .. |ir_1_2_VDD| image:: images/ir_1_2_VDD.png
 .. |ir_1_2_VSS| image:: images/ir_1_2_VSS.png
 
-9.4 Release 1.3
----------------
+10.4 Release 1.3
+----------------
 
 Release 1.3 (R13) on the same scale reads 11.93 mV (0.994%) on VDD and
 9.47 mV (0.789%) on VSS at 115 MHz, under release 1.2's bounds and -0.26
@@ -783,13 +879,13 @@ stacks stay at two columns.
 .. |ir_1_3_115_VDD| image:: images/ir_1_3_115_VDD.png
 .. |ir_1_3_115_VSS| image:: images/ir_1_3_115_VSS.png
 
-10 Known weaknesses
+11 Known weaknesses
 ===================
 
 The weaknesses below are known. Those that name a release are given
 first, newest release first.
 
-10.1 Release 1.3
+11.1 Release 1.3
 ----------------
 
 These weaknesses of release 1.3 stay listed.
@@ -803,7 +899,7 @@ These weaknesses of release 1.3 stay listed.
   the slow corner.
 - The core clock's skew is 0.372 ns in func and bist and 0.404 ns in shift
   and capture, where the receive and ring domains join the test clock. The
-  0.40 ns bound is read for func and bist, as in release 1.2; the mission's
+  0.40 ns bound is read for func and bist, as in release 1.2; the specification's
   limit is 0.6 ns.
 - Bank 9's read into the BIST collar uses 0.769 ns of the 0.76 ns budget
   and meets setup at +0.172 ns, since the macro's clock-to-output at its load
@@ -826,7 +922,7 @@ These weaknesses of release 1.3 stay listed.
   signoff`` again from a fresh clone of 2e2093f, into which 18a105d (the
   cell count's new message alone) was pulled before its checks began.
 
-10.2 Release 1.2
+11.2 Release 1.2
 ----------------
 
 - The setup slack at the slow corner is +0.521 ns against the bound of
@@ -847,7 +943,7 @@ These weaknesses of release 1.3 stay listed.
   gives every constant gate and macro pin its own and merged none when asked
   to share them, so the 326 tie cells that the analysis counted stay.
 
-10.3 Releases 1.0 and 1.1
+11.3 Releases 1.0 and 1.1
 -------------------------
 
 - Release 1.0 only, closed in release 1.1: the BIST's mask pins are tied
@@ -866,7 +962,7 @@ These weaknesses of release 1.3 stay listed.
 - The placed-design target check does not run on the ECO, whose routed DEF
   holds fill cells in the keep-outs. The routed target check does.
 
-10.4 Design, layout and timing
+11.4 Design, layout and timing
 ------------------------------
 
 - At the ``out_clk`` pin a phase is short of a core period by the output
@@ -894,7 +990,7 @@ These weaknesses of release 1.3 stay listed.
 - After a core reset alone the receive FIFO's flush can take up to 80
   receive clock cycles, which the specification states.
 
-10.5 Test benches
+11.5 Test benches
 -----------------
 
 - The chip bench runs on fault-free macro models, so a mutant that dropped

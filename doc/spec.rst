@@ -1541,7 +1541,8 @@ a buffered copy of the core reset synchronizer's output.
 The touched nets are routed on Metal1 to Metal4 in a session where every
 other net is special wiring of its own shapes, and their wiring is spliced
 into release 1.4's DEF. A net that only lost pins keeps its wiring with the
-dead branches cut, never on Via4 and up. A net that lost one pin and gained
+dead branches cut back to their first shape on Via4 or above, which stays
+joined to the net. A net that lost one pin and gained
 another keeps its wiring too, and the new pin is reached by a branch routed
 to a piece of its Metal2 to Metal4 wiring, since several of these nets run
 on Metal5. Shapes on Via4 and up of every touched net must come out

@@ -26,6 +26,7 @@ R10    GDS, sign-off   5cec8ec   0.55 [6]_   0.00        0.06       4 [5]_     0
 R11    GDS, sign-off   9e9283f   0.52 [6]_   0.00        0.06       5 [5]_     0      862,598 um2      release 1.2, all pass
 R12    partial         9230ab6   0.11 [7]_   0.00        0.06       1 [5]_     n/a    856,863 um2      release 1.3, 8.0 ns trials
 R13    GDS, sign-off   2e2093f   0.11 [7]_   0.00        0.06       1 [5]_     0      857,106 um2      release 1.3, both grades
+R14    GDS, sign-off   6b5c1d4   0.10 [8]_   0.00        0.06       0          0      878,663 um2      releases 1.4, 1.4.1
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
@@ -50,3 +51,7 @@ R13    GDS, sign-off   2e2093f   0.11 [7]_   0.00        0.06       1 [5]_     0
 .. [7] Release 1.3's sign-off slack at 125 MHz (+0.81 ns at 115 MHz); R12's
    row is attempt A by partial sign-off. In R13 releases 1.0 and 1.2 were
    rebuilt to R11's DEF digests and the release 1.1 ECO signed off again.
+.. [8] Release 1.4.1's sign-off slack at 125 MHz in development runs, not
+   from a clean checkout; release 1.4 reads +0.106 ns. The spare stage and
+   the ECO route only their own nets with every other wire held, so the
+   global router's congestion of release 1.3 stands unchanged.

@@ -75,6 +75,44 @@ bdp_chip-r13,setup_slack_ns,0.807588
 bdp_chip-r13,synth_cells,37401
 bdp_chip-r13,timed_endpoints,91580
 bdp_chip-r13,wire_length_um,4.24846e+06
+bdp_chip-r14,bench_detect_cycles,6206
+bdp_chip-r14,bench_lanes,2
+bdp_chip-r14,bench_virus_end_ns,825207
+bdp_chip-r14,bench_virus_start_ns,771240
+bdp_chip-r14,cell_area_um2,878663
+bdp_chip-r14,core_area_um2,5.11366e+06
+bdp_chip-r14,detect_cycles_at_4_lanes,3103
+bdp_chip-r14,die_area_um2,8.89232e+06
+bdp_chip-r14,excepted_endpoints,2972
+bdp_chip-r14,exceptions,32
+bdp_chip-r14,hold_slack_ns,0.06258
+bdp_chip-r14,max_delays_ns,86.085
+bdp_chip-r14,multicycles,1
+bdp_chip-r14,period_ns,8.695
+bdp_chip-r14,power_mw,147.22
+bdp_chip-r14,setup_slack_ns,0.806323
+bdp_chip-r14,synth_cells,37401
+bdp_chip-r14,timed_endpoints,91580
+bdp_chip-r14,wire_length_um,4.26159e+06
+bdp_chip-r141,bench_detect_cycles,6206
+bdp_chip-r141,bench_lanes,2
+bdp_chip-r141,bench_virus_end_ns,825207
+bdp_chip-r141,bench_virus_start_ns,771240
+bdp_chip-r141,cell_area_um2,878663
+bdp_chip-r141,core_area_um2,5.11366e+06
+bdp_chip-r141,detect_cycles_at_4_lanes,3103
+bdp_chip-r141,die_area_um2,8.89232e+06
+bdp_chip-r141,excepted_endpoints,2972
+bdp_chip-r141,exceptions,32
+bdp_chip-r141,hold_slack_ns,0.061944
+bdp_chip-r141,max_delays_ns,86.085
+bdp_chip-r141,multicycles,1
+bdp_chip-r141,period_ns,8.695
+bdp_chip-r141,power_mw,147.22
+bdp_chip-r141,setup_slack_ns,0.803692
+bdp_chip-r141,synth_cells,37489
+bdp_chip-r141,timed_endpoints,91544
+bdp_chip-r141,wire_length_um,4.26351e+06
 bdp_chip_125-r13,bench_detect_cycles,6206
 bdp_chip_125-r13,bench_lanes,2
 bdp_chip_125-r13,bench_virus_end_ns,820880
@@ -94,3 +132,41 @@ bdp_chip_125-r13,setup_slack_ns,0.107589
 bdp_chip_125-r13,synth_cells,37401
 bdp_chip_125-r13,timed_endpoints,91580
 bdp_chip_125-r13,wire_length_um,4.24846e+06
+bdp_chip_125-r14,bench_detect_cycles,6206
+bdp_chip_125-r14,bench_lanes,2
+bdp_chip_125-r14,bench_virus_end_ns,820880
+bdp_chip_125-r14,bench_virus_start_ns,771232
+bdp_chip_125-r14,cell_area_um2,878663
+bdp_chip_125-r14,core_area_um2,5.11366e+06
+bdp_chip_125-r14,detect_cycles_at_4_lanes,3103
+bdp_chip_125-r14,die_area_um2,8.89232e+06
+bdp_chip_125-r14,excepted_endpoints,2972
+bdp_chip_125-r14,exceptions,32
+bdp_chip_125-r14,hold_slack_ns,0.06258
+bdp_chip_125-r14,max_delays_ns,84
+bdp_chip_125-r14,multicycles,1
+bdp_chip_125-r14,period_ns,8
+bdp_chip_125-r14,power_mw,159.614
+bdp_chip_125-r14,setup_slack_ns,0.106324
+bdp_chip_125-r14,synth_cells,37401
+bdp_chip_125-r14,timed_endpoints,91580
+bdp_chip_125-r14,wire_length_um,4.26159e+06
+bdp_chip_125-r141,bench_detect_cycles,6206
+bdp_chip_125-r141,bench_lanes,2
+bdp_chip_125-r141,bench_virus_end_ns,820880
+bdp_chip_125-r141,bench_virus_start_ns,771232
+bdp_chip_125-r141,cell_area_um2,878663
+bdp_chip_125-r141,core_area_um2,5.11366e+06
+bdp_chip_125-r141,detect_cycles_at_4_lanes,3103
+bdp_chip_125-r141,die_area_um2,8.89232e+06
+bdp_chip_125-r141,excepted_endpoints,2972
+bdp_chip_125-r141,exceptions,32
+bdp_chip_125-r141,hold_slack_ns,0.061944
+bdp_chip_125-r141,max_delays_ns,84
+bdp_chip_125-r141,multicycles,1
+bdp_chip_125-r141,period_ns,8
+bdp_chip_125-r141,power_mw,159.615
+bdp_chip_125-r141,setup_slack_ns,0.103693
+bdp_chip_125-r141,synth_cells,37489
+bdp_chip_125-r141,timed_endpoints,91544
+bdp_chip_125-r141,wire_length_um,4.26351e+06

@@ -6,7 +6,10 @@ per ping. Release 1.3 runs at 125 MHz, and the same layout is signed off at
 115 MHz as a second grade. The chip holds 14 SRAM macros (twelve history
 banks and two tables) and about 46,000 placed standard cells at two detector
 lanes, inside a 96-pad ring. The layout is routed and streamed to a GDS with
-seal ring and fill.
+seal ring and fill. Release 1.4 adds spare-cell groups to the base layers,
+and release 1.4.1, the first metal-only ECO on it, makes the status pins
+clear at a core reset on timed paths. Both are signed off in development
+runs and wait for their release run.
 
 ![Routed layout of release 1.3 with its clock tree](doc/images/bdp_chip_1_3_map.png)
 
@@ -39,6 +42,32 @@ Each release's changes, the sign-off logs, the own checks, the IR maps and
 the known weaknesses are given in the
 [Durgan-BDP Release Notes](doc/release_notes.rst). The run records are in
 `runs/`, with the [run table](runs/index.rst).
+
+## Releases 1.4 and 1.4.1
+
+Release 1.4 is release 1.3 with 109 groups of 17 spare cells in its fill
+space (1,853 cells, 21,557 um2), every release 1.3 cell and wire in place.
+Release 1.4.1 ties the reset pins of the twelve status, observation and
+BIST registers to spare tie-high cells and puts four spare AND gates in
+front of data inputs, so that the pins clear at the core edge after the
+synchronized reset falls. It changes 32 nets on Metal1 to Metal4 and Via1
+to Via3 and no cell. The figures come from run R14
+([run record R14](runs/r14_releases_1_4_and_1_4_1.rst)), development runs
+with the scripts of commit 6b5c1d4 (release 1.4's sign-off at commit
+4f6b9be on the same DEF), not yet the release run.
+
+| Figure | 1.4 at 125 MHz | 1.4 at 115 MHz | 1.4.1 at 125 MHz | 1.4.1 at 115 MHz |
+|---|---|---|---|---|
+| Sign-off | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
+| Placed cells, cell area | 47,439, 878,663 um2 | same | 47,439, 878,663 um2 | same |
+| Power | 159.61 mW | 147.22 mW | 159.61 mW | 147.22 mW |
+| Setup, hold | +0.106, +0.063 ns | +0.806, +0.063 ns | +0.104, +0.062 ns | +0.804, +0.062 ns |
+| Cells added, removed, moved, resized | -- | -- | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Rerouted nets (at most 40) | -- | -- | 32 | 32 |
+
+Release 1.4.1's GDS differs from release 1.4's on Metal1 to Metal4 and
+Via1 to Via3 alone, fill included. Both releases meet release 1.3's goals
+and margins at both grades (specification 22.6).
 
 ## Targets
 
@@ -75,9 +104,10 @@ The main targets of the Makefile are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (run by `.ci/run`): release 1.0's lock, design and synthesis, the bench, mutant, coverage and activity checks of the patched sources that releases 1.1 to 1.3 share under release 1.3's 125 MHz configuration, and release 1.3's synthesis, placement at 8.0 ns, equivalence, early sign-off and target check |
-| `make signoff` | from a clean checkout, release 1.0's layout, then side by side the rebuild of releases 1.0 and 1.2 to their DEF digests and GDS, the whole sign-off, own checks and views of the release 1.1 ECO, and release 1.3's layout with its sign-off at both grades (`make r13-signoff-grades`) |
-| `make signoff-earlier` | the whole sign-off, own checks and views of releases 1.0 and 1.2 (`make signoff-release`, `make r12-signoff-release`) |
+| `make ci` | the test command of CI (run by `.ci/run`): release 1.0's lock, design and synthesis, the bench, mutant, coverage and activity checks of release 1.4.1's patched sources under its 125 MHz configuration, the GDS comparison's planted faults on a small layout, and release 1.3's synthesis, placement at 8.0 ns, equivalence, early sign-off and target check |
+| `make signoff` | from a clean checkout, release 1.0's layout, then the rebuild of releases 1.0, 1.1 and 1.2 to their DEF digests and GDS beside release 1.3's rebuild to its digest and GDS, followed by releases 1.4 and 1.4.1, each laid out and signed off at both grades with its own checks and views (`make r14-signoff-grades`, `make r141-signoff-grades`) |
+| `make signoff-earlier` | the whole sign-off, own checks and views of releases 1.0 and 1.2, then of the release 1.1 ECO and of release 1.3 at both grades |
+| `make r14-TARGET`, `make r141-TARGET` | a target for release 1.4 or 1.4.1 (`make RELEASE=1.4 TARGET`, `make RELEASE=1.4.1 TARGET`) into `build/r14` or `build/r141`, after release 1.3's layout (and release 1.4's for 1.4.1) |
 | `make r13-TARGET` | a target for release 1.3 (`make RELEASE=1.3 TARGET`) into `build/r13`; `GRADE=115` selects the 115 MHz configuration and check folders, such as `make RELEASE=1.3 GRADE=115 check-ir` |
 | `make r12-TARGET` | a target for release 1.2 (`make RELEASE=1.2 TARGET`) into `build/r12` |
 | `make eco-src`, `make eco-layout`, `make eco-gds` | the release 1.1 ECO's patches (`eco/*.patch`) applied to a copy of `rtl/`, `tb/` and `tests/` in `build/eco/src`, its ECO stage into `build/eco/flow`, and its GDS |
@@ -89,21 +119,37 @@ The main targets of the Makefile are listed below.
 The whole sign-off runs in all four modes (func, bist, shift, capture) at
 the slow, typical and fast corners, then the project's own checks, each also
 on a planted fault that it must catch. The routed DEFs of releases 1.0, 1.1
-and 1.2 must have run R11's digests.
+and 1.2 must have run R11's digests, and release 1.3's that of run R13.
 
-`make ci` passed on a clean clone of commit f1e19ee with an empty home
-folder in 21 minutes on an idle machine (the bench and mutants take 15 of
-them), on commit 18a105d in 21 minutes beside run R13's own checks, and on
-commit 9230ab6 in 32 minutes beside two layouts. In CI the bench passed 15
-of 15 items at 125 MHz, coverage reached 99.9% of lines and 99.5% of
-branches, and release 1.3's placed netlist is equivalent to its synthesis
-with scan_en and test_mode held at 0. The later commits change the
-documents, pictures and recorded figures only.
+`make ci` passed on a clean clone of commit 6b5c1d4 with an empty home
+folder in 33 minutes beside release 1.4.1's sign-offs (on commit
+00146fa, 34 minutes beside two sign-offs and two lanes of own checks). In CI
+the bench passed 16 of 16 items at 125 MHz with release 1.4.1's sources,
+coverage reached 99.9% of lines and 99.5% of branches, the GDS comparison
+caught its 9 planted faults and passed the allowed change on a small layout,
+and release 1.3's placed netlist is equivalent to its synthesis with scan_en
+and test_mode held at 0. On an idle machine CI took 21 minutes at commit
+f1e19ee.
 
 ## Open items
 
-Nothing of specification 21 stays listed, and the pending list is empty.
-These items stay open:
+Nothing of specifications 21 and 22 stays listed, and the pending list is
+empty. Releases 1.4 and 1.4.1 wait for their release run (`make signoff`
+once from a fresh clone of one commit, then `signoff run --release` on their
+four configurations). These items stay open:
+
+- Ten registers, in lane 1's divider at the gap between the east pods, lie
+  150 to 185 um from a spare group, since routed Metal2 over the fill there
+  leaves no place for a compact group (specification 22.1).
+- The reset run with routed delays and without the reset window passes on
+  release 1.4 at the slow corner, because the bench takes a change in the
+  window of any of the last three core edges; it fails at the fast corner,
+  and the reset paths to the pins are timed on the layout as well
+  (specification 22.5). Release 1.3's slow reset run at 125 MHz ran
+  without its reset window (run record R14, section 4).
+- A dead branch of a reset net in release 1.4.1 stays on the layout from
+  its junction to a held Metal5 hop (`tree_1_0_1_32_net`), since Via4 and
+  up are held; it ends open on Metal4.
 
 - The output bus at 115 MHz meets release 1.2's bounds by 5 ps of setup
   (+1.164 against 1.159 ns) and 1 ps of hold (+7.734 against 7.733 ns).
@@ -111,7 +157,7 @@ These items stay open:
 - The core clock's skew is 0.372 ns in func and bist. In shift and capture,
   where the receive and ring domains join the test clock, it is 0.404 ns,
   over 0.40 ns if that bound is read for the test modes as well (the
-  mission's limit is 0.6 ns).
+  specification's limit is 0.6 ns).
 - Bank 9's read into the BIST collar uses 0.769 ns of its 0.76 ns budget
   and meets setup at +0.172 ns, since the macro's clock-to-output at its
   load is under the budget's 6.99 ns (specification 21.2).
@@ -131,9 +177,10 @@ These items stay open:
   the planted mask faults catch a mutant of the masked half's inversion.
 - An `out_clk` phase is short of a core period by up to 0.374 ns at
   125 MHz and 0.373 ns at 115 MHz, within the bench's 0.5 ns allowance.
-- At a core reset the status, observation and BIST pins clear up to 15.8 ns
-  after the edge, beyond their settle time. This is release 1.0's behaviour
-  and is not timed.
+- At a core reset the status, observation and BIST pins of releases 1.0 to
+  1.4 clear 13.6 to 16.8 ns after the edge (release 1.4, slow corner, 125
+  MHz), beyond their settle time, on a path that sign-off does not time.
+  Release 1.4.1 clears them at the next core edge on timed paths.
 - In the runs with routed delays the SRAMs are timed by the simulator's
   macro shells, and the wire delays lack sign-off's 1.12 and 0.88 scaling.
 - The routed repair of `final` reads the router's own extraction, which
@@ -164,7 +211,8 @@ These items stay open:
 | `rtl/` | RTL, one module per file (release 1.0, frozen) |
 | `eco/` | release 1.1: patches of the RTL, bench and unit tests, and the ECO's design file |
 | `release_1_2/` | release 1.2's constraints, settings, make include and its own copies of four stage scripts |
-| `release_1_3/` | release 1.3's constraints of both grades, settings, design file, make include and stage scripts |
+| `release_1_3/` | release 1.3's constraints of both grades, settings, design file, make includes and stage scripts |
+| `release_1_4/`, `release_1_4_1/` | releases 1.4 and 1.4.1: the spare stage, the held-wire routing and splice, the ECO stage, their settings, checks and make includes |
 | `tb/`, `tests/` | chip testbench, checkers and reference model, unit benches, own checks and their planted faults |
 | `constraints/`, `flow/` | one constraint file per mode, layout scripts by stage and their settings |
 | `scripts/` | GDS merge and fill, IR map, power by group, via stacks, macro-wire report, maps |
