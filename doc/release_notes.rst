@@ -72,7 +72,7 @@ Item       Value
 =========  ==============================================================================
 Versions   1.4 and 1.4.1
 Commit     6b5c1d4 (release 1.4.1's runs), 4f6b9be (release 1.4's sign-off, on the same DEF); release 1.4.1's RTL is release 1.1's with ``eco/rtl_1_4_1.patch``
-Run        R14: development runs in one working tree at 8 threads, not from a fresh clone
+Run        R14: development runs at 8 threads, not from a fresh clone
 Verdicts   ``SIGNOFF PASS bdp_chip_125-r14: 30 passed``, ``SIGNOFF PASS bdp_chip-r14: 30 passed``, ``SIGNOFF PASS bdp_chip_125-r141: 30 passed`` and ``SIGNOFF PASS bdp_chip-r141: 30 passed``
 =========  ==============================================================================
 

@@ -268,17 +268,18 @@ Steps that follow the period run at both grades.
 Release 1.4's checks all passed but the path report at 125 MHz, which found
 no ``final.spef`` in release 1.4's folder; commit 6b5c1d4 writes it, and the
 report then passed on the same DEF. Release 1.4.1's checks at commit 6b5c1d4
-were still running when this record was written, so its columns hold the
-steps that had ended. ``--`` marks a step that the grade does not run, or
-for release 1.4.1 one not yet run. On the same
-layout, run apart: the GDS comparison with release 1.4 (pass, 10 of 57
-layers changed, all allowed), the reset path check (pass, no path; and fail
-on release 1.4 as it must), the rule check of the spliced DEF (13 markers,
-none on a touched net or new) and the hand-off views of the 125 MHz grade
-(every corner written). Release 1.4.1's first check run, on the layout
-before commit 6b5c1d4, passed the clock, IR, macro-wire, windows, budget,
-power, reset path, rule check and GDS comparison steps, and stopped the rest
-on its sources' folder and on the floating pieces of section 3.
+passed every step at 115 MHz, the reset runs with routed delays without the
+reset window among them, and every step at 125 MHz up to the SRAM fault runs
+with delays; the rest of the 125 MHz list was still running when this record
+was written, and ``--`` marks a step that the grade does not run or one not
+yet run. On the same layout, run apart: the GDS comparison with release 1.4
+(pass, 10 of 57 layers changed, all allowed), the reset path check (pass, no
+path; and fail on release 1.4 as it must), the rule check of the spliced DEF
+(13 markers, none on a touched net or new) and the hand-off views of the 125
+MHz grade (every corner written). Release 1.4.1's first check run, on the
+layout before commit 6b5c1d4, passed the clock, IR, macro-wire, windows,
+budget, power, reset path, rule check and GDS comparison steps, and stopped
+the rest on its sources' folder and on the floating pieces of section 3.
 
 
 ==========================================  ================  ================  ================  ================
@@ -292,50 +293,50 @@ Step                                        1.4, 125 MHz      1.4, 115 MHz      
 ``check-output-phase``                      pass, 12 s        pass, 5 s         pass, 6 s         pass, 6 s
 ``check-output-phase-bad``                  pass, 9 s         pass, 5 s         pass, 6 s         pass, 5 s
 ``check-activity``                          pass, 361 s       --                pass, 181 s       --
-``check-activity-bad``                      pass, 224 s       --                --                --
-``check-scan-flush``                        pass, 12 s        --                --                --
-``check-scan-flush-bad``                    pass, 8 s         --                --                --
-``check-bist-netlist``                      pass, 44 s        --                --                --
-``check-bist-netlist-bad``                  pass, 27 s        --                --                --
-``check-bist-netlist-bridge-bad``           pass, 22 s        --                --                --
-``check-bist-sdf-slow``                     pass, 286 s       pass, 383 s       --                pass, 175 s
-``check-bist-sdf-fast``                     pass, 305 s       pass, 335 s       --                --
-``check-bist-sdf-bad-slow``                 pass, 223 s       pass, 233 s       --                --
-``check-bist-sdf-bad-fast``                 pass, 159 s       pass, 307 s       --                --
-``check-bist-sdf-bridge-bad-slow``          pass, 185 s       pass, 220 s       --                --
-``check-bist-sdf-bridge-bad-fast``          pass, 160 s       pass, 161 s       --                --
-``check-bist-sdf-timing-bad``               pass, 162 s       pass, 157 s       --                --
-``check-clock``                             pass, 26 s        --                --                --
-``check-clock-bad``                         pass, 13 s        --                --                --
-``check-ir``                                pass, 2 s         pass, 1 s         --                --
-``check-ir-bad``                            pass, 1 s         pass, 2 s         --                --
-``check-macro-wires``                       pass, 6 s         --                --                --
-``check-macro-wires-bad``                   pass, 6 s         --                --                --
-``check-macro-stripe-bad``                  pass, 20 s        --                --                --
-``cell-kinds``                              pass, 1 s         --                --                --
-``report-paths``                            FAIL, 0 s         --                --                --
-``report-windows``                          pass, 1 s         pass, 1 s         --                --
-``maps``                                    pass, 6 s         --                --                --
-``check-sram-fault-rtl-mask_stuck1``        pass, 4 s         --                --                --
-``check-sram-fault-rtl-mask_stuck0``        pass, 5 s         --                --                --
-``check-sram-fault-rtl-edge_bridge``        pass, 4 s         --                --                --
-``check-sram-fault-rtl-edge_pattern``       pass, 4 s         --                --                --
-``check-sram-fault-sdf-mask_stuck1-slow``   pass, 170 s       pass, 180 s       --                --
-``check-sram-fault-sdf-mask_stuck1-fast``   pass, 152 s       pass, 152 s       --                --
-``check-sram-fault-sdf-mask_stuck0-slow``   pass, 158 s       pass, 155 s       --                --
-``check-sram-fault-sdf-mask_stuck0-fast``   pass, 151 s       pass, 146 s       --                --
-``check-sram-fault-sdf-edge_pattern-slow``  pass, 189 s       pass, 168 s       --                --
-``check-sram-fault-sdf-edge_pattern-fast``  pass, 158 s       pass, 139 s       --                --
-``check-reset-clock-sdf-slow``              pass, 239 s       pass, 225 s       --                --
-``check-reset-clock-sdf-fast``              pass, 211 s       pass, 226 s       --                --
-``report-ir-change``                        pass, 0 s         pass, 0 s         --                --
-``report-power``                            pass, 3 s         pass, 3 s         --                --
+``check-activity-bad``                      pass, 224 s       --                pass, 129 s       --
+``check-scan-flush``                        pass, 12 s        --                pass, 3 s         --
+``check-scan-flush-bad``                    pass, 8 s         --                pass, 3 s         --
+``check-bist-netlist``                      pass, 44 s        --                pass, 20 s        --
+``check-bist-netlist-bad``                  pass, 27 s        --                pass, 21 s        --
+``check-bist-netlist-bridge-bad``           pass, 22 s        --                pass, 19 s        --
+``check-bist-sdf-slow``                     pass, 286 s       pass, 383 s       pass, 193 s       pass, 175 s
+``check-bist-sdf-fast``                     pass, 305 s       pass, 335 s       pass, 164 s       pass, 178 s
+``check-bist-sdf-bad-slow``                 pass, 223 s       pass, 233 s       pass, 182 s       pass, 171 s
+``check-bist-sdf-bad-fast``                 pass, 159 s       pass, 307 s       pass, 165 s       pass, 160 s
+``check-bist-sdf-bridge-bad-slow``          pass, 185 s       pass, 220 s       pass, 179 s       pass, 176 s
+``check-bist-sdf-bridge-bad-fast``          pass, 160 s       pass, 161 s       pass, 167 s       pass, 153 s
+``check-bist-sdf-timing-bad``               pass, 162 s       pass, 157 s       pass, 155 s       pass, 170 s
+``check-clock``                             pass, 26 s        --                pass, 26 s        --
+``check-clock-bad``                         pass, 13 s        --                pass, 12 s        --
+``check-ir``                                pass, 2 s         pass, 1 s         pass, 2 s         pass, 2 s
+``check-ir-bad``                            pass, 1 s         pass, 2 s         pass, 2 s         pass, 1 s
+``check-macro-wires``                       pass, 6 s         --                pass, 7 s         --
+``check-macro-wires-bad``                   pass, 6 s         --                pass, 8 s         --
+``check-macro-stripe-bad``                  pass, 20 s        --                pass, 23 s        --
+``cell-kinds``                              pass, 1 s         --                pass, 1 s         --
+``report-paths``                            FAIL, 0 s         --                pass, 7 s         --
+``report-windows``                          pass, 1 s         pass, 1 s         pass, 1 s         pass, 1 s
+``maps``                                    pass, 6 s         --                pass, 8 s         --
+``check-sram-fault-rtl-mask_stuck1``        pass, 4 s         --                pass, 5 s         --
+``check-sram-fault-rtl-mask_stuck0``        pass, 5 s         --                pass, 5 s         --
+``check-sram-fault-rtl-edge_bridge``        pass, 4 s         --                pass, 4 s         --
+``check-sram-fault-rtl-edge_pattern``       pass, 4 s         --                pass, 4 s         --
+``check-sram-fault-sdf-mask_stuck1-slow``   pass, 170 s       pass, 180 s       pass, 164 s       pass, 176 s
+``check-sram-fault-sdf-mask_stuck1-fast``   pass, 152 s       pass, 152 s       pass, 149 s       pass, 150 s
+``check-sram-fault-sdf-mask_stuck0-slow``   pass, 158 s       pass, 155 s       pass, 171 s       pass, 169 s
+``check-sram-fault-sdf-mask_stuck0-fast``   pass, 151 s       pass, 146 s       pass, 148 s       pass, 151 s
+``check-sram-fault-sdf-edge_pattern-slow``  pass, 189 s       pass, 168 s       pass, 153 s       pass, 152 s
+``check-sram-fault-sdf-edge_pattern-fast``  pass, 158 s       pass, 139 s       pass, 157 s       pass, 148 s
+``check-reset-clock-sdf-slow``              pass, 239 s       pass, 225 s       --                pass, 222 s
+``check-reset-clock-sdf-fast``              pass, 211 s       pass, 226 s       --                pass, 205 s
+``report-ir-change``                        pass, 0 s         pass, 0 s         --                pass, 0 s
+``report-power``                            pass, 3 s         pass, 3 s         --                pass, 3 s
 ``report-budgets``                          pass, 36 s        --                --                --
-``check-reset-pins-bad``                    pass, 18 s        pass, 16 s        --                --
+``check-reset-pins-bad``                    pass, 18 s        pass, 16 s        --                pass, 18 s
 ``check-reset-clock-sdf-unwindowed-bad``    pass, 990 s       --                --                --
-``views``                                   pass, 63 s        pass, 23 s        --                --
+``views``                                   pass, 63 s        pass, 23 s        --                pass, 21 s
+``check-reset-pins``                        --                --                --                pass, 15 s
 ==========================================  ================  ================  ================  ================
-
 
 8 Not run and left alone
 ========================
