@@ -347,11 +347,12 @@ Reset           Minimum length          Clears
 
 The specification sets no order between the three resets. At power-up each
 clock must run before its reset is released, and each reset must be held
-for its minimum length with its clock running. After ``rst_rx_n``, or after
-both core and receive resets, the FIFO flush ends at most 12 ``core_clk``
-and 12 ``rx_clk`` cycles after the later of the reset's end and the other
-clock's start, and no beat is taken before that. After ``rst_core_n`` alone the
-flush takes up to 80 ``rx_clk`` cycles (800 ns). A ring reset alone clears
+for its minimum length with its clock running. After ``rst_rx_n`` the FIFO
+flush ends at most 12 ``core_clk`` cycles plus 12 ``rx_clk`` cycles after
+the later of the receive reset's end and the core clock's start, and no beat
+is taken before that. After ``rst_core_n`` alone the flush takes up to 80
+``rx_clk`` cycles (800 ns). When both resets are asserted, the bound of the
+one released last applies. A ring reset alone clears
 the ring's copies of the registers while the core keeps its own, so the
 host writes the configuration again after it.
 

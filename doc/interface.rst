@@ -159,7 +159,9 @@ after exactly 40 bits. A frame of any other length is ignored. While
 ``ring_cs_n`` is high the ring loads its 40-bit reply into the shift
 register at every edge. During the next frame ``ring_sdo`` shifts the reply
 out, most significant bit first, so the host's bit 39 is valid after the
-last edge with ``ring_cs_n`` high.
+last edge with ``ring_cs_n`` high. The reply loaded at the edge at which a
+frame executes holds the register that the frame reads and ``STATUS`` from
+before the frame.
 
 ==========  ===========================================================
 Bits        Reply
@@ -183,13 +185,16 @@ Address  Name         Access  Reset        Fields
                                            FIFO overflow (acts once when applied, reads 0)
 0x02     ``TRACK``    R/W*    0x0001_0220  [5:0] reference width Wref, [11:6] minimum width Wmin, [18:12] nadir
                                            half-width
-0x03     ``WINDOW``   W*      --           [27:20] beam, [19:0] window entry; writes the window table
+0x03     ``WINDOW``   W*      --           [27:20] beam, [19:0] window entry; writes the window table; reads 0
 0x04     ``WINREAD``  R/W*    0x0000_0000  write: [7:0] beam whose window is read; read: [31] done,
-                                           [27:20] beam, [19:0] window entry
+                                           [27:20] beam, [19:0] window entry; while the request is
+                                           pending, [31] and [19:0] read 0 and [27:20] the beam
 0x05     ``STATUS``   R       0x0000_0000  [0] ping busy, [1] detections ready, [2] overrun, [3] framing error,
                                            [4] FIFO overflow, [5] request pending, [6] request refused (sticky),
                                            [7] BIST done, [8] BIST fail; a write with [6] set clears [6]
-0x06     ``BIST``     R       0x0000_0000  [11:0] pass of u_hist_0 to u_hist_11, [12] u_win_tbl, [13] u_det_buf
+0x06     ``BIST``     R       0x0000_0000  [11:0] pass of u_hist_0 to u_hist_11, [12] u_win_tbl, [13] u_det_buf;
+                                           loaded as ``bist_done`` rises, cleared when a run starts and at a
+                                           core reset, kept after ``bist_en`` falls and through a ring reset
 0x10+k   ``ANGLE``    R/W*    64 + 4k      [7:0] angle factor of distance group k (0 to 15), in 1/64
 =======  ===========  ======  ===========  ====================================================================
 
@@ -197,8 +202,9 @@ Address  Name         Access  Reset        Fields
 ------------------------
 
 Writes marked * are requests to the core. The ring keeps a copy of each
-written value, which it returns on a read, and sends the request through a
-request and acknowledge handshake into the core's shadow registers. The core
+written value except that of ``WINDOW``, which it returns on a read, and
+sends the request through a request and acknowledge handshake into the
+core's shadow registers. The core
 applies a request only while it is idle, between the end of report and the
 next ping start, so a ring write never changes a ping in flight, and a ring
 write to a beam's window wins over the tracker's write of the same ping.
@@ -208,8 +214,11 @@ applied it and the handshake has completed. While it is set, a further
 request write is refused: the ring keeps neither the value nor the copy, and
 sets ``STATUS[6]`` (request refused), which stays set until a write to
 ``STATUS`` clears it. The host therefore polls ``STATUS[5]`` between request
-writes, for example through the reply's bits [39:32]. Once the core is idle,
-a request completes within 10 ring_clk cycles (500 ns) of its frame.
+writes, for example through the reply's bits [39:32]. Poll ``STATUS[5]`` in
+a reply loaded at least one edge after the request write executed. Once the
+core is idle, a request completes within 10 ring_clk cycles (500 ns) of its
+frame. A request written while the core is busy completes within 7 ring_clk
+cycles of the end of report.
 
 A ``WINREAD`` write is a request as well. The core reads the beam's window
 when idle and returns it with the acknowledge. ``WINREAD`` then reads with

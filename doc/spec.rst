@@ -50,7 +50,7 @@ of at most 4,100, which both values meet (3,172 and 3,122).
 The figure ``detect_cycles`` counts core cycles from the edge at which the end
 beat leaves the FIFO to the edge at which the 256th detection is written into
 the detection buffer. The chip shows this interval on ``obs[4]`` with
-observation group 0 selected (section 12).
+observation group 0 selected (section 13).
 
 3 Units
 =======
@@ -174,10 +174,12 @@ framing error on, the gate writes nothing more for that ping.
 * A beat without fan start after beam 255 of a fan (a long fan).
 * A fan start after fan 8,191 has completed (a fan past 8,192).
 * A ping start during collection (section 6.3).
-* The receive reset reaching the core during collection (section 8).
+* The receive reset reaching the core during collection (section 11).
 
 A beat that arrives while the core is idle and that carries no ping start is
-dropped and sets the framing error flag of the last ping (status only).
+dropped and sets the framing error flag of the last ping (status only). A
+beat without ping start that leaves the FIFO in detection or report, or while
+a dropped ping is discarded (section 6.3), is dropped and sets no flag.
 
 6 Ping sequence
 ===============
@@ -205,7 +207,7 @@ Collection ends in one of three ways:
 
 1. The end beat leaves the FIFO.
 2. A ping start leaves the FIFO during collection.
-3. The receive reset reaches the core (section 8).
+3. The receive reset reaches the core (section 11).
 
 The last sample of the ping, ``last_sample``, is the fan number of the last
 complete fan before the first framing error of the ping, however the ping
@@ -233,7 +235,7 @@ usual.
 
 The next ping start at the receive pins must come at least 5,000 rx_clk
 cycles after the end beat of the previous ping at 4 lanes, and 9,000 at 2
-lanes. This covers detection (section 2), report (section 7.3) and the
+lanes. This covers detection (section 2), report (section 9) and the
 application of a pending ring request.
 
 6.4 Beam dispatch
@@ -361,15 +363,16 @@ stable at its rising edge, at which the receiver takes them.
 =============  ========================================================
 Word           Content
 =============  ========================================================
-0              header: [15:8] ping count, [7:3] zero, [2] FIFO overflow,
-               [1] overrun, [0] framing error of this ping
+0              header: [15:8] ping count, [7:3] zero, [2] FIFO overflow and
+               [1] overrun, the sticky flags as the header is sent, [0]
+               framing error of this ping
 1 + 2b         detection entry of beam b, bits [15:0]
 2 + 2b         detection entry of beam b, bits [31:16]
 =============  ========================================================
 
 ``out_valid`` is high for the 513 words of a frame and ``out_last`` with the
-last one. The ping count is the number of frames sent since the core reset,
-modulo 256, so the first frame carries 0. A frame lasts 513 out_clk cycles,
+last one. The ping count is the number of frames sent whole since the core
+reset, modulo 256, so the first frame carries 0. A frame lasts 513 out_clk cycles,
 1,026 core cycles, and report ends when its last word has been sent.
 
 A core reset aborts a frame in flight. The synchronized reset clears the
@@ -466,12 +469,13 @@ Reset           Minimum length         Covers
 ==============  =====================  ==========================================
 
 The flush of section 11.2 may go on after a reset ends. No port accepts a
-transfer until it has finished. After ``rst_rx_n``, or both resets, this
-takes at most 12 core_clk and 12 rx_clk cycles after the later of the reset's
-end and the other clock's running. After ``rst_core_n`` alone it takes at
-most 80 rx_clk cycles (800 ns) after the reset's end: the write side can
-raise and drop its whole request while the core side is still in reset, and
-then raises it again after 63 rx_clk cycles without an answer.
+transfer until it has finished. After ``rst_rx_n`` it takes at most 12
+core_clk cycles plus 12 rx_clk cycles after the later of the receive reset's
+end and the core clock's start. After ``rst_core_n`` alone it takes at most
+80 rx_clk cycles (800 ns) after the reset's end: the write side can raise and
+drop its whole request while the core side is still in reset, and then
+raises it again after 63 rx_clk cycles without an answer. When both resets
+are asserted, the bound of the one released last applies.
 
 In each step of the handshake a level crosses through a two-flop
 synchronizer. The write side also raises its request again when the flush
@@ -526,17 +530,28 @@ chip testbench run ``+test=bist +seed=9`` on the RTL.
 ``bist_done`` rises when the checkerboard pass ends and ``bist_fail`` is
 high if any macro failed in either pass, and both hold until ``bist_en``
 falls. Each macro's pass bit is in the ring's ``BIST`` register. When
-``bist_en`` falls the core returns to idle. BIST leaves every word at the
-checkerboard background 0 (0x5555_5555 where a[0] and a[2] differ and
-0xAAAA_AAAA elsewhere), so the windows must be loaded again.
+``bist_en`` falls the core returns to idle. A ping that BIST stops ends
+without detections ready, and ping busy falls. BIST changes no other status
+flag. With ``bist_en`` held high through a core reset, BIST starts again
+after the reset. BIST leaves every word at the checkerboard background 0
+(0x5555_5555 where a[0] and a[2] differ and 0xAAAA_AAAA elsewhere), so the
+windows must be loaded again.
+
+A ping start must come at least 5 core_clk cycles after ``bist_en`` falls
+once ``bist_done`` is high, and at least 10 after a run stopped early, which
+drains for four cycles before the BIST phase ends. Beats that leave the FIFO
+until then are dropped. Where BIST stops a ping in detection, the lanes
+finish the beams that they hold, and their results are dropped only while
+the BIST phase lasts, so ``bist_en`` must then stay high for at least 200
+core_clk cycles.
 
 13 Status and observation
 =========================
 
 ``status[4:0]`` gives, from bit 0: ping busy (collection, detection or
 report), detections ready (set when report ends, cleared by the next ping
-start), overrun, framing error (of the last ping, cleared by the next ping
-start) and FIFO overflow. Overrun and FIFO overflow are sticky until the
+start), overrun, framing error (set at the event of section 5.2, cleared by
+the next ping start) and FIFO overflow. Overrun and FIFO overflow are sticky until the
 ``CONTROL`` clear bit is applied or the core is reset. A beat that arrives
 while the FIFO is full is dropped and sets FIFO overflow.
 
@@ -546,8 +561,10 @@ while the FIFO is full is dropped and sets FIFO overflow.
 Group    ``obs[4:0]``
 =======  ===========================================================================
 0        [4] detection interval of section 2, [3:0] lane busy (0 above NUM_LANES)
-1        [4] collecting, [3] detecting, [2] reporting, [1] FIFO flush, [0] BIST active
-2        [4] ring request in service in the core, [3] tracker pass, [2:0] zero
+1        [4] collecting (until detection starts, the drain of section 6.2 included),
+         [3] detecting, [2] reporting, [1] FIFO flush, [0] BIST active
+2        [4] ring request in the core, from its arrival, the wait for idle included,
+         until its acknowledge falls, [3] tracker pass, [2:0] zero
 3        [4:0] zero
 =======  ===========================================================================
 
