@@ -816,7 +816,7 @@ report-cells: $(FLOW_LAST).odb
 # unread cycles are added as the configuration adds them
 POWER_DIR  ?= build/signoff/$(TOP)
 POWER_OUT  ?= $(CHECKS_OUT)/power_groups.txt
-POWER_MACRO_MW ?= 7.26
+POWER_MACRO_MW ?= 5.89
 .PHONY: report-power
 report-power:
 	@mkdir -p $(dir $(POWER_OUT))
@@ -876,12 +876,14 @@ check-macro-stripe-bad:
 # IR drop at 1.25 times the virus power
 # ------------------------------------------------------------------------------
 
-# The sign-off run's pin voltages at the virus power, scaled by 1.25 and held
-# to 2% of the typical supply; the maps and the worst instances go to
-# IR_OUT. The bad case lowers one cell's supply pin by 30 mV.
+# The sign-off run's pin voltages at the virus power and the slow corner,
+# scaled by 1.25 and held to 2% of the corner's 1.08 V supply (21.6 mV); the
+# maps and the worst instances go to IR_OUT. The bad case gives one cell's
+# supply pin a drop of 22 mV at 1.25 times the power, which 2% of a 1.20 V
+# supply would pass.
 IR_DIR    ?= build/signoff/$(TOP)/ir
 IR_OUT    ?= build/checks/ir
-IR_SUPPLY := 1.20
+IR_SUPPLY := 1.08
 IR_RAIL_LIMITS ?=
 IR_CHECK   = python3 scripts/ir_map.py --supply $(IR_SUPPLY) --scale 1.25 --limit 2.0 --die $(DIE_SIZE) $(IR_RAIL_LIMITS)
 
@@ -892,7 +894,7 @@ check-ir:
 
 check-ir-bad:
 	@mkdir -p $(IR_OUT)/bad
-	python3 tests/cases/ir_bad.py $(IR_DIR) $(IR_OUT)/bad/ir VDD 30 > $(IR_OUT)/bad/pin.txt
+	python3 tests/cases/ir_bad.py $(IR_DIR) $(IR_OUT)/bad/ir VDD 22 $(IR_SUPPLY) 1.25 > $(IR_OUT)/bad/pin.txt
 	$(IR_CHECK) --ir $(IR_OUT)/bad/ir --out $(IR_OUT)/bad > $(IR_OUT)/bad/check.out 2>&1 && status=0 || status=$$?; \
 	    cat $(IR_OUT)/bad/check.out; \
 	    if [ $$status = 1 ] && grep '^MISS' $(IR_OUT)/bad/check.out | grep -qF "$$(cat $(IR_OUT)/bad/pin.txt)"; then \

@@ -751,16 +751,19 @@ history macro is clocked and enabled in every cycle.
 Each history word is read once, so at 4 lanes a macro takes one read in six
 cycles (6,144 reads in about 3,100 cycles). To hold the chip to a read on
 every history macro in every cycle, sign-off power adds to each history
-macro the read power of the cycles in which it is not read. At the typical
-corner a read takes 68.9 pJ, which is 7.92 mW at 115 MHz for a read in every
-cycle, so the added power is 7.92 x 5/6 = 6.60 mW per macro at 4 lanes and
-7.92 x 11/12 = 7.26 mW at 2 lanes.
+macro the read power of the cycles in which it is not read. Power and drop
+are taken at the slow corner (1.08 V, 125 C), where the requirements set
+every target. In the slow view a read takes 55.9 pJ, which is 6.43 mW at
+115 MHz for a read in every cycle, so the added power is 6.43 x 5/6 =
+5.36 mW per macro at 4 lanes and 6.43 x 11/12 = 5.89 mW at 2 lanes, and
+6.40 mW at 2 lanes and 125 MHz.
 
-Static drop is linear in current, so 2% of the supply at 1.25 times the
-virus power equals 1.6% at the virus power, which is the limit that sign-off
-applies. The drop is shared out as about 0.3% in pads and ring, 0.6% in
-TopMetal2 and TopMetal1, and 0.7% in Metal5, vias and rails. The drop map of
-each rail is drawn at 1.25 times the sign-off drop.
+Static drop is linear in current, so 2% of the 1.08 V supply at 1.25 times
+the virus power, 21.6 mV, equals 1.6% (17.3 mV) at the virus power, which is
+the limit that sign-off applies to each rail. The drop is shared out as
+about 0.3% in pads and ring, 0.6% in TopMetal2 and TopMetal1, and 0.7% in
+Metal5, vias and rails. The drop map of each rail is drawn at 1.25 times the
+sign-off drop, against 21.6 mV.
 
 18 Test
 =======

@@ -31,7 +31,7 @@ GRADE_OUT            := $(LAYOUT_OUT)
 GRADE_PERIOD         := 8.0
 GRADE_RESET_NS       := 120
 GRADE_SETTLE_NS      := 11.3
-override POWER_MACRO_MW        := 7.89
+override POWER_MACRO_MW        := 6.40
 # The reset runs hand the slow windows on with their own window added, which
 # must reach the run
 ifneq ($(origin BIST_SDF_WINDOWS_slow),command line)

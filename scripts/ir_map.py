@@ -129,6 +129,15 @@ def main():
         limit_volts = options.supply * limit_pct / 100.0
         pins = read_pins("%s/%s.voltage.csv" % (options.ir, net))
 
+        # Voltages above the supply, or above half of it on a ground rail,
+        # come from an analysis at another supply
+        if pins:
+            highest = max(pin[4] for pin in pins)
+            if (kind == "power" and highest > options.supply + 1e-6) or \
+               (kind == "ground" and highest > options.supply / 2):
+                cannot_run("%s pins reach %.4f V, which an analysis at a %.2f V supply cannot give"
+                           % (net, highest, options.supply))
+
         if kind == "power":
             def drop_of(pin):
                 return (options.supply - pin[4]) * options.scale

@@ -252,19 +252,22 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 
 # The virus reads each history macro once in six cycles at 4 lanes and once
-# in twelve at 2. A read takes 68.8967 pJ at A_CLK in the typical view
-# (RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C, A_MEN & !A_WEN & A_REN),
-# 8.61 mW at 125 MHz, and an enabled idle cycle 0 pJ. The unread cycles add
-# 8.61 x 5/6 = 7.18 mW at 4 lanes and 8.61 x 11/12 = 7.89 mW at 2 lanes,
+# in twelve at 2. A read takes 55.8793 pJ at A_CLK in the slow view
+# (RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C, A_MEN & !A_WEN & A_REN),
+# 6.98 mW at 125 MHz, and an enabled idle cycle 0 pJ. The unread cycles add
+# 6.98 x 5/6 = 5.82 mW at 4 lanes and 6.98 x 11/12 = 6.40 mW at 2 lanes,
 # the lane count that is built.
 # Power is taken over the detection phase of the virus ping alone, between
-# the two figures that the workload run prints
+# the two figures that the workload run prints, and power and drop at the
+# slow corner, where the requirements set every target; the drop is judged
+# against its 1.08 V supply
 [power]
 workload = "test=workload,seed=2"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 mode     = "func"
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 7.89
+corner   = "slow_1p08V_125C"
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 6.40
 
 # ------------------------------------------------------------------------------
 # Goals

@@ -240,19 +240,22 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 
 # The virus reads each history macro once in six cycles at 4 lanes and once
-# in twelve at 2. A read takes 68.8967 pJ at A_CLK in the typical view
-# (RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C, A_MEN & !A_WEN & A_REN),
-# 7.92 mW at 115 MHz, and an enabled idle cycle 0 pJ. The unread cycles add
-# 7.92 x 5/6 = 6.60 mW at 4 lanes and 7.92 x 11/12 = 7.26 mW at 2 lanes,
+# in twelve at 2. A read takes 55.8793 pJ at A_CLK in the slow view
+# (RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C, A_MEN & !A_WEN & A_REN),
+# 6.43 mW at 115 MHz, and an enabled idle cycle 0 pJ. The unread cycles add
+# 6.43 x 5/6 = 5.36 mW at 4 lanes and 6.43 x 11/12 = 5.89 mW at 2 lanes,
 # the lane count that is built.
 # Power is taken over the detection phase of the virus ping alone, between
-# the two figures that the workload run prints
+# the two figures that the workload run prints, and power and drop at the
+# slow corner, where the requirements set every target; the drop is judged
+# against its 1.08 V supply
 [power]
 workload = "test=workload,seed=2"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 mode     = "func"
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 7.26
+corner   = "slow_1p08V_125C"
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 5.89
 
 # ------------------------------------------------------------------------------
 # Goals

@@ -2,10 +2,12 @@
 # ============================================================================
 # ir_bad.py : supply voltages with one pin drooping
 # ============================================================================
-"""Usage: ir_bad.py IR_DIR OUT_DIR NET MILLIVOLTS
+"""Usage: ir_bad.py IR_DIR OUT_DIR NET MILLIVOLTS SUPPLY SCALE
 
 Copies the pin voltages of every rail from IR_DIR to OUT_DIR, with the
-first logic cell's pin on NET lowered by MILLIVOLTS, and prints its name.
+first logic cell's pin on the power net NET set to a drop of MILLIVOLTS at
+SCALE times the power, against a supply of SUPPLY volts, and prints its
+name.
 """
 
 import glob
@@ -15,9 +17,10 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 7:
         sys.exit(__doc__)
-    source, target, net, millivolts = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
+    source, target, net = sys.argv[1], sys.argv[2], sys.argv[3]
+    millivolts, supply, scale = float(sys.argv[4]), float(sys.argv[5]), float(sys.argv[6])
     files = glob.glob(os.path.join(source, "*.voltage.csv"))
     if not files:
         sys.exit("no voltage files in %s" % source)
@@ -30,7 +33,7 @@ def main():
     for number, line in enumerate(lines[1:], start=1):
         fields = line.split(",")
         if not fields[0].startswith("FILL_"):
-            fields[5] = "%.6f" % (float(fields[5]) - millivolts / 1000.0)
+            fields[5] = "%.6f" % (supply - millivolts / 1000.0 / scale)
             lines[number] = ",".join(fields)
             print("%s/%s" % (fields[0], fields[1]))
             break
