@@ -32,6 +32,9 @@ endif
 ifeq ($(RELEASE),1.4.1)
 include release_1_4_1/release.mk
 endif
+ifeq ($(RELEASE),1.4.2)
+include release_1_4_2/release.mk
+endif
 
 include tools/tools.mk
 include tools/checks.mk
@@ -418,6 +421,22 @@ r141-%: eco-src eco141-src
 endif
 
 # ------------------------------------------------------------------------------
+# Release 1.4.2
+# ------------------------------------------------------------------------------
+
+# Release 1.4.2 is release 1.4.1's layout with the core ring on TopMetal2,
+# built with release_1_4_2/release.mk read first: make r142-signoff-grades
+# builds releases 1.3, 1.4 and 1.4.1, moves the ring and signs release
+# 1.4.2 off at both grades.
+ifeq ($(RELEASE),1.0)
+r142-%: eco-src eco141-src
+	$(MAKE) --no-print-directory RELEASE=1.3 build/r13/flow/12_eco.odb
+	$(MAKE) --no-print-directory RELEASE=1.4 build/r14/flow/13_spares.odb gds
+	$(MAKE) --no-print-directory RELEASE=1.4.1 build/r141/flow/14_metal.odb gds
+	$(MAKE) --no-print-directory RELEASE=1.4.2 $*
+endif
+
+# ------------------------------------------------------------------------------
 # Release 1.1 ECO: layout, GDS and views
 # ------------------------------------------------------------------------------
 
@@ -551,17 +570,19 @@ flow-check-bad: $(PLACED_DB)
 	    if [ $$status -ne 1 ]; then echo "the target check passed a bad layout (exit $$status)"; exit 1; fi
 
 # The same targets on the routed layout, where every signal wire and via must
-# lie on Metal1 to Metal5; the bad case adds a TopMetal1 wire to one net
+# lie on Metal1 to Metal5; the bad case adds a TopMetal1 wire to one net.
+# From release 1.4.2 on, the core ring's sides must lie on TopMetal2 too.
+RING_CHECK    ?= 0
 ROUTED_DEF     = $(FLOW_OUT)/final.def
 ROUTED_BAD_DEF = $(CI_OUT)/routing_bad.def
 flow-check-routed: $(FLOW_LAST).odb
-	$(call pnr_check,$(FLOW_CHECK),CHECK_ROUTED=1 CHECK_DEF=$(ROUTED_DEF) CHECK_FLOORPLAN_DEF=$(FLOW_FILE_floorplan).def)
+	$(call pnr_check,$(FLOW_CHECK),CHECK_ROUTED=1 CHECK_RING=$(RING_CHECK) CHECK_DEF=$(ROUTED_DEF) CHECK_FLOORPLAN_DEF=$(FLOW_FILE_floorplan).def)
 
 flow-check-routed-bad: $(FLOW_LAST).odb
 	@mkdir -p $(CI_OUT)
 	CHECK_DEF=$(ROUTED_DEF) BAD_DEF=$(ROUTED_BAD_DEF) $(PNR) -log $(CI_OUT)/routing_bad.log \
 	    tests/cases/routing_bad.tcl > $(CI_OUT)/routing_bad.out 2>&1
-	CHECK_ROUTED=1 CHECK_DEF=$(ROUTED_BAD_DEF) CHECK_FLOORPLAN_DEF=$(FLOW_FILE_floorplan).def $(PNR) \
+	CHECK_ROUTED=1 CHECK_RING=$(RING_CHECK) CHECK_DEF=$(ROUTED_BAD_DEF) CHECK_FLOORPLAN_DEF=$(FLOW_FILE_floorplan).def $(PNR) \
 	    -log $(CI_OUT)/check_routed_bad.log $(FLOW_CHECK) > $(CI_OUT)/check_routed_bad.out 2>&1 && status=0 || status=$$?; \
 	    net=$$(sed -n 's/^NET //p' $(CI_OUT)/routing_bad.out); \
 	    grep -E '^(MISS|targets:)' $(CI_OUT)/check_routed_bad.out; \
@@ -696,16 +717,17 @@ rebuild-earlier:
 
 eco-rebuild: eco-digest eco-gds
 
-# Release 1.3 rebuilt to its digest and GDS, then releases 1.4 and 1.4.1,
-# each laid out on the one before and signed off at both grades with its
-# checks, 1.4.1's GDS compared with 1.4's and its hand-off views built
+# Release 1.3 rebuilt to its digest and GDS, then releases 1.4, 1.4.1 and
+# 1.4.2, each laid out on the one before and signed off at both grades with
+# its checks and hand-off views, and each metal change's GDS compared with
+# the release before it
 CURRENT_OUT := build/current
 .PHONY: signoff-current
 signoff-current:
-	$(call run_steps,$(CURRENT_OUT),r13-release-rebuild r14-signoff-grades r141-signoff-grades)
+	$(call run_steps,$(CURRENT_OUT),r13-release-rebuild r14-signoff-grades r141-signoff-grades r142-signoff-grades)
 
 # Release 1.0's layout first, then the rebuilds of releases 1.0 to 1.2 beside
-# those of releases 1.3 to 1.4.1; each runs to its end even when another
+# those of releases 1.3 to 1.4.2; each runs to its end even when another
 # fails
 signoff:
 	$(MAKE) --no-print-directory $(FINAL_DB)
@@ -715,7 +737,8 @@ signoff:
 	wait $$earlier || failed=1; \
 	for summary in $(REBUILD_OUT)/summary.txt $(CURRENT_OUT)/summary.txt \
 	               build/r14/signoff_checks/summary.txt build/r14/grade_115/signoff_checks/summary.txt \
-	               build/r141/signoff_checks/summary.txt build/r141/grade_115/signoff_checks/summary.txt; do \
+	               build/r141/signoff_checks/summary.txt build/r141/grade_115/signoff_checks/summary.txt \
+	               build/r142/signoff_checks/summary.txt build/r142/grade_115/signoff_checks/summary.txt; do \
 	    echo "== $$summary"; cat $$summary || failed=1; \
 	done; \
 	exit $$failed

@@ -679,13 +679,35 @@ East          10.6        pad wiring past the turned banks
 Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, and their
 supply pins run on Metal4, upright on the flat banks and level on the turned
 ones, so Metal5 stripes cross them. The core grid is Metal5, TopMetal1 and
-TopMetal2, and the core ring is TopMetal2. Metal5 over the flat banks and
+TopMetal2, and the core ring is TopMetal2 on all four sides. Metal5 over the flat banks and
 tables carries the supply stripes and a few clock and control nets, and no
 read bus crosses a macro. Metal5 over the turned banks, whose straps are on
 TopMetal1, is closed to signals, since every pin of a turned bank faces a
 column or a channel. The via stacks from the TopMetal1 straps to the rails
 keep two columns of cuts, so that they take few of the columns' vertical
 tracks.
+
+The VDD ring lies outside the VSS ring. Each is 10 um wide, 5 um apart, and
+the VSS ring is 6 um from the core. Where two wires of different nets meet
+at the ring, the crossing uses the layers below.
+
+=================================  ===========================================================
+Crossing                           Layers
+=================================  ===========================================================
+VDD straps past the VSS ring       TopMetal2 cut 2 um short of the VSS ring on both sides, a
+                                   TopMetal1 bridge under it and a TopVia2 array at each end
+VSS straps at the VDD ring         TopMetal2 ending 2 um short of the VDD ring
+Pads' VDD bus to the VDD ring      TopMetal2, with a TopVia2 array onto the bus's TopMetal1
+Pads' VSS bus to the VSS ring      TopMetal1 from the bus under the VDD ring, with a TopVia2
+                                   array onto the VSS ring
+Followpins to their ring           via stack to a TopMetal1 landing under the ring and a
+                                   TopVia2 array onto it
+=================================  ===========================================================
+
+A followpin whose landing would come within 1.64 um of a bridge of the
+other net ends at TopVia1 and takes its supply from the grid inside the
+core, or goes where it feeds no cell (section 23.1). Releases 1.0 to 1.4.1
+have the east and west sides of both rings on TopMetal1 (section 23).
 
 15.4 Clock tree
 ---------------
@@ -1627,3 +1649,62 @@ Routing ends with no router marker. If a bound or the held layers are
 missed after three well-founded attempts, the miss is listed with its best
 figure and cause, release 1.3 stays current, and its two-grade sign-off and
 own checks return to make signoff.
+
+23 Release 1.4.2
+================
+
+Release 1.4.2 is release 1.4.1 with the east and west sides of both core
+rings on TopMetal2, so that the whole ring is TopMetal2 (section 15.3).
+Releases 1.0 to 1.4.1 drew the ring with one layer for each direction,
+TopMetal1 upright and TopMetal2 level, which put the east and west sides on
+TopMetal1. The change is made on release 1.4.1's routed DEF and touches
+supply wiring alone. No cell, pin or signal wire changes, and the function,
+timing and spare groups are release 1.4.1's.
+
+23.1 The change
+---------------
+
+Each east and west side keeps its place and width and moves to TopMetal2.
+The TopVia2 arrays that joined straps, pad connections and corners to the
+old sides are taken out, since those now meet the side on TopMetal2. The
+crossings of section 15.3 are then made as the table gives.
+
+===========================================  =====  ==================================================
+Step                                         Count  Shapes
+===========================================  =====  ==================================================
+VSS straps cut back from the VDD side        44     TopMetal2 ends 2 um short of the side
+VDD straps bridged under the VSS side        27     TopMetal1 bridge, TopVia2 arrays up to 20 um long
+VSS pad connections moved to TopMetal1       48     TopMetal1 from the pads' bus, one TopVia2 array
+Followpin stacks landed under their side     573    TopMetal1 landing of 10 x 2 um, five TopVia2 cuts
+Followpin stacks on a bridge of their net    66     none added
+Followpin stacks cut at TopVia1              133    TopVia1 taken out
+Rail pieces without a cell or a feed         77     followpin and stack taken out
+===========================================  =====  ==================================================
+
+A TopVia2 array at a bridge's inner end runs towards the core as far as
+the grid's TopMetal1 allows, to at most 20 um, since each cut has 2.2 ohm.
+The rail pieces that go are the rows between the west edge of the core and
+the turned banks (10 um long), which hold no cell.
+
+23.2 Rules and tests
+--------------------
+
+- **No signal or cell change.** Sign-off's frozen check against release
+  1.4.1's DEF keeps the base layers, pins, pin order and outline, and the
+  goals hold cells added, removed, moved and resized and rerouted nets at 0.
+  The stage stops on a short or a spacing fault of the new TopMetal1, and on
+  a rail that feeds a cell and loses its stack.
+- **Ring layers.** The routed target check holds each side of both rings to
+  TopMetal2. It must fail on release 1.4.1 on its four TopMetal1 sides and
+  pass on release 1.4.2.
+- **GDS comparison.** Against release 1.4.1's GDS, every metal and via layer
+  may change, and the base layers, their labels and every library cell must
+  be the same.
+- **Supply.** Sign-off's grid check, router check, rule decks and drop at
+  the slow corner (section 17).
+
+23.3 Goals and margins
+----------------------
+
+Release 1.4.2 keeps the goals and margins of section 22.6, with the drop
+bounds of section 21.6, at both grades.

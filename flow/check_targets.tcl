@@ -447,6 +447,63 @@ if {$wrong == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Core ring
+# ------------------------------------------------------------------------------
+
+# Each supply net has one side along each core edge, outside the core and
+# on TopMetal2 alone. A side is a wire of the net outside the core that
+# runs along at least nine tenths of the edge. Releases up to 1.4.1 have
+# their east and west sides on TopMetal1 and are checked without it.
+if {$routed && [info exists ::env(CHECK_RING)] && $::env(CHECK_RING)} {
+  incr checks
+  set ring_wrong 0
+  lassign [dict get $plan core] cx0 cy0 cx1 cy1
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      miss ring "no net $net_name"
+      incr ring_wrong
+      continue
+    }
+    set sides {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        lassign [microns $sbox] x0 y0 x1 y1
+        if {$x1 <= $cx0 && $y1 - $y0 >= 0.9 * ($cy1 - $cy0)} {
+          set side west
+        } elseif {$x0 >= $cx1 && $y1 - $y0 >= 0.9 * ($cy1 - $cy0)} {
+          set side east
+        } elseif {$y1 <= $cy0 && $x1 - $x0 >= 0.9 * ($cx1 - $cx0)} {
+          set side south
+        } elseif {$y0 >= $cy1 && $x1 - $x0 >= 0.9 * ($cx1 - $cx0)} {
+          set side north
+        } else {
+          continue
+        }
+        set layer [[$sbox getTechLayer] getName]
+        dict lappend sides $side $layer
+        if {$layer ne "TopMetal2"} {
+          miss ring [format "%s %s side on %s at (%.2f %.2f) (%.2f %.2f)" $net_name $side $layer $x0 $y0 $x1 $y1]
+          incr ring_wrong
+        }
+      }
+    }
+    foreach side {west east south north} {
+      if {![dict exists $sides $side]} {
+        miss ring "$net_name has no $side side"
+        incr ring_wrong
+      }
+    }
+  }
+  if {$ring_wrong == 0} {
+    passed ring "VDD and VSS rings on TopMetal2 on all four sides"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

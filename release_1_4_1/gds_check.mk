@@ -11,10 +11,14 @@
 # other layer, every label on it and every library cell must be the same.
 # GDS_BEFORE has no default, because release 1.4's GDS lies outside this
 # checkout.
-GDS_BEFORE     ?=
-GDS_AFTER      ?= $(GDS)
-GDS_LAYERS_OUT ?= build/checks/gds_layers
-GDS_LAYERS      = $(GDS_PYTHON) scripts/gds_layers.py --top $(TOP) --threads $(GDS_THREADS)
+# GDS_LAYERS_ALLOW, where a release sets it, names the layers that may
+# change in place of Metal1 to Metal4 and Via1 to Via3.
+GDS_BEFORE       ?=
+GDS_AFTER        ?= $(GDS)
+GDS_LAYERS_OUT   ?= build/checks/gds_layers
+GDS_LAYERS_ALLOW ?=
+GDS_LAYERS        = $(GDS_PYTHON) scripts/gds_layers.py --top $(TOP) --threads $(GDS_THREADS) \
+                    $(if $(GDS_LAYERS_ALLOW),--allow $(GDS_LAYERS_ALLOW))
 
 .PHONY: check-gds-layers check-gds-layers-bad check-gds-layers-bad-small
 check-gds-layers:
