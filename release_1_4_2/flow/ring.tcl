@@ -535,6 +535,63 @@ foreach name $nets {
 }
 
 # ------------------------------------------------------------------------------
+# Supply ports
+# ------------------------------------------------------------------------------
+
+# The grid stage made every TopMetal2 shape of the grid a port shape of its
+# net. The old copies would short the redrawn sides, so each port that
+# holds them is written again from the TopMetal2 shapes as they now stand,
+# with its shapes on the bond pads kept.
+set die [$block getDieArea]
+set pad_edge [um 200]
+set inner [list $pad_edge $pad_edge [expr {[$die xMax] - $pad_edge}] [expr {[$die yMax] - $pad_edge}]]
+set port_shapes 0
+foreach name $nets {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    ring_error "no port $name"
+    continue
+  }
+  set kept {}
+  set grid_ports {}
+  foreach bpin [$bterm getBPins] {
+    set grid 0
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[[$box getTechLayer] getName] eq "TopMetal2" && [inside $rect $inner]} {
+        incr grid
+      } else {
+        lappend boxes [list [$box getTechLayer] $rect]
+      }
+    }
+    if {$grid > 0} {
+      lappend grid_ports $bpin
+      set kept [concat $kept $boxes]
+    }
+  }
+  if {[llength $grid_ports] != 1} {
+    ring_error "$name has [llength $grid_ports] ports with grid shapes, not 1"
+    continue
+  }
+  odb::dbBPin_destroy [lindex $grid_ports 0]
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $kept {
+    lassign $box layer rect
+    odb::dbBox_create $bpin $layer {*}$rect
+  }
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal2"} {
+        odb::dbBox_create $bpin $top2 {*}[sbox_rect $sbox]
+        incr port_shapes
+      }
+    }
+  }
+  $bpin setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------------------
 # Spacing of the new TopMetal1
 # ------------------------------------------------------------------------------
 
@@ -582,6 +639,7 @@ puts "ring: $trimmed strap ends cut back from the other net's side, $crossings c
 puts "ring: $pad_runs pad connections of the inner net on TopMetal1"
 puts "ring: rail stacks: $landings landed, $on_bridge on a bridge, $cut_off cut at TopVia1"
 puts "ring: $removed_rails rail pieces without a cell or a feed taken out with their stacks"
+puts "ring: supply ports written again with $port_shapes TopMetal2 shapes"
 
 if {$failed > 0} {
   puts "RING-ERROR $failed errors, no DEF written"
