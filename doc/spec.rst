@@ -1002,8 +1002,8 @@ and one an ECO cell. 5,643 sit on nets whose pins span over 600 um.
 20.2 Power and IR drop of release 1.1
 -------------------------------------
 
-Sign-off's power of the virus detection phase, 150.35 mW, splits as the
-table gives. The macros' row holds the 87.12 mW that the configuration
+Sign-off's power of the virus detection phase at the typical corner,
+150.35 mW (run R08), splits as the table gives. The macros' row holds the 87.12 mW that the configuration
 adds for the history banks' unread cycles.
 
 ==========================  =========  ==========
@@ -1101,7 +1101,9 @@ them, and its hold buffers against release 1.1's 830.
 
 Release 1.2 keeps these margins against release 1.1. Slack is sign-off's,
 one corner at a time; the output windows and the IR at 1.25 times the
-virus power are the project's own checks.
+virus power are the project's own checks. Drop is taken at the slow corner
+as a share of 1.08 V (section 17), where release 1.1 reads the figures
+below (run R15).
 
 ====================================  =======================  ====================
 Figure                                Release 1.1              Release 1.2 bound
@@ -1114,8 +1116,8 @@ Receive bus hold, slow corner         +0.064 ns                0.1 ns less at mo
 Ring output hold, slow corner         +5.156 ns                0.1 ns less at most
 Core clock insertion, slow corner     2.436 to 2.775 ns        2.9 ns at most
 Core clock skew, slow corner          0.339 ns                 0.40 ns at most
-IR at 1.25 times virus power          VDD 1.032%, VSS 0.863%   no higher
-IR at virus power (sign-off)          VDD 0.826%               no higher
+IR at 1.25 times virus power          VDD 1.055%, VSS 0.880%   no higher
+IR at virus power (sign-off)          VDD 0.844%               no higher
 ====================================  =======================  ====================
 
 The ``out_clk`` divider (``u_core/u_framer/out_clk_div``), its buffer
@@ -1395,9 +1397,13 @@ power_mw        150.35    147.88     148.57     150.20                157.87
 ==============  ========  =========  =========  ====================  ==========
 
 The same cell and area goals stand in the 125 MHz configuration. Power at
-125 MHz is recorded without a goal; scaled by frequency it is near 160 mW,
-with the history macros' unread cycles at 68.9 pJ x 125 MHz x 11/12 =
-7.89 mW each at 2 lanes.
+125 MHz is recorded without a goal, with the history macros' unread cycles
+at 55.9 pJ x 125 MHz x 11/12 = 6.40 mW each at 2 lanes (section 17).
+
+The power goals of this section and of section 20.5 were derived from power
+at the typical corner. Sign-off takes power at the slow corner (section 17),
+where release 1.2 reads about a fifth less, so the goals stand as derived
+and bind less than they did.
 
 21.6 Margins
 ------------
@@ -1419,7 +1425,7 @@ Receive bus hold, slow corner         --                            -0.036 ns or
 Ring output hold, slow corner         --                            5.056 ns or more
 Core clock insertion, slow corner     2.9 ns at most                2.9 ns at most
 Core clock skew, slow corner          0.40 ns at most               0.40 ns at most
-IR at 1.25 times virus power          2% per rail                   VDD 1.032%, VSS 0.863%
+IR at 1.25 times virus power          2% per rail                   VDD 1.055%, VSS 0.880%
 ``out_clk`` phase, reset runs         within 0.5 ns                 within 0.5 ns
 ====================================  ============================  ===========================
 

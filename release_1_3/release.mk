@@ -74,9 +74,10 @@ override MACRO_WIRES_OUT  := $(GRADE_OUT)/checks/macro_wires
 override POWER_DIR        := $(R13_SIGNOFF_DIR)
 override PARTS_OUT        := $(R13_OUT)
 
-# At 115 MHz the drop stays within release 1.2's, rail by rail
+# At 115 MHz the drop stays within release 1.1's, rail by rail, as the slow
+# corner gives it (run R15)
 ifeq ($(GRADE),115)
-override IR_RAIL_LIMITS := --rail-limit VDD:1.032 --rail-limit VSS:0.863
+override IR_RAIL_LIMITS := --rail-limit VDD:1.055 --rail-limit VSS:0.880
 endif
 
 # Own checks whose result follows the period run at both grades, the others

@@ -47,7 +47,7 @@ GRADE_RESET_NS       := 130
 GRADE_SETTLE_NS      := 12.0
 override export SDC_func := release_1_3/constraints/bdp_chip_func_115.sdc
 override export SDC_bist := release_1_3/constraints/bdp_chip_bist_115.sdc
-override IR_RAIL_LIMITS  := --rail-limit VDD:1.032 --rail-limit VSS:0.863
+override IR_RAIL_LIMITS  := --rail-limit VDD:1.055 --rail-limit VSS:0.880
 else
 $(error GRADE is 125 or 115, not $(GRADE))
 endif

@@ -13,7 +13,7 @@ bdp_chip,hold_slack_ns,0.065159
 bdp_chip,max_delays_ns,86.085
 bdp_chip,multicycles,1
 bdp_chip,period_ns,8.695
-bdp_chip,power_mw,149.988
+bdp_chip,power_mw,122.338
 bdp_chip,setup_slack_ns,0.552655
 bdp_chip,synth_cells,37232
 bdp_chip,timed_endpoints,88286
@@ -32,7 +32,7 @@ bdp_chip-eco,hold_slack_ns,0.063566
 bdp_chip-eco,max_delays_ns,86.085
 bdp_chip-eco,multicycles,1
 bdp_chip-eco,period_ns,8.695
-bdp_chip-eco,power_mw,150.349
+bdp_chip-eco,power_mw,122.642
 bdp_chip-eco,setup_slack_ns,0.562805
 bdp_chip-eco,synth_cells,37342
 bdp_chip-eco,timed_endpoints,91579
@@ -51,7 +51,7 @@ bdp_chip-r12,hold_slack_ns,0.060297
 bdp_chip-r12,max_delays_ns,86.085
 bdp_chip-r12,multicycles,1
 bdp_chip-r12,period_ns,8.695
-bdp_chip-r12,power_mw,147.885
+bdp_chip-r12,power_mw,120.688
 bdp_chip-r12,setup_slack_ns,0.521036
 bdp_chip-r12,synth_cells,37342
 bdp_chip-r12,timed_endpoints,91580
@@ -70,7 +70,7 @@ bdp_chip-r13,hold_slack_ns,0.062065
 bdp_chip-r13,max_delays_ns,86.085
 bdp_chip-r13,multicycles,1
 bdp_chip-r13,period_ns,8.695
-bdp_chip-r13,power_mw,147.214
+bdp_chip-r13,power_mw,120.078
 bdp_chip-r13,setup_slack_ns,0.807588
 bdp_chip-r13,synth_cells,37401
 bdp_chip-r13,timed_endpoints,91580
@@ -89,7 +89,7 @@ bdp_chip-r14,hold_slack_ns,0.06258
 bdp_chip-r14,max_delays_ns,86.085
 bdp_chip-r14,multicycles,1
 bdp_chip-r14,period_ns,8.695
-bdp_chip-r14,power_mw,147.22
+bdp_chip-r14,power_mw,120.084
 bdp_chip-r14,setup_slack_ns,0.806323
 bdp_chip-r14,synth_cells,37401
 bdp_chip-r14,timed_endpoints,91580
@@ -108,7 +108,7 @@ bdp_chip-r141,hold_slack_ns,0.061944
 bdp_chip-r141,max_delays_ns,86.085
 bdp_chip-r141,multicycles,1
 bdp_chip-r141,period_ns,8.695
-bdp_chip-r141,power_mw,147.22
+bdp_chip-r141,power_mw,120.084
 bdp_chip-r141,setup_slack_ns,0.803692
 bdp_chip-r141,synth_cells,37489
 bdp_chip-r141,timed_endpoints,91544
@@ -127,7 +127,7 @@ bdp_chip_125-r13,hold_slack_ns,0.062065
 bdp_chip_125-r13,max_delays_ns,84
 bdp_chip_125-r13,multicycles,1
 bdp_chip_125-r13,period_ns,8
-bdp_chip_125-r13,power_mw,159.608
+bdp_chip_125-r13,power_mw,130.174
 bdp_chip_125-r13,setup_slack_ns,0.107589
 bdp_chip_125-r13,synth_cells,37401
 bdp_chip_125-r13,timed_endpoints,91580
@@ -146,7 +146,7 @@ bdp_chip_125-r14,hold_slack_ns,0.06258
 bdp_chip_125-r14,max_delays_ns,84
 bdp_chip_125-r14,multicycles,1
 bdp_chip_125-r14,period_ns,8
-bdp_chip_125-r14,power_mw,159.614
+bdp_chip_125-r14,power_mw,130.181
 bdp_chip_125-r14,setup_slack_ns,0.106324
 bdp_chip_125-r14,synth_cells,37401
 bdp_chip_125-r14,timed_endpoints,91580
@@ -165,7 +165,7 @@ bdp_chip_125-r141,hold_slack_ns,0.061944
 bdp_chip_125-r141,max_delays_ns,84
 bdp_chip_125-r141,multicycles,1
 bdp_chip_125-r141,period_ns,8
-bdp_chip_125-r141,power_mw,159.615
+bdp_chip_125-r141,power_mw,130.181
 bdp_chip_125-r141,setup_slack_ns,0.103693
 bdp_chip_125-r141,synth_cells,37489
 bdp_chip_125-r141,timed_endpoints,91544
