@@ -528,25 +528,28 @@ checkerboard background.
 
 The power virus is the detection phase of a ping with every window at
 width 48, in which every history macro is clocked, enabled and read in
-every cycle (Durgan-BDP Bottom-Detection Processor, section 17). Power is
-taken at the typical corner over that phase, and the static drop at the
-virus power is held to 1.6% of the 1.20 V core supply on each rail, which
-is 2% at 1.25 times the virus power. The figures are listed below.
+every cycle (Durgan-BDP Bottom-Detection Processor, section 17). Power and
+drop are taken at the slow corner (1.08 V, 125 C) over that phase, and the
+static drop at the virus power is held to 1.6% of the 1.08 V core supply on
+each rail (17.3 mV), which is 2% (21.6 mV) at 1.25 times the virus power.
+The core ring is TopMetal2 on all four sides from release 1.4.2 on; in
+earlier releases its east and west sides are TopMetal1. The figures of
+release 1.4.2 are listed below (run R15).
 
 ===========================================  ===================================
-Figure                                       Value
+Figure                                       Value, 125 MHz and 115 MHz
 ===========================================  ===================================
-Power over the virus, typical corner         150.0 mW (run R06)          
-Share of the macros                          95.0 mW (run R06)           
-Static drop on ``VDD`` at the virus power    0.821%, 9.86 mV (run R06)   
-Static drop on ``VSS`` at the virus power    0.683%, 8.20 mV (run R06)   
+Power over the virus, slow corner            130.18 and 120.08 mW
+Share of the macros                          83.79 and 77.11 mW
+Static drop on ``VDD`` at the virus power    0.863% (9.32 mV) and 0.796% (8.59 mV)
+Static drop on ``VSS`` at the virus power    0.665% (7.18 mV) and 0.613% (6.62 mV)
 ===========================================  ===================================
 
 The following were not checked:
 
 - Dynamic drop and the decoupling it would need. Only static drop is
   computed.
-- Power at the slow and fast corners, and leakage at 125 C.
+- Power at the typical and fast corners.
 - Simultaneous switching of the output pads, with the inductance of package
   and bond wires.
 - ESD and latch-up beyond what the PDK's pad cells provide.

@@ -11,8 +11,12 @@ Release 1.3 runs at 125 MHz, and its layout is also signed off at 115 MHz,
 the speed of the earlier releases. The chip holds 14 SRAM macros and about
 46,000 placed standard cells inside a 96-pad ring. It has had the four
 releases below, each signed off by the run named. Release 1.3 is the
-current release, and releases 1.0 to 1.2 stay signed off. Releases 1.4 and
-1.4.1 (section 2) are signed off in development runs and not yet released.
+current release, and releases 1.0 to 1.2 stay signed off. Releases 1.4,
+1.4.1 and 1.4.2 (section 2) are signed off in development runs and not yet
+released. Power and drop are taken at the slow corner, against 1.08 V, from
+run R15 on; the figures of earlier runs in these notes were taken at the
+typical corner against 1.20 V, and run record R15 gives every release on the
+new basis.
 
 =======  =======  =====  ==============================================================================
 Release  Commit   Run    Content
@@ -52,8 +56,8 @@ The other runs behind these notes are the following:
 - R07 repeated R06 with the memory BIST on routed delays.
 - R06 (commit 50b9088) is release 1.0's sign-off and release run.
 
-2 Releases 1.4 and 1.4.1
-========================
+2 Releases 1.4, 1.4.1 and 1.4.2
+===============================
 
 Release 1.4 is release 1.3 with spare-cell groups in its base layers, and
 release 1.4.1 the first metal-only ECO on it (specification 22). Both are
@@ -115,7 +119,9 @@ Rerouted nets                   40 (1.4.1)           --                  32     
 ==============================  ===================  ==================  ==================  ==================
 
 Release 1.4 at 115 MHz reads +0.806 ns of setup, +0.063 ns of hold and
-147.22 mW. Every bound is met.
+147.22 mW. Every bound is met. Power in this table is at the typical
+corner; at the slow corner, where sign-off takes it from run R15 on, both
+releases read 130.18 mW at 125 MHz and 120.08 mW at 115 MHz.
 
 2.4 State
 ---------
@@ -137,15 +143,62 @@ yellow with the spare cells that it uses.
 .. image:: images/bdp_chip_1_4_1_eco.png
    :alt: Nets that release 1.4.1 changes
 
-The IR maps give release 1.4's static drop at 1.25 times the virus power at
-125 MHz on each rail (1.079% on VDD and 0.856% on VSS, run R14). Release
-1.4.1 changes no supply wiring and reads the same.
+The IR maps give release 1.4.1's static drop at 1.25 times the virus power
+at 125 MHz and the slow corner on each rail (1.089% on VDD and 0.870% on
+VSS, run R15). Release 1.4 has the same supply wiring and reads the same.
 
-.. image:: images/ir_1_4_VDD.png
-   :alt: Static drop on VDD of release 1.4 at 125 MHz
+.. image:: images/ir_1_4_1_VDD.png
+   :alt: Static drop on VDD of release 1.4.1 at 125 MHz
 
-.. image:: images/ir_1_4_VSS.png
-   :alt: Static drop on VSS of release 1.4 at 125 MHz
+.. image:: images/ir_1_4_1_VSS.png
+   :alt: Static drop on VSS of release 1.4.1 at 125 MHz
+
+2.6 Release 1.4.2
+-----------------
+
+Release 1.4.2 is release 1.4.1 with the east and west sides of both core
+rings on TopMetal2, where releases 1.0 to 1.4.1 have them on TopMetal1
+(specification 23). The change was made on release 1.4.1's routed DEF and
+touches supply wiring alone: the components, the signal nets and the signal
+pins of the DEF are release 1.4.1's byte for byte. The VDD straps pass under
+the VSS side on TopMetal1 bridges, the VSS pad connections run on TopMetal1
+from the pads' bus, the followpins land on TopMetal1 pads under their side,
+and 77 empty 10 um rail pieces by the west turned banks were taken out. It
+is signed off at both grades in the development runs of run R15 with the
+scripts of commit d984833 and the goals of commit 6bd6b01 (DEF MD5
+``262bd107...``).
+
+=================================  ===================  ===================  ===================
+Figure (run R15)                   Bound (125 / 115)    1.4.2 at 125 MHz     1.4.2 at 115 MHz
+=================================  ===================  ===================  ===================
+Sign-off                           PASS                 PASS, 30 passed      PASS, 30 passed
+Cells added, removed, moved        0                    0, 0, 0              0, 0, 0
+Rerouted nets                      2, VDD and VSS       2                    2
+Power, slow corner                 -- / 150.20 mW       130.18 mW            120.08 mW
+IR x 1.25, VDD                     2% / 1.055%          1.079% (1.089%)      0.995% (1.004%)
+IR x 1.25, VSS                     2% / 0.880%          0.832% (0.870%)      0.767% (0.803%)
+Setup, hold                        +0.05 / +0.745 ns    +0.104, +0.062 ns               +0.804, +0.062 ns
+=================================  ===================  ===================  ===================
+
+The figures in brackets are release 1.4.1's on the same basis. At 125 MHz
+the worst drop falls by 0.11 mV on VDD (the same clock buffer in the middle
+of the core) and by 0.42 mV on VSS, and the mean drop by 0.15 and 0.32 mV.
+The maps show release 1.4.2's drop at 125 MHz, beside release 1.4.1's maps
+of section 2.5.
+The pictures show a window of the west side (about 130 x 160 um) on
+TopMetal1 (white), TopVia2 and TopMetal2 (orange), release 1.4.1 first.
+
+.. image:: images/ir_1_4_2_VDD.png
+   :alt: Static drop on VDD of release 1.4.2 at 125 MHz
+
+.. image:: images/ir_1_4_2_VSS.png
+   :alt: Static drop on VSS of release 1.4.2 at 125 MHz
+
+.. image:: images/ring_1_4_1.png
+   :alt: West side of the core ring in release 1.4.1
+
+.. image:: images/ring_1_4_2.png
+   :alt: West side of the core ring in release 1.4.2
 
 3 Release 1.3
 =============

@@ -1697,7 +1697,9 @@ the turned banks (10 um long), which hold no cell.
 
 - **No signal or cell change.** Sign-off's frozen check against release
   1.4.1's DEF keeps the base layers, pins, pin order and outline, and the
-  goals hold cells added, removed, moved and resized and rerouted nets at 0.
+  goals hold cells added, removed, moved and resized at 0 and rerouted nets
+  at 2, since the count takes the supply nets, which the change routes
+  again.
   The stage stops on a short or a spacing fault of the new TopMetal1, and on
   a rail that feeds a cell and loses its stack.
 - **Ring layers.** The routed target check holds each side of both rings to

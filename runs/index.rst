@@ -27,6 +27,7 @@ R11    GDS, sign-off   9e9283f   0.52 [6]_   0.00        0.06       5 [5]_     0
 R12    partial         9230ab6   0.11 [7]_   0.00        0.06       1 [5]_     n/a    856,863 um2      release 1.3, 8.0 ns trials
 R13    GDS, sign-off   2e2093f   0.11 [7]_   0.00        0.06       1 [5]_     0      857,106 um2      release 1.3, both grades
 R14    GDS, sign-off   6b5c1d4   0.10 [8]_   0.00        0.06       0          0      878,663 um2      releases 1.4, 1.4.1
+R15    GDS, sign-off   6bd6b01   0.10 [9]_   0.00        0.06       0          0      878,663 um2      release 1.4.2, slow drop
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
@@ -55,3 +56,6 @@ R14    GDS, sign-off   6b5c1d4   0.10 [8]_   0.00        0.06       0          0
    from a clean checkout; release 1.4 reads +0.106 ns. The spare stage and
    the ECO route only their own nets with every other wire held, so the
    global router's congestion of release 1.3 stands unchanged.
+.. [9] Release 1.4.2's sign-off slack at 125 MHz in development runs, not
+   from a clean checkout; the ring change touches supply wiring alone. The
+   same run took power and drop of releases 1.0 to 1.4.1 at the slow corner.

@@ -113,6 +113,25 @@ bdp_chip-r141,setup_slack_ns,0.803692
 bdp_chip-r141,synth_cells,37489
 bdp_chip-r141,timed_endpoints,91544
 bdp_chip-r141,wire_length_um,4.26351e+06
+bdp_chip-r142,bench_detect_cycles,6206
+bdp_chip-r142,bench_lanes,2
+bdp_chip-r142,bench_virus_end_ns,825207
+bdp_chip-r142,bench_virus_start_ns,771240
+bdp_chip-r142,cell_area_um2,878663
+bdp_chip-r142,core_area_um2,5.11366e+06
+bdp_chip-r142,detect_cycles_at_4_lanes,3103
+bdp_chip-r142,die_area_um2,8.89232e+06
+bdp_chip-r142,excepted_endpoints,2972
+bdp_chip-r142,exceptions,32
+bdp_chip-r142,hold_slack_ns,0.061944
+bdp_chip-r142,max_delays_ns,86.085
+bdp_chip-r142,multicycles,1
+bdp_chip-r142,period_ns,8.695
+bdp_chip-r142,power_mw,120.084
+bdp_chip-r142,setup_slack_ns,0.803692
+bdp_chip-r142,synth_cells,37489
+bdp_chip-r142,timed_endpoints,91544
+bdp_chip-r142,wire_length_um,4.26351e+06
 bdp_chip_125-r13,bench_detect_cycles,6206
 bdp_chip_125-r13,bench_lanes,2
 bdp_chip_125-r13,bench_virus_end_ns,820880
@@ -170,3 +189,22 @@ bdp_chip_125-r141,setup_slack_ns,0.103693
 bdp_chip_125-r141,synth_cells,37489
 bdp_chip_125-r141,timed_endpoints,91544
 bdp_chip_125-r141,wire_length_um,4.26351e+06
+bdp_chip_125-r142,bench_detect_cycles,6206
+bdp_chip_125-r142,bench_lanes,2
+bdp_chip_125-r142,bench_virus_end_ns,820880
+bdp_chip_125-r142,bench_virus_start_ns,771232
+bdp_chip_125-r142,cell_area_um2,878663
+bdp_chip_125-r142,core_area_um2,5.11366e+06
+bdp_chip_125-r142,detect_cycles_at_4_lanes,3103
+bdp_chip_125-r142,die_area_um2,8.89232e+06
+bdp_chip_125-r142,excepted_endpoints,2972
+bdp_chip_125-r142,exceptions,32
+bdp_chip_125-r142,hold_slack_ns,0.061944
+bdp_chip_125-r142,max_delays_ns,84
+bdp_chip_125-r142,multicycles,1
+bdp_chip_125-r142,period_ns,8
+bdp_chip_125-r142,power_mw,130.181
+bdp_chip_125-r142,setup_slack_ns,0.103693
+bdp_chip_125-r142,synth_cells,37489
+bdp_chip_125-r142,timed_endpoints,91544
+bdp_chip_125-r142,wire_length_um,4.26351e+06

@@ -7,9 +7,10 @@ per ping. Release 1.3 runs at 125 MHz, and the same layout is signed off at
 banks and two tables) and about 46,000 placed standard cells at two detector
 lanes, inside a 96-pad ring. The layout is routed and streamed to a GDS with
 seal ring and fill. Release 1.4 adds spare-cell groups to the base layers,
-and release 1.4.1, the first metal-only ECO on it, makes the status pins
-clear at a core reset on timed paths. Both are signed off in development
-runs and wait for their release run.
+release 1.4.1, the first metal-only ECO on it, makes the status pins clear
+at a core reset on timed paths, and release 1.4.2 puts the whole core ring
+on TopMetal2. All three are signed off in development runs and wait for
+their release run.
 
 ![Routed layout of release 1.3 with its clock tree](doc/images/bdp_chip_1_3_map.png)
 
@@ -43,7 +44,7 @@ the known weaknesses are given in the
 [Durgan-BDP Release Notes](doc/release_notes.rst). The run records are in
 `runs/`, with the [run table](runs/index.rst).
 
-## Releases 1.4 and 1.4.1
+## Releases 1.4, 1.4.1 and 1.4.2
 
 Release 1.4 is release 1.3 with 109 groups of 17 spare cells in its fill
 space (1,853 cells, 21,557 um2), every release 1.3 cell and wire in place.
@@ -60,7 +61,7 @@ with the scripts of commit 6b5c1d4 (release 1.4's sign-off at commit
 |---|---|---|---|---|
 | Sign-off | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
 | Placed cells, cell area | 47,439, 878,663 um2 | same | 47,439, 878,663 um2 | same |
-| Power | 159.61 mW | 147.22 mW | 159.61 mW | 147.22 mW |
+| Power, slow corner (run R15) | 130.18 mW | 120.08 mW | 130.18 mW | 120.08 mW |
 | Setup, hold | +0.106, +0.063 ns | +0.806, +0.063 ns | +0.104, +0.062 ns | +0.804, +0.062 ns |
 | Cells added, removed, moved, resized | -- | -- | 0, 0, 0, 0 | 0, 0, 0, 0 |
 | Rerouted nets (at most 40) | -- | -- | 32 | 32 |
@@ -69,19 +70,50 @@ Release 1.4.1's GDS differs from release 1.4's on Metal1 to Metal4 and
 Via1 to Via3 alone, fill included. Both releases meet release 1.3's goals
 and margins at both grades (specification 22.6).
 
+Release 1.4.2 is release 1.4.1 with the east and west sides of both core
+rings moved from TopMetal1 to TopMetal2, so the whole ring is TopMetal2 as
+the requirements give (specification 15.3 and 23). Only supply wiring
+changes: the DEF's components, signal nets and signal pins are release
+1.4.1's byte for byte. The figures come from run R15
+([run record R15](runs/r15_release_1_4_2.rst)), development runs with the
+scripts of commit d984833 and the goals of commit 6bd6b01, not a release
+run.
+
+| Figure | Bound (125 / 115) | 1.4.2 at 125 MHz | 1.4.2 at 115 MHz |
+|---|---|---|---|
+| Sign-off | PASS | PASS, 30 passed | PASS, 30 passed |
+| Cells added, removed, moved, resized; rerouted nets | 0; 2 | 0, 0, 0, 0; 2 (VDD, VSS) | 0, 0, 0, 0; 2 (VDD, VSS) |
+| Power, slow corner | -- / 150.20 mW | 130.18 mW | 120.08 mW |
+| Setup, hold | +0.05 / +0.745, +0.05 ns | +0.104, +0.062 ns | +0.804, +0.062 ns |
+| IR at 1.25 x virus power, VDD | 2% / 1.055% | 1.079% (1.4.1: 1.089%) | 0.995% (1.004%) |
+| IR at 1.25 x virus power, VSS | 2% / 0.880% | 0.832% (0.870%) | 0.767% (0.803%) |
+
+The routed target check holds each side of both rings to TopMetal2; it
+fails on release 1.4.1's four TopMetal1 sides and passes on release 1.4.2.
+The pictures show a window of the west side on TopMetal1 (white), TopVia2
+and TopMetal2 (orange), release 1.4.1 left and 1.4.2 right
+(`make ring-pictures`).
+
+![West side of the core ring, release 1.4.1](doc/images/ring_1_4_1.png) ![West side of the core ring, release 1.4.2](doc/images/ring_1_4_2.png)
+
+The IR maps of releases 1.4.1 and 1.4.2 at 125 MHz, before and after the
+change, are in sections 2.5 and 2.6 of the release notes.
+
 ## Targets
 
 The table gives release 1.3's targets at both grades (Durgan-BDP
 Bottom-Detection Processor, sections 21.5 and 21.6) with the figures of run
-R13. Slack is sign-off's, one corner at a time. The output windows, the
-clock insertion and the IR at 1.25 times the virus power are the project's
-own checks.
+R13, and its power and drop of run R15. Every target applies at the slow
+corner (1.08 V, 125 C): power and the static drop are taken there, and the
+drop is a share of the 1.08 V supply, so 2% is 21.6 mV. Slack is
+sign-off's, one corner at a time. The output windows, the clock insertion
+and the IR at 1.25 times the virus power are the project's own checks.
 
 | Target | 125 MHz bound | 125 MHz | 115 MHz bound | 115 MHz |
 |---|---|---|---|---|
 | Placed cells | 49,000 | 45,586 | 49,000 | 45,586 |
 | Cell area | 903,100 um2 | 857,106 um2 | 903,100 um2 | 857,106 um2 |
-| Power, virus detection phase | recorded | 159.61 mW | 150.20 mW | 147.21 mW |
+| Power, virus detection phase, slow | recorded | 130.17 mW | 150.20 mW | 120.08 mW |
 | Setup, func and bist, slow | +0.05 ns | +0.108 ns | +0.745 ns | +0.808 ns |
 | Hold, every mode and corner | +0.05 ns | +0.062 ns | +0.05 ns | +0.062 ns |
 | Output bus setup and hold | 0 and 0 ns | +0.469, +7.039 ns | 1.159 and 7.733 ns | +1.164, +7.734 ns |
@@ -90,7 +122,7 @@ own checks.
 | Ring output hold, slow | 0 ns | +5.189 ns | 5.056 ns | +5.189 ns |
 | Core clock insertion, slow | 2.9 ns | 2.369 to 2.740 ns | 2.9 ns | 2.369 to 2.740 ns |
 | Core clock skew, slow, func | 0.40 ns | 0.372 ns | 0.40 ns | 0.372 ns |
-| IR at 1.25 x virus power | 2% per rail | 1.078%, 0.856% | VDD 1.032%, VSS 0.863% | 0.994%, 0.789% |
+| IR at 1.25 x virus power, share of 1.08 V | 2% per rail | 1.089%, 0.870% | VDD 1.055%, VSS 0.880% | 1.003%, 0.802% |
 
 ## Building and sign-off
 
@@ -105,9 +137,9 @@ The main targets of the Makefile are listed below.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (run by `.ci/run`): release 1.0's lock, design and synthesis, the bench, mutant, coverage and activity checks of release 1.4.1's patched sources under its 125 MHz configuration, the GDS comparison's planted faults on a small layout, and release 1.3's synthesis, placement at 8.0 ns, equivalence, early sign-off and target check |
-| `make signoff` | from a clean checkout, release 1.0's layout, then the rebuild of releases 1.0, 1.1 and 1.2 to their DEF digests and GDS beside release 1.3's rebuild to its digest and GDS, followed by releases 1.4 and 1.4.1, each laid out and signed off at both grades with its own checks and views (`make r14-signoff-grades`, `make r141-signoff-grades`) |
+| `make signoff` | from a clean checkout, release 1.0's layout, then the rebuild of releases 1.0, 1.1 and 1.2 to their DEF digests and GDS beside release 1.3's rebuild to its digest and GDS, followed by releases 1.4, 1.4.1 and 1.4.2, each laid out and signed off at both grades with its own checks and views (`make r14-signoff-grades`, `make r141-signoff-grades`, `make r142-signoff-grades`) |
 | `make signoff-earlier` | the whole sign-off, own checks and views of releases 1.0 and 1.2, then of the release 1.1 ECO and of release 1.3 at both grades |
-| `make r14-TARGET`, `make r141-TARGET` | a target for release 1.4 or 1.4.1 (`make RELEASE=1.4 TARGET`, `make RELEASE=1.4.1 TARGET`) into `build/r14` or `build/r141`, after release 1.3's layout (and release 1.4's for 1.4.1) |
+| `make r14-TARGET`, `make r141-TARGET`, `make r142-TARGET` | a target for release 1.4, 1.4.1 or 1.4.2 (`make RELEASE=1.4 TARGET` and so on) into `build/r14`, `build/r141` or `build/r142`, after the layouts of the releases before it |
 | `make r13-TARGET` | a target for release 1.3 (`make RELEASE=1.3 TARGET`) into `build/r13`; `GRADE=115` selects the 115 MHz configuration and check folders, such as `make RELEASE=1.3 GRADE=115 check-ir` |
 | `make r12-TARGET` | a target for release 1.2 (`make RELEASE=1.2 TARGET`) into `build/r12` |
 | `make eco-src`, `make eco-layout`, `make eco-gds` | the release 1.1 ECO's patches (`eco/*.patch`) applied to a copy of `rtl/`, `tb/` and `tests/` in `build/eco/src`, its ECO stage into `build/eco/flow`, and its GDS |
@@ -115,28 +147,42 @@ The main targets of the Makefile are listed below.
 | `make views` | the hand-off views of the closed layout into `build/flow/views`, SDF per corner among them |
 | `make report-cells`, `make report-power` | the added cells by stage, kind and rule, and sign-off's power by group |
 | `make report-paths`, `make report-windows` | budgeted paths, and output windows on sign-off's SPEF |
+| `make ring-pictures` | the west side of the core ring in the GDS of releases 1.4.1 and 1.4.2 (`doc/images/ring_*.png`) |
 
 The whole sign-off runs in all four modes (func, bist, shift, capture) at
 the slow, typical and fast corners, then the project's own checks, each also
 on a planted fault that it must catch. The routed DEFs of releases 1.0, 1.1
 and 1.2 must have run R11's digests, and release 1.3's that of run R13.
 
-`make ci` passed on a clean clone of commit 6b5c1d4 with an empty home
-folder in 33 minutes beside release 1.4.1's sign-offs (on commit
-00146fa, 34 minutes beside two sign-offs and two lanes of own checks). In CI
-the bench passed 16 of 16 items at 125 MHz with release 1.4.1's sources,
-coverage reached 99.9% of lines and 99.5% of branches, the GDS comparison
-caught its 9 planted faults and passed the allowed change on a small layout,
-and release 1.3's placed netlist is equivalent to its synthesis with scan_en
-and test_mode held at 0. On an idle machine CI took 21 minutes at commit
-f1e19ee.
+`make ci` passed on a clean clone of commit d984833 with an empty home
+folder in 41 minutes, beside release 1.4.2's two sign-offs and two lanes of
+own checks. In CI the bench passed 16 of 16 items at 125 MHz with release
+1.4.1's sources, coverage reached 99.9% of lines and 99.5% of branches, the
+GDS comparison caught its 9 planted faults and passed the allowed change on
+a small layout, and release 1.3's placed netlist is equivalent to its
+synthesis with scan_en and test_mode held at 0. On an idle machine CI took
+21 minutes at commit f1e19ee.
 
 ## Open items
 
-Nothing of specifications 21 and 22 stays listed, and the pending list is
-empty. Releases 1.4 and 1.4.1 wait for their release run (`make signoff`
-once from a fresh clone of one commit, then `signoff run --release` on their
-four configurations). These items stay open:
+Nothing of specifications 21 to 23 stays listed, and the pending list is
+empty. Releases 1.4, 1.4.1 and 1.4.2 wait for their release run (`make
+signoff` once from a fresh clone of one commit, then `signoff run --release`
+on their six configurations); `make signoff` as a whole has not run since
+the ring and drop changes. These items stay open:
+
+- Releases 1.0 to 1.4.1 keep the east and west sides of the core ring on
+  TopMetal1; only release 1.4.2 has the whole ring on TopMetal2.
+- In release 1.4.2, 133 followpins near a bridge of the other net end at
+  TopVia1 and take their supply from the grid inside the core, and 77 empty
+  10 um rail pieces by the west turned banks were taken out
+  (specification 23.1).
+- The power goals (150.20 mW at 115 MHz, and release 1.2's) were derived
+  from power at the typical corner and are kept; at the slow corner, where
+  sign-off now takes power, they bind less (specification 21.5).
+- Releases 1.0 to 1.4.1 were analysed again at the slow corner for power
+  and drop alone (`--only power,ir`, run R15), not signed off whole on the
+  new basis.
 
 - Ten registers, in lane 1's divider at the gap between the east pods, lie
   150 to 185 um from a spare group, since routed Metal2 over the fill there
@@ -200,8 +246,8 @@ four configurations). These items stay open:
   clock cycles, as specified.
 - DRC left out the kit's extra rules, as it does for a design of over
   10,000 cells, and the 1,140 markers inside the kit's pad cells. Dynamic
-  drop, corner power, simultaneous switching and ESD were not checked
-  (Durgan-BDP Integration Notes, section 8).
+  drop, power at the typical and fast corners, simultaneous switching and
+  ESD were not checked (Durgan-BDP Integration Notes, section 8).
 
 ## Repository
 
@@ -212,7 +258,7 @@ four configurations). These items stay open:
 | `eco/` | release 1.1: patches of the RTL, bench and unit tests, and the ECO's design file |
 | `release_1_2/` | release 1.2's constraints, settings, make include and its own copies of four stage scripts |
 | `release_1_3/` | release 1.3's constraints of both grades, settings, design file, make includes and stage scripts |
-| `release_1_4/`, `release_1_4_1/` | releases 1.4 and 1.4.1: the spare stage, the held-wire routing and splice, the ECO stage, their settings, checks and make includes |
+| `release_1_4/`, `release_1_4_1/`, `release_1_4_2/` | releases 1.4, 1.4.1 and 1.4.2: the spare stage, the held-wire routing and splice, the ECO stage, the ring stage, their settings, checks and make includes |
 | `tb/`, `tests/` | chip testbench, checkers and reference model, unit benches, own checks and their planted faults |
 | `constraints/`, `flow/` | one constraint file per mode, layout scripts by stage and their settings |
 | `scripts/` | GDS merge and fill, IR map, power by group, via stacks, macro-wire report, maps |
