@@ -778,6 +778,21 @@ maps: $(FLOW_LAST).odb
 	python3 scripts/layout_map.py --def $(MAPS_DEF) --lef $(MAP_LEFS) \
 	    --out $(MAPS_OUT)/bdp_chip_map.png --um-per-pixel 5 --signals
 
+# Release 1.4.2's core ring beside release 1.4.1's: a window of the west
+# side on TopMetal1, TopVia2 and TopMetal2 alone, drawn from each GDS; doc/images
+# holds copies (ring_1_4_1.png, ring_1_4_2.png)
+RING_WINDOW   := 270 740 400 900
+RING_PICTURES := build/r141/flow/bdp_chip.gds:ring_1_4_1 build/r142/flow/bdp_chip.gds:ring_1_4_2
+.PHONY: ring-pictures
+ring-pictures:
+	$(call check_inputs,$(foreach picture,$(RING_PICTURES),$(firstword $(subst :, ,$(picture)))))
+	@mkdir -p build/ring_pictures
+	for picture in $(RING_PICTURES); do \
+	    $(GDS_PYTHON) scripts/gds_crop.py --gds $${picture%%:*} --layer-properties $(GDS_KLAYOUT)/tech/sg13g2.lyp \
+	        --layers TopMetal1 TopVia2 TopMetal2 --window $(RING_WINDOW) --width 520 \
+	        --out build/ring_pictures/$${picture#*:}.png || exit 1; \
+	done
+
 # ------------------------------------------------------------------------------
 # Paths that the plan budgets
 # ------------------------------------------------------------------------------
