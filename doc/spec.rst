@@ -679,9 +679,9 @@ East          10.6        pad wiring past the turned banks
 Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, and their
 supply pins run on Metal4, upright on the flat banks and level on the turned
 ones, so Metal5 stripes cross them. The core grid is Metal5, TopMetal1 and
-TopMetal2, and the core ring is TopMetal2 on all four sides. Metal5 over the flat banks and
-tables carries the supply stripes and a few clock and control nets, and no
-read bus crosses a macro. Metal5 over the turned banks, whose straps are on
+TopMetal2, and the core ring is TopMetal2 on all four sides. Metal5 over the
+flat banks and tables carries the supply stripes and a few clock and control
+nets, and no read bus crosses a macro. Metal5 over the turned banks, whose straps are on
 TopMetal1, is closed to signals, since every pin of a turned bank faces a
 column or a channel. The via stacks from the TopMetal1 straps to the rails
 keep two columns of cuts, so that they take few of the columns' vertical
