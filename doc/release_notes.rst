@@ -180,7 +180,9 @@ IR x 1.25, VSS                     2% / 0.880%          0.832% (0.870%)      0.7
 Setup, hold                        +0.05 / +0.745 ns    +0.104, +0.062 ns               +0.804, +0.062 ns
 =================================  ===================  ===================  ===================
 
-The figures in brackets are release 1.4.1's on the same basis. At 125 MHz
+The figures in brackets are release 1.4.1's on the same basis. Every own
+check of both grades passed (49 steps at 125 MHz and 23 at 115 MHz, with
+the views). At 125 MHz
 the worst drop falls by 0.11 mV on VDD (the same clock buffer in the middle
 of the core) and by 0.42 mV on VSS, and the mean drop by 0.15 and 0.32 mV.
 The maps show release 1.4.2's drop at 125 MHz, beside release 1.4.1's maps

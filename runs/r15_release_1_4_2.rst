@@ -182,11 +182,19 @@ change at the ring, and TopMetal2's pin shapes and four labels follow the
 supply ports.
 
 The grades' lists of own checks ran on after the first sign-offs, whose
-only miss was the goal above. When this record was written, 35 of the
-125 MHz list's 49 steps and 12 of the 115 MHz list's 23 had passed and none
-had failed; the runs with delays on planted SRAM faults and at a core reset,
-the budgets, the reset paths, the GDS comparison of the list and the views
-were still running.
+only miss was the goal above, and every step passed: 49 and the views at
+125 MHz, 23 and the views at 115 MHz. Among them are the runs with routed
+delays (BIST, planted SRAM faults, and the core reset without a reset
+window at both corners), the reset paths to the status pins (none), the
+budgets, the ring check on release 1.4.1 and the GDS comparison. The make
+ended with exit status 2 on the first sign-offs' goal alone::
+
+    check-reset-clock-sdf-slow pass     494 s
+    check-reset-clock-sdf-fast pass     410 s
+    check-reset-pins       pass      29 s
+    check-ring-before      pass       4 s
+    check-gds-layers       pass      91 s
+    views                  pass      52 s
 
 4 Not run
 =========

@@ -90,6 +90,8 @@ run.
 
 The routed target check holds each side of both rings to TopMetal2; it
 fails on release 1.4.1's four TopMetal1 sides and passes on release 1.4.2.
+Every own check of both grades passed on release 1.4.2 (49 steps at
+125 MHz and 23 at 115 MHz, with the views).
 The pictures show a window of the west side on TopMetal1 (white), TopVia2
 and TopMetal2 (orange), release 1.4.1 left and 1.4.2 right
 (`make ring-pictures`).
