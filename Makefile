@@ -366,6 +366,7 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.stamp
 eco-synth: $(ECO_NETLIST)
 
 include release_1_4_1/sources.mk
+include release_1_4_3/sources.mk
 
 # ------------------------------------------------------------------------------
 # Release 1.2
@@ -963,7 +964,7 @@ report-ir-change:
 
 CI_OUT   := build/ci
 
-# Release 1.4.1's patched sources are judged under its 125 MHz
+# Release 1.4.3's patched sources are judged under its 125 MHz
 # configuration in one lane: lock, design, bench, mutants, coverage and the
 # activity checks. Beside it release 1.0 keeps its lock, design and
 # synthesis, the GDS comparison of release 1.4.1 meets its planted faults on
@@ -971,7 +972,7 @@ CI_OUT   := build/ci
 # equal and checked before routing.
 CI_STEPS     := check-tools release-design synth check-gds-layers-bad-small r13-synth r13-place r13-equiv-place \
                 r13-early r13-flow-check r13-flow-check-bad
-CI_BENCH_STEPS := eco141-bench eco141-coverage eco141-check-activity eco141-check-activity-bad
+CI_BENCH_STEPS := eco143-bench eco143-coverage eco143-check-activity eco143-check-activity-bad
 
 # $(call ci_lane,STEPS,SUMMARY): every step runs even after one fails, so
 # that a run shows all its faults; the summary lists each step with its
@@ -989,7 +990,7 @@ endef
 # lines follow the other's in the summary
 ci:
 	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/summary.txt $(CI_OUT)/summary_bench.txt; failed=0; \
-	$(MAKE) --no-print-directory eco-src eco141-src > $(CI_OUT)/eco-src.log 2>&1 || { cat $(CI_OUT)/eco-src.log; exit 1; }; \
+	$(MAKE) --no-print-directory eco-src eco143-src > $(CI_OUT)/eco-src.log 2>&1 || { cat $(CI_OUT)/eco-src.log; exit 1; }; \
 	( $(call ci_lane,$(CI_BENCH_STEPS),$(CI_OUT)/summary_bench.txt) ) & bench=$$!; \
 	( $(call ci_lane,$(CI_STEPS),$(CI_OUT)/summary.txt) ) || failed=1; \
 	wait $$bench || failed=1; \
