@@ -35,6 +35,9 @@ endif
 ifeq ($(RELEASE),1.4.2)
 include release_1_4_2/release.mk
 endif
+ifeq ($(RELEASE),1.4.3)
+include release_1_4_3/release.mk
+endif
 
 include tools/tools.mk
 include tools/checks.mk
@@ -438,6 +441,24 @@ r142-%: eco-src eco141-src
 endif
 
 # ------------------------------------------------------------------------------
+# Release 1.4.3
+# ------------------------------------------------------------------------------
+
+# Release 1.4.3 is the metal-only ECO on release 1.4.2 that ends the BIST
+# phase only with idle lanes, built with release_1_4_3/release.mk read
+# first: make r143-signoff-grades builds releases 1.3 to 1.4.2, makes the
+# ECO and signs it off at both grades, with the GDS compared with release
+# 1.4.2's.
+ifeq ($(RELEASE),1.0)
+r143-%: eco-src eco141-src eco143-src
+	$(MAKE) --no-print-directory RELEASE=1.3 build/r13/flow/12_eco.odb
+	$(MAKE) --no-print-directory RELEASE=1.4 build/r14/flow/13_spares.odb gds
+	$(MAKE) --no-print-directory RELEASE=1.4.1 build/r141/flow/14_metal.odb gds
+	$(MAKE) --no-print-directory RELEASE=1.4.2 build/r142/flow/15_ring.odb gds
+	$(MAKE) --no-print-directory RELEASE=1.4.3 $*
+endif
+
+# ------------------------------------------------------------------------------
 # Release 1.1 ECO: layout, GDS and views
 # ------------------------------------------------------------------------------
 
@@ -718,17 +739,17 @@ rebuild-earlier:
 
 eco-rebuild: eco-digest eco-gds
 
-# Release 1.3 rebuilt to its digest and GDS, then releases 1.4, 1.4.1 and
-# 1.4.2, each laid out on the one before and signed off at both grades with
-# its checks and hand-off views, and each metal change's GDS compared with
-# the release before it
+# Release 1.3 rebuilt to its digest and GDS, then releases 1.4, 1.4.1, 1.4.2
+# and 1.4.3, each laid out on the one before and signed off at both grades
+# with its checks and hand-off views, and each metal change's GDS compared
+# with the release before it
 CURRENT_OUT := build/current
 .PHONY: signoff-current
 signoff-current:
-	$(call run_steps,$(CURRENT_OUT),r13-release-rebuild r14-signoff-grades r141-signoff-grades r142-signoff-grades)
+	$(call run_steps,$(CURRENT_OUT),r13-release-rebuild r14-signoff-grades r141-signoff-grades r142-signoff-grades r143-signoff-grades)
 
 # Release 1.0's layout first, then the rebuilds of releases 1.0 to 1.2 beside
-# those of releases 1.3 to 1.4.2; each runs to its end even when another
+# those of releases 1.3 to 1.4.3; each runs to its end even when another
 # fails
 signoff:
 	$(MAKE) --no-print-directory $(FINAL_DB)
@@ -739,7 +760,8 @@ signoff:
 	for summary in $(REBUILD_OUT)/summary.txt $(CURRENT_OUT)/summary.txt \
 	               build/r14/signoff_checks/summary.txt build/r14/grade_115/signoff_checks/summary.txt \
 	               build/r141/signoff_checks/summary.txt build/r141/grade_115/signoff_checks/summary.txt \
-	               build/r142/signoff_checks/summary.txt build/r142/grade_115/signoff_checks/summary.txt; do \
+	               build/r142/signoff_checks/summary.txt build/r142/grade_115/signoff_checks/summary.txt \
+	               build/r143/signoff_checks/summary.txt build/r143/grade_115/signoff_checks/summary.txt; do \
 	    echo "== $$summary"; cat $$summary || failed=1; \
 	done; \
 	exit $$failed
