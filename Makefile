@@ -370,6 +370,7 @@ eco-synth: $(ECO_NETLIST)
 
 include release_1_4_1/sources.mk
 include release_1_4_3/sources.mk
+include tests/probe/probe.mk
 
 # ------------------------------------------------------------------------------
 # Release 1.2
