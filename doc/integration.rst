@@ -513,7 +513,9 @@ run as follows:
    delays ``bist_fail`` reaches its pin about 0.2 ns after ``bist_done``, so
    a receiver that samples it as ``bist_done`` rises can read the old
    value.
-4. Drop ``bist_en``. The core returns to idle.
+4. Drop ``bist_en``. The core returns to idle, and a ping may start 5
+   ``core_clk`` cycles later. A run stopped before ``bist_done`` has longer
+   limits (Durgan-BDP Bottom-Detection Processor, section 12).
 5. Load the windows again, since BIST overwrites both tables.
 
 In release 1.1 a run is 18,432 operation cycles, three passes of March C-

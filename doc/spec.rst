@@ -530,20 +530,28 @@ chip testbench run ``+test=bist +seed=9`` on the RTL.
 ``bist_done`` rises when the checkerboard pass ends and ``bist_fail`` is
 high if any macro failed in either pass, and both hold until ``bist_en``
 falls. Each macro's pass bit is in the ring's ``BIST`` register. When
-``bist_en`` falls the core returns to idle. A ping that BIST stops ends
+``bist_en`` falls the core returns to idle, once the lanes are idle as
+described below. A ping that BIST stops ends
 without detections ready, and ping busy falls. BIST changes no other status
 flag. With ``bist_en`` held high through a core reset, BIST starts again
 after the reset. BIST leaves every word at the checkerboard background 0
 (0x5555_5555 where a[0] and a[2] differ and 0xAAAA_AAAA elsewhere), so the
 windows must be loaded again.
 
+Where BIST stops a ping in detection, the lanes finish the beams that they
+hold and their results are dropped. The BIST phase ends only when
+``bist_en`` is low and no lane is active (section 24.1), at most 106
+core_clk cycles after ``bist_en`` rises, or 11 after it falls where that is
+later. The figures of this paragraph and the next come from ``make
+probe-bist-stop`` (run R16), which sweeps the stop point over a beam at
+width 48 in both methods and the start of the next ping over the cycles
+after the stop.
+
 A ping start must come at least 5 core_clk cycles after ``bist_en`` falls
 once ``bist_done`` is high, and at least 10 after a run stopped early, which
-drains for four cycles before the BIST phase ends. Beats that leave the FIFO
-until then are dropped. Where BIST stops a ping in detection, the lanes
-finish the beams that they hold, and their results are dropped only while
-the BIST phase lasts, so ``bist_en`` must then stay high for at least 200
-core_clk cycles.
+drains for four cycles before the BIST phase ends. After a run that stopped
+a ping in detection, it must also come at least 110 core_clk cycles after
+``bist_en`` rose. Beats that leave the FIFO until then are dropped.
 
 13 Status and observation
 =========================
@@ -1716,3 +1724,79 @@ the turned banks (10 um long), which hold no cell.
 
 Release 1.4.2 keeps the goals and margins of section 22.6, with the drop
 bounds of section 21.6, at both grades.
+
+24 Release 1.4.3
+================
+
+Release 1.4.3 is a metal-only ECO on release 1.4.2 that ends the BIST phase
+only when no lane holds work of the ping that BIST stopped (section 12). It
+uses four spare gates of release 1.4, changes only Metal1 to Metal4 and
+Via1 to Via3, and keeps the rules of section 22.4 with release 1.4.2's
+routed DEF as its start. The core ring, the timing and the spare groups
+are otherwise release 1.4.2's.
+
+24.1 The change
+---------------
+
+A lane is active while a descriptor is offered to it, while a beam is in
+its read and accumulate pipeline (lane busy, section 13), at the end of a
+beam and the solve's start, while the solve runs and while a result waits
+for the arbiter. The lane's clock gate is enabled by the same set. The
+sequencer ends the BIST phase when ``bist_en`` is low and no lane is
+active, where release 1.4.2 took lane busy and the waiting results alone.
+
+The four gates below make the new phase end from nets of release 1.4.2.
+Each net is named by the registers that it depends on, which the edit
+checks before it changes anything. The gates at the lanes drive 1.2 mm
+and 1.3 mm of wire to the sequencer, so they are an OR and a NAND, whose
+pull-up is a single transistor.
+
+=====  =====================  ======================================================  =========================
+Gate   Spare cell             Inputs                                                  Output net
+=====  =====================  ======================================================  =========================
+OR2    spare_02_07_or2_0      lane 0 solve; lane 0 descriptor, end of beam,           ``bist_end_lane0_active``
+                              solve start or result
+NAND2  spare_07_07_nand2_0    lane 1 idle of descriptor, end of beam, solve           ``bist_end_lane1_active``
+                              start and result; lane 1 idle of pipeline and
+                              solve
+NOR2   spare_03_09_nor2_0     ``bist_end_lane0_active``, ``bist_end_lane1_active``    ``bist_end_idle``
+AND2   spare_03_09_and2_0     release 1.4.2's phase end, ``bist_end_idle``            ``bist_end``
+=====  =====================  ======================================================  =========================
+
+Release 1.4.2's phase end already holds lane busy and the waiting results
+of both lanes, ``bist_active`` and the phase itself. Its two loads, in the
+next state of ``ph_bist`` and ``ph_idle``, move to ``bist_end``.
+
+24.2 Rules and tests
+--------------------
+
+- **Metal-only rules.** Section 22.4 with release 1.4.2's routed DEF as the
+  start. The edit's four new nets are routed, the five nets that gain a
+  gate input keep their wiring and are extended, and the four tie-low nets
+  that lose them are pruned, so at most 13 nets are routed again. Sign-off's
+  frozen check against release 1.4.2's DEF keeps the base layers, pins, pin
+  order and outline and holds Via4 to TopMetal2, and the goals hold cells
+  added, removed, moved and resized at 0.
+- **Edit check.** Lane 1's net given in place of lane 0's must fail the
+  edit's check of the registers behind each net, and nothing is written.
+- **Rule check.** A rule check of release 1.4.2's DEF and of release
+  1.4.3's must find no marker added and none on a touched net.
+- **Equivalence.** Sign-off proves release 1.4.3's routed netlist equal to
+  the synthesis of its RTL, register by register, in functional mode.
+- **Bench run.** The run ``+test=bist_stop`` stops a ping in detection with
+  a short ``bist_en`` pulse and checks the next two frames whole. Release
+  1.4.2's RTL fails it and release 1.4.3's passes.
+- **GDS comparison.** Against release 1.4.2's GDS only Metal1 to Metal4 and
+  Via1 to Via3 may change, fill included.
+- **Phase end and ping start.** ``make probe-bist-stop`` builds the chip
+  bench with a monitor of the BIST phase and stops BIST at every cycle of a
+  beam in detection, in collection, in report and in idle, and also lets it
+  complete. For each stop it finds the earliest ping start that is taken
+  whole, and it fails when a figure exceeds the limits of section 12. Run
+  with a ping-start limit of 100 cycles after the rise, it must fail.
+
+24.3 Goals and margins
+----------------------
+
+Release 1.4.3 keeps the goals and margins of section 23.3 at both grades,
+with at most 13 rerouted nets.
