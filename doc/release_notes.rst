@@ -11,8 +11,8 @@ Release 1.3 runs at 125 MHz, and its layout is also signed off at 115 MHz,
 the speed of the earlier releases. The chip holds 14 SRAM macros and about
 46,000 placed standard cells inside a 96-pad ring. It has had the four
 releases below, each signed off by the run named. Release 1.3 is the
-current release, and releases 1.0 to 1.2 stay signed off. Releases 1.4,
-1.4.1 and 1.4.2 (section 2) are signed off in development runs and not yet
+current release, and releases 1.0 to 1.2 stay signed off. Releases 1.4 to
+1.4.3 (section 2) are signed off in development runs and not yet
 released. Power and drop are taken at the slow corner, against 1.08 V, from
 run R15 on; the figures of earlier runs in these notes were taken at the
 typical corner against 1.20 V, and run record R15 gives every release on the
@@ -56,8 +56,8 @@ The other runs behind these notes are the following:
 - R07 repeated R06 with the memory BIST on routed delays.
 - R06 (commit 50b9088) is release 1.0's sign-off and release run.
 
-2 Releases 1.4, 1.4.1 and 1.4.2
-===============================
+2 Releases 1.4 to 1.4.3
+=======================
 
 Release 1.4 is release 1.3 with spare-cell groups in its base layers, and
 release 1.4.1 the first metal-only ECO on it (specification 22). Both are
@@ -201,6 +201,60 @@ TopMetal1 (white), TopVia2 and TopMetal2 (orange), release 1.4.1 first.
 
 .. image:: images/ring_1_4_2.png
    :alt: West side of the core ring in release 1.4.2
+
+2.7 Release 1.4.3
+-----------------
+
+Release 1.4.3 is a metal-only ECO on release 1.4.2 that ends the BIST
+phase only when no lane holds a beam, a solve or a result of the ping that
+BIST stopped (specification 12 and 24). Release 1.4.2 ended it while a
+lane's solve could still run, if ``bist_en`` fell within about 100 core
+cycles of stopping a ping in detection. That result was then counted by the
+next ping, and beams 254 and 255 of every later frame carried the entries
+of the ping before until a core reset. Four spare gates make the new phase
+end from release 1.4.2's nets. 13 nets changed, on Metal1 to Metal4 only,
+and no cell was added, removed, moved or resized. The bench run
+``+test=bist_stop`` fails on release 1.4.2's RTL and passes on release
+1.4.3's. It is signed off at both grades in the development runs of run
+R16 with the scripts of commit 144eb71 (DEF MD5 ``0b69d72e...``).
+
+=================================  ===================  ===================  ===================
+Figure (run R16)                   Bound (125 / 115)    1.4.3 at 125 MHz     1.4.3 at 115 MHz
+=================================  ===================  ===================  ===================
+Sign-off                           PASS                 PASS, 30 passed      PASS, 30 passed
+Cells added, removed, moved        0                    0, 0, 0              0, 0, 0
+Rerouted nets                      13                   13                   13
+Power, slow corner                 -- / 150.20 mW       130.18 mW            120.09 mW
+IR x 1.25, VDD                     2% / 1.055%          1.079%               0.995%
+IR x 1.25, VSS                     2% / 0.880%          0.832%               0.767%
+Setup, hold                        +0.05 / +0.745 ns    +0.099, +0.060 ns    +0.799, +0.060 ns
+=================================  ===================  ===================  ===================
+
+Drop is release 1.4.2's to the hundredth of a millivolt. Every own check of
+both grades passed (51 steps at 125 MHz and 23 at 115 MHz, with the views),
+among them the runs with routed delays, the edit's planted fault, the rule
+check of the spliced DEF (13 markers, all in release 1.4's DEF) and the GDS
+comparison with release 1.4.2 (10 of 57 layers changed, all on Metal1 to
+Metal4 and Via1 to Via3). ``make probe-bist-stop`` gives the limits after a
+stopped run (specification 12). The picture shows the touched nets in yellow with the spare cells
+that the ECO uses. The gates at the lanes drive 1.2 mm and 1.3 mm of wire
+around the history banks to the sequencer between them.
+
+These weaknesses of release 1.4.3 are known:
+
+- The chip bench's observation checks do not allow for a BIST run stopped
+  early (group 1 bounds BIST active after ``bist_en`` falls by 8 cycles, and
+  group 0 flags lane busy outside the detection interval), so
+  ``+test=bist_stop`` uses group 3, whose pins cannot show that the lanes
+  were busy at the stop. The run aims at the middle of a beam by the present
+  lane, solve and FIFO timing.
+- The unit bench of the ping sequencer raises BIST only in collection.
+- The router's checker reports 56 minimum-area markers on supply Metal5
+  pieces under the ring's east and west sides, as on release 1.4.2, which
+  sign-off's rule decks pass.
+
+.. image:: images/bdp_chip_1_4_3_eco.png
+   :alt: Nets that release 1.4.3 changes
 
 3 Release 1.3
 =============

@@ -28,6 +28,7 @@ R12    partial         9230ab6   0.11 [7]_   0.00        0.06       1 [5]_     n
 R13    GDS, sign-off   2e2093f   0.11 [7]_   0.00        0.06       1 [5]_     0      857,106 um2      release 1.3, both grades
 R14    GDS, sign-off   6b5c1d4   0.10 [8]_   0.00        0.06       0          0      878,663 um2      releases 1.4, 1.4.1
 R15    GDS, sign-off   6bd6b01   0.10 [9]_   0.00        0.06       0          0      878,663 um2      release 1.4.2, slow drop
+R16    GDS, sign-off   144eb71   0.10 [10]_  0.00        0.06       0          0      878,663 um2      release 1.4.3, BIST end
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
@@ -59,3 +60,6 @@ R15    GDS, sign-off   6bd6b01   0.10 [9]_   0.00        0.06       0          0
 .. [9] Release 1.4.2's sign-off slack at 125 MHz in development runs, not
    from a clean checkout; the ring change touches supply wiring alone. The
    same run took power and drop of releases 1.0 to 1.4.1 at the slow corner.
+.. [10] Release 1.4.3's sign-off slack at 125 MHz (+0.099 ns) in development
+   runs, not from a clean checkout; the ECO routes only its 13 nets with
+   every other wire held.

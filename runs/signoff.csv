@@ -132,6 +132,25 @@ bdp_chip-r142,setup_slack_ns,0.803692
 bdp_chip-r142,synth_cells,37489
 bdp_chip-r142,timed_endpoints,91544
 bdp_chip-r142,wire_length_um,4.26351e+06
+bdp_chip-r143,bench_detect_cycles,6206
+bdp_chip-r143,bench_lanes,2
+bdp_chip-r143,bench_virus_end_ns,825207
+bdp_chip-r143,bench_virus_start_ns,771240
+bdp_chip-r143,cell_area_um2,878663
+bdp_chip-r143,core_area_um2,5.11366e+06
+bdp_chip-r143,detect_cycles_at_4_lanes,3103
+bdp_chip-r143,die_area_um2,8.89232e+06
+bdp_chip-r143,excepted_endpoints,2972
+bdp_chip-r143,exceptions,32
+bdp_chip-r143,hold_slack_ns,0.060255
+bdp_chip-r143,max_delays_ns,86.085
+bdp_chip-r143,multicycles,1
+bdp_chip-r143,period_ns,8.695
+bdp_chip-r143,power_mw,120.086
+bdp_chip-r143,setup_slack_ns,0.798638
+bdp_chip-r143,synth_cells,37336
+bdp_chip-r143,timed_endpoints,91544
+bdp_chip-r143,wire_length_um,4.26668e+06
 bdp_chip_125-r13,bench_detect_cycles,6206
 bdp_chip_125-r13,bench_lanes,2
 bdp_chip_125-r13,bench_virus_end_ns,820880
@@ -208,3 +227,22 @@ bdp_chip_125-r142,setup_slack_ns,0.103693
 bdp_chip_125-r142,synth_cells,37489
 bdp_chip_125-r142,timed_endpoints,91544
 bdp_chip_125-r142,wire_length_um,4.26351e+06
+bdp_chip_125-r143,bench_detect_cycles,6206
+bdp_chip_125-r143,bench_lanes,2
+bdp_chip_125-r143,bench_virus_end_ns,820880
+bdp_chip_125-r143,bench_virus_start_ns,771232
+bdp_chip_125-r143,cell_area_um2,878663
+bdp_chip_125-r143,core_area_um2,5.11366e+06
+bdp_chip_125-r143,detect_cycles_at_4_lanes,3103
+bdp_chip_125-r143,die_area_um2,8.89232e+06
+bdp_chip_125-r143,excepted_endpoints,2972
+bdp_chip_125-r143,exceptions,32
+bdp_chip_125-r143,hold_slack_ns,0.060255
+bdp_chip_125-r143,max_delays_ns,84
+bdp_chip_125-r143,multicycles,1
+bdp_chip_125-r143,period_ns,8
+bdp_chip_125-r143,power_mw,130.184
+bdp_chip_125-r143,setup_slack_ns,0.098639
+bdp_chip_125-r143,synth_cells,37336
+bdp_chip_125-r143,timed_endpoints,91544
+bdp_chip_125-r143,wire_length_um,4.26668e+06

@@ -8,9 +8,11 @@ banks and two tables) and about 46,000 placed standard cells at two detector
 lanes, inside a 96-pad ring. The layout is routed and streamed to a GDS with
 seal ring and fill. Release 1.4 adds spare-cell groups to the base layers,
 release 1.4.1, the first metal-only ECO on it, makes the status pins clear
-at a core reset on timed paths, and release 1.4.2 puts the whole core ring
-on TopMetal2. All three are signed off in development runs and wait for
-their release run.
+at a core reset on timed paths, release 1.4.2 puts the whole core ring
+on TopMetal2, and release 1.4.3, a second metal-only ECO, ends the BIST
+phase only once the detector lanes are idle, so that a BIST run stopped
+early in detection no longer leaves a result for the next ping. All four
+are signed off in development runs and wait for their release run.
 
 ![Routed layout of release 1.3 with its clock tree](doc/images/bdp_chip_1_3_map.png)
 
@@ -44,7 +46,7 @@ the known weaknesses are given in the
 [Durgan-BDP Release Notes](doc/release_notes.rst). The run records are in
 `runs/`, with the [run table](runs/index.rst).
 
-## Releases 1.4, 1.4.1 and 1.4.2
+## Releases 1.4 to 1.4.3
 
 Release 1.4 is release 1.3 with 109 groups of 17 spare cells in its fill
 space (1,853 cells, 21,557 um2), every release 1.3 cell and wire in place.
@@ -101,6 +103,37 @@ and TopMetal2 (orange), release 1.4.1 left and 1.4.2 right
 The IR maps of releases 1.4.1 and 1.4.2 at 125 MHz, before and after the
 change, are in sections 2.5 and 2.6 of the release notes.
 
+Release 1.4.3 is release 1.4.2 with the BIST phase ended only when no lane
+is active, that is, holds an offered descriptor, a beam in its pipeline,
+the end of a beam, a solve or a result (specification 12 and 24). The
+fault that this mends is described in section 2.7 of the release notes.
+Four spare gates (an OR2 and a
+NAND2 at the lanes, a NOR2 and an AND2 at the sequencer) make the new phase
+end from release 1.4.2's nets. 13 nets change on Metal1 to Metal4 and no
+cell. The bench run `+test=bist_stop` fails on release 1.4.2's RTL and
+passes on release 1.4.3's. The figures come from run R16
+([run record R16](runs/r16_release_1_4_3.rst)), development runs with the
+scripts of commit 144eb71 (DEF MD5 `0b69d72e...`), not a release run.
+
+| Figure | Bound (125 / 115) | 1.4.3 at 125 MHz | 1.4.3 at 115 MHz |
+|---|---|---|---|
+| Sign-off | PASS | PASS, 30 passed | PASS, 30 passed |
+| Cells added, removed, moved, resized; rerouted nets | 0; 13 | 0, 0, 0, 0; 13 | 0, 0, 0, 0; 13 |
+| Power, slow corner | -- / 150.20 mW | 130.18 mW | 120.09 mW |
+| Setup, hold | +0.05 / +0.745, +0.05 ns | +0.099, +0.060 ns | +0.799, +0.060 ns |
+| IR at 1.25 x virus power, VDD | 2% / 1.055% | 1.079% (1.4.2: 1.079%) | 0.995% (0.995%) |
+| IR at 1.25 x virus power, VSS | 2% / 0.880% | 0.832% (0.832%) | 0.767% (0.767%) |
+| Ping start after a BIST run stopped in detection, worst | 110 core cycles after the rise | 103.11 cycles | 103.14 cycles |
+
+The last row comes from `make probe-bist-stop` on release 1.4.3's RTL at
+both periods (specification 12 gives every limit after a stopped run).
+Drop is release 1.4.2's. Every own check of both grades passed on release
+1.4.3 (51 steps at 125 MHz and 23 at 115 MHz, with the views), and its GDS
+differs from release 1.4.2's on Metal1 to Metal4 and Via1 to Via3 alone.
+The ECO's nets are drawn in section 2.7 of the release notes. CI judges
+release 1.4.3's sources. Every script of the earlier ECOs stays in use,
+since each release is built on the one before it.
+
 ## Targets
 
 The table gives release 1.3's targets at both grades (Durgan-BDP
@@ -138,10 +171,10 @@ The main targets of the Makefile are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (run by `.ci/run`): release 1.0's lock, design and synthesis, the bench, mutant, coverage and activity checks of release 1.4.1's patched sources under its 125 MHz configuration, the GDS comparison's planted faults on a small layout, and release 1.3's synthesis, placement at 8.0 ns, equivalence, early sign-off and target check |
-| `make signoff` | from a clean checkout, release 1.0's layout, then the rebuild of releases 1.0, 1.1 and 1.2 to their DEF digests and GDS beside release 1.3's rebuild to its digest and GDS, followed by releases 1.4, 1.4.1 and 1.4.2, each laid out and signed off at both grades with its own checks and views (`make r14-signoff-grades`, `make r141-signoff-grades`, `make r142-signoff-grades`) |
+| `make ci` | the test command of CI (run by `.ci/run`): release 1.0's lock, design and synthesis, the bench, mutant, coverage and activity checks of release 1.4.3's patched sources under its 125 MHz configuration, the GDS comparison's planted faults on a small layout, and release 1.3's synthesis, placement at 8.0 ns, equivalence, early sign-off and target check |
+| `make signoff` | from a clean checkout, release 1.0's layout, then the rebuild of releases 1.0, 1.1 and 1.2 to their DEF digests and GDS beside release 1.3's rebuild to its digest and GDS, followed by releases 1.4, 1.4.1, 1.4.2 and 1.4.3, each laid out and signed off at both grades with its own checks and views (`make r14-signoff-grades` to `make r143-signoff-grades`) |
 | `make signoff-earlier` | the whole sign-off, own checks and views of releases 1.0 and 1.2, then of the release 1.1 ECO and of release 1.3 at both grades |
-| `make r14-TARGET`, `make r141-TARGET`, `make r142-TARGET` | a target for release 1.4, 1.4.1 or 1.4.2 (`make RELEASE=1.4 TARGET` and so on) into `build/r14`, `build/r141` or `build/r142`, after the layouts of the releases before it |
+| `make r14-TARGET` to `make r143-TARGET` | a target for release 1.4, 1.4.1, 1.4.2 or 1.4.3 (`make RELEASE=1.4 TARGET` and so on) into `build/r14` to `build/r143`, after the layouts of the releases before it |
 | `make r13-TARGET` | a target for release 1.3 (`make RELEASE=1.3 TARGET`) into `build/r13`; `GRADE=115` selects the 115 MHz configuration and check folders, such as `make RELEASE=1.3 GRADE=115 check-ir` |
 | `make r12-TARGET` | a target for release 1.2 (`make RELEASE=1.2 TARGET`) into `build/r12` |
 | `make eco-src`, `make eco-layout`, `make eco-gds` | the release 1.1 ECO's patches (`eco/*.patch`) applied to a copy of `rtl/`, `tb/` and `tests/` in `build/eco/src`, its ECO stage into `build/eco/flow`, and its GDS |
@@ -149,6 +182,7 @@ The main targets of the Makefile are listed below.
 | `make views` | the hand-off views of the closed layout into `build/flow/views`, SDF per corner among them |
 | `make report-cells`, `make report-power` | the added cells by stage, kind and rule, and sign-off's power by group |
 | `make report-paths`, `make report-windows` | budgeted paths, and output windows on sign-off's SPEF |
+| `make probe-bist-stop` | the BIST phase end and the earliest ping start after BIST runs stopped at each cycle of a ping, on release 1.4.3's RTL, against the limits of specification 12 (about eight minutes at four jobs) |
 | `make ring-pictures` | the west side of the core ring in the GDS of releases 1.4.1 and 1.4.2 (`doc/images/ring_*.png`) |
 
 The whole sign-off runs in all four modes (func, bist, shift, capture) at
@@ -156,22 +190,42 @@ the slow, typical and fast corners, then the project's own checks, each also
 on a planted fault that it must catch. The routed DEFs of releases 1.0, 1.1
 and 1.2 must have run R11's digests, and release 1.3's that of run R13.
 
-`make ci` passed on a clean clone of commit d984833 with an empty home
-folder in 41 minutes, beside release 1.4.2's two sign-offs and two lanes of
-own checks. In CI the bench passed 16 of 16 items at 125 MHz with release
-1.4.1's sources, coverage reached 99.9% of lines and 99.5% of branches, the
-GDS comparison caught its 9 planted faults and passed the allowed change on
-a small layout, and release 1.3's placed netlist is equivalent to its
-synthesis with scan_en and test_mode held at 0. On an idle machine CI took
-21 minutes at commit f1e19ee.
+`make ci` passed on a clean clone of commit 79b8fa7 with an empty home
+folder in 29 minutes, beside release 1.4.3's two lanes of own checks. In CI
+the bench passed 17 of 17 items at 125 MHz with release 1.4.3's sources,
+the new run `+test=bist_stop` among them, coverage reached 99.9% of lines
+and 99.5% of branches, the GDS comparison caught its 9 planted faults and
+passed the allowed change on a small layout, and release 1.3's placed
+netlist is equivalent to its synthesis with scan_en and test_mode held at
+0. On an idle machine CI took 21 minutes at commit f1e19ee.
 
 ## Open items
 
-Nothing of specifications 21 to 23 stays listed, and the pending list is
-empty. Releases 1.4, 1.4.1 and 1.4.2 wait for their release run (`make
-signoff` once from a fresh clone of one commit, then `signoff run --release`
-on their six configurations); `make signoff` as a whole has not run since
+Nothing of specifications 21 to 24 stays listed, and the pending list is
+empty. Releases 1.4 to 1.4.3 wait for their release run (`make signoff`
+once from a fresh clone of one commit, then `signoff run --release` on
+their eight configurations); `make signoff` as a whole has not run since
 the ring and drop changes. These items stay open:
+
+- The chip bench's observation checks do not allow for a BIST run stopped
+  early: in group 1 it bounds BIST active after `bist_en` falls by 8
+  cycles, where such a run stays active about 10, and in group 0 it flags
+  lane busy outside the detection interval, where the lanes finish their
+  beams after a stop in detection. The run `+test=bist_stop` therefore uses
+  observation group 3.
+- `+test=bist_stop` aims its stop at the middle of a beam by the present
+  lane, solve and FIFO timing, and group 3's pins cannot show that the
+  lanes were busy; with other timing it could pass a faulty RTL. It runs a
+  BIST at power-up first, since the four-state simulator reads history
+  words that were never written as unknown even at weight 0.
+- The unit bench of the ping sequencer raises BIST only in collection, so
+  it never holds the BIST phase for an active lane.
+- The router's checker reports 56 minimum-area markers on supply Metal5
+  pieces under the ring's east and west sides of releases 1.4.2 and 1.4.3,
+  which sign-off's rule decks pass; the held route counts them apart.
+- Release 1.4.3's setup and hold (+0.099 and +0.060 ns at 125 MHz) are 5
+  and 2 ps below release 1.4.2's, on the same paths, which hold no touched
+  net.
 
 - Releases 1.0 to 1.4.1 keep the east and west sides of the core ring on
   TopMetal1; only release 1.4.2 has the whole ring on TopMetal2.
@@ -242,8 +296,8 @@ the ring and drop changes. These items stay open:
 - The ECO's 2,259 inputs judged unchanged by random simulation are proved by
   the equivalence check; its wire length was not broken down by net, and the
   placed-design target check does not run on the ECO.
-- The ten bench runs took 67 s in all in CI on a loaded machine against the
-  40 s asked for, and CI took 21 to 32 minutes there.
+- The twelve bench runs took 101 s in all in CI on a loaded machine against
+  the 40 s asked for, and CI took 21 to 32 minutes there.
 - The receive FIFO's flush after a core reset can take up to 80 receive
   clock cycles, as specified.
 - DRC left out the kit's extra rules, as it does for a design of over
@@ -257,11 +311,11 @@ the ring and drop changes. These items stay open:
 |---|---|
 | `doc/` | specification, ports and registers, integration notes, review table, release notes, pictures |
 | `rtl/` | RTL, one module per file (release 1.0, frozen) |
-| `eco/` | release 1.1: patches of the RTL, bench and unit tests, and the ECO's design file |
+| `eco/` | patches of the RTL, bench and unit tests of releases 1.1, 1.4.1 and 1.4.3, and release 1.1's design file |
 | `release_1_2/` | release 1.2's constraints, settings, make include and its own copies of four stage scripts |
 | `release_1_3/` | release 1.3's constraints of both grades, settings, design file, make includes and stage scripts |
-| `release_1_4/`, `release_1_4_1/`, `release_1_4_2/` | releases 1.4, 1.4.1 and 1.4.2: the spare stage, the held-wire routing and splice, the ECO stage, the ring stage, their settings, checks and make includes |
-| `tb/`, `tests/` | chip testbench, checkers and reference model, unit benches, own checks and their planted faults |
+| `release_1_4/` to `release_1_4_3/` | releases 1.4 to 1.4.3: the spare stage, the held-wire routing and splice, the ECO stages, the ring stage, their sources, settings, checks and make includes |
+| `tb/`, `tests/` | chip testbench, checkers and reference model, unit benches, own checks and their planted faults, the BIST stop probe (`tests/probe`) |
 | `constraints/`, `flow/` | one constraint file per mode, layout scripts by stage and their settings |
 | `scripts/` | GDS merge and fill, IR map, power by group, via stacks, macro-wire report, maps |
 | `tools/` | synthesis script, tool commands and hooks, own-check recipes, and their README |
