@@ -46,5 +46,8 @@ GDS_AFTER          := $(R143_FLOW)/bdp_chip.gds
 GDS_LAYERS_OUT     := $(CHECKS_OUT)/gds_layers
 GDS_LAYERS_BAD_GDS := $(R143_FLOW)/bdp_chip.gds
 
-# Sign-off proves the layout against the synthesis of release 1.4.3's RTL
+# Sign-off proves the layout against the synthesis of release 1.4.3's RTL.
+# The netlist is made ahead of the two grades, which would otherwise both
+# synthesize it into one folder at once.
 signoff-layout: build/eco143/synth/bdp_chip.v
+signoff-grades: build/eco143/synth/bdp_chip.v
