@@ -217,6 +217,11 @@ branches).
   two checks then passed.
 - Adding ``tests/probe`` made the patched source trees again while the own
   checks ran; their ``rtl`` and ``tb`` files are unchanged by it.
+- Both grades' sign-offs synthesized release 1.4.3's RTL at once into one
+  folder, since the netlist's stamp held another thread count from an
+  earlier call. Sign-off's equivalence passed on the result. Commit 9f88482
+  makes the netlist ahead of the grades; the sign-offs of releases 1.4.1
+  and 1.4.2 start the same way and are unchanged.
 - The chip bench's observation checks in groups 0 and 1 do not allow for a
   BIST run stopped early, so ``+test=bist_stop`` uses group 3, whose pins
   cannot show that the lanes were busy at the stop. The run aims at the
