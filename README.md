@@ -226,6 +226,9 @@ the ring and drop changes. These items stay open:
 - Release 1.4.3's setup and hold (+0.099 and +0.060 ns at 125 MHz) are 5
   and 2 ps below release 1.4.2's, on the same paths, which hold no touched
   net.
+- The two grades' sign-offs of releases 1.4.1 and 1.4.2 start side by side
+  without their netlist made first, so on a build where it is out of date
+  both synthesize it into one folder at once; release 1.4.3 makes it first.
 
 - Releases 1.0 to 1.4.1 keep the east and west sides of the core ring on
   TopMetal1; only release 1.4.2 has the whole ring on TopMetal2.
