@@ -25,10 +25,15 @@ SEAL_MARGIN = 5.0
 # Metal1 and Metal2 fill sit at the PDK's least spacing (0.6 um between fill,
 # 0.42 um to drawn metal), since the routing leaves Metal2 under its 35% global
 # density otherwise; Metal2 shapes stand upright, along its tracks.
+# Activ and GatPoly fill share one 4.6 x 5.4 um lattice, each shape at its own
+# place in the lattice cell (FRONT_END_AT): a GatPoly bar lies 0.3 um above
+# each Activ square and 0.3 um below the next, so no GatPoly fill crosses or
+# touches Activ fill (GFil.j asks 0.18 um of GatPoly fill beyond Activ fill
+# wherever they overlap), and the bars keep 0.9 um between them (GFil.c).
 PATTERNS = [
     # name        layer   shape        pitch        space  hard   second      second pitch
-    ("Activ",     1,      (3.4, 3.4),  (4.6, 4.8),  0.42,  1.1,   None,       None),
-    ("GatPoly",   5,      (5.0, 1.4),  (6.0, 2.5),  1.1,   1.1,   None,       None),
+    ("Activ",     1,      (3.4, 3.4),  (4.6, 5.4),  0.42,  1.1,   None,       None),
+    ("GatPoly",   5,      (3.7, 1.4),  (4.6, 5.4),  1.1,   1.1,   None,       None),
     ("Metal1",    8,      (5.0, 2.0),  (5.6, 2.6),  0.42,  1.0,   (2.0, 2.0), (2.6, 2.6)),
     ("Metal2",    10,     (2.0, 5.0),  (2.6, 5.6),  0.42,  1.0,   (2.0, 2.0), (2.6, 2.6)),
     ("Metal3",    30,     (2.0, 5.0),  (3.2, 6.2),  0.5,   1.0,   (2.0, 2.0), (3.2, 3.2)),
@@ -38,6 +43,7 @@ PATTERNS = [
     ("TopMetal2", 134,    (5.0, 10.0), (8.05, 13.05), 3.05, 3.05, None,       None),
 ]
 FRONT_END = ("Activ", "GatPoly")
+FRONT_END_AT = {"Activ": (0.15, 0.0), "GatPoly": (0.0, 3.7)}
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
 SLIT_DATATYPE = 24
@@ -164,10 +170,12 @@ def fill_layer(layout, top, pattern, hard, rows, inside, tile_um):
     if layout.cell("sealring") is not None:
         skipped.append(layout.cell("sealring").cell_index())
 
-    # Tiles are whole multiples of the pitch from one origin, so no shape of
-    # the first pass straddles a tile edge; the second pass stays one spacing
+    # Tiles are whole multiples of the pitch from one origin, and a shape's
+    # place in its lattice cell keeps it inside the cell, so no shape of the
+    # first pass straddles a tile edge; the second pass stays one spacing
     # inside its tile
-    origin = db.Point(0, 0)
+    at = FRONT_END_AT.get(name, (0.0, 0.0))
+    origin = db.Point(int(round(at[0] / dbu)), int(round(at[1] / dbu)))
     tile_x = step_x * max(1, int(tile_um / pitch[0]))
     tile_y = step_y * max(1, int(tile_um / pitch[1]))
     extent = inside.bbox()
