@@ -433,7 +433,7 @@ foreach name $nets {
           incr on_bridge
         }
         cut {
-          lappend cut_stacks [list $name [expr {($x0 + $x1) / 2}] $middle]
+          lappend cut_stacks [list $name [expr {($x0 + $x1) / 2}] $middle $rect]
           odb::dbSBox_destroy $sbox
           incr cut_off
         }
@@ -443,13 +443,17 @@ foreach name $nets {
 }
 
 # ------------------------------------------------------------------------------
-# Rails left without a feed
+# Stacks cut at TopVia1
 # ------------------------------------------------------------------------------
 
-# A followpin whose only stacks were cut at TopVia1 is a short piece of row
+# A stack cut at TopVia1 reaches no wire above its rail, and its Metal5
+# would be a Via4 pad under the least area of Metal5 (M5.d). Each such
+# stack goes whole, Via1 to Via4 with its fill patches, and leaves its
+# rail. A followpin whose only stacks were cut is a short piece of row
 # between the core's edge and a turned bank. It serves no cell, so it goes
-# with its stacks and their fill patches; one that touches a cell stops
-# the stage.
+# with them; one that touches a cell stops the stage. A stack whose Metal2
+# to Metal5 meets any other wire of its net also stops the stage, since
+# taking it out would part that wire from the rail.
 proc stack_key {x y} {
   return "$x,$y"
 }
@@ -459,6 +463,8 @@ foreach stack $cut_stacks {
   dict set cut_keys [stack_key $x $y] $name
 }
 set removed_rails 0
+set removed_stacks 0
+set removed_vias_below 0
 set edge_band [um 60]
 set edge_cells {}
 foreach inst [$block getInsts] {
@@ -467,11 +473,13 @@ foreach inst [$block getInsts] {
     lappend edge_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set cut_found {}
 foreach name $nets {
   set net [$block findNet $name]
   set rails {}
   set stacks {}
   set patches {}
+  set wires {}
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
@@ -480,6 +488,8 @@ foreach name $nets {
         lappend rails [list [sbox_rect $sbox] $sbox]
       } elseif {[$sbox getWireShapeType] eq "DRCFILL"} {
         lappend patches [list [sbox_rect $sbox] $sbox]
+      } elseif {[[$sbox getTechLayer] getName] in {Metal2 Metal3 Metal4 Metal5}} {
+        lappend wires [list [sbox_rect $sbox] [[$sbox getTechLayer] getName]]
       }
     }
   }
@@ -495,42 +505,76 @@ foreach name $nets {
       }
       lassign $rect x0 y0 x1 y1
       set key [stack_key [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-      if {![dict exists $cut_keys $key]} {
+      if {[dict exists $cut_keys $key]} {
+        lappend on_rail $key
+      } else {
         set fed 1
-        break
-      }
-      lappend on_rail $key
-    }
-    if {$fed || [llength $on_rail] == 0} {
-      continue
-    }
-    set cells 0
-    foreach cell $edge_cells {
-      if {[overlaps $cell $rail_rect]} {
-        incr cells
       }
     }
-    if {$cells > 0} {
-      ring_error "$name rail [box_text $rail_rect] feeds $cells cells and has no stack left"
+    if {[llength $on_rail] == 0} {
       continue
+    }
+    if {!$fed} {
+      set cells 0
+      foreach cell $edge_cells {
+        if {[overlaps $cell $rail_rect]} {
+          incr cells
+        }
+      }
+      if {$cells > 0} {
+        ring_error "$name rail [box_text $rail_rect] feeds $cells cells and has no stack left"
+        continue
+      }
+      lappend doomed $rail_box
+      incr removed_rails
     }
     foreach stack $stacks {
       lassign $stack rect bottom sbox
       lassign $rect x0 y0 x1 y1
-      if {[lsearch -exact $on_rail [stack_key [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] >= 0} {
-        lappend doomed $sbox
-        foreach patch $patches {
-          if {[overlaps [lindex $patch 0] $rect]} {
-            lappend doomed [lindex $patch 1]
-          }
+      set key [stack_key [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      if {[lsearch -exact $on_rail $key] < 0} {
+        continue
+      }
+      foreach wire $wires {
+        lassign $wire wire_rect wire_layer
+        if {[overlaps $wire_rect $rect]} {
+          ring_error "$name stack at [box_text $rect] meets a $wire_layer wire [box_text $wire_rect]"
+        }
+      }
+      lappend doomed $sbox
+      incr removed_vias_below
+      dict set cut_found $key 1
+      foreach patch $patches {
+        if {[overlaps [lindex $patch 0] $rect]} {
+          lappend doomed [lindex $patch 1]
         }
       }
     }
-    lappend doomed $rail_box
-    incr removed_rails
+    incr removed_stacks [llength $on_rail]
   }
   foreach sbox [lsort -unique $doomed] {
     odb::dbSBox_destroy $sbox
+  }
+}
+if {[dict size $cut_found] != [llength $cut_stacks] || $removed_stacks != [llength $cut_stacks]} {
+  ring_error "[llength $cut_stacks] stacks cut at TopVia1, [dict size $cut_found] found on a rail and $removed_stacks taken out"
+}
+
+# No via of either net may stay under a cut TopVia1
+foreach name $nets {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [lindex [via_layers $sbox] 0] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+        continue
+      }
+      set rect [sbox_rect $sbox]
+      foreach stack $cut_stacks {
+        if {[overlaps $rect [lindex $stack 3]]} {
+          ring_error "$name [join [via_layers $sbox] -] via [box_text $rect] stays under a cut TopVia1"
+        }
+      }
+    }
   }
 }
 
@@ -638,6 +682,7 @@ puts "ring: $moved sides moved to TopMetal2, $removed_vias TopVia2 arrays onto t
 puts "ring: $trimmed strap ends cut back from the other net's side, $crossings crossings bridged on TopMetal1"
 puts "ring: $pad_runs pad connections of the inner net on TopMetal1"
 puts "ring: rail stacks: $landings landed, $on_bridge on a bridge, $cut_off cut at TopVia1"
+puts "ring: $removed_stacks stacks cut at TopVia1 taken out whole ($removed_vias_below vias below TopVia1)"
 puts "ring: $removed_rails rail pieces without a cell or a feed taken out with their stacks"
 puts "ring: supply ports written again with $port_shapes TopMetal2 shapes"
 
