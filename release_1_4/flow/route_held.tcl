@@ -851,47 +851,17 @@ detailed_route \
   -verbose 1
 puts "held: detailed route done ([elapsed])"
 
-# A marker whose sources are all held or supply wiring lies on shapes that
-# the session cannot change, so it was in the input DEF; it is counted but
-# does not stop the stage
-set unchanged [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    dict set unchanged "net:[$net getName]" 1
-  }
-}
-foreach net $route_nets {
-  dict unset unchanged "net:[$net getName]"
-}
 if {![file exists $drc_report]} {
   route_error "the router wrote no violation report"
   set violations -1
-  set inherited 0
 } else {
   set stream [open $drc_report]
-  set violations 0
-  set inherited 0
-  foreach marker [lrange [regexp -all -inline -line {^\s*srcs:.*$|^\s*violation type.*$} [read $stream]] 0 end] {
-    if {[regexp {^\s*violation type} $marker]} {
-      incr violations
-      continue
-    }
-    set sources [lrange [string trim $marker] 1 end]
-    set held [expr {[llength $sources] > 0}]
-    foreach source $sources {
-      if {![dict exists $unchanged $source]} {
-        set held 0
-      }
-    }
-    if {$held} {
-      incr inherited
-    }
-  }
+  set violations [regexp -all -line {^\s*violation type} [read $stream]]
   close $stream
 }
-puts "held: router violations $violations, $inherited on held or supply wiring alone"
-if {$violations - $inherited != 0} {
-  route_error "the router left [expr {$violations - $inherited}] violations on routed wiring ($drc_report)"
+puts "held: router violations $violations"
+if {$violations != 0} {
+  route_error "the router left $violations violations ($drc_report)"
 }
 
 # ------------------------------------------------------------------------------
