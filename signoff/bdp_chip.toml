@@ -229,9 +229,10 @@ reason = "lock-up latches (sg13g2_dllrq_1) where a scan chain passes from one cl
 # Decks
 # ------------------------------------------------------------------------------
 
-# Over 10,000 cells the PDK's extra rules are left out, as at a release
+# The kit's extra rules (its maximal deck) run too, although the chip has
+# over 10,000 cells: they hold the fill rules and the least metal areas
 [decks]
-extra_rules = false
+extra_rules = true
 
 # ------------------------------------------------------------------------------
 # Power
