@@ -817,6 +817,17 @@ ring-pictures:
 	        --out build/ring_pictures/$${picture#*:}.png || exit 1; \
 	done
 
+# The front-end fill at the die's south-west corner in release 1.4's GDS,
+# Activ fill (green) and GatPoly fill (red) alone; doc/images holds a copy
+# (fill_1_4.png)
+FILL_WINDOW := 30 100 60 130
+.PHONY: fill-picture
+fill-picture:
+	$(call check_inputs,build/r14/flow/bdp_chip.gds)
+	@mkdir -p build/fill_pictures
+	$(GDS_PYTHON) scripts/gds_crop.py --gds build/r14/flow/bdp_chip.gds --layer-properties $(GDS_KLAYOUT)/tech/sg13g2.lyp \
+	    --layers Activ.filler GatPoly.filler --window $(FILL_WINDOW) --width 480 --out build/fill_pictures/fill_1_4.png
+
 # ------------------------------------------------------------------------------
 # Paths that the plan budgets
 # ------------------------------------------------------------------------------

@@ -17,7 +17,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--layer-properties", required=True, help="the kit's .lyp")
-    parser.add_argument("--layers", nargs="+", required=True, help="names as the .lyp gives them")
+    parser.add_argument("--layers", nargs="+", required=True,
+                        help="names as the .lyp gives them: a layer's drawing, or NAME.PURPOSE such as Activ.filler")
     parser.add_argument("--window", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--width", type=int, default=1000, help="pixels")
     parser.add_argument("--out", required=True)
@@ -32,11 +33,12 @@ def main():
     iterator = view.begin_layers()
     while not iterator.at_end():
         node = iterator.current()
-        visible = node.name in ["%s.drawing" % wanted for wanted in options.layers]
+        wanted = [name if "." in name else "%s.drawing" % name for name in options.layers]
+        visible = node.name in wanted
         node.visible = visible
         if visible:
             shown += 1
-            found.add(node.name.split(".")[0])
+            found.add(options.layers[wanted.index(node.name)])
         view.set_layer_properties(iterator, node)
         iterator.next()
     missing = set(options.layers) - found
