@@ -712,9 +712,10 @@ Followpins to their ring           via stack to a TopMetal1 landing under the ri
                                    TopVia2 array onto it
 =================================  ===========================================================
 
-A followpin whose landing would come within 1.64 um of a bridge of the
-other net ends at TopVia1 and takes its supply from the grid inside the
-core, or goes where it feeds no cell (section 23.1). Releases 1.0 to 1.4.1
+A followpin stack whose landing would come within 1.64 um of a bridge of
+the other net is taken out whole, Via1 to TopVia1, and its followpin takes
+its supply from the grid inside the core, or goes where it feeds no cell
+(section 23.1). Releases 1.0 to 1.4.1
 have the east and west sides of both rings on TopMetal1 (section 23).
 
 15.4 Clock tree
@@ -1691,14 +1692,16 @@ VDD straps bridged under the VSS side        27     TopMetal1 bridge, TopVia2 ar
 VSS pad connections moved to TopMetal1       48     TopMetal1 from the pads' bus, one TopVia2 array
 Followpin stacks landed under their side     573    TopMetal1 landing of 10 x 2 um, five TopVia2 cuts
 Followpin stacks on a bridge of their net    66     none added
-Followpin stacks cut at TopVia1              133    TopVia1 taken out
-Rail pieces without a cell or a feed         77     followpin and stack taken out
+Followpin stacks too close to a bridge       133    stack taken out whole, Via1 to TopVia1
+Rail pieces without a cell or a feed         77     followpin taken out with its stacks
 ===========================================  =====  ==================================================
 
 A TopVia2 array at a bridge's inner end runs towards the core as far as
 the grid's TopMetal1 allows, to at most 20 um, since each cut has 2.2 ohm.
 The rail pieces that go are the rows between the west edge of the core and
-the turned banks (10 um long), which hold no cell.
+the turned banks (10 um long), which hold no cell. A stack goes whole since
+one cut at TopVia1 alone would leave a Via4 pad of 0.14 um2 on Metal5, under
+the kit's least Metal5 area of 0.144 um2 (rule M5.d).
 
 23.2 Rules and tests
 --------------------
@@ -1708,16 +1711,18 @@ the turned banks (10 um long), which hold no cell.
   goals hold cells added, removed, moved and resized at 0 and rerouted nets
   at 2, since the count takes the supply nets, which the change routes
   again.
-  The stage stops on a short or a spacing fault of the new TopMetal1, and on
-  a rail that feeds a cell and loses its stack.
+  The stage stops on a short or a spacing fault of the new TopMetal1, on
+  a rail that feeds a cell and loses its stack, on a stack taken out whose
+  Metal2 to Metal5 meets another wire of its net, and on any via left under
+  a TopVia1 taken out.
 - **Ring layers.** The routed target check holds each side of both rings to
   TopMetal2. It must fail on release 1.4.1 on its four TopMetal1 sides and
   pass on release 1.4.2.
 - **GDS comparison.** Against release 1.4.1's GDS, every metal and via layer
   may change, and the base layers, their labels and every library cell must
   be the same.
-- **Supply.** Sign-off's grid check, router check, rule decks and drop at
-  the slow corner (section 17).
+- **Supply.** Sign-off's grid check, router check, rule decks with the
+  kit's extra rules and drop at the slow corner (section 17).
 
 23.3 Goals and margins
 ----------------------
