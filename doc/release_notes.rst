@@ -163,10 +163,12 @@ touches supply wiring alone: the components, the signal nets and the signal
 pins of the DEF are release 1.4.1's byte for byte. The VDD straps pass under
 the VSS side on TopMetal1 bridges, the VSS pad connections run on TopMetal1
 from the pads' bus, the followpins land on TopMetal1 pads under their side,
-and 77 empty 10 um rail pieces by the west turned banks were taken out. It
-is signed off at both grades in the development runs of run R15 with the
-scripts of commit d984833 and the goals of commit 6bd6b01 (DEF MD5
-``262bd107...``).
+133 followpin stacks too close to a bridge of the other net are taken out
+whole, and 77 empty 10 um rail pieces by the west turned banks were taken
+out with them. It was signed off at both grades in the development runs of
+run R15 with the scripts of commit d984833 and the goals of commit 6bd6b01
+(DEF MD5 ``262bd107...``), when the 133 stacks lost their TopVia1 alone,
+and again in run R17 with the stacks taken out whole (section 2.8).
 
 =================================  ===================  ===================  ===================
 Figure (run R15)                   Bound (125 / 115)    1.4.2 at 125 MHz     1.4.2 at 115 MHz
@@ -215,8 +217,9 @@ of the ping before until a core reset. Four spare gates make the new phase
 end from release 1.4.2's nets. 13 nets changed, on Metal1 to Metal4 only,
 and no cell was added, removed, moved or resized. The bench run
 ``+test=bist_stop`` fails on release 1.4.2's RTL and passes on release
-1.4.3's. It is signed off at both grades in the development runs of run
-R16 with the scripts of commit 144eb71 (DEF MD5 ``0b69d72e...``).
+1.4.3's. It was signed off at both grades in the development runs of run
+R16 with the scripts of commit 144eb71 (DEF MD5 ``0b69d72e...``), and
+again in run R17 on release 1.4.2's new DEF (section 2.8).
 
 =================================  ===================  ===================  ===================
 Figure (run R16)                   Bound (125 / 115)    1.4.3 at 125 MHz     1.4.3 at 115 MHz
@@ -249,12 +252,63 @@ These weaknesses of release 1.4.3 are known:
   were busy at the stop. The run aims at the middle of a beam by the present
   lane, solve and FIFO timing.
 - The unit bench of the ping sequencer raises BIST only in collection.
-- The router's checker reports 56 minimum-area markers on supply Metal5
-  pieces under the ring's east and west sides, as on release 1.4.2, which
-  sign-off's rule decks pass.
 
 .. image:: images/bdp_chip_1_4_3_eco.png
    :alt: Nets that release 1.4.3 changes
+
+2.8 Fill and the ring's cut stacks
+----------------------------------
+
+The kit's extra rules, its maximal deck, hold the fill rules and the least
+areas of the metals. Sign-off leaves them out by default for a design of
+over 10,000 cells, and every configuration of this project did so until
+run R17; each now sets ``extra_rules = true``. Two of those rules were
+broken:
+
+- **GFil.j** (GatPoly fill beyond Activ fill where they overlap, 0.18 um),
+  in the GDS of every release. The Activ squares and the GatPoly bars of
+  the fill stood on lattices of their own and crossed. Both now share one
+  4.6 x 5.4 um lattice, each bar 0.3 um clear of the squares above and
+  below it. Activ covers 36.38% of the die (at least 35%) and GatPoly
+  16.60% (at least 15%), where the old fill gave 37.06% and 19.51%.
+- **M5.d** (least Metal5 area, 0.144 um2), in releases 1.4.2 and 1.4.3.
+  The ring stage cut the TopVia1 of 133 followpin stacks near a bridge of
+  the other net, and 56 of them ended in a Via4 pad of 0.14 um2 on Metal5.
+  Such a stack now goes whole, Via1 to TopVia1, and its rail keeps its
+  other stacks; the other 77 went with their rails, which had no other
+  feed, as before.
+
+Release 1.4.2's DEF changes by those vias alone (MD5 ``24375c94...``), and
+release 1.4.3's ECO on it routes the same 13 nets as before (MD5
+``8b8676a6...``). Releases 1.3, 1.4 and 1.4.1 keep their DEF digests; their
+GDS changes in the Activ and GatPoly fill alone.
+
+=================================  ===================  =================  =================  =================  =================
+Figure (run R17)                   Bound (125 / 115)    1.4.2, 125 MHz     1.4.2, 115 MHz     1.4.3, 125 MHz     1.4.3, 115 MHz
+=================================  ===================  =================  =================  =================  =================
+Sign-off, extra rules included     PASS                 PASS, 30 passed    PASS, 30 passed    PASS, 30 passed    PASS, 30 passed
+DRC markers                        0                    0                  0                  0                  0
+Setup, hold                        +0.05 / +0.745 ns    +0.104, +0.062 ns  +0.804, +0.062 ns  +0.099, +0.060 ns  +0.799, +0.060 ns
+Power, slow corner                 -- / 150.20 mW       130.18 mW          120.08 mW          130.18 mW          120.09 mW
+IR x 1.25, VDD and VSS             2% / 1.055%, 0.880%  1.079%, 0.832%     0.995%, 0.767%     1.079%, 0.832%     0.995%, 0.767%
+=================================  ===================  =================  =================  =================  =================
+
+Every figure is that of runs R15 and R16, and every own check of both
+grades passed on both releases. With the extra rules, sign-off's DRC alone
+passed on the new GDS of releases 1.4 and 1.4.1 (``bdp_chip_125-r14`` and
+``bdp_chip-r141``) and of release 1.3 (``bdp_chip_125-r13``); those
+releases were not signed off whole on it. Releases 1.0 to 1.2 were not
+rebuilt and their GDS was not judged with the extra rules.
+
+The pictures show the fill at the die's south-west corner in release 1.4's
+GDS, Activ fill in green and GatPoly fill in red, as streamed with the fill
+of commit 3cd33d8 and as it is now (``make fill-picture``).
+
+.. image:: images/fill_1_4_old.png
+   :alt: Front-end fill of the old GDS, GatPoly bars across Activ squares
+
+.. image:: images/fill_1_4.png
+   :alt: Front-end fill on one lattice, GatPoly bars between Activ squares
 
 3 Release 1.3
 =============

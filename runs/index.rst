@@ -29,6 +29,7 @@ R13    GDS, sign-off   2e2093f   0.11 [7]_   0.00        0.06       1 [5]_     0
 R14    GDS, sign-off   6b5c1d4   0.10 [8]_   0.00        0.06       0          0      878,663 um2      releases 1.4, 1.4.1
 R15    GDS, sign-off   6bd6b01   0.10 [9]_   0.00        0.06       0          0      878,663 um2      release 1.4.2, slow drop
 R16    GDS, sign-off   144eb71   0.10 [10]_  0.00        0.06       0          0      878,663 um2      release 1.4.3, BIST end
+R17    GDS, sign-off   702a8e9   0.10 [11]_  0.00        0.06       0          0      878,663 um2      fill, ring stacks, extra rules
 =====  ==============  ========  ==========  ==========  =========  =========  =====  ===============  ========================
 
 .. [1] Worst internal path at 2 lanes, by the synthesis estimate with ideal
@@ -63,3 +64,7 @@ R16    GDS, sign-off   144eb71   0.10 [10]_  0.00        0.06       0          0
 .. [10] Release 1.4.3's sign-off slack at 125 MHz (+0.099 ns) in development
    runs, not from a clean checkout; the ECO routes only its 13 nets with
    every other wire held.
+.. [11] Release 1.4.3's sign-off slack at 125 MHz (+0.099 ns) in development
+   runs, not from a clean checkout, with the kit's extra rules in DRC;
+   releases 1.4.2 and 1.4.3 signed off again at both grades, and DRC alone
+   on the new GDS of releases 1.3, 1.4 and 1.4.1.

@@ -14,6 +14,11 @@ rebuilt by ``make rebuild-earlier`` to run R11's digests, and release 1.4.2
 was made and signed off with the scripts of commit d984833. No
 ``make signoff`` of the whole project was run.
 
+Run R17 (run record R17) later took the ring stage's cut stacks out whole
+and put the fill on one lattice, and signed releases 1.4.2 and 1.4.3 off
+again with the kit's extra rules; this run's DEF digests, GDS and DRC are
+those of the scripts before.
+
 1 Power and drop at the slow corner
 ===================================
 

@@ -12,6 +12,11 @@ signed off with the scripts of commit 144eb71 on release 1.4.2's routed
 DEF, which the chain rebuilt to run R15's digest (``262bd107...``). No
 ``make signoff`` of the whole project was run.
 
+Run R17 (run record R17) later took the ring stage's cut stacks out whole
+and put the fill on one lattice, and signed releases 1.4.2 and 1.4.3 off
+again with the kit's extra rules; this run's DEF digests, GDS and DRC are
+those of the scripts before.
+
 1 Fault
 =======
 

@@ -40,6 +40,11 @@ passed`). Every step of the run passed, and `make signoff` ended with
 exit status 0. The release runs on both of release 1.3's configurations
 then passed with the record compared (`SIGNOFF PASS bdp_chip_125-r13: 30
 passed` and `SIGNOFF PASS bdp_chip-r13: 30 passed`, 21 of 21 figures each).
+Those runs judged the old fill and left the kit's extra rules out. Release
+1.3's DEF rebuilds to run R13's digest, and its GDS now carries the fill
+described below under "Fill and the kit's extra rules"; sign-off's DRC
+alone, with the extra rules, passes on it (`bdp_chip_125-r13`, run R17),
+and the release has not been signed off whole on the new GDS.
 
 Each release's changes, the sign-off logs, the own checks, the IR maps and
 the known weaknesses are given in the
@@ -70,20 +75,23 @@ with the scripts of commit 6b5c1d4 (release 1.4's sign-off at commit
 
 Release 1.4.1's GDS differs from release 1.4's on Metal1 to Metal4 and
 Via1 to Via3 alone, fill included. Both releases meet release 1.3's goals
-and margins at both grades (specification 22.6).
+and margins at both grades (specification 22.6). Their DEFs are unchanged
+since, and their GDS now carries the fill of run R17 (below), on which
+sign-off's DRC with the kit's extra rules was run alone.
 
 Release 1.4.2 is release 1.4.1 with the east and west sides of both core
 rings moved from TopMetal1 to TopMetal2, so the whole ring is TopMetal2 as
 the requirements give (specification 15.3 and 23). Only supply wiring
 changes: the DEF's components, signal nets and signal pins are release
-1.4.1's byte for byte. The figures come from run R15
-([run record R15](runs/r15_release_1_4_2.rst)), development runs with the
-scripts of commit d984833 and the goals of commit 6bd6b01, not a release
-run.
+1.4.1's byte for byte. The 133 followpin stacks that would come too close
+to a bridge of the other net are taken out whole. The figures come from
+run R17 ([run record R17](runs/r17_fill_and_ring_stacks.rst)), development
+runs with the scripts of commit 702a8e9 (DEF MD5 `24375c94...`), not a
+release run; the bracketed drop is release 1.4.1's (run R15).
 
 | Figure | Bound (125 / 115) | 1.4.2 at 125 MHz | 1.4.2 at 115 MHz |
 |---|---|---|---|
-| Sign-off | PASS | PASS, 30 passed | PASS, 30 passed |
+| Sign-off, with the kit's extra rules | PASS | PASS, 30 passed | PASS, 30 passed |
 | Cells added, removed, moved, resized; rerouted nets | 0; 2 | 0, 0, 0, 0; 2 (VDD, VSS) | 0, 0, 0, 0; 2 (VDD, VSS) |
 | Power, slow corner | -- / 150.20 mW | 130.18 mW | 120.08 mW |
 | Setup, hold | +0.05 / +0.745, +0.05 ns | +0.104, +0.062 ns | +0.804, +0.062 ns |
@@ -93,7 +101,7 @@ run.
 The routed target check holds each side of both rings to TopMetal2; it
 fails on release 1.4.1's four TopMetal1 sides and passes on release 1.4.2.
 Every own check of both grades passed on release 1.4.2 (49 steps at
-125 MHz and 23 at 115 MHz, with the views).
+125 MHz and 23 at 115 MHz, with the views), in run R17 as in run R15.
 The pictures show a window of the west side on TopMetal1 (white), TopVia2
 and TopMetal2 (orange), release 1.4.1 left and 1.4.2 right
 (`make ring-pictures`).
@@ -111,13 +119,14 @@ Four spare gates (an OR2 and a
 NAND2 at the lanes, a NOR2 and an AND2 at the sequencer) make the new phase
 end from release 1.4.2's nets. 13 nets change on Metal1 to Metal4 and no
 cell. The bench run `+test=bist_stop` fails on release 1.4.2's RTL and
-passes on release 1.4.3's. The figures come from run R16
-([run record R16](runs/r16_release_1_4_3.rst)), development runs with the
-scripts of commit 144eb71 (DEF MD5 `0b69d72e...`), not a release run.
+passes on release 1.4.3's ([run record R16](runs/r16_release_1_4_3.rst)).
+The figures come from run R17, development runs with the scripts of commit
+702a8e9 on release 1.4.2's DEF of that run (DEF MD5 `8b8676a6...`), not a
+release run; the bracketed figures are release 1.4.2's.
 
 | Figure | Bound (125 / 115) | 1.4.3 at 125 MHz | 1.4.3 at 115 MHz |
 |---|---|---|---|
-| Sign-off | PASS | PASS, 30 passed | PASS, 30 passed |
+| Sign-off, with the kit's extra rules | PASS | PASS, 30 passed | PASS, 30 passed |
 | Cells added, removed, moved, resized; rerouted nets | 0; 13 | 0, 0, 0, 0; 13 | 0, 0, 0, 0; 13 |
 | Power, slow corner | -- / 150.20 mW | 130.18 mW | 120.09 mW |
 | Setup, hold | +0.05 / +0.745, +0.05 ns | +0.099, +0.060 ns | +0.799, +0.060 ns |
@@ -126,13 +135,33 @@ scripts of commit 144eb71 (DEF MD5 `0b69d72e...`), not a release run.
 | Ping start after a BIST run stopped in detection, worst | 110 core cycles after the rise | 103.11 cycles | 103.14 cycles |
 
 The last row comes from `make probe-bist-stop` on release 1.4.3's RTL at
-both periods (specification 12 gives every limit after a stopped run).
-Drop is release 1.4.2's. Every own check of both grades passed on release
-1.4.3 (51 steps at 125 MHz and 23 at 115 MHz, with the views), and its GDS
-differs from release 1.4.2's on Metal1 to Metal4 and Via1 to Via3 alone.
+both periods (run R16; specification 12 gives every limit after a stopped
+run). Drop is release 1.4.2's. Every own check of both grades passed on
+release 1.4.3 (51 steps at 125 MHz and 23 at 115 MHz, with the views), and
+its GDS differs from release 1.4.2's on Metal1 to Metal4 and Via1 to Via3
+alone.
 The ECO's nets are drawn in section 2.7 of the release notes. CI judges
 release 1.4.3's sources. Every script of the earlier ECOs stays in use,
 since each release is built on the one before it.
+
+### Fill and the kit's extra rules
+
+Every sign-off configuration runs the kit's extra rules (its maximal
+deck), which hold the fill rules and the least metal areas
+(`extra_rules = true`; sign-off leaves them out by default for a design of
+over 10,000 cells). Every GDS carries Activ and GatPoly fill on one
+4.6 x 5.4 um lattice, each GatPoly bar 0.3 um clear of the Activ squares,
+so no GatPoly fill crosses Activ fill (rule GFil.j). Activ covers 36.38% of
+the die (at least 35%) and GatPoly 16.60% (at least 15%). Release 1.4.2's
+ring stage leaves no bare Via4 pad under the least Metal5 area (M5.d).
+With the extra rules, DRC finds no marker on releases 1.4.2 and 1.4.3 at
+both grades (run R17), and sign-off's DRC alone finds none on the new GDS
+of releases 1.3, 1.4 and 1.4.1. The pictures show the fill at the die's
+south-west corner (Activ fill green, GatPoly fill red), left as
+streamed with the fill of commit 3cd33d8 and right as it is now
+(`make fill-picture`).
+
+![Front-end fill of the old GDS](doc/images/fill_1_4_old.png) ![Front-end fill on one lattice](doc/images/fill_1_4.png)
 
 ## Targets
 
@@ -190,8 +219,9 @@ the slow, typical and fast corners, then the project's own checks, each also
 on a planted fault that it must catch. The routed DEFs of releases 1.0, 1.1
 and 1.2 must have run R11's digests, and release 1.3's that of run R13.
 
-`make ci` passed on a clean clone of commit 79b8fa7 with an empty home
-folder in 29 minutes, beside release 1.4.3's two lanes of own checks. In CI
+`make ci` passed on a clean clone of commit 1618b4a with an empty home
+folder in 28 minutes, beside the sign-offs of run R17, and before on commit
+79b8fa7 in 29 minutes. In CI at 79b8fa7
 the bench passed 17 of 17 items at 125 MHz with release 1.4.3's sources,
 the new run `+test=bist_stop` among them, coverage reached 99.9% of lines
 and 99.5% of branches, the GDS comparison caught its 9 planted faults and
@@ -220,9 +250,14 @@ the ring and drop changes. These items stay open:
   words that were never written as unknown even at weight 0.
 - The unit bench of the ping sequencer raises BIST only in collection, so
   it never holds the BIST phase for an active lane.
-- The router's checker reports 56 minimum-area markers on supply Metal5
-  pieces under the ring's east and west sides of releases 1.4.2 and 1.4.3,
-  which sign-off's rule decks pass; the held route counts them apart.
+- Releases 1.3, 1.4 and 1.4.1 keep their DEF digests, and their GDS with
+  the new fill was judged by sign-off's DRC alone with the extra rules
+  (run R17), not by a whole sign-off. The GDS of releases 1.0 to 1.2 was
+  not made again with the new fill nor judged with the extra rules.
+- With the extra rules sign-off's DRC takes about an hour on each grade, and
+  two grades' sign-offs side by side hold about 44 GB of the machine's
+  47 GB; with other runs beside them the kernel stopped a sign-off and a
+  views session for want of memory in run R17.
 - Release 1.4.3's setup and hold (+0.099 and +0.060 ns at 125 MHz) are 5
   and 2 ps below release 1.4.2's, on the same paths, which hold no touched
   net.
@@ -232,10 +267,10 @@ the ring and drop changes. These items stay open:
 
 - Releases 1.0 to 1.4.1 keep the east and west sides of the core ring on
   TopMetal1; only release 1.4.2 has the whole ring on TopMetal2.
-- In release 1.4.2, 133 followpins near a bridge of the other net end at
-  TopVia1 and take their supply from the grid inside the core, and 77 empty
-  10 um rail pieces by the west turned banks were taken out
-  (specification 23.1).
+- In release 1.4.2, 133 followpin stacks near a bridge of the other net
+  are taken out whole, so those followpins take their supply from the grid
+  inside the core, and 77 empty 10 um rail pieces by the west turned banks
+  were taken out with them (specification 23.1).
 - The power goals (150.20 mW at 115 MHz, and release 1.2's) were derived
   from power at the typical corner and are kept; at the slow corner, where
   sign-off now takes power, they bind less (specification 21.5).
@@ -303,8 +338,10 @@ the ring and drop changes. These items stay open:
   the 40 s asked for, and CI took 21 to 32 minutes there.
 - The receive FIFO's flush after a core reset can take up to 80 receive
   clock cycles, as specified.
-- DRC left out the kit's extra rules, as it does for a design of over
-  10,000 cells, and the 1,140 markers inside the kit's pad cells. Dynamic
+- The sign-offs of runs R11 and R13 (releases 1.0 to 1.3) left the kit's
+  extra rules out, as sign-off does by default for a design of over 10,000
+  cells, and judged the old fill. DRC counts none of the 1,140 markers
+  inside the kit's pad cells, where a bond pad meets its I/O cell. Dynamic
   drop, power at the typical and fast corners, simultaneous switching and
   ESD were not checked (Durgan-BDP Integration Notes, section 8).
 
