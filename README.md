@@ -219,9 +219,9 @@ the slow, typical and fast corners, then the project's own checks, each also
 on a planted fault that it must catch. The routed DEFs of releases 1.0, 1.1
 and 1.2 must have run R11's digests, and release 1.3's that of run R13.
 
-`make ci` passed on a clean clone of commit 1618b4a with an empty home
-folder in 28 minutes, beside the sign-offs of run R17, and before on commit
-79b8fa7 in 29 minutes. In CI at 79b8fa7
+`make ci` passed on a clean clone of commit 0a70898 with an empty home
+folder in 22 minutes, on commit 1618b4a in 28 minutes beside the sign-offs
+of run R17, and before on commit 79b8fa7 in 29 minutes. In CI at 79b8fa7
 the bench passed 17 of 17 items at 125 MHz with release 1.4.3's sources,
 the new run `+test=bist_stop` among them, coverage reached 99.9% of lines
 and 99.5% of branches, the GDS comparison caught its 9 planted faults and
